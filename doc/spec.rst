@@ -1,0 +1,356 @@
+Soure-CDEC specification
+========================
+
+Soure-CDEC decodes the transform coefficients of AV1 tiles. One copy sits in
+each of the four tile decoders of the 8K decoder SoC. For every transform block
+the block-syntax decoder sends a command, and the block decodes the end of
+block, levels, signs and Golomb remainders from the tile's arithmetic-coded
+coefficient substream, then sends signed levels to the inverse transform, four
+per cycle. The block is hardened on ASAP7 as one flat level, ``cdec``, with its
+main clock ``clk`` at 800 MHz and a register ring on its own 100 MHz clock
+``ring_clk``.
+
+Ports, packet formats and registers are in the interface specification
+(Soure-CDEC interface, doc/interface.rst in this repository). This document
+gives the decoding procedure, the memories, the clocks and the floorplan.
+
+Data flow
+---------
+
+A block passes through three stages.
+
+1. The base-range pass decodes the end-of-block position, then the base and
+   range levels from the last scan position back to the first.
+2. The sign and Golomb pass decodes, in forward scan order, the sign of every
+   nonzero level and the Golomb remainder of every level that reached 15.
+3. Reconstruction joins levels, signs and remainders and emits the coded area
+   of the block in raster order, zeros included, four levels a beat.
+
+The first two stages share one arithmetic decoder and run strictly in bitstream
+order. Reconstruction has its own ports into the ping-pong level map and
+deferred-bit buffer, so it overlaps the next block's passes. Blocks leave the
+coefficient port in command order.
+
+Coefficient substream
+---------------------
+
+In this SoC the block-syntax decoder and Soure-CDEC each own an arithmetic
+decoder. The tile data that reaches this block is the tile's coefficient
+substream: one arithmetic-coded stream per tile, holding, for each block
+command of the tile in command order, the syntax elements below and nothing
+else. The block-syntax decoder keeps the all-zero flags, the transform types
+and the above and left level contexts.
+
+Transform sizes and classes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tx_size`` follows AV1's enumeration of the 19 sizes.
+
+===== ======= ===== ======= ===== =======
+Code  Size    Code  Size    Code  Size
+===== ======= ===== ======= ===== =======
+0     4x4     7     8x16    14    16x4
+1     8x8     8     16x8    15    8x32
+2     16x16   9     16x32   16    32x8
+3     32x32   10    32x16   17    16x64
+4     64x64   11    32x64   18    64x16
+5     4x8     12    64x32
+6     8x4     13    4x16
+===== ======= ===== ======= ===== =======
+
+Sizes are width x height. Codes 19 to 31 are invalid. The coded area is
+``cw = min(width, 32)`` columns by ``ch = min(height, 32)`` rows, so a block
+has at most 1,024 coded positions. Position ``pos = row * cw + col``.
+
+The size class is ``txSzCtx = (sqr + sqr_up + 1) >> 1``, where ``sqr`` is
+log2 of the smaller side less 2 and ``sqr_up`` log2 of the larger side less 2.
+It runs from 0 (4x4) to 4 (64x64).
+
+``tx_type`` follows AV1's enumeration of the 16 types. Types 10 (V_DCT),
+12 (V_ADST) and 14 (V_FLIPADST) are of the vertical class, types 11 (H_DCT),
+13 (H_ADST) and 15 (H_FLIPADST) of the horizontal class, and all others of
+the two-dimensional class.
+
+Scan order
+~~~~~~~~~~
+
+Scan index ``c`` runs from 0 to ``cw * ch - 1``.
+
+* Two-dimensional class: anti-diagonals ``d = row + col`` in increasing order,
+  and within a diagonal increasing column (bottom-left to top-right).
+* Horizontal class: raster order, row by row.
+* Vertical class: column by column, each column top to bottom.
+
+In every class each neighbor that a context reads comes later in the scan, so
+it is decoded before the position that reads it.
+
+Syntax of one block
+~~~~~~~~~~~~~~~~~~~
+
+``S(ctx)`` decodes an adaptive symbol with the CDF named, and ``L`` decodes a
+bypass bit. ``level[pos]`` is zero before the block. ``area = cw * ch``.
+
+End of block::
+
+    eobMultisize = log2(area) - 4                  # 0 (16 positions) to 6 (1,024)
+    eobPt = S(eob_pt[eobMultisize][ptype][class != 2D]) + 1
+    eob = eobPt < 2 ? eobPt : (1 << (eobPt - 2)) + 1
+    if eobPt >= 3:
+        if S(eob_extra[eobPt - 3]): eob += 1 << (eobPt - 3)
+        for i in 1 .. eobPt - 3:
+            if L: eob += 1 << (eobPt - 3 - i)
+
+The ``eob_pt`` CDF for ``eobMultisize`` m has ``m + 5`` symbols.
+
+Base and range levels, for ``c = eob - 1`` down to 0, ``pos = scan[c]``::
+
+    if c == eob - 1:
+        level = S(coeff_base_eob[eob_ctx(c)]) + 1   # 3 symbols
+    else:
+        level = S(coeff_base[base_ctx(pos)])        # 4 symbols
+    if level > 2:
+        for k in 0 .. 3:
+            br = S(coeff_br[br_ctx(pos)])           # 4 symbols
+            level += br
+            if br < 3: break
+    level[pos] = level                               # 0 to 15
+
+Signs and Golomb remainders, for ``c = 0`` up to ``eob - 1``,
+``pos = scan[c]``::
+
+    if level[pos] != 0:
+        negative = (c == 0) ? S(dc_sign[ptype][dc_ctx]) : L
+    if level[pos] == 15:
+        length = 1
+        while L == 0:
+            length += 1                              # at most 20, see below
+        x = 1
+        repeat length - 1 times: x = (x << 1) | L
+        level[pos] = x + 14
+
+A Golomb prefix that reaches 20 zero bits is malformed. The pass then sets the
+error ``golomb_length``, stops reading that prefix, takes ``x = 1``, reads no
+data bits and goes on with the next position.
+
+The output value of a position is ``level[pos]``, negated when ``negative``.
+
+Contexts
+~~~~~~~~
+
+Neighbor offsets (row, column) by class:
+
+============== ============================================= ==========================
+Class          base_ctx neighbors                            br_ctx neighbors
+============== ============================================= ==========================
+2D             (0,1) (1,0) (1,1) (0,2) (2,0)                 (0,1) (1,0) (1,1)
+horizontal     (0,1) (1,0) (0,2) (0,3) (0,4)                 (0,1) (1,0) (0,2)
+vertical       (0,1) (1,0) (2,0) (3,0) (4,0)                 (0,1) (1,0) (2,0)
+============== ============================================= ==========================
+
+A neighbor outside the coded area reads 0.
+
+``eob_ctx(c)`` is 0 for ``c == 0``, 1 for ``c <= area / 8``, 2 for
+``c <= area / 4`` and 3 otherwise.
+
+``base_ctx(pos)``: ``mag`` is the sum over the base neighbors of
+``min(level, 3)``, and ``m = min((mag + 1) >> 1, 4)``.
+
+* 2D: 0 at ``pos == 0``. Otherwise ``m`` plus 1 where ``row + col == 1``,
+  6 where ``row + col`` is 2 or 3, and 21 beyond.
+* Horizontal: ``m + 26 + 5 * min(col, 2)``.
+* Vertical: ``m + 26 + 5 * min(row, 2)``.
+
+This gives 42 contexts (0 to 41). The two-dimensional offsets are AV1's for
+square sizes, applied here to every size.
+
+``br_ctx(pos)``: ``mag`` is the sum over the br neighbors of
+``min(level, 15)``, and ``m = min((mag + 1) >> 1, 6)``. The context is ``m``
+at ``pos == 0``. Otherwise it is ``m + 7`` where the position is near the
+origin (2D: ``row < 2`` and ``col < 2``; horizontal: ``col == 0``; vertical:
+``row == 0``) and ``m + 14`` elsewhere. This gives 21 contexts.
+
+Arithmetic decoder
+~~~~~~~~~~~~~~~~~~
+
+The decoder is AV1's, in the form of the AV1 bitstream specification
+(section 8.2, symbol decoding process). At a tile start with a length of
+``sz`` bytes::
+
+    numBits = min(sz * 8, 15)
+    SymbolValue = ((1 << 15) - 1) ^ (f(numBits) << (15 - numBits))
+    SymbolRange = 1 << 15
+    SymbolMaxBits = 8 * sz - 15
+
+Decoding a symbol with a CDF of N symbols::
+
+    cur = SymbolRange
+    symbol = -1
+    do:
+        symbol += 1
+        prev = cur
+        f = (1 << 15) - cdf[symbol]                 # cdf[N - 1] is 1 << 15
+        cur = (((SymbolRange >> 8) * (f >> 6)) >> 1) + 4 * (N - symbol - 1)
+    while SymbolValue < cur
+    SymbolRange = prev - cur
+    SymbolValue = SymbolValue - cur
+    bits = 15 - floor(log2(SymbolRange))
+    SymbolRange <<= bits
+    numBits = min(bits, max(0, SymbolMaxBits))
+    SymbolValue = (f(numBits) << (bits - numBits)) ^ (((SymbolValue + 1) << bits) - 1)
+    SymbolMaxBits -= bits
+
+``f(n)`` takes the next n bits of the tile, most significant first. Past the
+tile's length it reads zeros and takes no tile word.
+
+A bypass bit is a symbol with the fixed two-symbol CDF ``{1 << 14, 1 << 15}``,
+which is not adapted.
+
+An adaptive CDF of N symbols holds ``cdf[0 .. N-2]`` (15 bits each, increasing)
+and a counter ``count`` (0 to 32). After each decode::
+
+    rate = 3 + (count > 15) + (count > 31) + min(floor(log2(N)), 2)
+    for i in 0 .. N - 2:
+        if i < symbol: cdf[i] -= cdf[i] >> rate
+        else:          cdf[i] += ((1 << 15) - cdf[i]) >> rate
+    count += (count < 32)
+
+This is AV1's adaptation, with ``tmp`` equal to ``1 << 15`` for
+``i >= symbol`` and 0 below.
+
+A tile end discards the rest of the tile's words. No trailing-bit check is
+made.
+
+CDF store
+---------
+
+Classes and contexts
+~~~~~~~~~~~~~~~~~~~~
+
+A class is a size class and plane type, ten in all. Every CDF of four symbols
+or fewer takes one 64-bit half-word: ``cdf[i]`` in bits ``15*i+14 .. 15*i``
+and ``count`` in bits 63 to 58, unused bits zero. A class takes 38 words of
+128 bits, which hold 76 half-words ``h``. Half-word ``h`` is bits 63:0 of word
+``h >> 1`` when ``h`` is even and bits 127:64 when it is odd.
+
+===================== ================ ========= =======
+CDF                   Half-words ``h`` Contexts  Symbols
+===================== ================ ========= =======
+``coeff_base``        0 to 41          42        4
+``coeff_base_eob``    42 to 45         4         3
+``coeff_br``          46 to 66         21        4
+``eob_extra``         67 to 75         9         2
+===================== ================ ========= =======
+
+The shared contexts of a plane type are the 14 ``eob_pt`` CDFs (seven sizes,
+two contexts) and three ``dc_sign`` CDFs.
+
+* An ``eob_pt`` CDF of up to nine symbols takes one 128-bit word,
+  ``cdf[i]`` in bits ``15*i+14 .. 15*i`` and ``count`` in bits 127 to 122.
+  The 10- and 11-symbol ones take two words, read as one 256-bit value with
+  ``count`` in bits 255 to 250.
+* ``dc_sign[ctx]`` is a two-symbol CDF in half-word ``h = ctx`` of the
+  dc-sign words.
+
+Store layout
+~~~~~~~~~~~~
+
+The store has 1,024 words of 128 bits. Address bits 9:8 select the bank, and
+each bank is two ``fakeram_256x64`` macros side by side (bits 127:64 and
+63:0). Bit 9 selects the region and bit 8 the plane type (0 luma, 1 chroma).
+One region is live and the other holds the frame-end snapshot. Within a bank:
+
+============== ============================================================
+Bank word      Contents
+============== ============================================================
+0 to 189       class of size class ``t`` at ``38 * t``
+192 to 209     ``eob_pt``: for ``m`` = 0 to 6 and ``ctx`` = 0, 1, at
+               ``192 + e(m) + ctx * w(m)``, where ``w(m)`` is 1 for m < 5
+               and 2 otherwise, and ``e(m)`` is ``2 * m`` for m < 5 and
+               ``10 + 4 * (m - 5)`` otherwise
+210, 211       ``dc_sign`` (half-words 0, 1, 2)
+============== ============================================================
+
+Words 212 to 255 are not used. A region image is the luma bank's words 0 to
+211 then the chroma bank's, each word as two 64-bit beats with bits 63:0 first:
+848 beats. Load and save use this image.
+
+Working CDFs and class swap
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two ``fakeregfile_64x64`` register files hold the current class (bits 127:64
+and 63:0 of words 0 to 37). A block command whose class differs from the
+current one starts a class swap: the 38 words of the current class are written
+back to the live region, and the 38 words of the new class are read in. When
+the plane types differ the two use different banks and run at the same time.
+The swap for the next command starts as soon as the last base or range symbol
+of the current block is decoded, so it overlaps the sign and Golomb pass. A
+swap takes at most 136 cycles when nothing else uses the store.
+
+The block's shared contexts (its ``eob_pt`` CDF, one or two words, and its
+``dc_sign`` word) are read from the live region into a staging register before
+the end-of-block symbol, decoded from there and written back after the block's
+last sign.
+
+The store has a read latency of one cycle: the address is registered into the
+macros, and the data passes the bank mux into its user's register in the next
+cycle.
+
+Regions, load and save
+~~~~~~~~~~~~~~~~~~~~~~
+
+After reset neither region holds a loaded image. The load engine takes an 848
+beat image from ``cdf_in`` into the live region whenever the live region is
+empty and has been drained. A tile start waits until the load has finished.
+
+A tile end without the save flag empties the live region (the next tile needs
+a new load). A tile end with the save flag waits for the current block to
+finish, writes the working set back, and then swaps the regions: the old live
+region becomes the snapshot and the save engine drains it through ``cdf_out``
+as an 848 beat image, while the load engine fills the other region for the
+next tile. The load engine never writes a region that the save engine has not
+finished draining.
+
+Store arbitration
+~~~~~~~~~~~~~~~~~
+
+Each bank serves one access a cycle. The requesters are the class swap
+(write-back and reload), the shared-context staging, the load engine and the
+save engine. They cannot meet on one word: the load and save engines use the
+region that is not live or wait for it, and a swap and the staging of shared
+contexts never run in the same cycle for the same bank. Where two requesters
+are ready for one bank in one cycle, the order of priority is swap write-back,
+swap reload, shared staging, save, load.
+
+Level map and deferred bits
+---------------------------
+
+A level map holds one block of up to 32 x 32 coded positions as 8-bit
+entries, eight to a 64-bit word, in raster order of the coded area: bits 3:0
+hold the level (0 to 15) and bit 4 the sign. The base-range pass writes the
+levels, the sign and Golomb pass writes the signs, and reconstruction reads
+both. Positions at or beyond the end of block read as zero.
+
+The deferred-bit buffer holds the Golomb values ``x`` of the block, one
+32-bit word each, in raster order of their positions: the value of the k-th
+position in raster order whose level is 15 is at word k. Storing them in raster
+order lets reconstruction read them in the order it emits. A block with more
+than 256 such positions spills into the second buffer (words 256 to 511) once
+reconstruction of the previous block has released it, and the next block
+waits. Beyond 512 the pass sets the error ``deferred_overflow``, reads the rest
+of the block's bits without storing them, and keeps the stream in step. Those
+positions are then sent as 15 with their sign.
+
+Throughput
+----------
+
+The base-range pass sustains one context-coded symbol every two cycles. The
+figure ``cycles_per_symbol`` is ``PERF_BR_CYCLES / PERF_BR_SYMBOLS`` (the
+interface specification gives both counters) over the sustained workload, and
+the target is 2.0. A forwarding stall adds to ``PERF_BR_CYCLES`` and is also
+counted in ``PERF_FWD_STALLS``.
+
+The context unit looks ahead over ``LOOKAHEAD`` scan positions (planned 4,
+accepted 2 to 6). When the next position's context depends on the level
+being decoded, its candidate contexts differ only in the clipped neighbor sum,
+so there are at most three, and their CDFs are read ahead. A level that has
+reached neither the window nor the forwarding registers stalls the pass.
