@@ -354,3 +354,140 @@ accepted 2 to 6). When the next position's context depends on the level
 being decoded, its candidate contexts differ only in the clipped neighbor sum,
 so there are at most three, and their CDFs are read ahead. A level that has
 reached neither the window nor the forwarding registers stalls the pass.
+
+Units
+-----
+
+============================ ==========================================================
+Module                       Job
+============================ ==========================================================
+``cdec``                     top level, port registers and buffers
+``cdec_cmd_queue``           four-deep command FIFO, field decode
+``cdec_bitstream``           eight tile words, refill window, length count, discard
+``cdec_symbol_decoder``      scaled-CDF compare, renormalization, refill, adaptation
+``cdec_base_range``          end of block, scan order, level sequencing, tile sequencing
+``cdec_context``             neighbor window, look-ahead, forwarding, context indices
+``cdec_cdf_manager``         working CDFs, class swap, shared contexts, load and save
+``cdec_cdf_store``           eight SRAMs in four banks, 128-bit read mux
+``cdec_sign_golomb``         DC sign, bypass signs, Golomb values
+``cdec_recon``               joins levels, signs and remainders, raster order
+``cdec_level_map``           ping-pong level maps and their handover
+``cdec_deferred_bits``       ping-pong Golomb value buffers and the spill
+``cdec_ring_node``           ``ring_clk`` domain: pass-through, request capture
+``cdec_registers``           control, status, error flags, performance counters
+``cdec_sram_*``              SRAM wrappers
+``cdec_clock_gate``          ``ICGx1`` wrapper, test enable on ``scan_en``
+``cdec_sync``                two-stage synchronizer
+``cdec_reset_sync``          two-stage reset synchronizer
+``cdec_stream_buffer``       two-entry valid/ready buffer at each stream port
+============================ ==========================================================
+
+Memories
+--------
+
+================ ===================== ===== ============================================ =========
+Memory           Macro                 Count Organization                                 IR figure
+================ ===================== ===== ============================================ =========
+CDF store        ``fakeram_256x64``    8     four banks of 256 x 128 bits, two regions    1.5 mW
+Working CDFs     ``fakeregfile_64x64`` 2     one 64 x 128-bit set, halves 127:64, 63:0    0.8 mW
+Level maps       ``fakeram7_128x64``   2     ping-pong, 1,024 entries of 8 bits           0.8 mW
+Deferred bits    ``fakeram7_256x32``   2     ping-pong, 256 Golomb values each            0.8 mW
+================ ===================== ===== ============================================ =========
+
+The 14 macros take 7,510 um2 and 16.8 mW for the IR run (1.5 mW for a macro
+of 16 kbits or more, 0.8 mW for a smaller one). The withdrawn
+``fakeram_256x128`` is removed from the run-time copy of the platform by the
+technology set-up step, so an instance of it fails the build. The macro views
+are typical only and are derated by 10%.
+
+Clocks, resets and modes
+------------------------
+
+============ ========= ============================= ============================
+Clock        Frequency Uncertainty (setup, hold)     Logic
+============ ========= ============================= ============================
+``clk``      800 MHz   30 ps, 8 ps                   everything except the ring node
+``ring_clk`` 100 MHz   300 ps, 300 ps                ring node
+============ ========= ============================= ============================
+
+The clocks are asynchronous. Register accesses cross by a four-phase request
+and acknowledge, each level through ``cdec_sync``, with the request fields and
+the response data held stable while they are sampled. The main domain's reset
+crosses into the ring domain through ``cdec_sync`` so that the node can answer
+with errors.
+
+There are two modes. ``func`` runs ``clk`` at 1.25 ns and ``ring_clk`` at
+10 ns with ``scan_en`` low. ``shift`` runs both at 10 ns with ``scan_en``
+high. Scan is full scan with ASAP7's ``SDFH`` flops swapped in by the flow.
+Chains stay within one clock domain (chains 0 to 22 for ``clk`` with at most
+1,000 flops each, chain 23 for ``ring_clk``), so no lockup latches are
+needed, and no chain ends on a synchronizer's first stage. Clock gates are
+``ICGx1`` cells behind ``cdec_clock_gate`` with the test enable on
+``scan_en``. The flow's constraints leave ``scan_en`` free, so that shift
+paths get hold repair, and the sign-off modes hold it by case analysis.
+
+Timing budget
+-------------
+
+At SS (0.63 V, 100 C) a register stage has 1,250 ps less 30 ps of uncertainty,
+and the 5% late derate leaves about 1,160 ps of cells and wire. The fakeram
+views are typical only and derated by 10%, which makes their clock-to-output
+about 240 ps. The store read (macro, up to 80 um of wire, 4:1 bank mux,
+register) needs about 500 ps.
+
+Port budgets count from the mean clock arrival at the port registers:
+
+============== ============ ============ ===================================
+Port group     Outside      Inside       Note
+============== ============ ============ ===================================
+``tile_*``     500 ps       750 ps       input and ``tile_ready``
+``cdf_*``      500 ps       750 ps       load and save, both directions
+``cmd_*``      560 ps       690 ps       input and ``cmd_ready``
+``coef_*``     625 ps       625 ps       output and ``coef_ready``
+``ring_*``     4 ns         6 ns         ``ring_clk``
+============== ============ ============ ===================================
+
+A ready input drives only the advance of a two-entry buffer, which leaves
+about 595 ps for its fan-out. Outside the block each input is driven by
+``BUFx2_ASAP7_75t_L`` and each output sees 5 fF.
+
+LVT is the main flavor. SLVT goes only where repair needs it, at most 28% of
+cells.
+
+Floorplan
+---------
+
+The outline is fixed at RTL freeze from the synthesized area at 52%
+utilization (cells and macros over the core) and a 3:2 aspect ratio. The
+planning estimate is 6,500 um2 of cells and 7,510 um2 of macros, so
+``(6,500 + 7,510) / 0.52 = 26,940 um2``, about 201 x 134 um.
+
+* North: tile-data pins on the west half, CDF load and save pins on the east
+  half, and below them a band of about 10 um for the tile buffer and the load
+  and save buffers.
+* Below that band, the CDF store as one row of eight macros in four pairs.
+  Each pair faces a shared pin channel (one macro mirrored), and the row is
+  centered with the 128-bit bank mux under its middle.
+* Center: the symbol core. The two working-CDF register files face each other
+  under the middle of the store, with the symbol decoder, the CDF manager and
+  the context unit around them.
+* South-east: the level maps and deferred-bit buffers as two facing pairs
+  along the south edge, with reconstruction between them and the coefficient
+  pins on the east edge.
+* West: the command queue at the middle of the west edge, and the base-range
+  control between it and the symbol core.
+* South-west: the ring node, registers and reset synchronizers next to the
+  ring pins, with room for the ring domain's hold delay cells. ``clk`` and
+  ``rst_n`` enter at the middle of the south edge.
+
+Macro pins are on one side on M4, and fakeram inputs need about 50 ps of hold,
+so pin channels get soft placement blockages and room for hold buffers.
+
+Signals route on M2 to M7. Every third M7 track across the block (M7 is
+vertical) is reserved for the media fabric's wires and carries a routing
+blockage for the full height. M8 and M9 carry the top's power. The grid has
+rails on M1 and M2, a mesh on M5 and M6, and M8 and M9 straps at the top's
+pitch that form the block's power pins. M7 carries no straps, because between
+reserved tracks only a minimum-width wire fits, and M6 joins M8 through via
+stacks on M7 landings clear of the reserved tracks. Static IR drop must stay
+within 2.5% on each rail.
