@@ -69,8 +69,8 @@ Opcode  Command     Fields
 3 to 7  reserved
 ======= =========== ==============================================================
 
-Bits not named are zero. A block command is sent only for a block with
-coefficients.
+Bits not named are zero, and the block ignores them. A block command is sent
+only for a block with coefficients.
 
 * A tile start waits for the CDF load of the live region, then opens the tile
   and starts the arithmetic decoder on its first bytes.
@@ -83,7 +83,10 @@ Malformed commands are dropped and set an error flag (see ``ERROR``): a
 reserved opcode, a block command or tile end with no tile open, a tile start
 with a tile open or a length of 0, a block command with a ``tx_size`` above
 18 or a DC-sign context of 3. A block command whose quantizer context differs
-from the tile's is decoded and sets ``qctx_mismatch``.
+from the tile's is decoded and sets ``qctx_mismatch``. A command that breaks
+the sequence and also has bad fields sets ``bad_sequence`` alone. A dropped
+tile start takes no tile word and no load image, and the tile DMA sends no
+words for it.
 
 Tile data
 ---------
@@ -162,7 +165,8 @@ Address Name                  Type Contents
                                    [4] load in progress, [10:8] command queue occupancy
 0x03    ``ERROR``             W1C  sticky flags, see below
 0x10    ``PERF_BR_CYCLES``    RO   base-range window cycles
-0x11    ``PERF_BR_SYMBOLS``   RO   context-coded base and range symbols
+0x11    ``PERF_BR_SYMBOLS``   RO   context-coded base and range symbols, ``coeff_base_eob``
+                                   included
 0x12    ``PERF_FWD_STALLS``   RO   forwarding stall cycles inside the window
 0x13    ``PERF_SWAP_MAX``     RO   longest class swap, cycles
 0x14    ``PERF_SWAPS``        RO   class swaps

@@ -128,8 +128,9 @@ Signs and Golomb remainders, for ``c = 0`` up to ``eob - 1``,
         repeat length - 1 times: x = (x << 1) | L
         level[pos] = x + 14
 
-A Golomb prefix that reaches 20 zero bits is malformed. The pass then sets the
-error ``golomb_length``, stops reading that prefix, takes ``x = 1``, reads no
+A Golomb prefix that reaches 20 zero bits is malformed (19 zero bits and a one
+are a valid code of length 20). At the 20th zero bit the pass sets the error
+``golomb_length``, stops reading that prefix, takes ``x = 1``, reads no
 data bits and goes on with the next position.
 
 The output value of a position is ``level[pos]``, negated when ``negative``.
@@ -247,7 +248,7 @@ two contexts) and three ``dc_sign`` CDFs.
 * An ``eob_pt`` CDF of up to nine symbols takes one 128-bit word,
   ``cdf[i]`` in bits ``15*i+14 .. 15*i`` and ``count`` in bits 127 to 122.
   The 10- and 11-symbol ones take two words, read as one 256-bit value with
-  ``count`` in bits 255 to 250.
+  ``count`` in bits 255 to 250, the lower address holding bits 127:0.
 * ``dc_sign[ctx]`` is a two-symbol CDF in half-word ``h = ctx`` of the
   dc-sign words.
 
@@ -336,9 +337,9 @@ position in raster order whose level is 15 is at word k. Storing them in raster
 order lets reconstruction read them in the order it emits. A block with more
 than 256 such positions spills into the second buffer (words 256 to 511) once
 reconstruction of the previous block has released it, and the next block
-waits. Beyond 512 the pass sets the error ``deferred_overflow``, reads the rest
-of the block's bits without storing them, and keeps the stream in step. Those
-positions are then sent as 15 with their sign.
+waits. For positions of raster rank 512 or more the pass sets the error
+``deferred_overflow``, reads their bits without storing them, and keeps the
+stream in step. Those positions are sent as 15 with their sign.
 
 Throughput
 ----------
@@ -485,7 +486,8 @@ so pin channels get soft placement blockages and room for hold buffers.
 
 Signals route on M2 to M7. Every third M7 track across the block (M7 is
 vertical) is reserved for the media fabric's wires and carries a routing
-blockage for the full height. M8 and M9 carry the top's power. The grid has
+blockage for the full height. The reserved tracks are M7 tracks 0, 3, 6 and so on,
+counted from the first track of the M7 track grid at the west edge. M8 and M9 carry the top's power. The grid has
 rails on M1 and M2, a mesh on M5 and M6, and M8 and M9 straps at the top's
 pitch that form the block's power pins. M7 carries no straps, because between
 reserved tracks only a minimum-width wire fits, and M6 joins M8 through via

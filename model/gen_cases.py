@@ -1,0 +1,499 @@
+#!/usr/bin/env python3
+"""Writes the testbench cases in tests/cases from chosen blocks, the encoder and the model decoder."""
+
+import argparse
+import os
+import random
+import sys
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import cdec_encoder as encoder  # noqa: E402
+import cdec_model as model  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES_DIR = os.path.join(ROOT, "tests", "cases")
+
+TX_BY_NAME = {"%dx%d" % size: code for code, size in enumerate(model.TX_SIZES)}
+TYPES_BY_CLASS = {
+    model.CLASS_2D: (0, 1, 2, 3, 4, 5, 6, 7, 8, 9),
+    model.CLASS_HORIZONTAL: (11, 13, 15),
+    model.CLASS_VERTICAL: (10, 12, 14),
+}
+
+
+# Commands
+
+def block_command(tx_size, tx_type, ptype, qctx, dc_ctx):
+    return (model.OP_BLOCK << 45) | (tx_size << 40) | (tx_type << 36) | (ptype << 35) | (qctx << 33) | (dc_ctx << 31)
+
+
+def tile_start_command(qctx, length):
+    return (model.OP_TILE_START << 45) | (qctx << 43) | length
+
+
+def tile_end_command(save):
+    return (model.OP_TILE_END << 45) | int(save)
+
+
+# Initial CDF images
+
+def random_cdf(rng, n, skew):
+    """Increasing 15-bit CDF of n symbols, the first symbol weighted by skew."""
+    weights = [rng.random() + 0.05 for _ in range(n)]
+    weights[0] *= skew
+    total = sum(weights)
+    values = []
+    cumulative = 0.0
+    for weight in weights[:-1]:
+        cumulative += weight
+        values.append(int(round(model.PROB_TOP * cumulative / total)))
+    lowest = 64
+    for i in range(n - 1):
+        values[i] = max(values[i], lowest + 64 * i)
+        values[i] = min(values[i], model.PROB_TOP - 64 * (n - 1 - i))
+        if i and values[i] <= values[i - 1]:
+            values[i] = values[i - 1] + 32
+    return values
+
+
+def cdf_image(rng):
+    region = model.CdfRegion()
+    for slot in model.all_slots():
+        n = model.slot_symbols(slot)
+        if n is None:
+            continue
+        skew = 1.0 + 6.0 * rng.random() if n == 4 else 1.0 + 2.0 * rng.random()
+        region.write(slot, random_cdf(rng, n, skew), 0)
+    return region.beats()
+
+
+# Chosen blocks
+
+class BlockSpec:
+    def __init__(self, tx_size, tx_type, ptype, qctx, dc_ctx, values, malformed=()):
+        self.tx_size = tx_size
+        self.tx_type = tx_type
+        self.ptype = ptype
+        self.qctx = qctx
+        self.dc_ctx = dc_ctx
+        self.values = values
+        self.malformed = frozenset(malformed)
+
+    def command(self):
+        return block_command(self.tx_size, self.tx_type, self.ptype, self.qctx, self.dc_ctx)
+
+    def expected(self):
+        """Output values: a malformed Golomb code and every level-15 position past
+        the deferred-bit buffer's 512 words come out as 15 with their sign."""
+        out = list(self.values)
+        large = [pos for pos, value in enumerate(self.values) if abs(value) >= 15]
+        for rank, pos in enumerate(large):
+            if pos in self.malformed or rank >= model.DEFERRED_WORDS:
+                out[pos] = 15 if self.values[pos] > 0 else -15
+        return out
+
+
+def golomb_magnitude(rng, max_length):
+    length = min(1 + int(rng.expovariate(0.6)), max_length)
+    x = (1 << (length - 1)) | rng.getrandbits(length - 1) if length > 1 else 1
+    return x + 14
+
+
+PROFILES = {
+    # p(0), p(1), p(2), p(range level 3..14), p(Golomb), Golomb length limit
+    "sparse": (0.72, 0.18, 0.06, 0.035, 0.005, 6),
+    "medium": (0.45, 0.28, 0.13, 0.12, 0.02, 8),
+    "dense": (0.22, 0.33, 0.2, 0.22, 0.03, 10),
+    "large": (0.08, 0.12, 0.12, 0.43, 0.25, 12),
+    "golomb": (0.05, 0.05, 0.05, 0.1, 0.75, 20),
+}
+
+
+def magnitude(rng, profile):
+    p0, p1, p2, prange, pgolomb, max_length = PROFILES[profile]
+    draw = rng.random()
+    if draw < p0:
+        return 0
+    if draw < p0 + p1:
+        return 1
+    if draw < p0 + p1 + p2:
+        return 2
+    if draw < p0 + p1 + p2 + prange:
+        return rng.choice((3, 3, 3, 4, 4, 5, 6, 7, 8, 10, 12, 14))
+    return golomb_magnitude(rng, max_length)
+
+
+def make_values(rng, tx_size, tx_type, eob, profile):
+    cw, ch = model.coded_size(tx_size)
+    scan = model.scan_order(cw, ch, model.tx_class(tx_type))
+    values = [0] * (cw * ch)
+    for c in range(eob):
+        level = magnitude(rng, profile)
+        if c == eob - 1:
+            level = max(level, 1)
+        if level and rng.random() < 0.5:
+            level = -level
+        values[scan[c]] = level
+    return values
+
+
+def pick_eob(rng, area, density):
+    if density == "sparse":
+        return rng.randint(1, max(1, area // 8))
+    if density == "medium":
+        return rng.randint(max(1, area // 8), max(1, area // 2))
+    return rng.randint(max(1, area // 2), area)
+
+
+def random_type(rng, cls):
+    return rng.choice(TYPES_BY_CLASS[cls])
+
+
+def make_block(rng, tx_size, cls, ptype, qctx, eob_density, profile, eob=None):
+    tx_type = random_type(rng, cls)
+    cw, ch = model.coded_size(tx_size)
+    if eob is None:
+        eob = pick_eob(rng, cw * ch, eob_density)
+    values = make_values(rng, tx_size, tx_type, eob, profile)
+    return BlockSpec(tx_size, tx_type, ptype, qctx, rng.randrange(3), values)
+
+
+# Case assembly
+
+class Case:
+    """Steps of a case: ("start", qctx, junk bytes), ("block", BlockSpec),
+    ("end", save) and ("raw", command) for commands the block must drop."""
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.steps = []
+
+    def start(self, qctx=0, junk=0):
+        self.steps.append(("start", qctx, junk))
+
+    def block(self, spec):
+        self.steps.append(("block", spec))
+
+    def end(self, save=False):
+        self.steps.append(("end", save))
+
+    def raw(self, command):
+        self.steps.append(("raw", command))
+
+
+def encode_case(case):
+    """Encode every tile, then play the stream through the model decoder."""
+    commands = []
+    tile_words = []
+    cdf_beats = []
+    chosen = []
+    writer = None
+    start_index = None
+    tile_qctx = 0
+    junk = 0
+
+    for step in case.steps:
+        kind = step[0]
+        if kind == "start":
+            tile_qctx, junk = step[1], step[2]
+            image = cdf_image(case.rng)
+            cdf_beats += image
+            writer = encoder.BlockWriter(encoder.Encoder(), model.CdfRegion(image))
+            start_index = len(commands)
+            commands.append(None)
+        elif kind == "block":
+            spec = step[1]
+            writer.write(spec.tx_size, spec.tx_type, spec.ptype, spec.dc_ctx, spec.values, spec.malformed)
+            commands.append(spec.command())
+            chosen.append(spec)
+        elif kind == "end":
+            data = tile_data(writer.encoder, case.rng, junk)
+            commands[start_index] = tile_start_command(tile_qctx, len(data))
+            padded = data + bytes(-len(data) % 8)
+            tile_words += [int.from_bytes(padded[i:i + 8], "little") for i in range(0, len(padded), 8)]
+            commands.append(tile_end_command(step[1]))
+            writer = None
+        else:
+            commands.append(step[1])
+
+    result = model.run(commands, tile_words, cdf_beats)
+    check(case.name, result, chosen)
+    return commands, tile_words, cdf_beats, result
+
+
+def tile_data(stream_encoder, rng, junk):
+    """Coded bytes of a tile, then junk bytes that lie beyond every bit the decoder reads."""
+    data = stream_encoder.finish()
+    if junk:
+        used = (stream_encoder.bits_read() + 7) // 8
+        data = data + bytes(max(0, used - len(data)))
+        data += bytes(rng.randrange(1, 256) for _ in range(junk))
+    return data
+
+
+def check(name, result, chosen):
+    if len(result.blocks) != len(chosen):
+        raise SystemExit("%s: model decoded %d blocks, %d were encoded" % (name, len(result.blocks), len(chosen)))
+    for index, (block, spec) in enumerate(zip(result.blocks, chosen)):
+        if block.command != spec.command() or block.values != spec.expected():
+            raise SystemExit("%s: block %d decodes differently from the chosen levels" % (name, index))
+
+
+# Cases
+
+ALL_SIZES = list(range(19))
+CLASSES = (model.CLASS_2D, model.CLASS_HORIZONTAL, model.CLASS_VERTICAL)
+
+
+def case_workload():
+    case = Case("workload", 101)
+    rng = case.rng
+
+    # Coding units: luma blocks of one size, then U and V blocks of another
+    units = []
+    for index, tx_size in enumerate(ALL_SIZES):
+        units.append((tx_size, (7 * index + 3) % 19))
+    for _ in range(14):
+        units.append((rng.choice((0, 1, 1, 2, 5, 6, 7, 8, 13, 14)), rng.choice((0, 0, 1, 5, 6))))
+    rng.shuffle(units)
+
+    tiles = (units[:11], units[11:22], units[22:])
+    seen = set()
+    for index, tile in enumerate(tiles):
+        qctx = index + 1
+        case.start(qctx, junk=5 if index == 0 else 0)
+        for luma_size, chroma_size in tile:
+            plan = [(luma_size, 0)] * rng.randint(1, 3) + [(chroma_size, 1)] * 2
+            for tx_size, ptype in plan:
+                cls = rng.choices(CLASSES, (0.6, 0.2, 0.2))[0]
+                density = rng.choices(("sparse", "medium", "dense"), (0.35, 0.45, 0.2))[0]
+                profile = rng.choices(("sparse", "medium", "dense"), (0.3, 0.5, 0.2))[0]
+                case.block(make_block(rng, tx_size, cls, ptype, qctx, density, profile))
+                seen.add((tx_size, ptype))
+                seen.add(cls)
+        case.end(save=index == 1)
+
+    if len(seen) != 2 * 19 + 3:
+        raise SystemExit("workload: a size, plane type or class is missing")
+    return case
+
+
+def case_swap_alternate():
+    case = Case("swap_alternate", 202)
+    rng = case.rng
+    case.start(0)
+    for index in range(36):
+        ptype = (0, 1, 1)[index % 3]
+        tx_size = (1, 0)[index % 2]
+        cls = rng.choice((0, 0, 0, 1, 2))
+        case.block(make_block(rng, tx_size, cls, ptype, 0, "medium", "medium"))
+    case.end()
+    return case
+
+
+def case_large_levels():
+    case = Case("large_levels", 303)
+    rng = case.rng
+    case.start(2)
+
+    # Range levels and Golomb codes of every length up to 20
+    for tx_size in (1, 5, 6, 2):
+        case.block(make_block(rng, tx_size, model.CLASS_2D, 0, 2, "dense", "large"))
+    spec = make_block(rng, 2, model.CLASS_HORIZONTAL, 1, 2, "dense", "golomb", eob=256)
+    scan = model.scan_order(16, 16, model.CLASS_HORIZONTAL)
+    for length in range(1, 21):
+        x = (1 << (length - 1)) | rng.getrandbits(length - 1) if length > 1 else 1
+        spec.values[scan[length * 7]] = -(x + 14) if length & 1 else x + 14
+    case.block(spec)
+
+    # Spill past 256 level-15 positions
+    case.block(level15_block(rng, 3, 0, 2, 1024, 300, 8))
+
+    # Past 512: the buffer overflows and the rest are sent as 15
+    case.block(level15_block(rng, 4, 1, 2, 1024, 600, 20))
+    case.block(make_block(rng, 0, model.CLASS_2D, 0, 2, "dense", "large"))
+
+    # Malformed prefix of 20 zero bits, with good codes after it
+    spec = make_block(rng, 1, model.CLASS_2D, 0, 2, "dense", "golomb", eob=64)
+    scan = model.scan_order(8, 8, model.CLASS_2D)
+    spec.values[scan[20]] = -40
+    spec.values[scan[50]] = 1000
+    spec.values[scan[63]] = 17
+    spec.malformed = frozenset([scan[20]])
+    case.block(spec)
+    case.block(make_block(rng, 1, model.CLASS_VERTICAL, 1, 2, "dense", "large"))
+    case.end()
+    return case
+
+
+def level15_block(rng, tx_size, ptype, qctx, eob, count, max_length):
+    cw, ch = model.coded_size(tx_size)
+    tx_type = random_type(rng, model.CLASS_2D)
+    scan = model.scan_order(cw, ch, model.CLASS_2D)
+    values = make_values(rng, tx_size, tx_type, eob, "sparse")
+    for c in rng.sample(range(eob), count):
+        level = 15 if rng.random() < 0.6 else golomb_magnitude(rng, max_length)
+        values[scan[c]] = -level if rng.random() < 0.5 else level
+    return BlockSpec(tx_size, tx_type, ptype, qctx, rng.randrange(3), values)
+
+
+def case_save_twice():
+    case = Case("save_twice", 404)
+    rng = case.rng
+    for tile in range(2):
+        case.start(tile)
+        for _ in range(8):
+            tx_size = rng.choice((0, 1, 2, 5, 6, 7, 8))
+            cls = rng.choice(CLASSES)
+            case.block(make_block(rng, tx_size, cls, rng.randrange(2), tile, "medium", "medium"))
+        case.end(save=True)
+    return case
+
+
+def case_errors():
+    case = Case("errors", 505)
+    rng = case.rng
+
+    def good(qctx):
+        tx_size = rng.choice((0, 1, 5, 6))
+        return make_block(rng, tx_size, rng.choice(CLASSES), rng.randrange(2), qctx, "medium", "medium")
+
+    case.raw((5 << 45) | 0x123)
+    case.raw(block_command(0, 0, 0, 1, 0))
+    case.raw(tile_end_command(True))
+    case.start(1)
+    case.block(good(1))
+    case.raw(tile_start_command(1, 100))
+    case.block(good(1))
+    case.raw(block_command(19, 0, 0, 1, 0))
+    case.block(good(1))
+    case.raw(block_command(1, 0, 1, 1, 3))
+    case.block(good(1))
+    case.block(good(2))
+    case.raw(7 << 45)
+    case.block(good(1))
+    case.end()
+    case.raw(tile_start_command(0, 0))
+    case.start(0)
+    case.block(good(0))
+    case.block(good(0))
+    case.end(save=True)
+    return case
+
+
+def case_short(name, seed, sizes):
+    case = Case(name, seed)
+    rng = case.rng
+    case.start(0)
+    for tx_size in sizes:
+        case.block(make_block(rng, tx_size, rng.choice(CLASSES), rng.randrange(2), 0, "medium", "medium"))
+    case.end(save=True)
+    return case
+
+
+def case_eob_sizes():
+    case = Case("eob_sizes", 606)
+    rng = case.rng
+
+    # (size class, coded area) and the sizes that have them
+    groups = {}
+    for tx_size in ALL_SIZES:
+        cw, ch = model.coded_size(tx_size)
+        groups.setdefault((model.size_class(tx_size), cw * ch), []).append(tx_size)
+
+    turn = 0
+    for tile, keys in enumerate((sorted(groups)[:6], sorted(groups)[6:])):
+        case.start(tile)
+        for key in keys:
+            area = key[1]
+            eobs = [1, area]
+            power = 1
+            while power < area:
+                eobs += [power + 1] if power + 1 < area else []
+                eobs += [power] if power > 2 else []
+                power *= 2
+            for eob in sorted(set(eobs)):
+                tx_size = groups[key][turn % len(groups[key])]
+                cls = CLASSES[turn % 3]
+                ptype = (turn // 3) & 1
+                turn += 1
+                case.block(make_block(rng, tx_size, cls, ptype, tile, None, "sparse", eob=eob))
+        case.end(save=tile == 1)
+    return case
+
+
+def all_cases():
+    return [
+        case_workload(),
+        case_swap_alternate(),
+        case_large_levels(),
+        case_save_twice(),
+        case_errors(),
+        case_short("short_a", 707, (0, 1, 5)),
+        case_short("short_b", 808, (6, 0, 13, 1)),
+        case_eob_sizes(),
+    ]
+
+
+# Files
+
+def hex_lines(values, digits):
+    if not values:
+        return "0\n"
+    return "".join("%0*x\n" % (digits, value) for value in values)
+
+
+def case_files(case):
+    commands, tile_words, cdf_beats, result = encode_case(case)
+    info = [
+        len(commands),
+        len(tile_words),
+        len(cdf_beats),
+        len(result.coef_beats),
+        len(result.save_beats),
+        result.br_symbols,
+        len(result.blocks),
+        result.error,
+        result.swaps,
+        result.symbols,
+        result.tiles,
+    ]
+    files = {
+        "cmd.hex": hex_lines(commands, 12),
+        "tile.hex": hex_lines(tile_words, 16),
+        "cdf_in.hex": hex_lines(cdf_beats, 16),
+        "coef.hex": hex_lines(result.coef_beats, 24),
+        "cdf_out.hex": hex_lines(result.save_beats, 16),
+        "info.hex": hex_lines(info, 8),
+    }
+    return files, info
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=CASES_DIR, help="folder for the case folders")
+    parser.add_argument("--quiet", action="store_true")
+    args = parser.parse_args()
+
+    total = 0
+    for case in all_cases():
+        files, info = case_files(case)
+        folder = os.path.join(args.out, case.name)
+        os.makedirs(folder, exist_ok=True)
+        for name, text in files.items():
+            with open(os.path.join(folder, name), "w") as handle:
+                handle.write(text)
+        total += info[9]
+        if not args.quiet:
+            print("%-15s commands %4d  tile words %5d  coef beats %5d  save beats %4d  "
+                  "symbols %6d  br symbols %6d  blocks %3d  swaps %3d  error %02x"
+                  % (case.name, info[0], info[1], info[3], info[4], info[9], info[5], info[6], info[8], info[7]))
+    if not args.quiet:
+        print("total symbols %d" % total)
+
+
+if __name__ == "__main__":
+    main()
