@@ -2,28 +2,98 @@
   "top": "cdec",
   "files": [
     "rtl/cdec_pkg.sv",
+    "rtl/cdec_sync.sv",
+    "rtl/cdec_reset_sync.sv",
+    "rtl/cdec_clock_gate.sv",
+    "rtl/cdec_stream_buffer.sv",
+    "rtl/cdec_sram_256x64.sv",
+    "rtl/cdec_sram_128x64.sv",
+    "rtl/cdec_sram_256x32.sv",
+    "rtl/cdec_sram_regfile_64x64.sv",
+    "rtl/cdec_cmd_queue.sv",
+    "rtl/cdec_registers.sv",
+    "rtl/cdec_ring_node.sv",
+    "rtl/cdec_bitstream.sv",
+    "rtl/cdec_symbol_decoder.sv",
+    "rtl/cdec_context.sv",
+    "rtl/cdec_base_range.sv",
+    "rtl/cdec_cdf_store.sv",
+    "rtl/cdec_cdf_manager.sv",
+    "rtl/cdec_sign_golomb.sv",
+    "rtl/cdec_level_map.sv",
+    "rtl/cdec_deferred_bits.sv",
+    "rtl/cdec_recon.sv",
     "rtl/cdec.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "cdec_tb",
-    "files": ["tb/cdec_tb.sv"],
+    "files": [
+      "tb/cdec_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 5,
+    "plusargs": [
+      "+test=workload",
+      "+test=swap_alternate",
+      "+test=large_levels",
+      "+test=save_twice",
+      "+test=errors",
+      "+test=main_reset",
+      "+test=ring_reset",
+      "+test=registers",
+      "+test=stress +seed=1",
+      "+test=stress +seed=2 +ring_period_ns=9.93"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/cdec_model.py",
-  "macros": ["fakeram_256x64", "fakeregfile_64x64", "fakeram7_128x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_64x64",
+    "fakeram7_128x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/cdec_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/cdec_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

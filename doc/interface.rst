@@ -212,7 +212,9 @@ The ring node keeps passing packets and answers each request for this node
 with an error. A request already handed to the main domain when its reset
 arrives is ended with an error response as soon as the node sees the reset.
 After the reset the main side takes a new request only once it has seen the
-request line low.
+request line low. A request line that is already high when the reset ends is
+answered with an error and no access is made, so that an access still ends
+when the reset was too short for the node to see.
 
 A reset of the ring domain alone leaves decoding running. A request that has
 already crossed completes on the main side and its response is dropped, and

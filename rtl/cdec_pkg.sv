@@ -38,4 +38,26 @@ package cdec_pkg;
     logic [2:0]  eob_multisize;
   } cmd_t;
 
+  // half-word bases of a class in the CDF store
+  localparam logic [6:0] HALF_BASE_EOB  = 7'd42;
+  localparam logic [6:0] HALF_BR        = 7'd46;
+  localparam logic [6:0] HALF_EOB_EXTRA = 7'd67;
+
+  // store geometry
+  localparam int CLASS_WORDS = 38;
+  localparam int BANK_WORDS  = 212;
+  localparam int IMAGE_BEATS = 848;
+  localparam logic [7:0] WORD_EOB_PT  = 8'd192;
+  localparam logic [7:0] WORD_DC_SIGN = 8'd210;
+
+  // sources of the prefetch register
+  localparam logic [1:0] PF_FILE      = 2'd0;
+  localparam logic [1:0] PF_CANDIDATE = 2'd1;
+  localparam logic [1:0] PF_EOB       = 2'd2;
+  localparam logic [1:0] PF_DC        = 2'd3;
+
+  // up to ten 15-bit CDF values and a 6-bit counter
+  localparam int CDF_VALUES = 10;
+  localparam int CDF_BITS   = 15 * CDF_VALUES;
+
 endpackage

@@ -1,0 +1,1089 @@
+// Soure-CDEC top-level testbench
+`timescale 1ns/1ps
+
+module cdec_tb;
+
+  // case limits
+  localparam int COMMAND_LIMIT = 16384;
+  localparam int TILE_LIMIT = 131072;
+  localparam int IMAGE_BEATS = 848;
+  localparam int IMAGE_LIMIT = IMAGE_BEATS * 16;
+  localparam int COEF_LIMIT = 262144;
+
+  // registers
+  localparam logic [7:0] ADDR_ID = 8'h00;
+  localparam logic [7:0] ADDR_CONTROL = 8'h01;
+  localparam logic [7:0] ADDR_STATUS = 8'h02;
+  localparam logic [7:0] ADDR_ERROR = 8'h03;
+  localparam logic [7:0] ADDR_BR_CYCLES = 8'h10;
+  localparam logic [7:0] ADDR_BR_SYMBOLS = 8'h11;
+  localparam logic [7:0] ADDR_FWD_STALLS = 8'h12;
+  localparam logic [7:0] ADDR_SWAP_MAX = 8'h13;
+  localparam logic [7:0] ADDR_SWAPS = 8'h14;
+  localparam logic [7:0] ADDR_BLOCKS = 8'h15;
+  localparam logic [7:0] ADDR_ACTIVE = 8'h16;
+  localparam logic [7:0] ADDR_DATA_WAIT = 8'h17;
+  localparam logic [7:0] ADDR_SYMBOLS = 8'h18;
+  localparam logic [31:0] ID_VALUE = 32'h43444543;
+  localparam logic [31:0] ERROR_FLAGS = 32'h0000003f;
+
+  // ring packet kinds
+  localparam logic [1:0] KIND_READ = 2'd0;
+  localparam logic [1:0] KIND_WRITE = 2'd1;
+  localparam logic [1:0] KIND_READ_RESPONSE = 2'd2;
+  localparam logic [1:0] KIND_WRITE_RESPONSE = 2'd3;
+
+  // A reset pin passes two synchronizer stages and then resets the port
+  // registers, so outputs are judged from the fifth edge of a reset on.
+  localparam int RESET_GRACE = 4;
+  localparam int QUIET_LIMIT = 20000;
+  localparam int RING_TIMEOUT = 400;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic ring_clk = 1'b0;
+  logic ring_rst_n = 1'b0;
+
+  // ports
+  logic cmd_valid = 1'b0;
+  logic cmd_ready;
+  logic [47:0] cmd_data = '0;
+  logic tile_valid = 1'b0;
+  logic tile_ready;
+  logic [63:0] tile_data = '0;
+  logic cdf_in_valid = 1'b0;
+  logic cdf_in_ready;
+  logic [63:0] cdf_in_data = '0;
+  logic cdf_out_valid;
+  logic cdf_out_ready = 1'b0;
+  logic [63:0] cdf_out_data;
+  logic coef_valid;
+  logic coef_ready = 1'b0;
+  logic [95:0] coef_data;
+  logic ring_in_valid = 1'b0;
+  logic ring_in_ready;
+  logic [47:0] ring_in_data = '0;
+  logic ring_out_valid;
+  logic ring_out_ready = 1'b0;
+  logic [47:0] ring_out_data;
+  logic scan_en = 1'b0;
+  logic [23:0] scan_in = '0;
+  logic [23:0] scan_out;
+
+  cdec dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cmd_valid(cmd_valid),
+    .cmd_ready(cmd_ready),
+    .cmd_data(cmd_data),
+    .tile_valid(tile_valid),
+    .tile_ready(tile_ready),
+    .tile_data(tile_data),
+    .cdf_in_valid(cdf_in_valid),
+    .cdf_in_ready(cdf_in_ready),
+    .cdf_in_data(cdf_in_data),
+    .cdf_out_valid(cdf_out_valid),
+    .cdf_out_ready(cdf_out_ready),
+    .cdf_out_data(cdf_out_data),
+    .coef_valid(coef_valid),
+    .coef_ready(coef_ready),
+    .coef_data(coef_data),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_ready(ring_in_ready),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_ready(ring_out_ready),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name = "workload";
+  int seed = 1;
+  real clk_period = 1.25;
+  real ring_period = 10.0;
+  real ring_phase = 3.37;
+  real watchdog_us = 500.0;
+  int error_count = 0;
+  int shown_count = 0;
+  int unsigned random_state = 32'h2545f491;
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic bit chance(int percent);
+    return (next_random() % 100) < percent;
+  endfunction
+
+  function automatic void fail(string message);
+    error_count++;
+    shown_count++;
+    if (shown_count <= 60)
+      $display("ERROR at %0.3f ns: %s", $realtime, message);
+    else if (shown_count == 61)
+      $display("ERROR at %0.3f ns: further errors not shown", $realtime);
+  endfunction
+
+  function automatic void check(bit condition, string message);
+    if (!condition)
+      fail(message);
+  endfunction
+
+  task automatic finish_run();
+    $display("run %s: %0d errors, %0.1f us simulated", test_name, error_count, $realtime / 1000.0);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+    // the caller must not run on to the end of the time step
+    #1;
+  endtask
+
+  // case data
+  logic [47:0] command_words [COMMAND_LIMIT];
+  logic [63:0] tile_words [TILE_LIMIT];
+  logic [63:0] load_beats [IMAGE_LIMIT];
+  logic [95:0] coef_beats [COEF_LIMIT];
+  logic [63:0] save_beats [IMAGE_LIMIT];
+  logic [31:0] info [16];
+  int block_first_beat [COMMAND_LIMIT];
+  int word_allowance [COMMAND_LIMIT + 1];
+  int load_allowance [COMMAND_LIMIT + 1];
+  int block_count = 0;
+  bit tile_open_at_end = 1'b0;
+  string case_name = "";
+
+  // stream state, changed by the test only at a falling edge
+  bit stream_on = 1'b0;
+  bit monitor_on = 1'b0;
+  bit save_stall = 1'b0;
+  int gap_percent = 0;
+  int pause_percent = 0;
+  int command_pause = 0;
+  int command_hold = 0;
+  int tile_pause = 0;
+  int load_pause = 0;
+  int ready_percent = 100;
+  int command_total = 0;
+  int tile_total = 0;
+  int load_total = 0;
+  int coef_total = 0;
+  int save_total = 0;
+  int command_count = 0;
+  int tile_count = 0;
+  int load_count = 0;
+  int coef_count = 0;
+  int save_count = 0;
+  int quiet_cycles = 0;
+  int coef_mismatches = 0;
+  int save_mismatches = 0;
+  int bad_blocks = 0;
+  int last_bad_block = -1;
+  longint cycle = 0;
+  longint case_start_cycle = 0;
+
+  // reset requests, applied at the next edge of their own clock
+  bit main_reset_request = 1'b1;
+  bit ring_reset_request = 1'b1;
+
+  // reset observation
+  int main_reset_edges = 0;
+  int main_reset_checked = 0;
+  int ring_reset_edges = 0;
+  int ring_reset_checked = 0;
+
+  // ring master state
+  logic [47:0] ring_queue [$];
+  logic [47:0] ring_responses [$];
+  bit ring_on = 1'b0;
+  bit ring_listen = 1'b0;
+  int ring_ready_percent = 100;
+  int ring_taken = 0;
+  bit reset_at_handshake = 1'b0;
+
+  // counters read at the end of a case
+  logic [31:0] perf [9];
+
+  // transform sizes, log2 of width and height
+  function automatic int size_width_log2(int code);
+    int table_width [19] = '{2, 3, 4, 5, 6, 2, 3, 3, 4, 4, 5, 5, 6, 2, 4, 3, 5, 4, 6};
+    return table_width[code];
+  endfunction
+
+  function automatic int size_height_log2(int code);
+    int table_height [19] = '{2, 3, 4, 5, 6, 3, 2, 4, 3, 5, 4, 6, 5, 4, 2, 5, 3, 6, 4};
+    return table_height[code];
+  endfunction
+
+  function automatic int size_class(int code);
+    int small_side;
+    int large_side;
+    small_side = size_width_log2(code) < size_height_log2(code) ? size_width_log2(code) : size_height_log2(code);
+    large_side = size_width_log2(code) < size_height_log2(code) ? size_height_log2(code) : size_width_log2(code);
+    return (small_side - 2 + large_side - 2 + 1) >> 1;
+  endfunction
+
+  function automatic int coded_beats(int code);
+    int width_log2;
+    int height_log2;
+    width_log2 = size_width_log2(code) > 5 ? 5 : size_width_log2(code);
+    height_log2 = size_height_log2(code) > 5 ? 5 : size_height_log2(code);
+    return (1 << (width_log2 + height_log2)) / 4;
+  endfunction
+
+  // Walk the commands as the block must take them, to find each block's
+  // first coefficient beat and to hold the case's counts to the rules.
+  task automatic survey_case();
+    bit open;
+    int beats;
+    int words;
+    int tiles;
+    int swaps;
+    int current_class;
+    logic [47:0] word;
+    open = 1'b0;
+    beats = 0;
+    words = 0;
+    tiles = 0;
+    swaps = 0;
+    current_class = -1;
+    block_count = 0;
+    word_allowance[0] = 0;
+    load_allowance[0] = IMAGE_BEATS;
+    for (int i = 0; i < command_total; i++) begin
+      word = command_words[i];
+      word_allowance[i + 1] = word_allowance[i];
+      load_allowance[i + 1] = load_allowance[i];
+      case (word[47:45])
+        3'd0: begin
+          if (open && word[44:40] <= 5'd18 && word[32:31] != 2'd3) begin
+            if (size_class(int'(word[44:40])) * 2 + int'(word[35]) != current_class) begin
+              swaps++;
+              current_class = size_class(int'(word[44:40])) * 2 + int'(word[35]);
+            end
+            block_first_beat[block_count] = beats;
+            block_count++;
+            beats += coded_beats(int'(word[44:40]));
+          end
+        end
+        3'd1: begin
+          if (!open && word[23:0] != 24'd0) begin
+            open = 1'b1;
+            tiles++;
+            words += (int'(word[23:0]) + 7) / 8;
+            word_allowance[i + 1] += (int'(word[23:0]) + 7) / 8;
+            current_class = -1;
+          end
+        end
+        3'd2: begin
+          if (open) begin
+            open = 1'b0;
+            load_allowance[i + 1] += IMAGE_BEATS;
+          end
+        end
+        default: ;
+      endcase
+    end
+    tile_open_at_end = open;
+    check(beats == coef_total, $sformatf("case %s: its commands give %0d coefficient beats, coef.hex has %0d", case_name, beats, coef_total));
+    check(block_count == int'(info[6]), $sformatf("case %s: its commands give %0d blocks, info has %0d", case_name, block_count, info[6]));
+    check(swaps == int'(info[8]), $sformatf("case %s: its commands give %0d class swaps, info has %0d", case_name, swaps, info[8]));
+    if (words != tile_total || tiles != int'(info[10]))
+      $display("note: case %s: tile starts give %0d words in %0d tiles, info has %0d in %0d", case_name, words, tiles, tile_total, info[10]);
+  endtask
+
+  function automatic int block_of_beat(int beat);
+    int low;
+    low = 0;
+    for (int i = 0; i < block_count; i++)
+      if (block_first_beat[i] <= beat)
+        low = i;
+    return low;
+  endfunction
+
+  // Load a case while its streams are stopped.
+  task automatic load_case(string name);
+    string folder;
+    int handle;
+    folder = {"tests/cases/", name, "/"};
+    handle = $fopen({folder, "info.hex"}, "r");
+    if (handle == 0) begin
+      fail($sformatf("case %s is missing (%sinfo.hex)", name, folder));
+      finish_run();
+    end
+    $fclose(handle);
+    for (int i = 0; i < 16; i++)
+      info[i] = '0;
+    $readmemh({folder, "info.hex"}, info);
+    $readmemh({folder, "cmd.hex"}, command_words);
+    $readmemh({folder, "tile.hex"}, tile_words);
+    $readmemh({folder, "cdf_in.hex"}, load_beats);
+    $readmemh({folder, "coef.hex"}, coef_beats);
+    $readmemh({folder, "cdf_out.hex"}, save_beats);
+    if (info[0] == 0 || info[0] > COMMAND_LIMIT || info[1] > TILE_LIMIT || info[2] > IMAGE_LIMIT
+        || info[3] > COEF_LIMIT || info[4] > IMAGE_LIMIT) begin
+      fail($sformatf("case %s: counts in info.hex are empty or beyond the bench's limits", name));
+      finish_run();
+    end
+    @(negedge clk);
+    case_name = name;
+    command_total = int'(info[0]);
+    tile_total = int'(info[1]);
+    load_total = int'(info[2]);
+    coef_total = int'(info[3]);
+    save_total = int'(info[4]);
+    command_count = 0;
+    tile_count = 0;
+    load_count = 0;
+    coef_count = 0;
+    save_count = 0;
+    quiet_cycles = 0;
+    coef_mismatches = 0;
+    save_mismatches = 0;
+    bad_blocks = 0;
+    last_bad_block = -1;
+    case_start_cycle = cycle;
+    check(load_total % IMAGE_BEATS == 0 && save_total % IMAGE_BEATS == 0,
+          $sformatf("case %s: CDF streams are not whole images", name));
+    survey_case();
+  endtask
+
+  // main clock domain: stream drivers, monitors and reset checks
+  logic coef_waiting = 1'b0;
+  logic [95:0] coef_waiting_data = '0;
+  logic save_waiting = 1'b0;
+  logic [63:0] save_waiting_data = '0;
+  logic rst_n_last = 1'b0;
+
+  always @(posedge clk) begin : main_domain
+    bit moved;
+    int block;
+    moved = 1'b0;
+    cycle++;
+
+    // commands
+    if (cmd_valid && cmd_ready) begin
+      command_count++;
+      moved = 1'b1;
+    end
+    if (!stream_on)
+      cmd_valid <= 1'b0;
+    else if (!cmd_valid || cmd_ready) begin
+      if (command_hold > 0)
+        command_hold--;
+      if (command_pause > 0)
+        command_pause--;
+      else if (chance(pause_percent))
+        command_pause = 20 + int'(next_random() % 200);
+      if (command_count < command_total && command_hold == 0 && command_pause == 0 && !chance(gap_percent)) begin
+        cmd_valid <= 1'b1;
+        cmd_data <= command_words[command_count];
+      end else
+        cmd_valid <= 1'b0;
+    end
+
+    // tile words
+    if (tile_valid && tile_ready) begin
+      tile_count++;
+      moved = 1'b1;
+      if (tile_count > word_allowance[command_count])
+        fail($sformatf("case %s: tile word %0d taken with only %0d words opened by the commands taken", case_name,
+                       tile_count - 1, word_allowance[command_count]));
+    end
+    if (!stream_on)
+      tile_valid <= 1'b0;
+    else if (!tile_valid || tile_ready) begin
+      if (tile_pause > 0)
+        tile_pause--;
+      else if (chance(pause_percent))
+        tile_pause = 20 + int'(next_random() % 200);
+      if (tile_count < tile_total && tile_pause == 0 && !chance(gap_percent)) begin
+        tile_valid <= 1'b1;
+        tile_data <= tile_words[tile_count];
+      end else
+        tile_valid <= 1'b0;
+    end
+
+    // CDF load
+    if (cdf_in_valid && cdf_in_ready) begin
+      load_count++;
+      moved = 1'b1;
+      if (load_count > load_allowance[command_count])
+        fail($sformatf("case %s: load beat %0d taken before a tile end emptied the live region", case_name, load_count - 1));
+    end
+    if (!stream_on)
+      cdf_in_valid <= 1'b0;
+    else if (!cdf_in_valid || cdf_in_ready) begin
+      if (load_pause > 0)
+        load_pause--;
+      else if (chance(pause_percent))
+        load_pause = 20 + int'(next_random() % 200);
+      if (load_count < load_total && load_pause == 0 && !chance(gap_percent)) begin
+        cdf_in_valid <= 1'b1;
+        cdf_in_data <= load_beats[load_count];
+      end else
+        cdf_in_valid <= 1'b0;
+    end
+
+    // coefficients
+    if (monitor_on && rst_n && rst_n_last) begin
+      if (coef_waiting && (!coef_valid || coef_data != coef_waiting_data))
+        fail("coef_valid or coef_data changed before the beat was taken");
+      if (coef_valid && coef_ready) begin
+        moved = 1'b1;
+        if (coef_count >= coef_total)
+          fail($sformatf("case %s: coefficient beat %0d beyond the expected %0d", case_name, coef_count, coef_total));
+        else if (coef_data != coef_beats[coef_count]) begin
+          block = block_of_beat(coef_count);
+          coef_mismatches++;
+          if (block != last_bad_block)
+            bad_blocks++;
+          last_bad_block = block;
+          if (coef_mismatches <= 6)
+            fail($sformatf("case %s: coefficient beat %0d (block %0d, beat %0d) is %h, expected %h", case_name,
+                           coef_count, block, coef_count - block_first_beat[block], coef_data, coef_beats[coef_count]));
+          else
+            error_count++;
+        end
+        coef_count++;
+      end
+      coef_waiting <= coef_valid && !coef_ready;
+      coef_waiting_data <= coef_data;
+    end else
+      coef_waiting <= 1'b0;
+    coef_ready <= monitor_on && chance(ready_percent);
+
+    // CDF save
+    if (monitor_on && rst_n && rst_n_last) begin
+      if (save_waiting && (!cdf_out_valid || cdf_out_data != save_waiting_data))
+        fail("cdf_out_valid or cdf_out_data changed before the beat was taken");
+      if (cdf_out_valid && cdf_out_ready) begin
+        moved = 1'b1;
+        if (save_count >= save_total)
+          fail($sformatf("case %s: save beat %0d beyond the expected %0d", case_name, save_count, save_total));
+        else if (cdf_out_data != save_beats[save_count]) begin
+          save_mismatches++;
+          if (save_mismatches <= 4)
+            fail($sformatf("case %s: save beat %0d (image %0d, beat %0d) is %h, expected %h", case_name, save_count,
+                           save_count / IMAGE_BEATS, save_count % IMAGE_BEATS, cdf_out_data, save_beats[save_count]));
+          else
+            error_count++;
+        end
+        save_count++;
+      end
+      save_waiting <= cdf_out_valid && !cdf_out_ready;
+      save_waiting_data <= cdf_out_data;
+    end else
+      save_waiting <= 1'b0;
+    cdf_out_ready <= monitor_on && !save_stall && chance(ready_percent);
+
+    quiet_cycles = moved ? 0 : quiet_cycles + 1;
+
+    // ports held in main reset
+    if (!rst_n) begin
+      if (main_reset_edges >= RESET_GRACE) begin
+        main_reset_checked++;
+        if (cmd_ready || tile_ready || cdf_in_ready || coef_valid || cdf_out_valid)
+          fail($sformatf("in main reset: cmd_ready %b tile_ready %b cdf_in_ready %b coef_valid %b cdf_out_valid %b",
+                         cmd_ready, tile_ready, cdf_in_ready, coef_valid, cdf_out_valid));
+      end
+      main_reset_edges++;
+    end else
+      main_reset_edges = 0;
+    rst_n_last <= rst_n;
+    rst_n <= !main_reset_request;
+  end
+
+  // ring clock domain: ring master and reset checks
+  logic ring_waiting = 1'b0;
+  logic [47:0] ring_waiting_data = '0;
+  logic ring_rst_n_last = 1'b0;
+
+  always @(posedge ring_clk) begin : ring_domain
+    if (ring_in_valid && ring_in_ready) begin
+      ring_taken++;
+      if (reset_at_handshake) begin
+        main_reset_request = 1'b1;
+        reset_at_handshake = 1'b0;
+      end
+    end
+    if (!ring_on)
+      ring_in_valid <= 1'b0;
+    else if (!ring_in_valid || ring_in_ready) begin
+      if (ring_queue.size() > 0) begin
+        ring_in_valid <= 1'b1;
+        ring_in_data <= ring_queue.pop_front();
+      end else
+        ring_in_valid <= 1'b0;
+    end
+
+    if (ring_listen && ring_rst_n && ring_rst_n_last) begin
+      if (ring_waiting && (!ring_out_valid || ring_out_data != ring_waiting_data))
+        fail("ring_out_valid or ring_out_data changed before the packet was taken");
+      if (ring_out_valid && ring_out_ready)
+        ring_responses.push_back(ring_out_data);
+      ring_waiting <= ring_out_valid && !ring_out_ready;
+      ring_waiting_data <= ring_out_data;
+    end else
+      ring_waiting <= 1'b0;
+    ring_out_ready <= ring_listen && chance(ring_ready_percent);
+
+    if (!ring_rst_n) begin
+      if (ring_reset_edges >= RESET_GRACE) begin
+        ring_reset_checked++;
+        if (ring_in_ready || ring_out_valid)
+          fail($sformatf("in ring reset: ring_in_ready %b ring_out_valid %b", ring_in_ready, ring_out_valid));
+      end
+      ring_reset_edges++;
+    end else
+      ring_reset_edges = 0;
+    ring_rst_n_last <= ring_rst_n;
+    ring_rst_n <= !ring_reset_request;
+  end
+
+  // ring accesses
+  function automatic logic [47:0] packet(logic [1:0] kind, logic [4:0] hops, logic [7:0] address, logic [31:0] data);
+    return {kind, 1'b0, hops, address, data};
+  endfunction
+
+  task automatic ring_receive(output logic [47:0] received, output bit arrived);
+    int waited;
+    waited = 0;
+    while (ring_responses.size() == 0 && waited < RING_TIMEOUT) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    arrived = ring_responses.size() > 0;
+    received = arrived ? ring_responses.pop_front() : '0;
+  endtask
+
+  task automatic ring_access(input logic [1:0] kind, input logic [7:0] address, input logic [31:0] data,
+                             output logic [31:0] result, output bit error);
+    logic [47:0] received;
+    bit arrived;
+    string access;
+    access = kind == KIND_READ ? "read" : "write";
+    ring_queue.push_back(packet(kind, 5'd0, address, data));
+    ring_receive(received, arrived);
+    if (!arrived) begin
+      fail($sformatf("no ring response to a %s of address %h", access, address));
+      finish_run();
+    end
+    check(received[47:46] == (kind | 2'd2) && received[44:40] == 5'd0 && received[39:32] == address,
+          $sformatf("ring response %h does not answer a %s of address %h", received, access, address));
+    result = received[31:0];
+    error = received[45];
+  endtask
+
+  task automatic read_register(input logic [7:0] address, output logic [31:0] value);
+    bit error;
+    ring_access(KIND_READ, address, '0, value, error);
+    check(!error, $sformatf("read of register %h answered with an error", address));
+  endtask
+
+  task automatic write_register(input logic [7:0] address, input logic [31:0] value);
+    logic [31:0] result;
+    bit error;
+    ring_access(KIND_WRITE, address, value, result, error);
+    check(!error, $sformatf("write of register %h answered with an error", address));
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] expected, input logic [31:0] mask, input string what);
+    logic [31:0] value;
+    read_register(address, value);
+    check((value & mask) == (expected & mask), $sformatf("%s: register %h reads %h, expected %h (mask %h)", what, address, value, expected, mask));
+  endtask
+
+  task automatic expect_refused(input logic [1:0] kind, input logic [7:0] address, input string what);
+    logic [31:0] result;
+    bit error;
+    ring_access(kind, address, 32'h5a5a_a5a5, result, error);
+    check(error && result == '0, $sformatf("%s at address %h: error %b data %h, expected an error with data 0", what, address, error, result));
+  endtask
+
+  // Packets for other nodes pass with one hop less, and responses pass unchanged.
+  task automatic check_pass_through();
+    logic [47:0] sent [3];
+    logic [47:0] expected [3];
+    logic [47:0] received;
+    bit arrived;
+    bit found [3];
+    sent[0] = packet(KIND_READ, 5'd0, ADDR_ID, '0);
+    sent[1] = packet(KIND_WRITE, 5'd3, 8'h21, 32'hdead_beef);
+    sent[2] = {KIND_READ_RESPONSE, 1'b1, 5'd0, 8'h42, 32'h0123_4567};
+    expected[0] = {KIND_READ_RESPONSE, 1'b0, 5'd0, ADDR_ID, ID_VALUE};
+    expected[1] = packet(KIND_WRITE, 5'd2, 8'h21, 32'hdead_beef);
+    expected[2] = sent[2];
+    for (int i = 0; i < 3; i++) begin
+      found[i] = 1'b0;
+      ring_queue.push_back(sent[i]);
+    end
+    for (int n = 0; n < 3; n++) begin
+      ring_receive(received, arrived);
+      if (!arrived) begin
+        fail("ring pass-through: a packet did not come out");
+        break;
+      end
+      for (int i = 0; i < 3; i++)
+        if (!found[i] && received == expected[i]) begin
+          found[i] = 1'b1;
+          break;
+        end
+    end
+    check(found[0] && found[1] && found[2], $sformatf("ring pass-through: packets found %b%b%b", found[0], found[1], found[2]));
+  endtask
+
+  // Bring both domains out of reset. The first command, tile word and load
+  // beat are presented in the first clk cycle after rst_n rises, and an ID
+  // read in the first ring_clk cycle after ring_rst_n rises.
+  task automatic bring_up(input bit start_streams);
+    main_reset_request = 1'b1;
+    ring_reset_request = 1'b1;
+    fork
+      begin
+        repeat (16) @(negedge clk);
+        stream_on = start_streams;
+        monitor_on = 1'b1;
+        main_reset_request = 1'b0;
+      end
+      begin
+        logic [31:0] value;
+        repeat (5) @(negedge ring_clk);
+        ring_on = 1'b1;
+        ring_listen = 1'b1;
+        ring_reset_request = 1'b0;
+        read_register(ADDR_ID, value);
+        check(value == ID_VALUE, $sformatf("ID reads %h after reset", value));
+      end
+    join
+  endtask
+
+  task automatic clear_flags_and_counters();
+    write_register(ADDR_CONTROL, 32'h3);
+    write_register(ADDR_ERROR, ERROR_FLAGS);
+  endtask
+
+  task automatic start_case(input string name, input bit clear);
+    if (clear)
+      clear_flags_and_counters();
+    load_case(name);
+    stream_on = 1'b1;
+    monitor_on = 1'b1;
+  endtask
+
+  function automatic bit streams_done();
+    return command_count >= command_total && tile_count >= tile_total && load_count >= load_total
+           && coef_count >= coef_total && save_count >= save_total;
+  endfunction
+
+  task automatic report_streams(string why);
+    $display("%s: case %s commands %0d/%0d tile %0d/%0d load %0d/%0d coef %0d/%0d save %0d/%0d",
+             why, case_name, command_count, command_total, tile_count, tile_total, load_count, load_total,
+             coef_count, coef_total, save_count, save_total);
+  endtask
+
+  task automatic stop_quiet_case();
+    logic [31:0] status;
+    logic [31:0] flags;
+    report_streams("no beat moved");
+    fail($sformatf("case %s: no beat moved for %0d cycles, since cycle %0d", case_name, QUIET_LIMIT, cycle - quiet_cycles));
+    read_register(ADDR_STATUS, status);
+    read_register(ADDR_ERROR, flags);
+    $display("STATUS %h ERROR %h", status, flags);
+    finish_run();
+  endtask
+
+  task automatic wait_streams();
+    while (!streams_done()) begin
+      @(negedge clk);
+      if (quiet_cycles > QUIET_LIMIT)
+        stop_quiet_case();
+    end
+  endtask
+
+  task automatic wait_idle();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    read_register(ADDR_STATUS, status);
+    while (!status[3] && polls < 100) begin
+      repeat (10) @(negedge ring_clk);
+      read_register(ADDR_STATUS, status);
+      polls++;
+    end
+    check(status[3], $sformatf("case %s: STATUS %h does not show idle after its last beat", case_name, status));
+    check(status[2:0] == {1'b0, tile_open_at_end, 1'b0} && status[10:8] == 3'd0,
+          $sformatf("case %s: STATUS %h at the end, expected no live region, tile open %b, no save, empty queue",
+                    case_name, status, tile_open_at_end));
+  endtask
+
+  task automatic read_counters();
+    read_register(ADDR_BR_CYCLES, perf[0]);
+    read_register(ADDR_BR_SYMBOLS, perf[1]);
+    read_register(ADDR_FWD_STALLS, perf[2]);
+    read_register(ADDR_SWAP_MAX, perf[3]);
+    read_register(ADDR_SWAPS, perf[4]);
+    read_register(ADDR_BLOCKS, perf[5]);
+    read_register(ADDR_ACTIVE, perf[6]);
+    read_register(ADDR_DATA_WAIT, perf[7]);
+    read_register(ADDR_SYMBOLS, perf[8]);
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] flags;
+    read_counters();
+    read_register(ADDR_ERROR, flags);
+    check(perf[1] == info[5], $sformatf("case %s: PERF_BR_SYMBOLS %0d, expected %0d", case_name, perf[1], info[5]));
+    check(perf[5] == info[6], $sformatf("case %s: PERF_BLOCKS %0d, expected %0d", case_name, perf[5], info[6]));
+    check(flags == info[7], $sformatf("case %s: ERROR %h, expected %h", case_name, flags, info[7]));
+    check(perf[4] == info[8], $sformatf("case %s: PERF_SWAPS %0d, expected %0d", case_name, perf[4], info[8]));
+    check(perf[8] == info[9], $sformatf("case %s: PERF_SYMBOLS %0d, expected %0d", case_name, perf[8], info[9]));
+    check(perf[0] >= 2 * perf[1], $sformatf("case %s: PERF_BR_CYCLES %0d under two cycles a symbol", case_name, perf[0]));
+    check(perf[2] <= perf[0], $sformatf("case %s: PERF_FWD_STALLS %0d above PERF_BR_CYCLES", case_name, perf[2]));
+    check(perf[4] == 0 ? perf[3] == 0 : perf[3] >= 38,
+          $sformatf("case %s: PERF_SWAP_MAX %0d with %0d swaps", case_name, perf[3], perf[4]));
+    check(perf[6] >= coef_total, $sformatf("case %s: PERF_ACTIVE %0d below the %0d coefficient beats", case_name, perf[6], coef_total));
+  endtask
+
+  task automatic finish_case(input bit counted);
+    longint cycles;
+    wait_streams();
+    cycles = cycle - case_start_cycle;
+    @(negedge clk);
+    stream_on = 1'b0;
+    wait_idle();
+    repeat (64) @(negedge clk);
+    if (counted)
+      check_counters();
+    $display("case %s: %0d commands, %0d tile words, %0d coefficient beats, %0d save beats in %0d cycles",
+             case_name, command_total, tile_total, coef_total, save_total, cycles);
+    if (coef_mismatches != 0 || save_mismatches != 0)
+      $display("case %s: %0d coefficient beats wrong in %0d of %0d blocks, %0d save beats wrong",
+               case_name, coef_mismatches, bad_blocks, block_count, save_mismatches);
+  endtask
+
+  task automatic wait_beats(input bit saves, input int target);
+    while ((saves ? save_count : coef_count) < target) begin
+      @(negedge clk);
+      if (quiet_cycles > QUIET_LIMIT)
+        stop_quiet_case();
+    end
+  endtask
+
+  function automatic string ratio(logic [31:0] numerator, logic [31:0] denominator);
+    return denominator == 0 ? "0.000" : $sformatf("%0.3f", real'(numerator) / real'(denominator));
+  endfunction
+
+  // sustained workload at full rate
+  task automatic test_workload();
+    load_case("workload");
+    bring_up(1'b1);
+    finish_case(1'b1);
+    check(perf[1] != 0, "workload decoded no base or range symbol");
+    $display("FIGURE cycles_per_symbol %s", ratio(perf[0], perf[1]));
+    $display("FIGURE class_swap_cycles %0d", perf[3]);
+    $display("FIGURE fwd_stalls %0d", perf[2]);
+    $display("FIGURE cycles_per_block %s", ratio(perf[6], perf[5]));
+    $display("workload: PERF_BR_CYCLES %0d PERF_BR_SYMBOLS %0d PERF_DATA_WAIT %0d PERF_SWAPS %0d PERF_ACTIVE %0d PERF_BLOCKS %0d",
+             perf[0], perf[1], perf[7], perf[4], perf[6], perf[5]);
+  endtask
+
+  // alternating luma and chroma classes
+  task automatic test_swap_alternate();
+    load_case("swap_alternate");
+    bring_up(1'b1);
+    finish_case(1'b1);
+    $display("FIGURE class_swap_cycles %0d", perf[3]);
+    $display("FIGURE cycles_per_block %s", ratio(perf[6], perf[5]));
+    $display("swap_alternate: %0d swaps, longest %0d cycles, %s cycles per block", perf[4], perf[3], ratio(perf[6], perf[5]));
+  endtask
+
+  // deferred-bit spill and overflow, Golomb length error
+  task automatic test_large_levels();
+    load_case("large_levels");
+    bring_up(1'b1);
+    finish_case(1'b1);
+    $display("large_levels: ERROR %h", info[7]);
+  endtask
+
+  // The first save is held back while the second tile loads and decodes, so
+  // the second load must go elsewhere and the second tile end must wait.
+  task automatic test_save_twice();
+    logic [31:0] status;
+    load_case("save_twice");
+    save_stall = 1'b1;
+    bring_up(1'b1);
+    while (coef_count < coef_total && quiet_cycles < 5000)
+      @(negedge clk);
+    check(coef_count == coef_total, $sformatf("save_twice: %0d of %0d coefficient beats while the save was held",
+                                              coef_count, coef_total));
+    repeat (500) @(negedge clk);
+    read_register(ADDR_STATUS, status);
+    check(status[2], $sformatf("save_twice: STATUS %h shows no save draining while cdf_out_ready is low", status));
+    check(save_count == 0, "save_twice: a save beat moved while cdf_out_ready was low");
+    $display("save_twice: coefficients done with the save held, %0d of %0d load beats taken", load_count, load_total);
+    save_stall = 1'b0;
+    finish_case(1'b1);
+  endtask
+
+  // error flags and their clearing
+  task automatic test_errors();
+    logic [31:0] expected;
+    load_case("errors");
+    bring_up(1'b1);
+    finish_case(1'b1);
+    expected = info[7];
+    check(expected != 0, "errors: the case expects no error flag");
+    write_register(ADDR_ERROR, 32'h0);
+    expect_register(ADDR_ERROR, expected, '1, "ERROR after a write of 0");
+    for (int bit_index = 0; bit_index < 6; bit_index++)
+      if (expected[bit_index]) begin
+        write_register(ADDR_ERROR, 32'h1 << bit_index);
+        expected[bit_index] = 1'b0;
+        expect_register(ADDR_ERROR, expected, '1, $sformatf("ERROR after clearing bit %0d", bit_index));
+      end
+    $display("errors: ERROR %h raised and cleared bit by bit", info[7]);
+  endtask
+
+  // hold the main reset, with the ring and the streams as a reset leaves them
+  task automatic halt_streams();
+    @(negedge clk);
+    stream_on = 1'b0;
+    monitor_on = 1'b0;
+  endtask
+
+  task automatic release_main_reset();
+    @(negedge clk);
+    stream_on = 1'b1;
+    monitor_on = 1'b1;
+    main_reset_request = 1'b0;
+    @(negedge clk);
+  endtask
+
+  // main reset alone in mid-tile and in mid-save
+  task automatic test_main_reset();
+    logic [31:0] result;
+    logic [47:0] received;
+    bit arrived;
+    bit error;
+    int checked;
+    int reset_beat;
+
+    // mid-tile, with a CONTROL write in flight
+    load_case("short_a");
+    bring_up(1'b1);
+    wait_beats(1'b0, coef_total / 2);
+    check(coef_count < coef_total, "main_reset: short_a has too few coefficient beats");
+    checked = main_reset_checked;
+    reset_at_handshake = 1'b1;
+    ring_queue.push_back(packet(KIND_WRITE, 5'd0, ADDR_CONTROL, 32'h0));
+    wait (rst_n == 1'b0);
+    reset_beat = coef_count;
+    halt_streams();
+    ring_receive(received, arrived);
+    check(arrived && received[47:46] == KIND_WRITE_RESPONSE && received[45] && received[39:32] == ADDR_CONTROL,
+          $sformatf("main_reset: write in flight at the reset ended with %h, expected an error response", received));
+    ring_access(KIND_READ, ADDR_ID, '0, result, error);
+    check(error, "main_reset: a read during the main reset was answered without an error");
+    check(rst_n == 1'b0, "main_reset: the reset ended before the ring accesses");
+
+    // Tile words wait at the port ahead of the tile start, which must not take them.
+    load_case("short_b");
+    command_hold = 40;
+    release_main_reset();
+    check(main_reset_checked - checked > 10, "main_reset: ports were not observed in reset");
+    $display("main_reset: mid-tile reset at coefficient beat %0d of short_a, ports low for %0d cycles, write in flight refused",
+             reset_beat, main_reset_checked - checked);
+    // the node answers with an error until its synchronized view of the reset has cleared
+    repeat (6) @(negedge ring_clk);
+    expect_register(ADDR_CONTROL, 32'h1, '1, "CONTROL after the main reset");
+    finish_case(1'b1);
+
+    // Mid-save, a reset of about ten cycles with a CONTROL write in flight.
+    // The node may miss so short a reset, so the main side must refuse the
+    // request that is still raised when the reset ends.
+    start_case("short_a", 1'b1);
+    if (save_total == 0) begin
+      fail("main_reset: short_a has no save");
+      finish_run();
+    end
+    wait_beats(1'b1, save_total / 2);
+    checked = main_reset_checked;
+    reset_at_handshake = 1'b1;
+    ring_queue.push_back(packet(KIND_WRITE, 5'd0, ADDR_CONTROL, 32'h0));
+    wait (rst_n == 1'b0);
+    reset_beat = save_count;
+    check(save_count < save_total, "main_reset: the save of short_a ended before the reset");
+    halt_streams();
+    repeat (8) @(negedge clk);
+    load_case("short_b");
+    release_main_reset();
+    ring_receive(received, arrived);
+    check(arrived && received[47:46] == KIND_WRITE_RESPONSE && received[45] && received[39:32] == ADDR_CONTROL,
+          $sformatf("main_reset: write in flight at a short reset ended with %h, expected an error response", received));
+    $display("main_reset: mid-save reset at save beat %0d of short_a, ports low for %0d cycles, write in flight refused",
+             reset_beat, main_reset_checked - checked);
+    repeat (6) @(negedge ring_clk);
+    expect_register(ADDR_CONTROL, 32'h1, '1, "CONTROL after a short reset with a write in flight");
+    finish_case(1'b1);
+  endtask
+
+  // ring reset alone in mid-traffic, with a read crossing
+  task automatic test_ring_reset();
+    logic [47:0] received;
+    bit arrived;
+    int taken;
+    int beats;
+    int checked;
+    load_case("short_a");
+    bring_up(1'b1);
+    wait_beats(1'b0, coef_total / 3);
+    @(negedge ring_clk);
+    taken = ring_taken;
+    ring_queue.push_back(packet(KIND_READ, 5'd0, ADDR_SYMBOLS, '0));
+    while (ring_taken == taken)
+      @(negedge ring_clk);
+    ring_reset_request = 1'b1;
+    @(negedge ring_clk);
+    ring_on = 1'b0;
+    ring_listen = 1'b0;
+    ring_responses.delete();
+    beats = coef_count;
+    checked = ring_reset_checked;
+    repeat (8) @(negedge ring_clk);
+    check(coef_count > beats || coef_count == coef_total, "ring_reset: decoding stopped during the ring reset");
+    ring_on = 1'b1;
+    ring_listen = 1'b1;
+    ring_queue.push_back(packet(KIND_READ, 5'd0, ADDR_ID, '0));
+    ring_reset_request = 1'b0;
+    ring_receive(received, arrived);
+    check(arrived && received == {KIND_READ_RESPONSE, 1'b0, 5'd0, ADDR_ID, ID_VALUE},
+          $sformatf("ring_reset: first packet after the ring reset is %h, expected the ID response", received));
+    $display("ring_reset: %0d coefficient beats moved in the ring reset, ring ports low for %0d cycles",
+             coef_count - beats, ring_reset_checked - checked);
+    finish_case(1'b1);
+    check_pass_through();
+  endtask
+
+  // register map and counter control
+  task automatic test_registers();
+    bring_up(1'b0);
+    expect_register(ADDR_STATUS, 32'h0000_0008, 32'h0000_070f, "STATUS after reset");
+    expect_register(ADDR_CONTROL, 32'h1, '1, "CONTROL after reset");
+    expect_register(ADDR_ERROR, 32'h0, '1, "ERROR after reset");
+    for (int address = 'h10; address <= 'h18; address++)
+      expect_register(8'(address), 32'h0, '1, "counter after reset");
+
+    // unmapped and read-only
+    expect_refused(KIND_READ, 8'h04, "read of an unmapped address");
+    expect_refused(KIND_READ, 8'h0f, "read of an unmapped address");
+    expect_refused(KIND_READ, 8'h19, "read of an unmapped address");
+    expect_refused(KIND_READ, 8'hff, "read of an unmapped address");
+    expect_refused(KIND_WRITE, 8'h04, "write of an unmapped address");
+    expect_refused(KIND_WRITE, 8'h80, "write of an unmapped address");
+    expect_refused(KIND_WRITE, ADDR_ID, "write of ID");
+    expect_refused(KIND_WRITE, ADDR_STATUS, "write of STATUS");
+    for (int address = 'h10; address <= 'h18; address++)
+      expect_refused(KIND_WRITE, 8'(address), "write of a counter");
+    expect_register(ADDR_ID, ID_VALUE, '1, "ID after a write");
+
+    // counting off
+    write_register(ADDR_CONTROL, 32'h2);
+    expect_register(ADDR_CONTROL, 32'h0, '1, "CONTROL after a write of 2");
+    start_case("eob_sizes", 1'b0);
+    finish_case(1'b0);
+    for (int address = 'h10; address <= 'h18; address++)
+      expect_register(8'(address), 32'h0, '1, "counter with count_enable clear");
+    expect_register(ADDR_ERROR, info[7], '1, "ERROR after eob_sizes");
+
+    // counting on
+    write_register(ADDR_CONTROL, 32'h1);
+    write_register(ADDR_ERROR, ERROR_FLAGS);
+    start_case("eob_sizes", 1'b0);
+    finish_case(1'b1);
+    check(perf[0] != 0 && perf[6] != 0, "registers: PERF_BR_CYCLES or PERF_ACTIVE did not count");
+
+    // clear
+    write_register(ADDR_CONTROL, 32'h3);
+    expect_register(ADDR_CONTROL, 32'h1, '1, "CONTROL after a write of 3");
+    for (int address = 'h10; address <= 'h18; address++)
+      expect_register(8'(address), 32'h0, '1, "counter after count_clear");
+
+    check_pass_through();
+    $display("registers: map, refusals, count_enable, count_clear and pass-through checked");
+  endtask
+
+  // random gaps on the inputs and random ready on the outputs
+  task automatic test_stress();
+    string names [2];
+    if (seed % 2 == 1) begin
+      names[0] = "short_a";
+      names[1] = "save_twice";
+    end else begin
+      names[0] = "swap_alternate";
+      names[1] = "short_b";
+    end
+    gap_percent = 20 + int'(next_random() % 40);
+    pause_percent = 1;
+    ready_percent = 50;
+    ring_ready_percent = 60;
+    $display("stress: seed %0d, %0d%% valid gaps and pauses of 20 to 219 cycles, ready at random in half the cycles", seed, gap_percent);
+    load_case(names[0]);
+    bring_up(1'b1);
+    finish_case(1'b1);
+    gap_percent = 20 + int'(next_random() % 40);
+    start_case(names[1], 1'b1);
+    finish_case(1'b1);
+  endtask
+
+  initial begin : main_sequence
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", clk_period));
+    void'($value$plusargs("ring_period_ns=%f", ring_period));
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    random_state = random_state ^ (32'(seed) * 32'h9e37_79b9);
+    if (random_state == 0)
+      random_state = 32'h1;
+    $display("run %s: clk %0.3f ns, ring_clk %0.3f ns", test_name, clk_period, ring_period);
+
+    fork
+      forever #(clk_period / 2.0) clk = ~clk;
+      begin
+        #(ring_phase);
+        forever #(ring_period / 2.0) ring_clk = ~ring_clk;
+      end
+      begin
+        #(watchdog_us * 1000.0);
+        report_streams("watchdog");
+        fail($sformatf("watchdog: run not finished after %0.1f us", watchdog_us));
+        finish_run();
+      end
+    join_none
+
+    case (test_name)
+      "workload": test_workload();
+      "swap_alternate": test_swap_alternate();
+      "large_levels": test_large_levels();
+      "save_twice": test_save_twice();
+      "errors": test_errors();
+      "main_reset": test_main_reset();
+      "ring_reset": test_ring_reset();
+      "registers": test_registers();
+      "stress": test_stress();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
