@@ -478,9 +478,16 @@ module cdec_base_range
 
   logic [63:0] lm_merged;
 
+  // Write the lane under a compare per lane. A variable part-select here
+  // becomes a select with a negative offset in the Yosys netlist, which
+  // the netlist simulation in Verilator evaluates wrongly.
   always_comb begin
     lm_merged = lm_fresh ? lm_rdata : lm_word;
-    lm_merged[8*cur_pos[2:0] +: 8] = {4'd0, level_new};
+    for (int lane = 0; lane < 8; lane++) begin
+      if (cur_pos[2:0] == 3'(lane)) begin
+        lm_merged[8*lane +: 8] = {4'd0, level_new};
+      end
+    end
   end
 
   always_comb begin
