@@ -356,6 +356,16 @@ being decoded, its candidate contexts differ only in the clipped neighbor sum,
 so there are at most three, and their CDFs are read ahead. A level that has
 reached neither the window nor the forwarding registers stalls the pass.
 
+``LOOKAHEAD`` is 2. The context unit costs about 375 cells a position of
+look-ahead (5,516 cells at 2, 6,268 at 4 and 6,867 at 6 at synthesis), and at
+depth 4 the block placed at 48,182 standard cells before the clock tree and
+hold repair, which add several thousand more. Depth 2 therefore comes nearest
+to the planned 50,000 placed cells. In this design the depth sets only how
+early neighbor sums are fetched: each queue entry takes its sums from the
+three-line window when it enters and receives every later level by
+forwarding, so the workload decodes with no forwarding stall at any depth
+from 2 to 6.
+
 Units
 -----
 

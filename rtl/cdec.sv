@@ -2,7 +2,7 @@
 module cdec
   import cdec_pkg::*;
 #(
-  parameter int LOOKAHEAD = 4
+  parameter int LOOKAHEAD = 2
 ) (
   input  logic        clk,
   input  logic        rst_n,
