@@ -70,7 +70,8 @@
       "+test=ring_reset",
       "+test=registers",
       "+test=stress +seed=1",
-      "+test=stress +seed=2 +ring_period_ns=9.93"
+      "+test=stress +seed=2 +ring_period_ns=9.93",
+      "+test=corners"
     ]
   },
   "spec": "doc/spec.rst",

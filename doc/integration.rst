@@ -26,7 +26,8 @@ Streams and resets
   tile. The image can be sent as soon as the block takes it, ahead of the tile
   start.
 * After a main reset of ``cdec`` the tile DMA, the block-syntax decoder, the
-  inverse transform and the far end of the CDF save must restart too: the
+  inverse transform, the CDF load source and the far end of the CDF save must
+  restart too: the
   block takes no tile word before a tile start and drops any save in progress.
 * A reset of ``ring_clk``'s domain alone leaves decoding running. The ring
   master must retry an access whose response was lost.

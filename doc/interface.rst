@@ -205,8 +205,9 @@ A reset of the main domain alone clears the decoder, the command queue, the
 counters and ``ERROR``, and empties both store regions. Any save in progress
 is abandoned. Afterwards the block takes no tile word before a tile start,
 and counts tile words against the tile's length. The tile DMA, the
-block-syntax decoder, the inverse transform and the far end of the CDF save
-must restart with that reset. During the reset ``cmd_ready``, ``tile_ready``
+block-syntax decoder, the inverse transform, the CDF load source (a fresh
+848-beat image is needed) and the far end of the CDF save must restart with
+that reset. During the reset ``cmd_ready``, ``tile_ready``
 and ``cdf_in_ready`` are low and ``coef_valid`` and ``cdf_out_valid`` are low.
 The ring node keeps passing packets and answers each request for this node
 with an error. A request already handed to the main domain when its reset

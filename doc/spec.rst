@@ -206,7 +206,8 @@ tile's length it reads zeros and takes no tile word.
 A bypass bit is a symbol with the fixed two-symbol CDF ``{1 << 14, 1 << 15}``,
 which is not adapted.
 
-An adaptive CDF of N symbols holds ``cdf[0 .. N-2]`` (15 bits each, increasing)
+An adaptive CDF of N symbols holds ``cdf[0 .. N-2]`` (15 bits each,
+non-decreasing, since adaptation can make neighbors equal)
 and a counter ``count`` (0 to 32). After each decode::
 
     rate = 3 + (count > 15) + (count > 31) + min(floor(log2(N)), 2)

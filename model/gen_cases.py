@@ -58,11 +58,24 @@ def random_cdf(rng, n, skew):
     return values
 
 
-def cdf_image(rng):
+def crowded_cdf(rng, n):
+    """Increasing CDF packed into the top or the bottom 64 of the scale. Every
+    symbol between the packed values then gets the decoder's smallest interval
+    of 4, and decoding one renormalizes by 13 bits."""
+    step = 63 // n
+    if rng.random() < 0.5:
+        return [model.PROB_TOP - 63 + step * (i + 1) for i in range(n - 1)]
+    return [1 + step * i for i in range(n - 1)]
+
+
+def cdf_image(rng, crowded=0.0):
     region = model.CdfRegion()
     for slot in model.all_slots():
         n = model.slot_symbols(slot)
         if n is None:
+            continue
+        if crowded and rng.random() < crowded:
+            region.write(slot, crowded_cdf(rng, n), 0)
             continue
         skew = 1.0 + 6.0 * rng.random() if n == 4 else 1.0 + 2.0 * rng.random()
         region.write(slot, random_cdf(rng, n, skew), 0)
@@ -171,8 +184,8 @@ class Case:
         self.rng = random.Random(seed)
         self.steps = []
 
-    def start(self, qctx=0, junk=0):
-        self.steps.append(("start", qctx, junk))
+    def start(self, qctx=0, junk=0, crowded=0.0):
+        self.steps.append(("start", qctx, junk, crowded))
 
     def block(self, spec):
         self.steps.append(("block", spec))
@@ -199,7 +212,7 @@ def encode_case(case):
         kind = step[0]
         if kind == "start":
             tile_qctx, junk = step[1], step[2]
-            image = cdf_image(case.rng)
+            image = cdf_image(case.rng, step[3])
             cdf_beats += image
             writer = encoder.BlockWriter(encoder.Encoder(), model.CdfRegion(image))
             start_index = len(commands)
@@ -425,6 +438,56 @@ def case_eob_sizes():
     return case
 
 
+def case_crowded_cdfs():
+    case = Case("crowded_cdfs", 909)
+    rng = case.rng
+    for tile in range(3):
+        case.start(tile, crowded=(1.0, 0.7, 0.3)[tile])
+        for _ in range(10):
+            tx_size = rng.choice((0, 1, 2, 5, 6, 7, 8, 13, 14))
+            profile = rng.choice(("medium", "dense", "large"))
+            case.block(make_block(rng, tx_size, rng.choice(CLASSES), rng.randrange(2), tile, "medium", profile))
+        case.end(save=tile == 2)
+    return case
+
+
+def case_shared_words():
+    case = Case("shared_words", 1010)
+    rng = case.rng
+
+    # Short blocks back to back on the DC-sign words of both plane types,
+    # saved from the first region and then from the second
+    for tile in range(2):
+        case.start(tile)
+        for index in range(24):
+            tx_size = rng.choice((0, 0, 5, 6, 1))
+            ptype = (1, 1, 0)[index % 3]
+            cw, ch = model.coded_size(tx_size)
+            eob = rng.choice((1, 1, 2, 3, cw * ch // 4))
+            spec = make_block(rng, tx_size, rng.choice(CLASSES), ptype, tile, None, "medium", eob=eob)
+            spec.dc_ctx = (index // 3 + index) % 3
+            case.block(spec)
+            if index % 4 == 3:
+                case.raw(block_command(rng.choice((0, 1, 5)), 0, ptype, tile, 3))
+            elif index % 4 == 1:
+                case.raw(block_command(rng.randrange(19, 32), 0, ptype, tile, spec.dc_ctx))
+        case.end(save=True)
+
+    # Tiles that end on a short luma block, so that the next load follows its
+    # shared-context write-back closely
+    for tile in range(10):
+        case.start(tile & 3)
+        for index in range(tile % 3 + 1):
+            tx_size = rng.choice((0, 1, 5, 6))
+            ptype = 0 if index == tile % 3 else rng.randrange(2)
+            spec = make_block(rng, tx_size, rng.choice(CLASSES), ptype, tile & 3, None, "medium", eob=rng.randint(1, 4))
+            case.block(spec)
+        case.end(save=tile == 9)
+        if tile < 9:
+            case.raw(block_command(rng.choice((0, 1, 2, 3, 4)), 0, tile & 1, 0, tile % 3))
+    return case
+
+
 def all_cases():
     return [
         case_workload(),
@@ -435,6 +498,8 @@ def all_cases():
         case_short("short_a", 707, (0, 1, 5)),
         case_short("short_b", 808, (6, 0, 13, 1)),
         case_eob_sizes(),
+        case_crowded_cdfs(),
+        case_shared_words(),
     ]
 
 

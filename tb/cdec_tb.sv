@@ -161,6 +161,7 @@ module cdec_tb;
   int load_allowance [COMMAND_LIMIT + 1];
   int block_count = 0;
   bit tile_open_at_end = 1'b0;
+  bit shared_bank_swap = 1'b0;
   string case_name = "";
 
   // stream state, changed by the test only at a falling edge
@@ -174,6 +175,10 @@ module cdec_tb;
   int tile_pause = 0;
   int load_pause = 0;
   int ready_percent = 100;
+  bit load_steady = 1'b0;
+  bit commands_after_load = 1'b0;
+  int hold_percent = 0;
+  int coef_hold = 0;
   int command_total = 0;
   int tile_total = 0;
   int load_total = 0;
@@ -250,6 +255,7 @@ module cdec_tb;
     int tiles;
     int swaps;
     int current_class;
+    int next_class;
     logic [47:0] word;
     open = 1'b0;
     beats = 0;
@@ -257,6 +263,7 @@ module cdec_tb;
     tiles = 0;
     swaps = 0;
     current_class = -1;
+    shared_bank_swap = 1'b0;
     block_count = 0;
     word_allowance[0] = 0;
     load_allowance[0] = IMAGE_BEATS;
@@ -267,9 +274,12 @@ module cdec_tb;
       case (word[47:45])
         3'd0: begin
           if (open && word[44:40] <= 5'd18 && word[32:31] != 2'd3) begin
-            if (size_class(int'(word[44:40])) * 2 + int'(word[35]) != current_class) begin
+            next_class = size_class(int'(word[44:40])) * 2 + int'(word[35]);
+            if (next_class != current_class) begin
               swaps++;
-              current_class = size_class(int'(word[44:40])) * 2 + int'(word[35]);
+              if (current_class >= 0 && current_class % 2 == next_class % 2)
+                shared_bank_swap = 1'b1;
+              current_class = next_class;
             end
             block_first_beat[block_count] = beats;
             block_count++;
@@ -385,7 +395,8 @@ module cdec_tb;
         command_pause--;
       else if (chance(pause_percent))
         command_pause = 20 + int'(next_random() % 200);
-      if (command_count < command_total && command_hold == 0 && command_pause == 0 && !chance(gap_percent)) begin
+      if (command_count < command_total && command_hold == 0 && command_pause == 0 && !chance(gap_percent)
+          && (!commands_after_load || load_count >= load_allowance[command_count] || load_count >= load_total)) begin
         cmd_valid <= 1'b1;
         cmd_data <= command_words[command_count];
       end else
@@ -426,9 +437,9 @@ module cdec_tb;
     else if (!cdf_in_valid || cdf_in_ready) begin
       if (load_pause > 0)
         load_pause--;
-      else if (chance(pause_percent))
+      else if (!load_steady && chance(pause_percent))
         load_pause = 20 + int'(next_random() % 200);
-      if (load_count < load_total && load_pause == 0 && !chance(gap_percent)) begin
+      if (load_count < load_total && load_pause == 0 && (load_steady || !chance(gap_percent))) begin
         cdf_in_valid <= 1'b1;
         cdf_in_data <= load_beats[load_count];
       end else
@@ -461,7 +472,11 @@ module cdec_tb;
       coef_waiting_data <= coef_data;
     end else
       coef_waiting <= 1'b0;
-    coef_ready <= monitor_on && chance(ready_percent);
+    if (coef_hold > 0)
+      coef_hold--;
+    else if (hold_percent > 0 && chance(hold_percent))
+      coef_hold = 1 + int'(next_random() % 40);
+    coef_ready <= monitor_on && coef_hold == 0 && chance(ready_percent);
 
     // CDF save
     if (monitor_on && rst_n && rst_n_last) begin
@@ -739,8 +754,14 @@ module cdec_tb;
     read_register(ADDR_SYMBOLS, perf[8]);
   endtask
 
+  // A swap makes 38 reload requests, one a cycle, and 38 write-back requests
+  // as well on the same bank when the plane type stays. The last reload word
+  // reaches the manager's register a cycle after its request and is written
+  // into the register files in the cycle after that.
   task automatic check_counters();
     logic [31:0] flags;
+    int swap_floor;
+    swap_floor = (shared_bank_swap ? 76 : 38) + 2;
     read_counters();
     read_register(ADDR_ERROR, flags);
     check(perf[1] == info[5], $sformatf("case %s: PERF_BR_SYMBOLS %0d, expected %0d", case_name, perf[1], info[5]));
@@ -750,8 +771,8 @@ module cdec_tb;
     check(perf[8] == info[9], $sformatf("case %s: PERF_SYMBOLS %0d, expected %0d", case_name, perf[8], info[9]));
     check(perf[0] >= 2 * perf[1], $sformatf("case %s: PERF_BR_CYCLES %0d under two cycles a symbol", case_name, perf[0]));
     check(perf[2] <= perf[0], $sformatf("case %s: PERF_FWD_STALLS %0d above PERF_BR_CYCLES", case_name, perf[2]));
-    check(perf[4] == 0 ? perf[3] == 0 : perf[3] >= 38,
-          $sformatf("case %s: PERF_SWAP_MAX %0d with %0d swaps", case_name, perf[3], perf[4]));
+    check(perf[4] == 0 ? perf[3] == 0 : perf[3] >= swap_floor,
+          $sformatf("case %s: PERF_SWAP_MAX %0d with %0d swaps, expected at least %0d", case_name, perf[3], perf[4], swap_floor));
     check(perf[6] >= coef_total, $sformatf("case %s: PERF_ACTIVE %0d below the %0d coefficient beats", case_name, perf[6], coef_total));
   endtask
 
@@ -763,8 +784,11 @@ module cdec_tb;
     stream_on = 1'b0;
     wait_idle();
     repeat (64) @(negedge clk);
-    if (counted)
+    if (counted) begin
       check_counters();
+      $display("case %s: counters 0x10 to 0x18 read %0d %0d %0d %0d %0d %0d %0d %0d %0d", case_name, perf[0], perf[1], perf[2], perf[3],
+               perf[4], perf[5], perf[6], perf[7], perf[8]);
+    end
     $display("case %s: %0d commands, %0d tile words, %0d coefficient beats, %0d save beats in %0d cycles",
              case_name, command_total, tile_total, coef_total, save_total, cycles);
     if (coef_mismatches != 0 || save_mismatches != 0)
@@ -830,8 +854,22 @@ module cdec_tb;
     repeat (500) @(negedge clk);
     read_register(ADDR_STATUS, status);
     check(status[2], $sformatf("save_twice: STATUS %h shows no save draining while cdf_out_ready is low", status));
+    check(!status[3], $sformatf("save_twice: STATUS %h shows idle while save beats wait at cdf_out", status));
     check(save_count == 0, "save_twice: a save beat moved while cdf_out_ready was low");
     $display("save_twice: coefficients done with the save held, %0d of %0d load beats taken", load_count, load_total);
+    save_stall = 1'b0;
+
+    // Hold the second save once every command has gone, so that the save is
+    // the only work left in flight.
+    wait_beats(1'b1, IMAGE_BEATS + 16);
+    save_stall = 1'b1;
+    while (command_count < command_total && quiet_cycles < 5000)
+      @(negedge clk);
+    repeat (500) @(negedge clk);
+    read_register(ADDR_STATUS, status);
+    check(save_count < save_total, "save_twice: the second save ended while cdf_out_ready was low");
+    check(status[2] && !status[3] && !status[1] && status[10:8] == 3'd0,
+          $sformatf("save_twice: STATUS %h with only the second save left, expected save draining and not idle", status));
     save_stall = 1'b0;
     finish_case(1'b1);
   endtask
@@ -1046,6 +1084,25 @@ module cdec_tb;
     finish_case(1'b1);
   endtask
 
+  // Crowded CDFs, then shared words and dropped blocks in saved tiles. Load
+  // beats come at full rate, and the commands of a tile wait for its load.
+  // The other streams gap, and coef_ready drops for runs of up to 40 cycles.
+  task automatic test_corners();
+    gap_percent = 30;
+    pause_percent = 1;
+    ready_percent = 70;
+    hold_percent = 3;
+    load_steady = 1'b1;
+    commands_after_load = 1'b1;
+    load_case("crowded_cdfs");
+    bring_up(1'b1);
+    finish_case(1'b1);
+    start_case("shared_words", 1'b1);
+    finish_case(1'b1);
+    start_case("large_levels", 1'b1);
+    finish_case(1'b1);
+  endtask
+
   initial begin : main_sequence
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1081,6 +1138,7 @@ module cdec_tb;
       "ring_reset": test_ring_reset();
       "registers": test_registers();
       "stress": test_stress();
+      "corners": test_corners();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
