@@ -1,11 +1,7 @@
-# Holds a placed database and the flow's settings to the floorplan and scan
-# targets. Run from the repository root:
+# Floorplan and scan targets on a placed database (make check-floorplan)
 #
-#   openroad -no_init -exit scripts/check_floorplan.tcl
-#
-# with PLACED_ODB and FLOORPLAN_ODB (the database right after the floorplan
-# step) and the flow's MIN_ROUTING_LAYER and MAX_ROUTING_LAYER in the
-# environment. It prints a line for each target and exits 1 if any fails.
+# Needs PLACED_ODB, FLOORPLAN_ODB (the database right after the floorplan
+# step), MIN_ROUTING_LAYER and MAX_ROUTING_LAYER in the environment.
 
 set failures 0
 proc verdict {ok target detail} {

@@ -1,0 +1,157 @@
+# Soure-CDEC build
+
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+INCLUDE_DIRS ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"]))')
+
+RESULTS := build/flow/results/asap7/cdec/base
+REPORTS := build/flow/reports/asap7/cdec/base
+LOGS := build/flow/logs/asap7/cdec/base
+STAGE := flow/stage.sh
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk
+
+# The platform's DONT_USE_CELLS is replaced here, on the command line. DFFHQx4
+# has no scan twin, so flops map to DFFHQN and are swapped for SDFH later.
+# Synthesis maps to LVT alone, and SLVT comes only from timing repair.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+DONT_USE_SYNTH := $(DONT_USE) *_ASAP7_75t_SL
+
+TOOLS := build/flow/tools.txt
+SDC := constraints/cdec_flow.sdc constraints/cdec_func.sdc
+
+.PHONY: all tech tech-check synth floorplan place report-place check-floorplan check-floorplan-fault ci clean-flow \
+  cts grt route finish eco views report-cts report-grt report-route signoff
+
+all: place
+
+# technology set-up
+$(TOOLS): FORCE
+	@mkdir -p $(dir $@)
+	@{ openroad -version; yosys -V; find $(FLOW_HOME)/scripts $(FLOW_HOME)/platforms/asap7 -type f -printf '%P %s\n' | sort; } > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+tech: $(TOOLS)
+	@$(STAGE) tech - flow/tech.sh $(TOOLS) -- bash flow/tech.sh build/flow/platform/asap7
+
+tech-check: tech
+	bash flow/tech_check.sh build/flow/platform/asap7 build/flow/tech_check
+
+# synthesis: Yosys from the RTL, then the netlist with the flow's constraints
+synth: tech
+	@$(STAGE) yosys tech flow/config.mk@common flow/config.mk@synthesis $(RTL) -- \
+	  $(ORFS) DONT_USE_CELLS='$(DONT_USE_SYNTH)' VERILOG_FILES='$(RTL)' VERILOG_INCLUDE_DIRS='$(INCLUDE_DIRS)' \
+	  clean_synth do-yosys-canonicalize do-yosys
+	@$(STAGE) synth yosys $(SDC) -- sh -c "cp constraints/cdec_flow.sdc $(RESULTS)/1_2_yosys.sdc && \
+	  $(ORFS) DONT_USE_CELLS='$(DONT_USE_SYNTH)' do-1_synth"
+	@grep -E "Chip area|cells$$" build/flow/reports/asap7/cdec/base/synth_stat.txt | tail -2
+
+# floorplan, macros, pins, keep-outs, reserved M7 tracks, power grid, scan flops
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/pins.tcl flow/scan_replace.tcl flow/macros.tcl flow/reserve_m7.tcl flow/pdn.tcl flow/pdn_stacks.tcl
+
+floorplan: synth
+	@$(STAGE) floorplan synth flow/config.mk@floorplan $(FLOORPLAN_SCRIPTS) -- \
+	  $(ORFS) DONT_USE_CELLS='$(DONT_USE)' clean_floorplan do-floorplan
+
+# placement and scan stitching
+PLACE_SCRIPTS := flow/scan_stitch.tcl flow/place_repair.tcl flow/place_connect.tcl
+
+place: floorplan
+	@$(STAGE) place floorplan flow/config.mk@placement $(PLACE_SCRIPTS) -- \
+	  $(ORFS) DONT_USE_CELLS='$(DONT_USE)' clean_place do-place
+	@$(STAGE) place-check place flow/check_place.tcl $(SDC) -- $(call orfs_run,flow/check_place.tcl,3_place.odb,place_check.txt)
+	@cat build/flow/place_check.txt
+	@$(MAKE) --no-print-directory report-place
+
+# placed timing at SS and FF with the functional constraints
+report-place:
+	@$(STAGE) report-place place flow/report_timing.tcl $(SDC) -- $(call orfs_run,flow/report_timing.tcl,3_place.odb,place_timing.txt)
+	@sed -n '1,/^worst paths/p' build/flow/place_timing.txt
+
+# clock tree, with SRAM clocks on register leaves and repair at SS and FF
+CTS_SCRIPTS := flow/parasitics.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/delay_cells.tcl
+
+cts: place
+	@$(STAGE) cts place 'flow/config.mk@clock tree' $(CTS_SCRIPTS) $(SDC) -- \
+	  $(ORFS) DONT_USE_CELLS='$(DONT_USE)' clean_cts do-cts
+	@$(MAKE) --no-print-directory report-cts
+
+report-cts:
+	@$(STAGE) report-cts cts flow/report_timing.tcl $(SDC) -- $(call orfs_run,flow/report_timing.tcl,4_cts.odb,cts_timing.txt)
+	@cat $(REPORTS)/4_clocks.txt
+	@sed -n '1,/^worst paths/p' build/flow/cts_timing.txt
+
+# global route with antenna repair, timing repair on its parasitics
+grt: cts
+	@$(STAGE) grt cts flow/config.mk@routing flow/grt_pre.tcl -- \
+	  $(ORFS) DONT_USE_CELLS='$(DONT_USE)' clean_route do-grt
+	@$(MAKE) --no-print-directory report-grt
+
+report-grt:
+	@grep -E "^\[INFO GRT-0(096|101|102|103)\]|Total|overflow" $(LOGS)/5_1_grt.log | tail -20
+	@$(STAGE) report-grt grt flow/report_timing.tcl $(SDC) -- $(call orfs_run,flow/report_timing.tcl,5_1_grt.odb,grt_timing.txt)
+	@sed -n '1,/^worst paths/p' build/flow/grt_timing.txt
+
+# detailed route and fill cells
+route: grt
+	@$(STAGE) route grt flow/config.mk@routing -- \
+	  $(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# final database, netlist and GDS
+finish: route
+	@$(STAGE) finish route flow/config.mk@finishing -- \
+	  $(ORFS) DONT_USE_CELLS='$(DONT_USE)' clean_finish do-finish do-gds
+
+# ECO on the final database. It reads the sign-off run's SPEF when there is
+# one, and passes the database through when nothing fails.
+ECO_SPEF ?= build/signoff_full/parasitics
+
+eco: finish
+	@$(STAGE) eco finish flow/eco.tcl flow/delay_cells.tcl flow/eco_gds.mk $(wildcard $(ECO_SPEF)/*.spef) -- sh -c " \
+	  $(ORFS) ECO_SPEF_DIR=$(ECO_SPEF) DONT_USE_CELLS='$(DONT_USE)' CDEC_REPORT=build/flow/eco.txt \
+	    RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_eco run >/dev/null && \
+	  if grep -q 'database changed' build/flow/eco.txt; then \
+	    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/eco_gds.mk DESIGN_CONFIG=flow/config.mk do-eco-gds; \
+	  else cp $(RESULTS)/6_final.gds $(RESULTS)/7_eco.gds; fi"
+	@cat build/flow/eco.txt
+
+# hand-off views under build/views, each Liberty in a session of one corner
+VIEWS := build/views
+
+views: eco
+	@$(STAGE) views eco flow/views.tcl flow/views.sh constraints/cdec_func.sdc constraints/cdec_shift.sdc -- \
+	  bash flow/views.sh $(VIEWS)
+
+# An own script in the flow's environment, on a database of RESULTS: ORFS's run
+# target hides the exit code, so the script's report must exist and pass.
+orfs_run = sh -c "rm -f build/flow/$(3); \
+  $(ORFS) DONT_USE_CELLS='$(DONT_USE)' CDEC_DB=$(2) CDEC_REPORT=build/flow/$(3) \
+  RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(basename $(3)) run >/dev/null; \
+  test -s build/flow/$(3) && ! grep -q '^FAIL' build/flow/$(3)"
+
+# floorplan and scan targets on the placed database
+ROUTING_LAYERS = $(shell $(ORFS) print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER | sed 's/: /=/')
+CHECK_FLOORPLAN = env $(ROUTING_LAYERS) FLOORPLAN_ODB=$(RESULTS)/2_1_floorplan.odb \
+  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+check-floorplan:
+	PLACED_ODB=$(RESULTS)/3_place.odb $(CHECK_FLOORPLAN)
+
+# The same check must fail, by its own verdict, on a copy with a pin moved and
+# a channel blockage removed.
+check-floorplan-fault:
+	DAMAGE_FROM=$(RESULTS)/3_place.odb DAMAGE_TO=build/flow/damaged.odb \
+	  openroad -no_init -no_splash -exit flow/damage_floorplan.tcl >/dev/null
+	-PLACED_ODB=build/flow/damaged.odb $(CHECK_FLOORPLAN) > build/flow/check_floorplan_fault.txt 2>&1
+	@grep -E "^FAIL|^check_floorplan" build/flow/check_floorplan_fault.txt
+	@grep -q "^check_floorplan: FAIL" build/flow/check_floorplan_fault.txt
+
+# CI: function checks, the flow through placement, early sign-off, floorplan check
+ci:
+	bash flow/ci.sh
+
+clean-flow:
+	rm -rf build/flow/results build/flow/logs build/flow/reports build/flow/objects build/flow/stamps
+
+FORCE:

@@ -1,0 +1,67 @@
+# Soure-CDEC settings for OpenROAD-flow-scripts
+
+# common
+CDEC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export CDEC_ROOT
+
+export DESIGN_NAME = cdec
+export PLATFORM = asap7
+export PLATFORM_DIR = $(CDEC_ROOT)/build/flow/platform/asap7
+export WORK_HOME = $(CDEC_ROOT)/build/flow
+
+export NUM_CORES = 8
+export SDC_FILE = $(CDEC_ROOT)/constraints/cdec_flow.sdc
+
+export CDEC_MACROS = fakeram_256x64 fakeregfile_64x64 fakeram7_128x64 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach macro,$(CDEC_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(CDEC_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+# The SRAM views are typical only, so the same files serve both corners.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export ASAP7_USE_VT = LVT SLVT
+export GDS_ALLOW_EMPTY = fake.*
+export SKIP_REPORT_METRICS = 1
+
+# synthesis
+export CORNER = WC
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_REPEATABLE_BUILD = 1
+export ABC_CLOCK_PERIOD_IN_PS = 1250
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(CDEC_ROOT)/flow/floorplan.tcl
+export FOOTPRINT_TCL = $(CDEC_ROOT)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(CDEC_ROOT)/flow/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(CDEC_ROOT)/flow/macros.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PRE_PDN_TCL = $(CDEC_ROOT)/flow/reserve_m7.tcl
+export PDN_TCL = $(CDEC_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(CDEC_ROOT)/flow/pdn_stacks.tcl
+
+# placement
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(CDEC_ROOT)/flow/scan_stitch.tcl
+export POST_RESIZE_TCL = $(CDEC_ROOT)/flow/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(CDEC_ROOT)/flow/place_connect.tcl
+# clock tree
+# The tree is built from BUFx12 with clock gates balanced against free
+# branches. Timing repair runs in POST_CTS_TCL, after the constraints are
+# read again with the tree in place.
+export LAYER_PARASITICS_FILE = $(CDEC_ROOT)/flow/parasitics.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(CDEC_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL = $(CDEC_ROOT)/flow/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 5
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(CDEC_ROOT)/flow/grt_pre.tcl
+
+# finishing
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

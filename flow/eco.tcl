@@ -1,0 +1,140 @@
+# ECO on the routed database: timing at SS and FF, then setup, hold and slew
+# repair with incremental routing. With nothing to fix, the database passes
+# through unchanged.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set report [open $::env(CDEC_REPORT) w]
+
+# parasitics
+# Sign-off's own SPEF is preferred, one file for each corner. Without a
+# sign-off run the database is extracted here with the platform's rules.
+set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
+set spef_files [dict create slow [glob -nocomplain $spef_dir/SS*.spef] fast [glob -nocomplain $spef_dir/FF*.spef]]
+if {$spef_dir ne "" && [llength [dict get $spef_files slow]] == 1 && [llength [dict get $spef_files fast]] == 1} {
+  dict for {corner file} $spef_files {
+    read_spef -corner $corner $file
+  }
+  puts $report "parasitics: sign-off SPEF from $spef_dir"
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set own_spef $::env(OBJECTS_DIR)/7_eco_extracted.spef
+  write_spef $own_spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $own_spef
+  }
+  puts $report "parasitics: own extraction with the platform's rules (no sign-off SPEF in '$spef_dir')"
+}
+
+proc timing_figures {} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  return [list $setup $hold $slews $caps]
+}
+
+lassign [timing_figures] setup hold slews caps
+puts $report [format "before: setup WNS %.1f ps, hold WNS %.1f ps, slew violations %d, capacitance violations %d" \
+  $setup $hold $slews $caps]
+
+if {$setup >= 0 && $hold >= 0 && !$slews && !$caps} {
+  puts $report "eco: nothing to fix, database passed through"
+  close $report
+  orfs_write_db $::env(RESULTS_DIR)/7_eco.odb
+  exit
+}
+
+# snapshot of every instance
+# A net is rerouted when one of its instances is new, resized or moved.
+proc instance_states {} {
+  set states [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+set before [instance_states]
+
+# repairs
+source $::env(CDEC_ROOT)/flow/delay_cells.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+remove_fillers
+repair_design
+repair_timing -setup -setup_margin 5 -hold_margin 5 -verbose
+repair_timing -hold -setup_margin 5 -hold_margin 5 -verbose
+
+# Only new and resized cells move: the rest is locked around legalization.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# touched nets lose their wires
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach name [dict keys $before] {
+  if {[$block findInst $name] eq "NULL"} {
+    puts $report "removed instance $name"
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts $report "nets rerouted: [dict size $touched]"
+
+# incremental routing
+global_route -start_incremental
+global_route -end_incremental
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/7_eco.odb
+
+# The DEF for the GDS leaves out the routing obstructions, as the final stage's does.
+source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $::env(RESULTS_DIR)/7_eco.def
+
+# timing after the routing, from a fresh extraction
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set own_spef $::env(OBJECTS_DIR)/7_eco_after.spef
+write_spef $own_spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $own_spef
+}
+lassign [timing_figures] setup hold slews caps
+puts $report [format "after: setup WNS %.1f ps, hold WNS %.1f ps, slew violations %d, capacitance violations %d" \
+  $setup $hold $slews $caps]
+puts $report "eco: database changed"
+close $report

@@ -1,0 +1,2 @@
+# New buffers of placement and scan stitching join the supplies
+global_connect

@@ -1,0 +1,182 @@
+# Scan chains, stitched by location after global placement
+#
+# Chains 0 to 22 hold the clk registers, at most 1,000 each, and chain 23 the
+# ring_clk registers, so no chain needs a lockup latch. SDFH has only QN, so
+# each link inverts. No chain ends on a synchronizer's first stage, because
+# the scan output would then carry a metastable value.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# Registers reached from a clock port through buffers, inverters and clock gates.
+proc clock_domain {port} {
+  set flops {}
+  set visited {}
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $visited [$net getId]]} continue
+    dict set visited [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* [$master getName]] && $pin eq "CLK"} {
+        lappend flops $inst
+      } elseif {[string match ICG* [$master getName]] && $pin eq "CLK"} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {![$master isBlock] && ![$master isSequential]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $flops
+}
+
+# A first stage samples a register of the other domain or a reset pin in the
+# cone of its D input. Synchronous resets put a gate or two in front of D, so
+# the cone is followed through logic to a depth of four.
+proc first_stage {flop other_domain} {
+  set nets [list [[$flop findITerm D] getNet]]
+  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] in {rst_n ring_rst_n}} {
+          return 1
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set driver [$iterm getInst]
+        if {[dict exists $other_domain [$driver getName]]} {
+          return 1
+        }
+        if {[[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} continue
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
+}
+
+# Serpentine order over bands of the core, so that links stay short.
+proc by_location {flops band} {
+  set keyed {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set row [expr {$y / $band}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $flop]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+}
+
+proc driven_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "scan_link_[$inst getId]"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc stitch {chain flops} {
+  set block [ord::get_db_block]
+  [[lindex $flops 0] findITerm SI] connect [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  for {set index 1} {$index < [llength $flops]} {incr index} {
+    [[lindex $flops $index] findITerm SI] connect [driven_net [lindex $flops [expr {$index - 1}]] QN]
+  }
+
+  # The RTL ties the scan output low: drop the tie and drive the port from
+  # the last flop through a buffer of its own.
+  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  foreach iterm [$port_net getITerms] {
+    set tie [$iterm getInst]
+    $iterm disconnect
+    if {[string match TIE* [[$tie getMaster] getName]]} {
+      set used 0
+      foreach other [$tie getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          set used 1
+        }
+      }
+      if {!$used} {
+        odb::dbInst_destroy $tie
+      }
+    }
+  }
+  set last [lindex $flops end]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect [driven_net $last QN]
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation {*}[$last getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
+set main [clock_domain clk]
+set ring [clock_domain ring_clk]
+set all_scan 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr all_scan
+  }
+}
+if {[llength $main] + [llength $ring] != $all_scan} {
+  utl::error FLW 950 "[expr {$all_scan - [llength $main] - [llength $ring]}] scan flops are on neither clock"
+}
+
+set main_names {}
+foreach flop $main {
+  dict set main_names [$flop getName] 1
+}
+set ring_names {}
+foreach flop $ring {
+  dict set ring_names [$flop getName] 1
+}
+
+set main_chains 23
+set longest 1000
+set length [expr {([llength $main] + $main_chains - 1) / $main_chains}]
+if {$length > $longest} {
+  utl::error FLW 951 "[llength $main] clk flops need chains of $length, more than $longest"
+}
+
+set band [expr {10 * $dbu}]
+set ordered [by_location $main $band]
+for {set chain 0} {$chain < $main_chains} {incr chain} {
+  set flops [lrange $ordered [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+  set chains($chain) $flops
+}
+set chains(23) [by_location $ring $band]
+
+for {set chain 0} {$chain <= 23} {incr chain} {
+  set flops $chains($chain)
+  set other [expr {$chain == 23 ? $main_names : $ring_names}]
+  # the nearest flop that is no first stage takes the end
+  set end [expr {[llength $flops] - 1}]
+  set candidate $end
+  while {$candidate >= 0 && [first_stage [lindex $flops $candidate] $other]} {
+    incr candidate -1
+  }
+  if {$candidate < 0} {
+    utl::error FLW 952 "chain $chain holds only synchronizer first stages"
+  }
+  set flops [lreplace $flops $candidate $candidate [lindex $flops $end]]
+  set flops [lreplace $flops $end $end [lindex $chains($chain) $candidate]]
+  stitch $chain $flops
+  utl::info FLW 953 "scan chain $chain: [llength $flops] flops, ends on [[lindex $flops end] getName]"
+}
