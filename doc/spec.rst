@@ -471,8 +471,11 @@ Floorplan
 
 The outline is fixed at RTL freeze from the synthesized area at 52%
 utilization (cells and macros over the core) and a 3:2 aspect ratio. The
-planning estimate is 6,500 um2 of cells and 7,510 um2 of macros, so
-``(6,500 + 7,510) / 0.52 = 26,940 um2``, about 201 x 134 um.
+planning estimate was 6,500 um2 of cells and 7,510 um2 of macros, about
+201 x 134 um. The frozen RTL synthesizes to 5,742 um2 of cells, 6,117 um2
+once its 5,145 flops are scan flops, and the macros take 7,511 um2, so the
+core is ``13,628 / 0.52 = 26,205 um2``: 198.882 x 131.760 um inside a margin
+of four rows, and the die is 201.042 x 133.920 um (26,924 um2).
 
 * North: tile-data pins on the west half, CDF load and save pins on the east
   half, and below them a band of about 10 um for the tile buffer and the load

@@ -1,10 +1,10 @@
 # Outline, sourced before the floorplan is initialized
 
 # The die is 3:2, and the core holds the synthesized cells and the macros at
-# 52% utilization. The area is that of the full RTL as the floorplan step
-# leaves it, with scan flops: 6,360 um2 of cells (50,321 instances) and
-# 7,511 um2 of macros. It is measured again and fixed at RTL freeze.
-set design_area 13871.0
+# 52% utilization. The area is fixed at RTL freeze from the frozen RTL's
+# synthesis: 5,742 um2 of cells, 375 um2 more once the 5,145 flops become
+# SDFH scan flops (0.0729 um2 each), and 7,511 um2 of macros.
+set design_area 13628.0
 set utilization 0.52
 set core_area [expr {$design_area / $utilization}]
 
