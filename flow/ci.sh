@@ -30,10 +30,10 @@ step () {
   tally "$name" $? $(( $(date +%s) - start ))
 }
 
-# The testbench runs beside the flow: the flow uses 8 threads at most, the
-# bench 4.
+# The testbench, coverage and mutants run beside the flow: the flow uses 8
+# threads at most, these 4. Coverage joined at RTL freeze.
 start=$(date +%s)
-signoff run signoff/cdec.toml -j 4 --only lock,design,bench --out build/signoff/ci_function \
+signoff run signoff/cdec.toml -j 4 --only lock,design,bench,coverage,mutants --out build/signoff/ci_function \
   > "$logs/function.log" 2>&1 &
 function_job=$!
 
@@ -45,7 +45,7 @@ step floorplan-fault make --no-print-directory check-floorplan-fault
 
 wait $function_job
 status=$?
-echo "=== function: signoff run signoff/cdec.toml --only lock,design,bench"
+echo "=== function: signoff run signoff/cdec.toml --only lock,design,bench,coverage,mutants"
 cat "$logs/function.log"
 tally function $status $(( $(date +%s) - start ))
 
