@@ -109,8 +109,10 @@ ECO_SPEF ?= build/signoff_full/parasitics
 
 eco: finish
 	@$(STAGE) eco finish flow/eco.tcl flow/delay_cells.tcl flow/eco_gds.mk $(wildcard $(ECO_SPEF)/*.spef) -- sh -c " \
+	  rm -f build/flow/eco.txt $(RESULTS)/7_eco.odb $(RESULTS)/7_eco.def $(RESULTS)/7_eco.gds; \
 	  $(ORFS) ECO_SPEF_DIR=$(ECO_SPEF) DONT_USE_CELLS='$(DONT_USE)' CDEC_REPORT=build/flow/eco.txt \
-	    RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_eco run >/dev/null && \
+	    RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_eco run >/dev/null; \
+	  grep -q '^eco: ' build/flow/eco.txt && test -s $(RESULTS)/7_eco.odb || exit 1; \
 	  if grep -q 'database changed' build/flow/eco.txt; then \
 	    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/eco_gds.mk DESIGN_CONFIG=flow/config.mk do-eco-gds; \
 	  else cp $(RESULTS)/6_final.gds $(RESULTS)/7_eco.gds; fi"
@@ -122,6 +124,11 @@ VIEWS := build/views
 views: eco
 	@$(STAGE) views eco flow/views.tcl flow/views.sh constraints/cdec_func.sdc constraints/cdec_shift.sdc -- \
 	  bash flow/views.sh $(VIEWS)
+
+# Every stage from the RTL to the ECO's GDS, the views, then the sign-off run
+# and the own checks. The stage stamps rebuild whatever a clean checkout lacks.
+signoff: views
+	bash flow/signoff.sh
 
 # An own script in the flow's environment, on a database of RESULTS: ORFS's run
 # target hides the exit code, so the script's report must exist and pass.

@@ -73,6 +73,13 @@ source $::env(CDEC_ROOT)/flow/delay_cells.tcl
 repair_timing_helper -setup
 repair_timing_helper -hold
 
+# One pass of hold repair stops on its first stuck endpoint (RSZ-0064), with
+# ring scan links still about 170 ps short. A second pass starts from the
+# delay cells that the first one left.
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
+  repair_timing_helper -hold
+}
+
 detailed_placement
 check_placement -verbose
 global_connect

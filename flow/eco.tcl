@@ -63,6 +63,8 @@ set before [instance_states]
 source $::env(CDEC_ROOT)/flow/delay_cells.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -hold_margin 5 -verbose
 repair_timing -hold -setup_margin 5 -hold_margin 5 -verbose
@@ -110,9 +112,7 @@ dict for {name net} $touched {
 puts $report "nets rerouted: [dict size $touched]"
 
 # incremental routing
-global_route -start_incremental
 global_route -end_incremental
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 # fill and supplies

@@ -82,15 +82,18 @@ puts $report ""
 # Vt mix and size
 set cells 0
 set slvt 0
+set area 0.0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
   incr cells
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[string match *_ASAP7_75t_SL [$master getName]]} {
     incr slvt
   }
 }
-puts $report [format "standard cells %d (taps left out), SLVT %d (%.1f%%)\n" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+puts $report [format "standard cells %d (taps left out), %.0f um2, SLVT %d (%.1f%%)\n" $cells $area $slvt [expr {100.0 * $slvt / $cells}]]
 
 proc group_table {title groups} {
   upvar report report

@@ -3,10 +3,15 @@ include = "signoff/cdec.limits.toml"
 design = "design.json"
 patience = 3
 
+# The ECO stage writes the final database and GDS. Another stage's database
+# can be judged with -D final=NAME, for example 3_place for the logic checks.
+[vars]
+final = "7_eco"
+
 [files]
 synth = "build/flow/results/asap7/cdec/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/cdec/base/6_final.odb"
-gds = "build/flow/results/asap7/cdec/base/6_final.gds"
+odb = "build/flow/results/asap7/cdec/base/$final.odb"
+gds = "build/flow/results/asap7/cdec/base/$final.gds"
 
 [[mode]]
 name = "func"
@@ -60,16 +65,16 @@ reason = "full scan: the flow swaps every flop for SDFH after the floorplan and 
 
 # resets
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in shift the reset synchronizer stages are links of their scan chains, and the reset pins are held inactive"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "each reset pin passes a two-stage synchronizer in its own domain, which drives that domain's synchronous resets"
+
+# Command bits 30 to 24 are named by no command, so the block ignores them.
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[24]", "cmd_data[25]", "cmd_data[26]", "cmd_data[27]", "cmd_data[28]", "cmd_data[29]", "cmd_data[30]"]
+reason = "command bits that no opcode names are zero and ignored, as the interface specification's Commands section says"
 
 # register ring handshake
 [[crossing]]

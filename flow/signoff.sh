@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# Sign-off run and the project's own checks on the final database. Each
+# result goes to build/signoff_results/NAME.txt, and summary.txt gives one
+# line a check.
+set -uo pipefail
+out=build/signoff_results
+results=build/flow/results/asap7/cdec/base
+final=$results/7_eco.odb
+rm -rf "$out"
+mkdir -p "$out"
+failed=0
+
+check () {
+  local name=$1
+  shift
+  local start=$(date +%s)
+  if "$@" > "$out/$name.txt" 2>&1; then
+    verdict=PASS
+  else
+    verdict=FAIL
+    failed=$((failed + 1))
+  fi
+  local last=$(grep -E '^(PASS|FAIL|SIGNOFF)' "$out/$name.txt" | tail -n 1)
+  printf '%-16s %s %4d s  %s\n' "$name" "$verdict" $(( $(date +%s) - start )) "$last" | tee -a "$out/summary.txt"
+}
+
+# signoff, both modes, every check
+check signoff signoff run signoff/cdec.toml -j 6 --out "$out/signoff"
+spef=$(ls "$out"/signoff/parasitics/SS*.spef 2>/dev/null | head -n 1)
+netlist=$(ls "$out"/signoff/layout/final.v build/views/cdec.v 2>/dev/null | head -n 1)
+
+# own checks
+check check_cells scripts/check_cells.tcl "$final"
+check check_vt scripts/check_vt.tcl "$final"
+check check_clocks scripts/check_clocks.tcl "$final" "${spef:-missing.spef}"
+check check_m7 scripts/check_m7.tcl "$final"
+check memory_list scripts/memory_list.tcl "$final" "$out/memory_list.rst"
+check check_floorplan make --no-print-directory check-floorplan
+check sim_reset_x scripts/sim_reset_x.sh design.json
+check sim_scan_shift scripts/sim_scan_shift.sh "${netlist:-missing.v}"
+
+echo "$failed of $(wc -l < "$out/summary.txt") checks failed" | tee -a "$out/summary.txt"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,56 @@
+Runs
+====
+
+Every run of the back end and of the sign-off tool that decided something is
+listed here, with a record of its own where it changed the flow. Up to the
+clock tree, timing is the flow's own report (``flow/report_timing.tcl``):
+setup at SS and hold at FF with the functional constraints on placement
+estimates, with propagated clocks once the tree exists. At global route it
+is the stage's own figure after its repair, on global-route parasitics.
+Area is standard-cell area without taps, in um2, and DRC is the detailed
+router's marker count.
+
+============= ========== ======= ============= ======== === ======== ======== ====== ===== ======
+Run           Date       Commit  Stage         WNS (ps) TNS Hold WNS Overflow DRC    Area  Cells
+============= ========== ======= ============= ======== === ======== ======== ====== ===== ======
+place-2aceecb 2026-12-20 2aceecb placement     +6.9     0   -280.1   -        -      -     46,714
+cts-2aceecb   2026-12-20 2aceecb clock tree    +2.2     0   -168.0   -        -      -     51,433
+place-20cb24e 2026-12-20 20cb24e placement     stopped  -   -        -        -      -     -
+cts-20cb24e   2026-12-20 20cb24e clock tree    +0.6     0   +4.6     -        -      -     51,567
+grt-20cb24e   2026-12-20 20cb24e global route  +0.9     0   +5.0     0        -      6,606 51,704
+route-20cb24e 2026-12-20 20cb24e detail pass 2 -        -   -        -        18,988 6,606 51,704
+grt2-20cb24e  2026-12-20 20cb24e global route  failed   -   -        5        -      -     -
+grt3-20cb24e  2026-12-20 20cb24e global route  running  -   -        -        -      -     -
+============= ========== ======= ============= ======== === ======== ======== ====== ===== ======
+
+The placement of place-20cb24e stopped at its power-grid gate, since one
+store channel's rails missed the VDD mesh (``channel_rails.rst``). The
+detailed route of route-20cb24e was stopped in its second pass, which ran at
+about an hour a pass, and its DRC figure is the first pass's
+(``detailed_route.rst``). A global route with the adjustment raised to 0.6 on M2 and 0.45 on M3
+(grt2-20cb24e) failed with five overflowing edges, one to two on each of M2
+to M5. The next one (grt3-20cb24e, 0.45 and 0.35) was running when this
+table was written. The flow stops there if overflow remains, and otherwise
+goes on to detailed route, finish and the first whole sign-off run by
+itself.
+
+Records
+-------
+
+* ``withdrawn_macro.rst``: the withdrawn SRAM shape is removed from the
+  platform copy, and the build fails on it.
+* ``rtl_netlist_mismatch.rst``: a part-select that Verilator misreads in the
+  Yosys netlist.
+* ``signoff_logic_placed.rst``: the early logic checks, an unread command
+  field listed and a reset entry that matched nothing removed.
+* ``cts_sram_clocks.rst``: SRAM clock pins on register leaves, delay cells
+  for the ring domain's hold.
+* ``channel_rails.rst``: pin channels widened from 6 to 8 um so that every
+  channel's rails reach the M5 mesh.
+* ``global_route.rst``: no overflow, and timing met after the stage's repair,
+  so detailed routing started with no change.
+* ``detailed_route.rst``: the first detailed route, stopped in its second
+  pass, and the M2 and M3 adjustments that followed.
+
+The placed layout at the frozen outline is ``cdec_placed.png`` (standard
+cells grey, SRAMs blue).

@@ -1,0 +1,55 @@
+First detailed route at the frozen outline
+==========================================
+
+Detailed routing (``make route``) started at 03:29 on the global-route
+database of ``global_route.rst``, with 8 threads and the stock settings
+(64 iterations at most, the platform's layer adjustment of 0.25). The first
+pass took 27 minutes and 16 GB, and left the usual first-pass markers,
+three quarters of them on M2::
+
+   [INFO DRT-0199]   Number of violations = 18988.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   EOL                  0   1318      0    194      0    108      0     11
+   Metal Spacing      152    453      0    809      0    225      0     22
+   Short                0   1657     48    330      6    319     14     41
+   eolKeepOut           0   6555      0    630      0    504      0     51
+   [INFO DRT-0267] cpu time = 03:25:56, elapsed time = 00:27:01, memory = 16148.70 (MB)
+   Total wire length = 386341 um.
+
+M7 carries 3.6 mm of the 386 mm of wire, so the reserved tracks cost the
+block nothing, and no layer above M2 is crowded. The M2 markers are
+end-of-line and keep-out rules next to cell pins.
+
+The second pass did not converge at a usable rate. It reached 10% in six
+minutes, about an hour for the pass, with all 18,988 markers still open::
+
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 10% with 18988 violations.
+
+Diagnosis and fix
+-----------------
+
+Global routing had planned M2 at 39% of its derated capacity, against 31%
+on M3 and 22% or less above, with the platform's flat adjustment of 0.25 on
+every layer. The detailed router then had too little room on M2 beside the
+pins, where three quarters of the markers sit. The run was stopped in the
+second pass. The next one set the global-route adjustment to 0.6 on M2 and
+0.45 on M3 in ``flow/grt_pre.tcl``, to move planned wiring up to M3 and M4.
+That global route failed after 30 extra iterations::
+
+   M2              249661        110533           44.27%             1 /  0 /  1
+   M5              571202        123792           21.67%             0 /  1 /  2
+   Total          2534501        703106           27.74%             2 /  2 /  5
+
+so the adjustment was eased to 0.45 on M2 and 0.35 on M3 for the run after
+it.
+
+=========================== ================
+Figure                      after first pass
+=========================== ================
+router markers              18,988
+of them on M2               12,934
+wire length                 386 mm
+vias                        595,636
+peak memory                 17.9 GB
+=========================== ================
