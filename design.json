@@ -71,7 +71,8 @@
       "+test=registers",
       "+test=stress +seed=1",
       "+test=stress +seed=2 +ring_period_ns=9.93",
-      "+test=corners"
+      "+test=corners",
+      "+test=block_results"
     ]
   },
   "spec": "doc/spec.rst",

@@ -45,10 +45,10 @@ set_output_delay {*}$main_clock -max 500 [get_ports {cdf_in_ready cdf_out_valid 
 set_output_delay {*}$main_clock -min 0 [get_ports {cdf_in_ready cdf_out_valid cdf_out_data[*]}]
 
 # commands
-set_input_delay {*}$main_clock -max 560 [get_ports {cmd_valid cmd_data[*]}]
-set_input_delay {*}$main_clock -min 0 [get_ports {cmd_valid cmd_data[*]}]
-set_output_delay {*}$main_clock -max 560 [get_ports cmd_ready]
-set_output_delay {*}$main_clock -min 0 [get_ports cmd_ready]
+set_input_delay {*}$main_clock -max 560 [get_ports {cmd_valid cmd_data[*] cmd_res_ready}]
+set_input_delay {*}$main_clock -min 0 [get_ports {cmd_valid cmd_data[*] cmd_res_ready}]
+set_output_delay {*}$main_clock -max 560 [get_ports {cmd_ready cmd_res_valid cmd_res_data[*]}]
+set_output_delay {*}$main_clock -min 0 [get_ports {cmd_ready cmd_res_valid cmd_res_data[*]}]
 
 # coefficients
 set_input_delay {*}$main_clock -max 625 [get_ports coef_ready]

@@ -6,7 +6,9 @@ concrete cases through it: area and pins against the floorplan, timing budgets
 across boundaries and corners, clock and power plans, and the design's own
 hazards. Each row gives the failing case, its severity, the fix, and the test
 or run that covers it. R15 to R17 come from the same kind of review of the
-specification, when the unit interfaces were fixed.
+specification, when the unit interfaces were fixed, and R18 to R23 from a
+second review of the plan after RTL freeze. R18, R19, R21 and R22 changed the
+RTL; R7 and R15 are superseded by R21.
 
 .. list-table::
    :header-rows: 1
@@ -64,9 +66,7 @@ specification, when the unit interfaces were fixed.
    * - R7
      - A legal 32x32 block can need more deferred storage than one buffer.
      - serious
-     - The block may spill into the second buffer once reconstruction releases
-       it. Beyond the limit the pass sets ``deferred_overflow`` and keeps the
-       stream in step.
+     - Superseded by R21, which stores every position's value.
      - bench case ``large_levels``
    * - R8
      - A main reset in mid-tile leaves the tile DMA out of step.
@@ -117,11 +117,10 @@ specification, when the unit interfaces were fixed.
        order, the bits of a position cannot be found without a per-position
        offset, which no memory holds.
      - serious
-     - Signs go into the level-map entry (bit 4) by read-modify-write. Golomb
-       values are stored one word each at their raster rank among the block's
-       level-15 positions, so reconstruction reads them in order. The deferred
-       limit becomes 512 values per block (256 without a spill).
-     - bench case ``large_levels`` (spill and overflow)
+     - Signs go into the level-map entry (bit 4) by read-modify-write. The
+       Golomb values were first stored at their raster rank, which R21
+       replaced by a slot for each position.
+     - bench cases ``large_levels`` and ``raster_bits``
    * - R16
      - Positions at or beyond the end of block must read as zero, and clearing
        a 128-word level map costs up to 128 cycles per block.
@@ -136,3 +135,61 @@ specification, when the unit interfaces were fixed.
      - Requests carry a hop count; the node whose count is zero takes the
        request.
      - bench ring master (every run)
+   * - R18
+     - Two luma blocks side by side. The first decodes to a negative DC and a
+       level sum of 12, which select the second block's all-zero and DC-sign
+       contexts in the block-syntax decoder. Only this block knows the levels,
+       and nothing returned them, so the second command could not be formed.
+     - serious
+     - A result port (``cmd_res``) returns each block's capped level sum and
+       DC category in command order. A command that depends on a result waits
+       for it.
+     - bench case ``block_results`` (result {1, 12}, caps, backpressure),
+       results checked in every run
+   * - R19
+     - A luma 32x32 block with many range symbols, then a luma 64x64 block.
+       AV1 shares the range CDFs of the two size classes, but the store kept a
+       set for each, so the 64x64 block decoded with stale probabilities.
+     - serious
+     - The range CDFs sit in sets of their own, addressed by
+       ``min(txSzCtx, 3)`` and plane. A class takes 39 words, and a swap 41
+       cycles, or 80 in one bank.
+     - bench case ``range_sets``
+   * - R20
+     - A 32x32 diagonal block with many levels above 14. Reconstruction works
+       in raster order and cannot find a value that was packed in scan order.
+     - serious
+     - Already settled by R15. The values now sit in a slot for each position
+       (R21).
+     - bench case ``raster_bits``
+   * - R21
+     - A legal 32x32 block with all 1,024 levels at 300 needs 18,432 bits of
+       signs and Golomb codes, more than both buffers hold, and about 113
+       coefficients came out wrong.
+     - serious
+     - Values are stored in binary. Bits 15:0 go into a 16-bit slot for each
+       position across the two buffers, and bits 19:16 and the sign into the
+       level-map entry, marked by bit 7. Every legal block fits, and
+       ``deferred_overflow`` is gone.
+     - bench case ``golomb_limits`` (all levels at 300, codes of length 20,
+       the 20-bit mask)
+   * - R22
+     - A main reset of four ``clk`` cycles while the ring node waits for its
+       acknowledge. The node never sees the reset, so the access has to be
+       ended from the main side. A reset that also fell between the node's
+       sampling of the acknowledge and its capture of the data returned a
+       successful read of 0.
+     - serious
+     - A request line still high after a reset is answered with an error. The
+       response registers are not reset, the main side waits 32 cycles after
+       any reset, and the reset pulse must last three cycles.
+     - bench test ``reset_short`` and the random-phase reset sweep
+   * - R23
+     - A main reset after 100 of the 256 beats of a 32x32 block. The coefficient
+       port has no framing, so an inverse transform that kept counting would
+       complete the old block with new data.
+     - serious
+     - Already required: the inverse transform restarts with the main reset.
+       The integration notes give the reason.
+     - bench test ``reset_mid_block`` (the first beat after the reset is
+       beat 0 of a new block)

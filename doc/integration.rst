@@ -14,8 +14,15 @@ decoder, so the tile data that reaches ``cdec`` is the tile's coefficient
 substream only: for each coded transform block, in command order, the syntax
 from the end-of-block symbol to the last Golomb bit. The block-syntax decoder
 keeps the all-zero flags, the transform types and the above and left level
-contexts, and sends a block command only for a block with coefficients. It
-derives the DC-sign context itself and sends it in the command.
+contexts, and sends a block command only for a block with coefficients.
+
+Those contexts need each decoded block's capped level sum and DC sign, which
+only ``cdec`` knows. It returns both on ``cmd_res`` in command order. The
+block-syntax decoder updates its above and left level contexts from them,
+derives the DC-sign context of the next block and sends it in that block's
+command. A command that depends on an earlier block must wait for that
+block's result. Four blocks of the command queue can only be filled ahead
+where the blocks do not depend on each other, for example across planes.
 
 Streams and resets
 ------------------
@@ -27,17 +34,19 @@ Streams and resets
   start.
 * After a main reset of ``cdec`` the tile DMA, the block-syntax decoder, the
   inverse transform, the CDF load source and the far end of the CDF save must
-  restart too: the
-  block takes no tile word before a tile start and drops any save in progress.
+  restart too. The block takes no tile word before a tile start and drops any
+  save in progress. The coefficient port has no block framing, so an inverse
+  transform that kept counting the beats of a block cut off by the reset would
+  stay out of step for the rest of the tile.
 * A reset of ``ring_clk``'s domain alone leaves decoding running. The ring
   master must retry an access whose response was lost.
 
 Limits
 ------
 
-* A block stores at most 512 Golomb values (positions whose level reaches 15),
-  256 of them without spilling into the second buffer. Beyond 512 the block
-  sets ``deferred_overflow`` and sends those positions as 15 with their sign.
+* A 32 x 32 block with a level of 15 or more at position 512 or later borrows
+  the second deferred-bit buffer, and the next block waits for it. Every legal
+  block is decoded.
 * Golomb prefixes longer than 19 zero bits are treated as malformed
   (``golomb_length``).
 * The coefficient port sends the coded area only (up to 32 x 32); the inverse

@@ -18,6 +18,9 @@ Port               Dir   Width  Clock     Use
 ``cmd_valid``      in    1      clk       command beat valid
 ``cmd_ready``      out   1      clk       command accepted
 ``cmd_data``       in    48     clk       command
+``cmd_res_valid``  out   1      clk       block result valid
+``cmd_res_ready``  in    1      clk       block result taken
+``cmd_res_data``   out   8      clk       block result
 ``tile_valid``     in    1      clk       tile word valid
 ``tile_ready``     out   1      clk       tile word accepted
 ``tile_data``      in    64     clk       tile word
@@ -87,6 +90,26 @@ from the tile's is decoded and sets ``qctx_mismatch``. A command that breaks
 the sequence and also has bad fields sets ``bad_sequence`` alone. A dropped
 tile start takes no tile word and no load image, and the tile DMA sends no
 words for it.
+
+Block results
+-------------
+
+Every block command that is decoded returns one result beat on ``cmd_res``,
+in command order. A dropped command returns nothing.
+
+============== =============================================================
+Bits           Field
+============== =============================================================
+``[5:0]``      capped level sum ``cul_level``, 0 to 63
+``[7:6]``      DC category: 0 zero, 1 negative, 2 positive
+============== =============================================================
+
+The result is sent once the sign and Golomb pass has finished the block,
+which is before the block's last coefficient beat. The block-syntax decoder
+forms the all-zero flag context and the DC-sign context of a later block
+from these results, so it must send a block command that depends on an
+earlier block only after it has taken that block's result. While the result
+buffer is full the sign and Golomb pass holds at the end of its next block.
 
 Tile data
 ---------
@@ -161,7 +184,7 @@ Address Name                  Type Contents
 0x01    ``CONTROL``           RW   [0] count_enable (reset 1); [1] count_clear, reads 0,
                                    a write of 1 clears every counter
 0x02    ``STATUS``            RO   [0] live region loaded, [1] tile open, [2] save draining,
-                                   [3] idle (no command or beat in flight),
+                                   [3] idle (no command, result or beat in flight),
                                    [4] load in progress, [10:8] command queue occupancy
 0x03    ``ERROR``             W1C  sticky flags, see below
 0x10    ``PERF_BR_CYCLES``    RO   base-range window cycles
@@ -180,7 +203,7 @@ Address Name                  Type Contents
 ``ERROR`` bits: [0] ``bad_opcode``, [1] ``bad_sequence`` (command outside or
 inside a tile as listed under Commands), [2] ``bad_block`` (tx_size or
 DC-sign context out of range), [3] ``qctx_mismatch``, [4]
-``deferred_overflow``, [5] ``golomb_length``. A write of 1 to a bit clears it;
+reserved (reads 0), [5] ``golomb_length``. A write of 1 to a bit clears it;
 a flag raised in the same cycle wins.
 
 The base-range window of a block runs from the cycle in which its first
@@ -199,7 +222,9 @@ Resets
 ------
 
 Each reset pin passes a two-stage synchronizer in its own domain, which drives
-that domain's synchronous resets.
+that domain's synchronous resets. The synchronizers sample the pins on their
+clocks, so ``rst_n`` must stay low for at least three ``clk`` cycles and
+``ring_rst_n`` for at least three ``ring_clk`` cycles.
 
 A reset of the main domain alone clears the decoder, the command queue, the
 counters and ``ERROR``, and empties both store regions. Any save in progress
@@ -208,12 +233,14 @@ and counts tile words against the tile's length. The tile DMA, the
 block-syntax decoder, the inverse transform, the CDF load source (a fresh
 848-beat image is needed) and the far end of the CDF save must restart with
 that reset. During the reset ``cmd_ready``, ``tile_ready``
-and ``cdf_in_ready`` are low and ``coef_valid`` and ``cdf_out_valid`` are low.
+and ``cdf_in_ready`` are low and ``coef_valid``, ``cmd_res_valid`` and
+``cdf_out_valid`` are low. Results not yet taken are lost with their blocks.
 The ring node keeps passing packets and answers each request for this node
 with an error. A request already handed to the main domain when its reset
 arrives is ended with an error response as soon as the node sees the reset.
-After the reset the main side takes a new request only once it has seen the
-request line low. A request line that is already high when the reset ends is
+After the reset the main side waits 32 ``clk`` cycles, four ``ring_clk``
+periods, and then takes a new request only once it has seen the request line
+low. A request line that is already high when the reset ends is
 answered with an error and no access is made, so that an access still ends
 when the reset was too short for the node to see.
 
@@ -226,7 +253,7 @@ Ordering
 --------
 
 * Commands are executed in order. Blocks leave the coefficient port in command
-  order.
+  order, and their results leave the result port in command order.
 * A register read returns a value taken after the request crossed; counters
   may move between two reads.
 * A write to ``CONTROL.count_clear`` in the same cycle as a counter increment:

@@ -133,7 +133,29 @@ are a valid code of length 20). At the 20th zero bit the pass sets the error
 ``golomb_length``, stops reading that prefix, takes ``x = 1``, reads no
 data bits and goes on with the next position.
 
-The output value of a position is ``level[pos]``, negated when ``negative``.
+As in AV1, the magnitude is kept to 20 bits, ``level[pos] &= 0xFFFFF``, after
+the Golomb value is added. The output value of a position is ``level[pos]``,
+negated when ``negative``.
+
+Block result
+~~~~~~~~~~~~
+
+The block-syntax decoder needs two figures of every decoded block for the
+contexts of later blocks: the all-zero flag's context reads the capped level
+sums of the neighboring blocks, and the DC-sign context reads their DC signs.
+Only this block knows the levels, so it returns them for each block command,
+in command order::
+
+    cul_level   = min(63, sum of level[pos] over c = 0 .. eob - 1)   # after the mask
+    dc_category = 0 if level[0] == 0, 1 if the DC level is negative, 2 if positive
+                                                                  # before the mask   # before the mask
+
+These are AV1's ``culLevel`` and ``dcCategory``. As in AV1, the DC category
+is taken before the mask, so a DC level whose Golomb value is ``2^20 - 14``
+is sent as 0 but still counts as negative or positive by its sign. The sign
+and Golomb pass forms both as it goes and hands the result to the result port
+when it finishes the block. The interface specification gives the port and the rule
+that a command depending on a result is sent only after that result.
 
 Contexts
 ~~~~~~~~
@@ -230,18 +252,25 @@ Classes and contexts
 
 A class is a size class and plane type, ten in all. Every CDF of four symbols
 or fewer takes one 64-bit half-word: ``cdf[i]`` in bits ``15*i+14 .. 15*i``
-and ``count`` in bits 63 to 58, unused bits zero. A class takes 38 words of
-128 bits, which hold 76 half-words ``h``. Half-word ``h`` is bits 63:0 of word
-``h >> 1`` when ``h`` is even and bits 127:64 when it is odd.
+and ``count`` in bits 63 to 58, unused bits zero. The working set of a class
+takes 39 words of 128 bits, which hold 78 half-words ``h``. Half-word ``h`` is
+bits 63:0 of word ``h >> 1`` when ``h`` is even and bits 127:64 when it is odd.
 
 ===================== ================ ========= =======
 CDF                   Half-words ``h`` Contexts  Symbols
 ===================== ================ ========= =======
 ``coeff_base``        0 to 41          42        4
 ``coeff_base_eob``    42 to 45         4         3
-``coeff_br``          46 to 66         21        4
-``eob_extra``         67 to 75         9         2
+``eob_extra``         46 to 54         9         2
+(unused)              55
+``coeff_br``          56 to 76         21        4
+(unused)              77
 ===================== ================ ========= =======
+
+AV1 selects the range CDFs with ``min(txSzCtx, 3)``, so the 32x32 and 64x64
+size classes of a plane adapt one common set of ``coeff_br`` CDFs. Words 0
+to 27 of the working set are the class's own, and words 28 to 38 are the
+range set of ``min(txSzCtx, 3)`` and the plane type.
 
 The shared contexts of a plane type are the 14 ``eob_pt`` CDFs (seven sizes,
 two contexts) and three ``dc_sign`` CDFs.
@@ -264,7 +293,9 @@ One region is live and the other holds the frame-end snapshot. Within a bank:
 ============== ============================================================
 Bank word      Contents
 ============== ============================================================
-0 to 189       class of size class ``t`` at ``38 * t``
+0 to 139       words 0 to 27 of size class ``t`` at ``28 * t``
+140 to 183     range set ``r = min(t, 3)`` (working words 28 to 38) at
+               ``140 + 11 * r``
 192 to 209     ``eob_pt``: for ``m`` = 0 to 6 and ``ctx`` = 0, 1, at
                ``192 + e(m) + ctx * w(m)``, where ``w(m)`` is 1 for m < 5
                and 2 otherwise, and ``e(m)`` is ``2 * m`` for m < 5 and
@@ -272,17 +303,20 @@ Bank word      Contents
 210, 211       ``dc_sign`` (half-words 0, 1, 2)
 ============== ============================================================
 
-Words 212 to 255 are not used. A region image is the luma bank's words 0 to
-211 then the chroma bank's, each word as two 64-bit beats with bits 63:0 first:
-848 beats. Load and save use this image.
+Words 184 to 191 and 212 to 255 are not used. A region image is the luma bank's
+words 0 to 211 then the chroma bank's, each word as two 64-bit beats with bits
+63:0 first: 848 beats. Load and save use this image.
 
 Working CDFs and class swap
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Two ``fakeregfile_64x64`` register files hold the current class (bits 127:64
-and 63:0 of words 0 to 37). A block command whose class differs from the
-current one starts a class swap: the 38 words of the current class are written
-back to the live region, and the 38 words of the new class are read in. When
+and 63:0 of words 0 to 38). A block command whose class differs from the
+current one starts a class swap: the 39 working words of the current class are
+written back to the live region, and the 39 words of the new class are read
+in. A swap between the 32x32 and 64x64 classes of one plane writes the range
+set back and reads the same words in again, so the swap writes each word
+back before it reads that word. When
 the plane types differ the two use different banks and run at the same time.
 The swap for the next command starts as soon as the last base or range symbol
 of the current block is decoded, so it overlaps the sign and Golomb pass. A
@@ -327,20 +361,27 @@ Level map and deferred bits
 ---------------------------
 
 A level map holds one block of up to 32 x 32 coded positions as 8-bit
-entries, eight to a 64-bit word, in raster order of the coded area: bits 3:0
-hold the level (0 to 15) and bit 4 the sign. The base-range pass writes the
-levels, the sign and Golomb pass writes the signs, and reconstruction reads
-both. Positions at or beyond the end of block read as zero.
+entries, eight to a 64-bit word, in raster order of the coded area. The
+base-range pass writes each entry as the level (0 to 15) in bits 3:0 with
+the other bits zero. The sign and Golomb pass then writes the sign into bit
+4. For a level of 15 it also sets bit 7 and puts bits 19:16 of the Golomb
+value ``x`` into bits 3:0, in place of the level. Reconstruction reads the
+entries in raster order. Positions at or beyond the end of block read as zero.
 
-The deferred-bit buffer holds the Golomb values ``x`` of the block, one
-32-bit word each, in raster order of their positions: the value of the k-th
-position in raster order whose level is 15 is at word k. Storing them in raster
-order lets reconstruction read them in the order it emits. A block with more
-than 256 such positions spills into the second buffer (words 256 to 511) once
-reconstruction of the previous block has released it, and the next block
-waits. For positions of raster rank 512 or more the pass sets the error
-``deferred_overflow``, reads their bits without storing them, and keeps the
-stream in step. Those positions are sent as 15 with their sign.
+The deferred-bit buffers hold bits 15:0 of ``x`` for every position of
+level 15, in 16-bit slots indexed by position: the slot of position ``pos``
+is bits ``16 * (pos & 1) + 15 .. 16 * (pos & 1)`` of word ``pos >> 1``. A
+buffer has 256 words of 32 bits, so it holds positions 0 to 511. A block
+owns the buffer with its level map's index, and positions 512 to 1023 of a
+32 x 32 block use the other buffer, which the block borrows once
+reconstruction of the previous block has released it. The next block waits
+until the borrowed buffer is released in turn. Each slot is written by
+reading its word and writing it back with the new half, since the macros
+have no write mask. Reconstruction joins the entry and the slot into
+``x`` and emits ``(x + 14) & 0xFFFFF`` with the entry's sign.
+
+Every legal block fits: 20 bits of ``x`` and the sign for each of 1,024
+positions. A Golomb code of length 20 gives ``x`` up to ``2^20 - 1``.
 
 Throughput
 ----------
@@ -381,10 +422,10 @@ Module                       Job
 ``cdec_context``             neighbor window, look-ahead, forwarding, context indices
 ``cdec_cdf_manager``         working CDFs, class swap, shared contexts, load and save
 ``cdec_cdf_store``           eight SRAMs in four banks, 128-bit read mux
-``cdec_sign_golomb``         DC sign, bypass signs, Golomb values
+``cdec_sign_golomb``         DC sign, bypass signs, Golomb values, block result
 ``cdec_recon``               joins levels, signs and remainders, raster order
 ``cdec_level_map``           ping-pong level maps and their handover
-``cdec_deferred_bits``       ping-pong Golomb value buffers and the spill
+``cdec_deferred_bits``       ping-pong Golomb value buffers and the borrowed half
 ``cdec_ring_node``           ``ring_clk`` domain: pass-through, request capture
 ``cdec_registers``           control, status, error flags, performance counters
 ``cdec_sram_*``              SRAM wrappers
@@ -403,7 +444,7 @@ Memory           Macro                 Count Organization                       
 CDF store        ``fakeram_256x64``    8     four banks of 256 x 128 bits, two regions    1.5 mW
 Working CDFs     ``fakeregfile_64x64`` 2     one 64 x 128-bit set, halves 127:64, 63:0    0.8 mW
 Level maps       ``fakeram7_128x64``   2     ping-pong, 1,024 entries of 8 bits           0.8 mW
-Deferred bits    ``fakeram7_256x32``   2     ping-pong, 256 Golomb values each            0.8 mW
+Deferred bits    ``fakeram7_256x32``   2     ping-pong, 512 16-bit slots each             0.8 mW
 ================ ===================== ===== ============================================ =========
 
 The 14 macros take 7,510 um2 and 16.8 mW for the IR run (1.5 mW for a macro

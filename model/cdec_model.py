@@ -1,4 +1,4 @@
-"""Soure-CDEC reference model: commands, tile data and CDF images in, coefficient beats, save images and counters out."""
+"""Soure-CDEC reference model: commands, tile data and CDF images in, coefficient beats, block results, save images and counters out."""
 
 from functools import lru_cache
 
@@ -23,22 +23,27 @@ BAD_OPCODE = 1 << 0
 BAD_SEQUENCE = 1 << 1
 BAD_BLOCK = 1 << 2
 QCTX_MISMATCH = 1 << 3
-DEFERRED_OVERFLOW = 1 << 4
 GOLOMB_LENGTH = 1 << 5
 
 PROB_TOP = 1 << 15
 GOLOMB_MAX_ZEROS = 20
-DEFERRED_WORDS = 512
+LEVEL_MASK = 0xFFFFF
+CUL_LEVEL_MAX = 63
 
 BANK_WORDS = 212
-CLASS_WORDS = 38
 IMAGE_BEATS = 4 * BANK_WORDS
 
-# Class half-word bases
+# Working set: the class's own words, then the range set it shares
+OWN_WORDS = 28
+RANGE_WORDS = 11
+RANGE_BASE = 5 * OWN_WORDS
+WORKING_WORDS = OWN_WORDS + RANGE_WORDS
+
+# Working-set half-word bases
 BASE_HALF = 0
 BASE_EOB_HALF = 42
-BR_HALF = 46
-EOB_EXTRA_HALF = 67
+EOB_EXTRA_HALF = 46
+BR_HALF = 56
 
 MASK64 = (1 << 64) - 1
 MASK128 = (1 << 128) - 1
@@ -161,9 +166,21 @@ def adapt(values, count, symbol):
     return count + (count < 32)
 
 
+def range_set(tx_class_index):
+    """AV1 selects coeff_br with min(txSzCtx, 3), so 32x32 and 64x64 share a set."""
+    return min(tx_class_index, 3)
+
+
+def working_word(tx_class_index, word):
+    """Bank word of a working-set word of a size class."""
+    if word < OWN_WORDS:
+        return OWN_WORDS * tx_class_index + word
+    return RANGE_BASE + RANGE_WORDS * range_set(tx_class_index) + word - OWN_WORDS
+
+
 # CDF slots are (bank, word, first bit, width); the counter is in the top six bits
 def class_slot(ptype, tx_class_index, half):
-    return (ptype, CLASS_WORDS * tx_class_index + (half >> 1), 64 * (half & 1), 64)
+    return (ptype, working_word(tx_class_index, half >> 1), 64 * (half & 1), 64)
 
 
 def eob_pt_slot(ptype, multisize, ctx):
@@ -186,21 +203,28 @@ def slot_symbols(slot):
         if word < 202:
             return (word - 192) // 2 + 5
         return 10 if word < 206 else 11
-    half = 2 * (word % CLASS_WORDS) + (first >> 6)
+    if word < RANGE_BASE:
+        half = 2 * (word % OWN_WORDS) + (first >> 6)
+    elif word < RANGE_BASE + 4 * RANGE_WORDS:
+        half = BR_HALF + 2 * ((word - RANGE_BASE) % RANGE_WORDS) + (first >> 6)
+    else:
+        return None
     if half < BASE_EOB_HALF:
         return 4
-    if half < BR_HALF:
-        return 3
     if half < EOB_EXTRA_HALF:
-        return 4
-    return 2
+        return 3
+    if half < EOB_EXTRA_HALF + 9:
+        return 2
+    if half < BR_HALF or half >= BR_HALF + 21:
+        return None
+    return 4
 
 
 def all_slots():
     """Every CDF slot of a region image, in address order."""
     slots = []
     for bank in (0, 1):
-        for word in range(5 * CLASS_WORDS):
+        for word in range(RANGE_BASE + 4 * RANGE_WORDS):
             slots.append((bank, word, 0, 64))
             slots.append((bank, word, 64, 64))
         for multisize in range(7):
@@ -227,7 +251,7 @@ class CdfRegion:
     def beats(self):
         out = []
         for bank in (0, 1):
-            for word in self.words[bank]:
+            for word in self.words[bank][:BANK_WORDS]:
                 out.append(word & MASK64)
                 out.append(word >> 64)
         return out
@@ -324,9 +348,10 @@ class SymbolDecoder:
 class Block:
     """A decoded block and what it cost."""
 
-    def __init__(self, command, values, eob, symbols, br_symbols, errors):
+    def __init__(self, command, values, eob, symbols, br_symbols, errors, result):
         self.command = command
         self.values = values
+        self.result = result
         self.eob = eob
         self.symbols = symbols
         self.br_symbols = br_symbols
@@ -334,10 +359,18 @@ class Block:
 
 
 class BlockDecoder:
-    def __init__(self, decoder, region):
+    def __init__(self, decoder, region, separate_range=False):
         self.decoder = decoder
         self.region = region
+        self.separate_range = separate_range
         self.br_symbols = 0
+
+    def class_slot(self, ptype, tclass, half):
+        # For a check only: the 64x64 class adapts a copy of the range set
+        # of its own, kept past the end of the bank.
+        if self.separate_range and tclass == 4 and half >= BR_HALF:
+            return (ptype, BANK_WORDS + ((half - BR_HALF) >> 1), 64 * (half & 1), 64)
+        return class_slot(ptype, tclass, half)
 
     def symbol(self, slot, n):
         values, count = self.region.read(slot, n)
@@ -360,7 +393,7 @@ class BlockDecoder:
         eob_pt = self.symbol(eob_pt_slot(ptype, multisize, int(cls != CLASS_2D)), multisize + 5) + 1
         eob = eob_pt if eob_pt < 2 else (1 << (eob_pt - 2)) + 1
         if eob_pt >= 3:
-            if self.symbol(class_slot(ptype, tclass, EOB_EXTRA_HALF + eob_pt - 3), 2):
+            if self.symbol(self.class_slot(ptype, tclass, EOB_EXTRA_HALF + eob_pt - 3), 2):
                 eob += 1 << (eob_pt - 3)
             for i in range(1, eob_pt - 2):
                 if self.decoder.bypass():
@@ -371,30 +404,24 @@ class BlockDecoder:
         for c in range(eob - 1, -1, -1):
             pos = scan[c]
             if c == eob - 1:
-                level = self.symbol(class_slot(ptype, tclass, BASE_EOB_HALF + eob_ctx(c, area)), 3) + 1
+                level = self.symbol(self.class_slot(ptype, tclass, BASE_EOB_HALF + eob_ctx(c, area)), 3) + 1
             else:
-                level = self.symbol(class_slot(ptype, tclass, BASE_HALF + base_ctx(levels, pos, cw, ch, cls)), 4)
+                level = self.symbol(self.class_slot(ptype, tclass, BASE_HALF + base_ctx(levels, pos, cw, ch, cls)), 4)
             self.br_symbols += 1
             if level > 2:
                 ctx = br_ctx(levels, pos, cw, ch, cls)
                 for _ in range(4):
-                    br = self.symbol(class_slot(ptype, tclass, BR_HALF + ctx), 4)
+                    br = self.symbol(self.class_slot(ptype, tclass, BR_HALF + ctx), 4)
                     self.br_symbols += 1
                     level += br
                     if br < 3:
                         break
             levels[pos] = level
 
-        # Deferred words by raster rank
-        rank = {}
-        for pos in range(area):
-            if levels[pos] == 15:
-                rank[pos] = len(rank)
-        if len(rank) > DEFERRED_WORDS:
-            errors |= DEFERRED_OVERFLOW
-
         # Signs and Golomb remainders
         values = list(levels)
+        level_sum = 0
+        dc_category = 0
         for c in range(eob):
             pos = scan[c]
             if levels[pos] == 0:
@@ -417,19 +444,26 @@ class BlockDecoder:
                 else:
                     for _ in range(length - 1):
                         x = (x << 1) | self.decoder.bypass()
-                if rank[pos] < DEFERRED_WORDS:
-                    values[pos] = x + 14
+                values[pos] = (x + 14) & LEVEL_MASK
+
+            # The DC category is taken before the mask, as in AV1, so a DC
+            # level that masks to 0 still counts by its sign.
+            if pos == 0:
+                dc_category = 1 if negative else 2
+            level_sum += values[pos]
             if negative:
                 values[pos] = -values[pos]
 
+        result = (dc_category << 6) | min(level_sum, CUL_LEVEL_MAX)
         symbols = self.decoder.symbols - first_symbols
-        return values, eob, symbols, errors
+        return values, eob, symbols, errors, result
 
 
 class Result:
     def __init__(self):
         self.blocks = []
         self.coef_beats = []
+        self.result_beats = []
         self.save_beats = []
         self.br_symbols = 0
         self.symbols = 0
@@ -457,8 +491,10 @@ def tile_bytes(words, length):
     return bytes(data[:length])
 
 
-def run(commands, tile_words, cdf_beats):
-    """Play a command list against the tile words and CDF load beats."""
+def run(commands, tile_words, cdf_beats, separate_range=False):
+    """Play a command list against the tile words and CDF load beats.
+    separate_range gives the 64x64 classes range sets of their own, which the
+    store does not have, to show which cases tell the two apart."""
     result = Result()
     tile_open = False
     tile_qctx = 0
@@ -487,13 +523,14 @@ def run(commands, tile_words, cdf_beats):
             if block_class != working_class:
                 result.swaps += 1
                 working_class = block_class
-            block_decoder = BlockDecoder(decoder, region)
-            values, eob, symbols, errors = block_decoder.decode(tx_size, tx_type, ptype, dc_ctx)
+            block_decoder = BlockDecoder(decoder, region, separate_range)
+            values, eob, symbols, errors, block_result = block_decoder.decode(tx_size, tx_type, ptype, dc_ctx)
             result.error |= errors
             result.br_symbols += block_decoder.br_symbols
             result.symbols += symbols
-            result.blocks.append(Block(command, values, eob, symbols, block_decoder.br_symbols, errors))
+            result.blocks.append(Block(command, values, eob, symbols, block_decoder.br_symbols, errors, block_result))
             result.coef_beats += coef_beats(values)
+            result.result_beats.append(block_result)
 
         elif opcode == OP_TILE_START:
             length = command & 0xFFFFFF
@@ -504,6 +541,10 @@ def run(commands, tile_words, cdf_beats):
             if first + IMAGE_BEATS > len(cdf_beats):
                 raise ValueError("tile %d has no CDF image" % result.tiles)
             region = CdfRegion(cdf_beats[first:first + IMAGE_BEATS])
+            if separate_range:
+                for bank in region.words:
+                    shared = working_word(4, OWN_WORDS)
+                    bank += bank[shared:shared + RANGE_WORDS]
             result.load_beats += IMAGE_BEATS
             count = (length + 7) // 8
             words = tile_words[result.tile_words:result.tile_words + count]

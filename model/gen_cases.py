@@ -98,14 +98,20 @@ class BlockSpec:
         return block_command(self.tx_size, self.tx_type, self.ptype, self.qctx, self.dc_ctx)
 
     def expected(self):
-        """Output values: a malformed Golomb code and every level-15 position past
-        the deferred-bit buffer's 512 words come out as 15 with their sign."""
-        out = list(self.values)
-        large = [pos for pos, value in enumerate(self.values) if abs(value) >= 15]
-        for rank, pos in enumerate(large):
-            if pos in self.malformed or rank >= model.DEFERRED_WORDS:
-                out[pos] = 15 if self.values[pos] > 0 else -15
+        """Output values: magnitudes kept to 20 bits, and a malformed Golomb
+        code sent as 15 with its sign."""
+        out = []
+        for pos, value in enumerate(self.values):
+            level = 15 if pos in self.malformed else abs(value) & model.LEVEL_MASK
+            out.append(-level if value < 0 else level)
         return out
+
+    def expected_result(self):
+        """Block result: the capped sum of the masked levels, and the DC
+        category from the chosen DC level before the mask."""
+        level_sum = sum(abs(value) for value in self.expected())
+        dc_category = 0 if self.values[0] == 0 else (1 if self.values[0] < 0 else 2)
+        return (dc_category << 6) | min(level_sum, model.CUL_LEVEL_MAX)
 
 
 def golomb_magnitude(rng, max_length):
@@ -183,6 +189,7 @@ class Case:
         self.name = name
         self.rng = random.Random(seed)
         self.steps = []
+        self.needs_shared_range = False
 
     def start(self, qctx=0, junk=0, crowded=0.0):
         self.steps.append(("start", qctx, junk, crowded))
@@ -234,7 +241,21 @@ def encode_case(case):
 
     result = model.run(commands, tile_words, cdf_beats)
     check(case.name, result, chosen)
+    if case.needs_shared_range and first_range_difference(commands, tile_words, cdf_beats, result) is None:
+        raise SystemExit("%s: decodes the same with a range set for each class" % case.name)
     return commands, tile_words, cdf_beats, result
+
+
+def first_range_difference(commands, tile_words, cdf_beats, result):
+    """Index of the first block that decodes differently when the 64x64
+    classes keep range sets of their own, or None."""
+    separate = model.run(commands, tile_words, cdf_beats, separate_range=True)
+    for index, (block, other) in enumerate(zip(result.blocks, separate.blocks)):
+        if block.values != other.values or block.result != other.result:
+            return index
+    if len(result.blocks) != len(separate.blocks) or result.save_beats != separate.save_beats:
+        return len(separate.blocks)
+    return None
 
 
 def tile_data(stream_encoder, rng, junk):
@@ -253,6 +274,9 @@ def check(name, result, chosen):
     for index, (block, spec) in enumerate(zip(result.blocks, chosen)):
         if block.command != spec.command() or block.values != spec.expected():
             raise SystemExit("%s: block %d decodes differently from the chosen levels" % (name, index))
+        if block.result != spec.expected_result():
+            raise SystemExit("%s: block %d result %02x, the chosen levels give %02x"
+                             % (name, index, block.result, spec.expected_result()))
 
 
 # Cases
@@ -322,10 +346,8 @@ def case_large_levels():
         spec.values[scan[length * 7]] = -(x + 14) if length & 1 else x + 14
     case.block(spec)
 
-    # Spill past 256 level-15 positions
+    # Level-15 positions on both sides of position 512, in a 32x32 and a 64x64 block
     case.block(level15_block(rng, 3, 0, 2, 1024, 300, 8))
-
-    # Past 512: the buffer overflows and the rest are sent as 15
     case.block(level15_block(rng, 4, 1, 2, 1024, 600, 20))
     case.block(make_block(rng, 0, model.CLASS_2D, 0, 2, "dense", "large"))
 
@@ -488,6 +510,143 @@ def case_shared_words():
     return case
 
 
+def case_block_results():
+    case = Case("block_results", 1111)
+    rng = case.rng
+    case.start(1)
+
+    # Two luma 8x8 blocks side by side. The second has a DC level of -3 and a
+    # level sum of 12, so its result is {1, 12}. Its DC-sign context comes from
+    # the first block's positive DC, as the block-syntax decoder forms it.
+    scan = model.scan_order(8, 8, model.CLASS_2D)
+    first = [0] * 64
+    for c, level in enumerate((4, -1, 2, 0, 1, 0, 0, -2, 1)):
+        first[scan[c]] = level
+    case.block(BlockSpec(1, 0, 0, 1, 0, first))
+    second = [0] * 64
+    for c, level in enumerate((-3, 2, 0, -2, 1, 1, 0, 0, 0, 0, 1, 0, 0, -1, 0, 0, 1)):
+        second[scan[c]] = level
+    case.block(BlockSpec(1, 0, 0, 1, 2, second))
+
+    # Sums of 62, 63 and 64, a zero DC, and a sum far past the cap
+    for target, dc in ((62, 5), (63, 0), (64, -1), (200, -20)):
+        values = [0] * 64
+        values[0] = dc
+        remaining = target - abs(dc)
+        c = 1
+        while remaining:
+            level = min(remaining, rng.choice((1, 2, 3, 7, 14)))
+            values[scan[c]] = -level if rng.random() < 0.5 else level
+            remaining -= level
+            c += 1
+        case.block(BlockSpec(1, 0, 0, 1, rng.randrange(3), values))
+
+    # Every size, class and plane type, and 64-point sizes with large sums
+    for tx_size in ALL_SIZES:
+        cls = CLASSES[tx_size % 3]
+        profile = ("sparse", "medium", "large")[tx_size % 3]
+        case.block(make_block(rng, tx_size, cls, tx_size & 1, 1, "sparse", profile))
+    case.end(save=True)
+    return case
+
+
+def range_block(rng, tx_size, ptype, qctx, eob):
+    """A 2D block whose levels are mostly range levels, so that it adapts the
+    range CDFs hard."""
+    cw, ch = model.coded_size(tx_size)
+    scan = model.scan_order(cw, ch, model.CLASS_2D)
+    values = [0] * (cw * ch)
+    for c in range(eob):
+        level = rng.choice((1, 2, 3, 4, 5, 6, 8, 10, 12, 14, 14))
+        values[scan[c]] = -level if rng.random() < 0.5 else level
+    return BlockSpec(tx_size, random_type(rng, model.CLASS_2D), ptype, qctx, rng.randrange(3), values)
+
+
+def case_range_sets():
+    case = Case("range_sets", 1212)
+    case.needs_shared_range = True
+    rng = case.rng
+    case.start(0)
+
+    # The 32x32 and 64x64 classes of a plane adapt one range set, so each
+    # block below starts from the range CDFs that the one before it left.
+    case.block(range_block(rng, 3, 0, 0, 300))
+    case.block(range_block(rng, 4, 0, 0, 300))
+    case.block(range_block(rng, 3, 0, 0, 200))
+    case.block(range_block(rng, 3, 1, 0, 200))
+    case.block(range_block(rng, 4, 1, 0, 200))
+
+    # Other sizes of the two classes, then a smaller class between them
+    case.block(range_block(rng, 11, 0, 0, 150))
+    case.block(range_block(rng, 17, 0, 0, 120))
+    case.block(range_block(rng, 2, 0, 0, 100))
+    case.block(range_block(rng, 12, 1, 0, 150))
+    case.block(range_block(rng, 10, 1, 0, 150))
+    case.end(save=True)
+    return case
+
+
+def case_raster_bits():
+    case = Case("raster_bits", 1313)
+    rng = case.rng
+    case.start(3)
+
+    # Golomb codes at most positions of a 32x32 and a 16x32 diagonal-scan
+    # block, each value different, so that a value joined to the wrong
+    # position shows
+    for tx_size, count in ((3, 700), (9, 300)):
+        cw, ch = model.coded_size(tx_size)
+        area = cw * ch
+        scan = model.scan_order(cw, ch, model.CLASS_2D)
+        values = make_values(rng, tx_size, 0, area, "medium")
+        picked = rng.sample(range(area), count)
+        xs = rng.sample(range(1, 1 << 12), count)
+        for c, x in zip(picked, xs):
+            values[scan[c]] = -(x + 14) if rng.random() < 0.5 else x + 14
+        case.block(BlockSpec(tx_size, random_type(rng, model.CLASS_2D), tx_size & 1, 3, rng.randrange(3), values))
+    case.end()
+    return case
+
+
+def case_golomb_limits():
+    case = Case("golomb_limits", 1414)
+    rng = case.rng
+    case.start(0)
+
+    # Every position of a 32x32 block at 300, a Golomb value of 286 (17 bits)
+    values = [300 if rng.random() < 0.5 else -300 for _ in range(1024)]
+    case.block(BlockSpec(3, 0, 0, 0, 1, values))
+
+    # Codes of length 20 at positions 512 and later. Values from 2^20 - 14 up
+    # wrap past the 20-bit mask, and the DC level masks to 0 with its sign read.
+    scan = model.scan_order(32, 32, model.CLASS_2D)
+    values = make_values(rng, 3, 0, 1024, "medium")
+    wraps = [(1 << 20) - 15, (1 << 20) - 14, (1 << 20) - 13, (1 << 20) - 1]
+    for pos in range(512, 1024, 3):
+        x = wraps[pos % 4] if pos % 5 == 0 else (1 << 19) | rng.getrandbits(19)
+        values[pos] = -(x + 14) if rng.random() < 0.5 else x + 14
+    values[0] = -((1 << 20) - 14 + 14)
+    values[scan[1023]] = (1 << 20) - 1 + 14
+    case.block(BlockSpec(3, 0, 1, 0, 2, values))
+
+    # a short block behind them, still in step
+    case.block(make_block(rng, 0, model.CLASS_2D, 1, 0, "dense", "large"))
+    case.end(save=True)
+    return case
+
+
+def case_mid_block():
+    case = Case("mid_block", 1515)
+    rng = case.rng
+    case.start(0)
+    case.block(make_block(rng, 0, model.CLASS_2D, 0, 0, "dense", "medium"))
+    case.block(make_block(rng, 3, model.CLASS_2D, 0, 0, "dense", "medium"))
+    case.block(make_block(rng, 1, model.CLASS_VERTICAL, 1, 0, "dense", "medium"))
+    case.block(make_block(rng, 5, model.CLASS_HORIZONTAL, 1, 0, "dense", "medium"))
+    case.end(save=True)
+    return case
+
+
 def all_cases():
     return [
         case_workload(),
@@ -500,6 +659,11 @@ def all_cases():
         case_eob_sizes(),
         case_crowded_cdfs(),
         case_shared_words(),
+        case_block_results(),
+        case_range_sets(),
+        case_raster_bits(),
+        case_golomb_limits(),
+        case_mid_block(),
     ]
 
 
@@ -531,6 +695,7 @@ def case_files(case):
         "tile.hex": hex_lines(tile_words, 16),
         "cdf_in.hex": hex_lines(cdf_beats, 16),
         "coef.hex": hex_lines(result.coef_beats, 24),
+        "res.hex": hex_lines(result.result_beats, 2),
         "cdf_out.hex": hex_lines(result.save_beats, 16),
         "info.hex": hex_lines(info, 8),
     }

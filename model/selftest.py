@@ -82,8 +82,36 @@ def check_tables():
             words += [slot[1]] if slot[3] == 128 else [slot[1], slot[1] + 1]
     if sorted(words) != list(range(192, 210)):
         fail("tables: eob_pt words %s" % sorted(words))
-    if len(model.all_slots()) != 2 * (5 * 76 + 14 + 3):
-        fail("tables: slot count")
+    used = [slot for slot in model.all_slots() if model.slot_symbols(slot)]
+    if len(used) != 2 * (5 * 55 + 4 * 21 + 14 + 3):
+        fail("tables: %d CDF slots in a region" % len(used))
+
+    # Working-set words in the bank, worked by hand from the store layout
+    places = {
+        (0, model.BASE_HALF): (0, 0),
+        (1, model.BASE_EOB_HALF + 3): (28 + 22, 64),
+        (4, model.EOB_EXTRA_HALF + 8): (4 * 28 + 27, 0),
+        (0, model.BR_HALF): (140, 0),
+        (2, model.BR_HALF + 20): (140 + 22 + 10, 0),
+        (3, model.BR_HALF + 7): (140 + 33 + 3, 64),
+        (4, model.BR_HALF + 7): (140 + 33 + 3, 64),
+    }
+    for (tclass, half), place in places.items():
+        if model.class_slot(1, tclass, half)[1:3] != place:
+            fail("tables: size class %d half-word %d at %s, expected %s"
+                 % (tclass, half, model.class_slot(1, tclass, half)[1:3], place))
+
+    # Only the range sets of size classes 3 and 4 share words
+    owners = {}
+    for tclass in range(5):
+        for half in range(2 * model.WORKING_WORDS):
+            n = model.slot_symbols(model.class_slot(0, tclass, half))
+            if n is None:
+                continue
+            key = model.class_slot(0, tclass, half)
+            owners.setdefault(key, set()).add((min(tclass, 3) if half >= model.BR_HALF else tclass, half))
+    if any(len(owner) != 1 for owner in owners.values()) or len(owners) != 5 * 55 + 4 * 21:
+        fail("tables: working-set words overlap")
 
 
 # Block syntax
@@ -107,8 +135,8 @@ def check_blocks(trials):
         decoder = model.SymbolDecoder(stream.finish())
         for index, spec in enumerate(specs):
             blocks = model.BlockDecoder(decoder, region)
-            values, _, _, _ = blocks.decode(spec.tx_size, spec.tx_type, spec.ptype, spec.dc_ctx)
-            if values != spec.expected():
+            values, _, _, _, result = blocks.decode(spec.tx_size, spec.tx_type, spec.ptype, spec.dc_ctx)
+            if values != spec.expected() or result != spec.expected_result():
                 fail("blocks: trial %d block %d" % (trial, index))
                 return
         if region.words != writer.region.words:
@@ -127,7 +155,8 @@ def check_image(name, beats, fresh):
             if n is None:
                 continue
             values, count = region.read(slot, n)
-            if any(b <= a for a, b in zip(values, values[1:])) or values[0] < 1 or count > 32:
+            # Adaptation can make neighbors equal, a loaded CDF is strictly increasing
+            if any(b < a or (fresh and b == a) for a, b in zip(values, values[1:])) or values[0] < 1 or count > 32:
                 fail("%s: CDF at bank %d word %d is not a CDF" % (name, slot[0], slot[1]))
                 return
             if fresh and count:
@@ -145,8 +174,9 @@ def read_lines(path):
 
 
 def check_cases(cases_dir, corrupt):
-    widths = {"cmd.hex": 12, "tile.hex": 16, "cdf_in.hex": 16, "coef.hex": 24, "cdf_out.hex": 16, "info.hex": 8}
-    counts = {"cmd.hex": 0, "tile.hex": 1, "cdf_in.hex": 2, "coef.hex": 3, "cdf_out.hex": 4}
+    widths = {"cmd.hex": 12, "tile.hex": 16, "cdf_in.hex": 16, "coef.hex": 24, "res.hex": 2, "cdf_out.hex": 16,
+              "info.hex": 8}
+    counts = {"cmd.hex": 0, "tile.hex": 1, "cdf_in.hex": 2, "coef.hex": 3, "cdf_out.hex": 4, "res.hex": 6}
 
     for case in gen_cases.all_cases():
         folder = os.path.join(cases_dir, case.name)
@@ -195,6 +225,13 @@ def check_cases(cases_dir, corrupt):
             fail("%s: coefficient beat %d differs from coef.hex" % (case.name, wrong))
         if result.save_beats != saved:
             fail("%s: save image differs from cdf_out.hex" % case.name)
+        results = model.read_hex(os.path.join(folder, "res.hex"))[:info[6]]
+        if result.result_beats != results:
+            fail("%s: block results differ from res.hex" % case.name)
+        if case.name == "block_results" and results[1:2] != [0x4c]:
+            fail("block_results: second result is not {1, 12}")
+        if case.needs_shared_range and gen_cases.first_range_difference(commands, tile_words, cdf_beats, result) is None:
+            fail("%s: decodes the same with a range set for each class" % case.name)
         figures = [result.br_symbols, len(result.blocks), result.error, result.swaps, result.symbols, result.tiles]
         if figures != info[5:11]:
             fail("%s: counters %s, info says %s" % (case.name, figures, info[5:11]))

@@ -9,6 +9,9 @@ module cdec
   input  logic        cmd_valid,
   output logic        cmd_ready,
   input  logic [47:0] cmd_data,
+  output logic        cmd_res_valid,
+  input  logic        cmd_res_ready,
+  output logic [7:0]  cmd_res_data,
   input  logic        tile_valid,
   output logic        tile_ready,
   input  logic [63:0] tile_data,
@@ -285,7 +288,10 @@ module cdec
   logic       ctx_placed;
   logic       ctx_ready;
   logic [9:0] cur_pos;
+  // row of the current position, not needed at this level
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [4:0] cur_row;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic       cur_first;
   logic [1:0] eob_ctx;
   logic [4:0] cur_br_ctx;
@@ -336,8 +342,10 @@ module cdec
   logic        dec_spilled;
   logic        spill_ok;
   logic        dw_req;
+  logic        dw_we;
   logic [8:0]  dw_addr;
   logic [31:0] dw_data;
+  logic [31:0] dw_rdata;
   logic        rec_valid;
   logic [2:0]  rec_log2w;
   logic [2:0]  rec_log2h;
@@ -381,8 +389,10 @@ module cdec
     .dec_start   (dec_start),
     .dw_spill_ok (spill_ok),
     .dw_req      (dw_req),
+    .dw_we       (dw_we),
     .dw_addr     (dw_addr),
     .dw_data     (dw_data),
+    .dw_rdata    (dw_rdata),
     .dec_done    (dec_done),
     .dec_spilled (dec_spilled),
     .rec_req     (rec_db_req),
@@ -414,8 +424,6 @@ module cdec
   // base-range pass and command sequencing
   logic                 sg_start;
   logic [10:0]          sg_eob;
-  logic                 sg_level15;
-  logic [4:0]           sg_level15_row;
   logic                 sg_done;
   logic                 sg_spilled;
   logic                 sg_sd_start;
@@ -425,7 +433,6 @@ module cdec
   logic                 sg_lm_we;
   logic [6:0]           sg_lm_addr;
   logic [63:0]          sg_lm_wdata;
-  logic                 sg_err_overflow;
   logic                 sg_err_golomb;
   logic                 tile_open;
   logic                 decoder_idle;
@@ -491,7 +498,6 @@ module cdec
     .ctx_placed              (ctx_placed),
     .ctx_ready               (ctx_ready),
     .cur_pos                 (cur_pos),
-    .cur_row                 (cur_row),
     .cur_first               (cur_first),
     .eob_ctx                 (eob_ctx),
     .cur_br_ctx              (cur_br_ctx),
@@ -515,8 +521,6 @@ module cdec
     .dec_spilled             (dec_spilled),
     .sg_start                (sg_start),
     .sg_eob                  (sg_eob),
-    .sg_level15              (sg_level15),
-    .sg_level15_row          (sg_level15_row),
     .sg_done                 (sg_done),
     .sg_spilled              (sg_spilled),
     .sg_sd_start             (sg_sd_start),
@@ -537,14 +541,27 @@ module cdec
     .err_set                 (command_errors)
   );
 
+  // block results
+  logic       result_valid;
+  logic       result_ready;
+  logic [7:0] result_data;
+
+  cdec_stream_buffer #(.WIDTH(8)) u_result_buffer (
+    .clk       (clk),
+    .rst       (rst),
+    .in_valid  (result_valid),
+    .in_ready  (result_ready),
+    .in_data   (result_data),
+    .out_valid (cmd_res_valid),
+    .out_ready (cmd_res_ready),
+    .out_data  (cmd_res_data)
+  );
+
   // sign and Golomb pass
   cdec_sign_golomb u_sign_golomb (
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
-    .block_start  (dec_start),
-    .level15      (sg_level15),
-    .level15_row  (sg_level15_row),
     .start        (sg_start),
     .log2w        (ctx_log2w),
     .log2h        (ctx_log2h),
@@ -565,9 +582,13 @@ module cdec
     .lm_rdata     (lm_rdata),
     .spill_ok     (spill_ok),
     .dw_req       (dw_req),
+    .dw_we        (dw_we),
     .dw_addr      (dw_addr),
     .dw_data      (dw_data),
-    .err_overflow (sg_err_overflow),
+    .dw_rdata     (dw_rdata),
+    .result_valid (result_valid),
+    .result_ready (result_ready),
+    .result_data  (result_data),
     .err_golomb   (sg_err_golomb)
   );
 
@@ -584,10 +605,9 @@ module cdec
 
   always_comb begin
     err_set = ERR_COUNT'(command_errors);
-    err_set[ERR_DEFERRED_OVERFLOW] = sg_err_overflow;
     err_set[ERR_GOLOMB_LENGTH] = sg_err_golomb;
   end
-  assign status = {loading, decoder_idle && !saving && !loading, saving, tile_open, live_loaded};
+  assign status = {loading, decoder_idle && !saving && !loading && !cmd_res_valid, saving, tile_open, live_loaded};
 
   cdec_registers u_registers (
     .clk             (clk),

@@ -67,7 +67,6 @@ module cdec_base_range
   input  logic                 ctx_placed,
   input  logic                 ctx_ready,
   input  logic [9:0]           cur_pos,
-  input  logic [4:0]           cur_row,
   input  logic                 cur_first,
   input  logic [1:0]           eob_ctx,
   input  logic [4:0]           cur_br_ctx,
@@ -93,8 +92,6 @@ module cdec_base_range
   // sign and Golomb pass
   output logic                 sg_start,
   output logic [10:0]          sg_eob,
-  output logic                 sg_level15,
-  output logic [4:0]           sg_level15_row,
   input  logic                 sg_done,
   input  logic                 sg_spilled,
   input  logic                 sg_sd_start,
@@ -520,8 +517,6 @@ module cdec_base_range
 
     sg_start = (state == WINDOW) && slot_update && !more_br && cur_first;
     sg_eob = eob;
-    sg_level15 = ctx_advance && (level_new == 4'd15);
-    sg_level15_row = cur_row;
 
     // symbol decoder
     sd_start = 1'b0;

@@ -4,7 +4,7 @@
 // ones included, is first copied into the prefetch register and goes back where
 // it came from in the symbol's update cycle. A class swap writes the set back
 // and reloads it in one pass, in parallel when the two classes use different
-// banks.
+// banks. The 32x32 and 64x64 classes of a plane share their range words.
 module cdec_cdf_manager
   import cdec_pkg::*;
 (
@@ -409,7 +409,8 @@ module cdec_cdf_manager
   logic       writeback_store;
   logic [5:0] writeback_stored;
   logic       writeback_bank_plane;
-  logic [7:0] writeback_base;
+  logic [7:0] writeback_addr;
+  logic [7:0] writeback_range;
   logic       reload_active;
   logic [5:0] reload_index;
   logic       reload_land;
@@ -418,11 +419,23 @@ module cdec_cdf_manager
   logic [5:0] reload_written;
   logic [127:0] reload_data;
   logic       reload_bank_plane;
-  logic [7:0] reload_base;
+  logic [7:0] reload_addr;
+  logic [7:0] reload_range;
   logic       reload_request;
   logic       reload_grant;
   logic       counting;
   logic [7:0] swap_counter;
+
+  // store words of a size class
+  function automatic logic [7:0] own_base(input logic [2:0] size);
+    return 8'(OWN_WORDS) * 8'(size);
+  endfunction
+
+  function automatic logic [7:0] range_base(input logic [2:0] size);
+    logic [1:0] shared;
+    shared = (size > 3'd3) ? 2'd3 : size[1:0];
+    return WORD_RANGE + 8'(RANGE_WORDS) * 8'(shared);
+  endfunction
 
   assign reload_request = reload_active;
   assign swap_busy = writeback_active || writeback_store || reload_active || reload_land || reload_write;
@@ -468,9 +481,11 @@ module cdec_cdf_manager
       writeback_index <= '0;
       reload_index <= '0;
       writeback_bank_plane <= class_plane;
-      writeback_base <= 8'(6'(CLASS_WORDS) * class_size);
+      writeback_addr <= own_base(class_size);
+      writeback_range <= range_base(class_size);
       reload_bank_plane <= swap_plane;
-      reload_base <= 8'(6'(CLASS_WORDS) * swap_class);
+      reload_addr <= own_base(swap_class);
+      reload_range <= range_base(swap_class);
       class_plane <= swap_plane;
       class_size <= swap_class;
       swap_counter <= 8'd0;
@@ -478,8 +493,12 @@ module cdec_cdf_manager
       if (writeback_active) begin
         writeback_index <= writeback_index + 6'd1;
       end
+      if (writeback_store) begin
+        writeback_addr <= (writeback_stored == 6'(OWN_WORDS - 1)) ? writeback_range : writeback_addr + 8'd1;
+      end
       if (reload_request && reload_grant) begin
         reload_index <= reload_index + 6'd1;
+        reload_addr <= (reload_index == 6'(OWN_WORDS - 1)) ? reload_range : reload_addr + 8'd1;
       end
       if (counting) begin
         swap_counter <= swap_counter + 8'd1;
@@ -689,6 +708,10 @@ module cdec_cdf_manager
   assign load_bank = {live_region, load_chroma};
   assign stage_reads = (stage_state == STAGE_READ);
 
+  // In a swap within one bank the write-back holds the bank from its first
+  // store to its last, so the reload reads its word 0 before and the rest
+  // after. A swap between the 32x32 and 64x64 classes of a plane reads back
+  // the range words it has just stored, so the write-back must keep priority.
   always_comb begin
     taken_by_writeback = '0;
     taken_by_writeback[writeback_bank] = writeback_store;
@@ -714,10 +737,10 @@ module cdec_cdf_manager
       if (writeback_store && (writeback_bank == 2'(b))) begin
         bank_req[b] = 1'b1;
         bank_we[b] = 1'b1;
-        bank_addr[b] = writeback_base + 8'(writeback_stored);
+        bank_addr[b] = writeback_addr;
       end else if (reload_request && reload_grant && (reload_bank == 2'(b))) begin
         bank_req[b] = 1'b1;
-        bank_addr[b] = reload_base + 8'(reload_index);
+        bank_addr[b] = reload_addr;
       end else if (stage_request && stage_grant && (stage_bank == 2'(b))) begin
         bank_req[b] = 1'b1;
         bank_we[b] = !stage_reads;
@@ -740,5 +763,12 @@ module cdec_cdf_manager
   assign read_bank[0] = (reload_request && reload_grant) ? reload_bank : stage_bank;
   assign read_en[1] = save_request && save_grant;
   assign read_bank[1] = save_bank;
+
+  // no range word is reloaded before its write-back
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(reload_request && reload_grant && (reload_addr >= WORD_RANGE) && (writeback_active || writeback_store) && (writeback_bank == reload_bank)));
+    end
+  end
 
 endmodule

@@ -1,8 +1,9 @@
-// Ping-pong deferred-bit buffers holding the Golomb values of a block. A block
-// owns the buffer with its level map's index for words 0 to 255 and may borrow
-// the other buffer for words 256 to 511 once reconstruction has released the
-// previous block. A borrowed buffer is returned when reconstruction releases
-// the borrowing block, and the next block cannot be claimed before then.
+// Ping-pong deferred-bit buffers holding bits 15:0 of the Golomb values of a
+// block, one 16-bit slot per position. A block owns the buffer with its level
+// map's index for positions 0 to 511 and may borrow the other buffer for
+// positions 512 to 1023 once reconstruction has released the previous block.
+// A borrowed buffer is returned when reconstruction releases the borrowing
+// block, and the next block cannot be claimed before then.
 module cdec_deferred_bits (
   input  logic        clk,
   input  logic        rst,
@@ -11,8 +12,10 @@ module cdec_deferred_bits (
   input  logic        dec_start,
   output logic        dw_spill_ok,
   input  logic        dw_req,
+  input  logic        dw_we,
   input  logic [8:0]  dw_addr,
   input  logic [31:0] dw_data,
+  output logic [31:0] dw_rdata,
   input  logic        dec_done,
   input  logic        dec_spilled,
   input  logic        rec_req,
@@ -29,15 +32,15 @@ module cdec_deferred_bits (
   logic [1:0] owned;
   logic [1:0] borrowed;
   logic [1:0] spilled;
-  logic       spill_write;
+  logic       spill_access;
   logic       block_spilled;
 
   // The decode index moves on at dec_done, so dec_free stays low while a
-  // block is open and a claim can never meet that block's spill writes.
+  // block is open and a claim can never meet that block's borrowed accesses.
   assign dec_free = !owned[decode_index] && !borrowed[decode_index];
   assign dw_spill_ok = block_open && !owned[!decode_index];
-  assign spill_write = dw_req && dw_addr[8];
-  assign block_spilled = spill_written || spill_write || dec_spilled;
+  assign spill_access = dw_req && dw_addr[8];
+  assign block_spilled = spill_written || spill_access || dec_spilled;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -54,7 +57,7 @@ module cdec_deferred_bits (
         owned[decode_index] <= 1'b1;
       end
 
-      if (spill_write) begin
+      if (spill_access) begin
         spill_written <= 1'b1;
         borrowed[!decode_index] <= 1'b1;
       end
@@ -98,7 +101,7 @@ module cdec_deferred_bits (
     cdec_sram_256x32 ram (
       .clk   (clk),
       .ce    (decode_hit || recon_hit),
-      .we    (decode_hit),
+      .we    (decode_hit && dw_we),
       .addr  (decode_hit ? dw_addr[7:0] : rec_addr[7:0]),
       .wdata (dw_data),
       .rdata (ram_rdata[b])
@@ -106,12 +109,15 @@ module cdec_deferred_bits (
   end
 
   // read data select
+  logic decode_select;
   logic recon_select;
 
   always_ff @(posedge clk) begin
+    decode_select <= decode_bank;
     recon_select <= recon_bank;
   end
 
+  assign dw_rdata = ram_rdata[decode_select];
   assign rec_rdata = ram_rdata[recon_select];
 
   // access rules
@@ -119,7 +125,7 @@ module cdec_deferred_bits (
     if (!rst) begin
       assert (!dec_start || dec_free);
       assert (!dw_req || block_open || dec_start);
-      assert (!(spill_write || (dec_done && dec_spilled)) || dw_spill_ok);
+      assert (!(spill_access || (dec_done && dec_spilled)) || dw_spill_ok);
       assert (!(dw_req && rec_req && decode_bank == recon_bank));
     end
   end

@@ -10,14 +10,13 @@ package cdec_pkg;
   localparam logic [1:0] CLASS_HORIZ = 2'd1;
   localparam logic [1:0] CLASS_VERT  = 2'd2;
 
-  // error flags, ERROR register bit order
-  localparam int ERR_BAD_OPCODE        = 0;
-  localparam int ERR_BAD_SEQUENCE      = 1;
-  localparam int ERR_BAD_BLOCK         = 2;
-  localparam int ERR_QCTX_MISMATCH     = 3;
-  localparam int ERR_DEFERRED_OVERFLOW = 4;
-  localparam int ERR_GOLOMB_LENGTH     = 5;
-  localparam int ERR_COUNT             = 6;
+  // error flags, ERROR register bit order, bit 4 reserved
+  localparam int ERR_BAD_OPCODE    = 0;
+  localparam int ERR_BAD_SEQUENCE  = 1;
+  localparam int ERR_BAD_BLOCK     = 2;
+  localparam int ERR_QCTX_MISMATCH = 3;
+  localparam int ERR_GOLOMB_LENGTH = 5;
+  localparam int ERR_COUNT         = 6;
 
   // decoded command, as the command queue presents it
   typedef struct packed {
@@ -38,15 +37,18 @@ package cdec_pkg;
     logic [2:0]  eob_multisize;
   } cmd_t;
 
-  // half-word bases of a class in the CDF store
+  // half-word bases of the working set
   localparam logic [6:0] HALF_BASE_EOB  = 7'd42;
-  localparam logic [6:0] HALF_BR        = 7'd46;
-  localparam logic [6:0] HALF_EOB_EXTRA = 7'd67;
+  localparam logic [6:0] HALF_EOB_EXTRA = 7'd46;
+  localparam logic [6:0] HALF_BR        = 7'd56;
 
   // store geometry
-  localparam int CLASS_WORDS = 38;
+  localparam int CLASS_WORDS = 39;
+  localparam int OWN_WORDS   = 28;
+  localparam int RANGE_WORDS = 11;
   localparam int BANK_WORDS  = 212;
   localparam int IMAGE_BEATS = 848;
+  localparam logic [7:0] WORD_RANGE   = 8'd140;
   localparam logic [7:0] WORD_EOB_PT  = 8'd192;
   localparam logic [7:0] WORD_DC_SIGN = 8'd210;
 

@@ -1,8 +1,9 @@
 // Reconstruction of signed levels from finished level maps, in raster order,
 // four levels a beat. Level-map words are fetched into a two-word queue and
-// split into beats. A beat stays in the read stage while it fetches the Golomb
-// value of each level-15 entry from the deferred buffer, one a cycle, and the
-// emit stage then forms the 24-bit levels for the two-entry output buffer.
+// split into beats. A beat stays in the read stage while it reads the slot of
+// each entry with bit 7 set (a level of 15) from the deferred buffers, one a
+// cycle, and the emit stage then forms the 24-bit levels for the two-entry
+// output buffer.
 module cdec_recon (
   input  logic        clk,
   input  logic        rst,
@@ -27,9 +28,14 @@ module cdec_recon (
     logic found;
     found = 1'b0;
     for (int j = 0; j < 4; j++) begin
-      found = found || (entries[8*j +: 4] == 4'd15);
+      found = found || entries[8*j + 7];
     end
     return found;
+  endfunction
+
+  // level of a Golomb entry, (x + 14) & 0xFFFFF
+  function automatic logic [19:0] golomb_level(input logic [3:0] high, input logic [15:0] low);
+    return {high, low} + 20'd14;
   endfunction
 
   // word fetch
@@ -167,26 +173,28 @@ module cdec_recon (
   logic [3:0]       beat_golomb;
   logic [3:0]       beat_sign;
   logic [3:0][3:0]  beat_level;
-  logic [19:0]      beat_remainder [4];
-  logic [9:0]       golomb_count;
-  logic             golomb_overflow;
+  logic [15:0]      beat_remainder [4];
+  logic [7:0]       beat_number;
+  logic [7:0]       load_number;
   logic [3:0]       pick;
   logic [1:0]       pick_index;
   logic [3:0]       pending_after;
   logic             deferred_read;
   logic             read_returning;
   logic [1:0]       read_slot;
+  logic [15:0]      read_half;
   logic             beat_leave;
   logic             emit_room;
 
-  // Positions from the 512th level 15 on have no stored value and leave as 15.
-  assign golomb_overflow = golomb_count[9];
+  // The slot of position 4 * beat_number + j is half j[0] of word
+  // {beat_number, j[1]}, and address bit 8 selects the borrowed buffer.
   assign pick = beat_pending & (~beat_pending + 4'd1);
   assign pick_index = {pick[3] || pick[2], pick[3] || pick[1]};
-  assign deferred_read = (beat_pending != '0) && !golomb_overflow;
-  assign pending_after = golomb_overflow ? '0 : beat_pending & ~pick;
+  assign deferred_read = (beat_pending != '0);
+  assign pending_after = beat_pending & ~pick;
   assign db_req = deferred_read;
-  assign db_addr = golomb_count[8:0];
+  assign db_addr = {beat_number, pick_index[1]};
+  assign read_half = read_slot[0] ? db_rdata[31:16] : db_rdata[15:0];
 
   assign beat_leave = beat_valid && beat_pending == '0 && emit_room;
   assign beat_load = head_valid && (!beat_valid || beat_leave);
@@ -197,7 +205,7 @@ module cdec_recon (
       beat_last <= 1'b0;
       beat_pending <= '0;
       beat_golomb <= '0;
-      golomb_count <= '0;
+      load_number <= '0;
       read_returning <= 1'b0;
       read_slot <= '0;
     end else begin
@@ -209,7 +217,7 @@ module cdec_recon (
         beat_last <= head_last;
         beat_golomb <= '0;
         for (int j = 0; j < 4; j++) begin
-          beat_pending[j] <= head_entries[8*j +: 4] == 4'd15;
+          beat_pending[j] <= head_entries[8*j + 7];
         end
       end else begin
         beat_pending <= pending_after;
@@ -221,16 +229,15 @@ module cdec_recon (
         end
       end
 
-      if (beat_leave && beat_last) begin
-        golomb_count <= '0;
-      end else if (deferred_read) begin
-        golomb_count <= golomb_count + 10'd1;
+      if (beat_load) begin
+        load_number <= head_last ? '0 : load_number + 8'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (beat_load) begin
+      beat_number <= load_number;
       for (int j = 0; j < 4; j++) begin
         beat_level[j] <= head_entries[8*j +: 4];
         beat_sign[j] <= head_entries[8*j + 4];
@@ -240,7 +247,7 @@ module cdec_recon (
 
   for (genvar j = 0; j < 4; j++) begin : remainder_slot
     logic        remainder_clock;
-    logic [19:0] remainder;
+    logic [15:0] remainder;
 
     cdec_clock_gate gate (
       .clk         (clk),
@@ -250,21 +257,20 @@ module cdec_recon (
     );
 
     always_ff @(posedge remainder_clock) begin
-      remainder <= db_rdata[19:0];
+      remainder <= read_half;
     end
 
     assign beat_remainder[j] = remainder;
   end
 
-  // Release the block once every level-map word is queued and every level 15
-  // has had its read, so the next block's fetch overlaps this block's drain.
+  // Release the block once every level-map word is queued and every Golomb
+  // entry has had its read, so the next block's fetch overlaps this block's drain.
   assign rec_done = fetch_active && fetch_complete && !word_pending && !words_hold_max && pending_after == '0;
 
   // emit stage
   logic             emit_valid;
   logic             emit_last;
   logic [3:0]       emit_sign;
-  logic [3:0]       emit_golomb;
   logic [3:0][19:0] emit_magnitude;
   logic             emit_clock;
   logic             buffer_ready;
@@ -290,32 +296,28 @@ module cdec_recon (
   );
 
   // The value read back in the cycle a beat leaves goes straight to the emit
-  // stage, because the read stage has no cycle left to capture it.
+  // stage, because the read stage has no cycle left to capture it. The add of
+  // 14 is made here and the negation after the register, so neither path
+  // holds two carry chains.
   always_ff @(posedge emit_clock) begin
     emit_last <= beat_last;
     emit_sign <= beat_sign;
-    emit_golomb <= beat_golomb;
     for (int j = 0; j < 4; j++) begin
       if (!beat_golomb[j]) begin
         emit_magnitude[j] <= 20'(beat_level[j]);
       end else if (read_returning && read_slot == 2'(j)) begin
-        emit_magnitude[j] <= db_rdata[19:0];
+        emit_magnitude[j] <= golomb_level(beat_level[j], read_half);
       end else begin
-        emit_magnitude[j] <= beat_remainder[j];
+        emit_magnitude[j] <= golomb_level(beat_level[j], beat_remainder[j]);
       end
     end
   end
 
-  // The sign is folded into the add, since -(x + 14) is ~x - 13.
   for (genvar j = 0; j < 4; j++) begin : signed_level
     logic [23:0] magnitude;
-    logic [23:0] operand;
-    logic [23:0] addend;
 
     assign magnitude = 24'(emit_magnitude[j]);
-    assign operand = emit_sign[j] ? ~magnitude : magnitude;
-    assign addend = emit_sign[j] ? (emit_golomb[j] ? -24'd13 : 24'd1) : (emit_golomb[j] ? 24'd14 : 24'd0);
-    assign emit_levels[24*j +: 24] = operand + addend;
+    assign emit_levels[24*j +: 24] = emit_sign[j] ? ~magnitude + 24'd1 : magnitude;
   end
 
   // coefficient port
@@ -336,12 +338,5 @@ module cdec_recon (
 
   assign coef_data = buffer_out[95:0];
   assign ev_block_done = coef_valid && coef_ready && buffer_out[96];
-
-  // Golomb values fit 20 bits
-  always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!read_returning || db_rdata[31:20] == '0);
-    end
-  end
 
 endmodule

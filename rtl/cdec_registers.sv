@@ -2,7 +2,8 @@
 // end of the request and acknowledge handshake. When the synchronized request
 // line rises, the address and data are captured and the access is made a
 // cycle later. main_ack rises once main_rdata and main_err have settled, and
-// falls when the request line is seen low again.
+// falls when the request line is seen low again. After a main reset the
+// handshake stays quiet for 32 cycles before it serves or refuses a request.
 
 module cdec_registers
   import cdec_pkg::*;
@@ -68,6 +69,8 @@ module cdec_registers
   state_t         state;
   logic           request;
   logic           armed;
+  logic [4:0]     quiet;
+  logic           accept;
   logic           access_write;
   logic [7:0]     access_addr;
   /* verilator lint_off UNUSEDSIGNAL */
@@ -160,25 +163,33 @@ module cdec_registers
   assign count_clear = writes_control && access_wdata[1];
 
   // handshake
+  // A reset can fall between the node's sampling of main_ack and its capture
+  // of main_rdata and main_err. Neither is reset, and after a reset nothing
+  // changes them for 32 cycles (40 ns), longer than the node takes to act on
+  // an acknowledge it had already sampled (two ring_clk periods).
+  assign accept = (state == IDLE) && (quiet == '0) && request && armed;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
       armed <= 1'b0;
+      quiet <= '1;
       main_ack <= 1'b0;
-      main_rdata <= '0;
-      main_err <= 1'b0;
     end else begin
       if (!request) begin
         armed <= 1'b1;
+      end
+      if (quiet != '0) begin
+        quiet <= quiet - 5'd1;
       end
       case (state)
         IDLE: begin
           // A request still raised from before the reset is refused with
           // an error, so that the ring node is answered even if the reset
           // was too short for it to see.
-          if (request && armed) begin
+          if (accept) begin
             state <= ACCESS;
-          end else if (request) begin
+          end else if (request && (quiet == '0)) begin
             main_rdata <= '0;
             main_err <= 1'b1;
             state <= ANSWER;
@@ -210,7 +221,7 @@ module cdec_registers
 
   // request capture, the ring side holds these stable while the request is up
   always_ff @(posedge clk) begin
-    if ((state == IDLE) && request && armed) begin
+    if (accept) begin
       access_write <= ring_req_write;
       access_addr <= ring_req_addr;
       access_wdata <= ring_req_wdata;

@@ -1,9 +1,10 @@
 // Sign and Golomb pass, in forward scan order. A zero entry of the level map
 // costs one cycle, and a nonzero one takes its sign (the DC sign adaptive, the
 // others bypass bits) while the next word is read, followed by the Golomb code
-// of a level of 15. Each Golomb value is stored at its raster rank among the
-// block's level-15 positions, counted from per-row totals kept during the
-// base-range pass and the entries before it in its row.
+// of a level of 15. We keep bits 15:0 of a Golomb value in the deferred-bit
+// slot of its position and bits 19:16 in its level-map entry. The block result
+// is summed as we go, and the pass holds at the end of the block until the
+// result buffer takes it.
 module cdec_sign_golomb
   import cdec_pkg::*;
 (
@@ -11,9 +12,6 @@ module cdec_sign_golomb
   input  logic        rst,
   input  logic        scan_en,
   // block
-  input  logic        block_start,
-  input  logic        level15,
-  input  logic [4:0]  level15_row,
   input  logic        start,
   input  logic [2:0]  log2w,
   input  logic [2:0]  log2h,
@@ -37,10 +35,15 @@ module cdec_sign_golomb
   // deferred bits
   input  logic        spill_ok,
   output logic        dw_req,
+  output logic        dw_we,
   output logic [8:0]  dw_addr,
   output logic [31:0] dw_data,
+  input  logic [31:0] dw_rdata,
+  // block result
+  output logic        result_valid,
+  input  logic        result_ready,
+  output logic [7:0]  result_data,
   // errors
-  output logic        err_overflow,
   output logic        err_golomb
 );
 
@@ -52,10 +55,10 @@ module cdec_sign_golomb
     SIGN,
     PREFIX,
     SUFFIX,
-    COUNT,
-    COUNT_ADD,
-    RANK,
-    STORE
+    SLOT_READ,
+    SLOT_MERGE,
+    SLOT_WRITE,
+    RESULT
   } state_t;
 
   state_t      state;
@@ -69,55 +72,11 @@ module cdec_sign_golomb
   logic [4:0]  zeros;
   logic [4:0]  suffix_left;
   logic [19:0] value;
-  logic [9:0]  in_row;
-  logic [6:0]  count_word;
-
-  // per-row counts of level-15 positions, turned into row prefixes at start
-  logic [9:0]  row_count [32];
-  logic [5:0]  prefix_row;
-  logic [9:0]  prefix_sum;
-  logic        prefix_busy;
-
-  assign prefix_busy = !prefix_row[5];
-
-  logic count_clock;
-
-  cdec_clock_gate u_count_gate (
-    .clk         (clk),
-    .enable      (block_start || level15 || prefix_busy),
-    .test_enable (scan_en),
-    .gclk        (count_clock)
-  );
-
-  always_ff @(posedge count_clock) begin
-    if (block_start) begin
-      for (int r = 0; r < 32; r++) begin
-        row_count[r] <= '0;
-      end
-    end else if (level15) begin
-      row_count[level15_row] <= row_count[level15_row] + 10'd1;
-    end else if (prefix_busy) begin
-      row_count[prefix_row[4:0]] <= prefix_sum;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      prefix_row <= 6'd32;
-    end else if (start) begin
-      prefix_row <= '0;
-    end else if (prefix_busy) begin
-      prefix_row <= prefix_row + 6'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (start) begin
-      prefix_sum <= '0;
-    end else if (prefix_busy) begin
-      prefix_sum <= prefix_sum + row_count[prefix_row[4:0]];
-    end
-  end
+  logic        sign;
+  logic [19:0] magnitude;
+  logic [31:0] slot_word;
+  logic [5:0]  cul_level;
+  logic [1:0]  dc_category;
 
   // forward scan
   logic [5:0]  width;
@@ -178,36 +137,6 @@ module cdec_sign_golomb
   assign level = entry_word[8*lane +: 4];
   assign skip = (level == 4'd0);
 
-  // row entries before the position: earlier words of its row, then its own
-  logic [6:0]  row_first_word;
-  logic [2:0]  row_first_lane;
-  logic [3:0]  before_in_word;
-  logic [3:0]  full_word;
-
-  assign row_first_word = 7'((10'(row) << log2w) >> 3);
-  assign row_first_lane = (log2w == 3'd2) ? {row[0], 2'b00} : 3'd0;
-
-  always_comb begin
-    before_in_word = '0;
-    full_word = '0;
-    for (int k = 0; k < 8; k++) begin
-      if ((3'(k) >= row_first_lane) && (3'(k) < lane) && (word[8*k +: 4] == 4'd15)) begin
-        before_in_word = before_in_word + 4'd1;
-      end
-      if (lm_rdata[8*k +: 4] == 4'd15) begin
-        full_word = full_word + 4'd1;
-      end
-    end
-  end
-
-  logic [9:0] rank;
-
-  always_ff @(posedge clk) begin
-    if (state == RANK) begin
-      rank <= row_count[row] + in_row;
-    end
-  end
-
   // symbol requests
   logic sign_start;
   logic bit_start;
@@ -223,17 +152,17 @@ module cdec_sign_golomb
   logic negative;
   logic sign_done;
   logic golomb;
-  logic store_wait;
-  logic store_done;
+  logic slot_read;
   logic move;
 
+  // Positions 512 and up go to the other buffer, which may still be owned by
+  // reconstruction of the previous block.
   assign update = pending && sd_update;
   assign negative = sd_bit;
   assign sign_done = (state == SIGN) && update;
   assign golomb = (level == 4'd15);
-  assign store_wait = (rank[9:8] == 2'd1) && !spill_ok;
-  assign store_done = (state == STORE) && !store_wait;
-  assign move = ((state == CHECK) && skip) || (sign_done && !golomb) || store_done;
+  assign slot_read = (state == SLOT_READ) && (!position[9] || spill_ok);
+  assign move = ((state == CHECK) && skip) || (sign_done && !golomb) || (state == SLOT_WRITE);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -275,40 +204,41 @@ module cdec_sign_golomb
         PREFIX: begin
           if (update) begin
             if (sd_bit && (zeros == 5'd0)) begin
-              state <= COUNT;
+              state <= SLOT_READ;
             end else if (sd_bit) begin
               state <= SUFFIX;
             end else if (zeros == 5'd19) begin
-              state <= COUNT;
+              state <= SLOT_READ;
             end
           end
         end
         SUFFIX: begin
           if (update && (suffix_left == 5'd1)) begin
-            state <= COUNT;
+            state <= SLOT_READ;
           end
         end
-        COUNT, COUNT_ADD: begin
-          if (count_word == 7'(position >> 3)) begin
-            state <= RANK;
-          end else begin
-            state <= COUNT_ADD;
+        SLOT_READ: begin
+          if (slot_read) begin
+            state <= SLOT_MERGE;
           end
         end
-        RANK: begin
-          if (!prefix_busy || (prefix_row > 6'(row))) begin
-            state <= STORE;
+        SLOT_MERGE: begin
+          state <= SLOT_WRITE;
+        end
+        RESULT: begin
+          if (result_ready) begin
+            state <= IDLE;
           end
         end
         default: ;
       endcase
 
       if (move && last) begin
-        state <= IDLE;
+        state <= RESULT;
       end else if (move) begin
         state <= CHECK;
       end
-      if (store_done && (rank >= 10'd256) && (rank < 10'd512)) begin
+      if (slot_read && position[9]) begin
         spilled <= 1'b1;
       end
     end
@@ -324,6 +254,21 @@ module cdec_sign_golomb
   always_comb begin
     signed_word = word;
     signed_word[8*lane + 4] = 1'b1;
+  end
+
+  // entry of a level 15: flag, sign and bits 19:16 of the Golomb value
+  logic [63:0] golomb_word;
+
+  // Written under a compare per lane, as in the base-range pass, because the
+  // variable part-select becomes a select with a negative offset in the Yosys
+  // netlist, which Verilator evaluates wrongly.
+  always_comb begin
+    golomb_word = word;
+    for (int entry = 0; entry < 8; entry++) begin
+      if (lane == 3'(entry)) begin
+        golomb_word[8*entry +: 8] = {1'b1, 2'b00, sign, value[19:16]};
+      end
+    end
   end
 
   /* verilator lint_off UNUSEDSIGNAL */
@@ -351,6 +296,10 @@ module cdec_sign_golomb
     end
     if (sign_done) begin
       held_word <= same_word ? (negative ? signed_word : word) : lm_rdata;
+      sign <= negative;
+    end
+    if ((state == SLOT_WRITE) && same_word) begin
+      held_word <= golomb_word;
     end
     if (state == CHECK) begin
       zeros <= '0;
@@ -366,20 +315,46 @@ module cdec_sign_golomb
       value <= {value[18:0], sd_bit};
       suffix_left <= suffix_left - 5'd1;
     end
-    if (state != COUNT && state != COUNT_ADD) begin
-      count_word <= row_first_word;
-      in_row <= '0;
+  end
+
+  // slot update, the read word is registered before the half is merged in
+  always_ff @(posedge clk) begin
+    if (state == SLOT_READ) begin
+      magnitude <= value + 20'd14;
+    end
+    if (state == SLOT_MERGE) begin
+      slot_word <= position[0] ? {value[15:0], dw_rdata[15:0]} : {dw_rdata[31:16], value[15:0]};
+    end
+  end
+
+  // block result, taken from the held entry so the level-map read stays off
+  // this path
+  logic [3:0] held_level;
+  logic [5:0] contribution;
+  logic [6:0] cul_sum;
+
+  assign held_level = word[8*lane +: 4];
+  assign contribution = (held_level == 4'd15) ? ((magnitude[19:6] != '0) ? 6'd63 : magnitude[5:0]) : 6'(held_level);
+  assign cul_sum = 7'(cul_level) + 7'(contribution);
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      cul_level <= '0;
+      dc_category <= '0;
     end else begin
-      count_word <= count_word + 7'd1;
-      if (state == COUNT) begin
-        in_row <= 10'(before_in_word);
-      end else begin
-        in_row <= in_row + 10'(full_word);
+      if (move && (state != CHECK)) begin
+        cul_level <= cul_sum[6] ? 6'd63 : cul_sum[5:0];
+      end
+      if (sign_done && (index == 11'd0)) begin
+        dc_category <= negative ? 2'd1 : 2'd2;
       end
     end
   end
 
-  // level map: fetches, the read-ahead, sign writes and the row count reads
+  assign result_valid = (state == RESULT);
+  assign result_data = {dc_category, cul_level};
+
+  // level map: fetches, the read-ahead and entry writes
   always_comb begin
     lm_req = 1'b0;
     lm_we = 1'b0;
@@ -396,19 +371,24 @@ module cdec_sign_golomb
       lm_req = 1'b1;
       lm_we = 1'b1;
     end
-    if ((state == COUNT || state == COUNT_ADD) && (count_word != 7'(position >> 3))) begin
+    if (state == SLOT_WRITE) begin
       lm_req = 1'b1;
-      lm_addr = count_word;
+      lm_we = 1'b1;
+      lm_wdata = golomb_word;
     end
   end
 
-  // deferred word
-  assign dw_req = store_done && !rank[9];
-  assign dw_addr = rank[8:0];
-  assign dw_data = 32'(value);
+  // deferred-bit slot, address bit 8 selects the borrowed buffer
+  assign dw_req = slot_read || (state == SLOT_WRITE);
+  assign dw_we = (state == SLOT_WRITE);
+  assign dw_addr = position[9:1];
+  assign dw_data = slot_word;
 
-  assign done = move && last;
-  assign err_overflow = store_done && rank[9];
+  assign done = (state == RESULT) && result_ready;
   assign err_golomb = (state == PREFIX) && update && !sd_bit && (zeros == 5'd19);
+
+  // no clock gates in this unit
+  logic unused;
+  assign unused = scan_en;
 
 endmodule

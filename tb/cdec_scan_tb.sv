@@ -15,6 +15,8 @@ module cdec_scan_tb;
   logic [23:0] scan_out;
 
   logic        cmd_ready;
+  logic        cmd_res_valid;
+  logic [7:0]  cmd_res_data;
   logic        tile_ready;
   logic        cdf_in_ready;
   logic        cdf_out_valid;
@@ -35,6 +37,9 @@ module cdec_scan_tb;
     .cmd_valid(1'b0),
     .cmd_ready(cmd_ready),
     .cmd_data(48'h0),
+    .cmd_res_valid(cmd_res_valid),
+    .cmd_res_ready(1'b1),
+    .cmd_res_data(cmd_res_data),
     .tile_valid(1'b0),
     .tile_ready(tile_ready),
     .tile_data(64'h0),

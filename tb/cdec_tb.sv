@@ -25,7 +25,8 @@ module cdec_tb;
   localparam logic [7:0] ADDR_DATA_WAIT = 8'h17;
   localparam logic [7:0] ADDR_SYMBOLS = 8'h18;
   localparam logic [31:0] ID_VALUE = 32'h43444543;
-  localparam logic [31:0] ERROR_FLAGS = 32'h0000003f;
+  localparam logic [31:0] ERROR_FLAGS = 32'h0000002f;
+  localparam logic [31:0] ERROR_RESERVED = 32'h0000_0010;
 
   // ring packet kinds
   localparam logic [1:0] KIND_READ = 2'd0;
@@ -49,6 +50,9 @@ module cdec_tb;
   logic cmd_valid = 1'b0;
   logic cmd_ready;
   logic [47:0] cmd_data = '0;
+  logic cmd_res_valid;
+  logic cmd_res_ready = 1'b0;
+  logic [7:0] cmd_res_data;
   logic tile_valid = 1'b0;
   logic tile_ready;
   logic [63:0] tile_data = '0;
@@ -77,6 +81,9 @@ module cdec_tb;
     .cmd_valid(cmd_valid),
     .cmd_ready(cmd_ready),
     .cmd_data(cmd_data),
+    .cmd_res_valid(cmd_res_valid),
+    .cmd_res_ready(cmd_res_ready),
+    .cmd_res_data(cmd_res_data),
     .tile_valid(tile_valid),
     .tile_ready(tile_ready),
     .tile_data(tile_data),
@@ -154,6 +161,7 @@ module cdec_tb;
   logic [63:0] tile_words [TILE_LIMIT];
   logic [63:0] load_beats [IMAGE_LIMIT];
   logic [95:0] coef_beats [COEF_LIMIT];
+  logic [7:0] result_beats [COMMAND_LIMIT];
   logic [63:0] save_beats [IMAGE_LIMIT];
   logic [31:0] info [16];
   int block_first_beat [COMMAND_LIMIT];
@@ -168,6 +176,8 @@ module cdec_tb;
   bit stream_on = 1'b0;
   bit monitor_on = 1'b0;
   bit save_stall = 1'b0;
+  bit result_stall = 1'b0;
+  int result_ready_percent = 100;
   int gap_percent = 0;
   int pause_percent = 0;
   int command_pause = 0;
@@ -184,14 +194,17 @@ module cdec_tb;
   int load_total = 0;
   int coef_total = 0;
   int save_total = 0;
+  int result_total = 0;
   int command_count = 0;
   int tile_count = 0;
   int load_count = 0;
   int coef_count = 0;
   int save_count = 0;
+  int result_count = 0;
   int quiet_cycles = 0;
   int coef_mismatches = 0;
   int save_mismatches = 0;
+  int result_mismatches = 0;
   int bad_blocks = 0;
   int last_bad_block = -1;
   longint cycle = 0;
@@ -214,10 +227,21 @@ module cdec_tb;
   bit ring_listen = 1'b0;
   int ring_ready_percent = 100;
   int ring_taken = 0;
+  realtime ring_taken_time = 0.0;
   bit reset_at_handshake = 1'b0;
 
   // counters read at the end of a case
   logic [31:0] perf [9];
+
+  // The inverse transform counts beats from the start of each case, and a
+  // main reset restarts it, so the first beat after a reset must be beat 0
+  // of the first block commanded after it.
+  bit expect_restart = 1'b0;
+  int cut_first = 0;
+  int cut_length = 0;
+  int cut_sent = 0;
+  logic [95:0] cut_beats [256];
+  bit brought_up = 1'b0;
 
   // transform sizes, log2 of width and height
   function automatic int size_width_log2(int code);
@@ -339,6 +363,7 @@ module cdec_tb;
     $readmemh({folder, "tile.hex"}, tile_words);
     $readmemh({folder, "cdf_in.hex"}, load_beats);
     $readmemh({folder, "coef.hex"}, coef_beats);
+    $readmemh({folder, "res.hex"}, result_beats);
     $readmemh({folder, "cdf_out.hex"}, save_beats);
     if (info[0] == 0 || info[0] > COMMAND_LIMIT || info[1] > TILE_LIMIT || info[2] > IMAGE_LIMIT
         || info[3] > COEF_LIMIT || info[4] > IMAGE_LIMIT) begin
@@ -352,14 +377,17 @@ module cdec_tb;
     load_total = int'(info[2]);
     coef_total = int'(info[3]);
     save_total = int'(info[4]);
+    result_total = int'(info[6]);
     command_count = 0;
     tile_count = 0;
     load_count = 0;
     coef_count = 0;
     save_count = 0;
+    result_count = 0;
     quiet_cycles = 0;
     coef_mismatches = 0;
     save_mismatches = 0;
+    result_mismatches = 0;
     bad_blocks = 0;
     last_bad_block = -1;
     case_start_cycle = cycle;
@@ -373,6 +401,8 @@ module cdec_tb;
   logic [95:0] coef_waiting_data = '0;
   logic save_waiting = 1'b0;
   logic [63:0] save_waiting_data = '0;
+  logic result_waiting = 1'b0;
+  logic [7:0] result_waiting_data = '0;
   logic rst_n_last = 1'b0;
 
   always @(posedge clk) begin : main_domain
@@ -452,6 +482,14 @@ module cdec_tb;
         fail("coef_valid or coef_data changed before the beat was taken");
       if (coef_valid && coef_ready) begin
         moved = 1'b1;
+        if (expect_restart) begin
+          expect_restart = 1'b0;
+          for (int i = cut_sent; i < cut_length; i++)
+            if (coef_data == cut_beats[i] && coef_data != coef_beats[0]) begin
+              fail($sformatf("case %s: the first beat after the main reset is beat %0d of the block cut off by it", case_name, i));
+              break;
+            end
+        end
         if (coef_count >= coef_total)
           fail($sformatf("case %s: coefficient beat %0d beyond the expected %0d", case_name, coef_count, coef_total));
         else if (coef_data != coef_beats[coef_count]) begin
@@ -477,6 +515,30 @@ module cdec_tb;
     else if (hold_percent > 0 && chance(hold_percent))
       coef_hold = 1 + int'(next_random() % 40);
     coef_ready <= monitor_on && coef_hold == 0 && chance(ready_percent);
+
+    // block results
+    if (monitor_on && rst_n && rst_n_last) begin
+      if (result_waiting && (!cmd_res_valid || cmd_res_data != result_waiting_data))
+        fail("cmd_res_valid or cmd_res_data changed before the result was taken");
+      if (cmd_res_valid && cmd_res_ready) begin
+        moved = 1'b1;
+        if (result_count >= result_total)
+          fail($sformatf("case %s: result %h beyond the expected %0d", case_name, cmd_res_data, result_total));
+        else if (cmd_res_data != result_beats[result_count]) begin
+          result_mismatches++;
+          if (result_mismatches <= 6)
+            fail($sformatf("case %s: result of block %0d is {%0d, %0d}, expected {%0d, %0d}", case_name, result_count,
+                           cmd_res_data[7:6], cmd_res_data[5:0], result_beats[result_count][7:6], result_beats[result_count][5:0]));
+          else
+            error_count++;
+        end
+        result_count++;
+      end
+      result_waiting <= cmd_res_valid && !cmd_res_ready;
+      result_waiting_data <= cmd_res_data;
+    end else
+      result_waiting <= 1'b0;
+    cmd_res_ready <= monitor_on && !result_stall && chance(result_ready_percent);
 
     // CDF save
     if (monitor_on && rst_n && rst_n_last) begin
@@ -508,9 +570,9 @@ module cdec_tb;
     if (!rst_n) begin
       if (main_reset_edges >= RESET_GRACE) begin
         main_reset_checked++;
-        if (cmd_ready || tile_ready || cdf_in_ready || coef_valid || cdf_out_valid)
-          fail($sformatf("in main reset: cmd_ready %b tile_ready %b cdf_in_ready %b coef_valid %b cdf_out_valid %b",
-                         cmd_ready, tile_ready, cdf_in_ready, coef_valid, cdf_out_valid));
+        if (cmd_ready || tile_ready || cdf_in_ready || coef_valid || cdf_out_valid || cmd_res_valid)
+          fail($sformatf("in main reset: cmd_ready %b tile_ready %b cdf_in_ready %b coef_valid %b cdf_out_valid %b cmd_res_valid %b",
+                         cmd_ready, tile_ready, cdf_in_ready, coef_valid, cdf_out_valid, cmd_res_valid));
       end
       main_reset_edges++;
     end else
@@ -527,6 +589,7 @@ module cdec_tb;
   always @(posedge ring_clk) begin : ring_domain
     if (ring_in_valid && ring_in_ready) begin
       ring_taken++;
+      ring_taken_time = $realtime;
       if (reset_at_handshake) begin
         main_reset_request = 1'b1;
         reset_at_handshake = 1'b0;
@@ -681,6 +744,7 @@ module cdec_tb;
         check(value == ID_VALUE, $sformatf("ID reads %h after reset", value));
       end
     join
+    brought_up = 1'b1;
   endtask
 
   task automatic clear_flags_and_counters();
@@ -698,13 +762,13 @@ module cdec_tb;
 
   function automatic bit streams_done();
     return command_count >= command_total && tile_count >= tile_total && load_count >= load_total
-           && coef_count >= coef_total && save_count >= save_total;
+           && coef_count >= coef_total && save_count >= save_total && result_count >= result_total;
   endfunction
 
   task automatic report_streams(string why);
-    $display("%s: case %s commands %0d/%0d tile %0d/%0d load %0d/%0d coef %0d/%0d save %0d/%0d",
+    $display("%s: case %s commands %0d/%0d tile %0d/%0d load %0d/%0d coef %0d/%0d save %0d/%0d results %0d/%0d",
              why, case_name, command_count, command_total, tile_count, tile_total, load_count, load_total,
-             coef_count, coef_total, save_count, save_total);
+             coef_count, coef_total, save_count, save_total, result_count, result_total);
   endtask
 
   task automatic stop_quiet_case();
@@ -754,14 +818,14 @@ module cdec_tb;
     read_register(ADDR_SYMBOLS, perf[8]);
   endtask
 
-  // A swap makes 38 reload requests, one a cycle, and 38 write-back requests
+  // A swap makes 39 reload requests, one a cycle, and 39 write-back requests
   // as well on the same bank when the plane type stays. The last reload word
   // reaches the manager's register a cycle after its request and is written
   // into the register files in the cycle after that.
   task automatic check_counters();
     logic [31:0] flags;
     int swap_floor;
-    swap_floor = (shared_bank_swap ? 76 : 38) + 2;
+    swap_floor = (shared_bank_swap ? 78 : 39) + 2;
     read_counters();
     read_register(ADDR_ERROR, flags);
     check(perf[1] == info[5], $sformatf("case %s: PERF_BR_SYMBOLS %0d, expected %0d", case_name, perf[1], info[5]));
@@ -791,9 +855,9 @@ module cdec_tb;
     end
     $display("case %s: %0d commands, %0d tile words, %0d coefficient beats, %0d save beats in %0d cycles",
              case_name, command_total, tile_total, coef_total, save_total, cycles);
-    if (coef_mismatches != 0 || save_mismatches != 0)
-      $display("case %s: %0d coefficient beats wrong in %0d of %0d blocks, %0d save beats wrong",
-               case_name, coef_mismatches, bad_blocks, block_count, save_mismatches);
+    if (coef_mismatches != 0 || save_mismatches != 0 || result_mismatches != 0)
+      $display("case %s: %0d coefficient beats wrong in %0d of %0d blocks, %0d save beats wrong, %0d results wrong",
+               case_name, coef_mismatches, bad_blocks, block_count, save_mismatches, result_mismatches);
   endtask
 
   task automatic wait_beats(input bit saves, input int target);
@@ -832,12 +896,67 @@ module cdec_tb;
     $display("swap_alternate: %0d swaps, longest %0d cycles, %s cycles per block", perf[4], perf[3], ratio(perf[6], perf[5]));
   endtask
 
-  // deferred-bit spill and overflow, Golomb length error
+  // Golomb values on both sides of position 512, Golomb length error
   task automatic test_large_levels();
     load_case("large_levels");
     bring_up(1'b1);
     finish_case(1'b1);
     $display("large_levels: ERROR %h", info[7]);
+  endtask
+
+  // a case from the first reset or after the last one
+  task automatic play_case(input string name);
+    if (brought_up)
+      start_case(name, 1'b1);
+    else begin
+      load_case(name);
+      bring_up(1'b1);
+    end
+    finish_case(1'b1);
+  endtask
+
+  // The second block's result is {1, 12}. With cmd_res_ready low the decoder
+  // must stop, but not before the first two blocks are out.
+  task automatic test_block_results();
+    logic [31:0] status;
+    load_case("block_results");
+    check(block_count > 4 && result_beats[1] == {2'd1, 6'd12},
+          $sformatf("block_results: the case expects %h for its second block, not {1, 12}", result_beats[1]));
+    result_stall = 1'b1;
+    bring_up(1'b1);
+    while (quiet_cycles < 2000 && coef_count < coef_total)
+      @(negedge clk);
+    read_register(ADDR_STATUS, status);
+    check(coef_count >= block_first_beat[2] && coef_count < coef_total,
+          $sformatf("block_results: %0d of %0d coefficient beats with no result taken, expected at least the %0d of two blocks and not all",
+                    coef_count, coef_total, block_first_beat[2]));
+    check(!status[3], $sformatf("block_results: STATUS %h shows idle with results waiting", status));
+    $display("block_results: held at coefficient beat %0d of %0d while cmd_res_ready was low", coef_count, coef_total);
+    result_stall = 1'b0;
+    result_ready_percent = 25;
+    finish_case(1'b1);
+    $display("block_results: %0d results checked, the second {%0d, %0d}", result_count, result_beats[1][7:6], result_beats[1][5:0]);
+  endtask
+
+  // 32x32 and 64x64 blocks of each plane on one range set
+  task automatic test_range_sets();
+    play_case("range_sets");
+    $display("range_sets: %0d blocks, longest swap %0d cycles", block_count, perf[3]);
+  endtask
+
+  // Golomb values at most positions of diagonal-scan blocks
+  task automatic test_raster_bits();
+    play_case("raster_bits");
+    $display("raster_bits: %0d blocks, %0d coefficient beats", block_count, coef_total);
+  endtask
+
+  // 1,024 Golomb values of 17 bits, and codes of length 20 past the mask
+  task automatic test_golomb_limits();
+    logic [31:0] flags;
+    play_case("golomb_limits");
+    read_register(ADDR_ERROR, flags);
+    check((flags & ERROR_RESERVED) == 0, $sformatf("golomb_limits: ERROR %h has its reserved bit 4 set", flags));
+    $display("golomb_limits: ERROR %h", flags);
   endtask
 
   // The first save is held back while the second tile loads and decodes, so
@@ -976,6 +1095,106 @@ module cdec_tb;
     finish_case(1'b1);
   endtask
 
+  // Main reset after about 100 beats of a 32x32 block, then the same case
+  // again. Its first beat must be beat 0 of its first block.
+  task automatic test_reset_mid_block();
+    int checked;
+    if (brought_up)
+      start_case("mid_block", 1'b1);
+    else begin
+      load_case("mid_block");
+      bring_up(1'b1);
+    end
+    cut_first = block_first_beat[1];
+    cut_length = block_first_beat[2] - cut_first;
+    check(cut_length == 256, $sformatf("reset_mid_block: block 1 of mid_block has %0d beats, not 256", cut_length));
+    for (int i = 0; i < cut_length && i < 256; i++)
+      cut_beats[i] = coef_beats[cut_first + i];
+    wait_beats(1'b0, cut_first + 100);
+    main_reset_request = 1'b1;
+    wait (rst_n == 1'b0);
+    halt_streams();
+    cut_sent = coef_count - cut_first;
+    check(cut_sent >= 100 && cut_sent < cut_length,
+          $sformatf("reset_mid_block: the reset came after beat %0d of the 32x32 block", cut_sent));
+    checked = main_reset_checked;
+    repeat (16) @(negedge clk);
+    load_case("mid_block");
+    expect_restart = 1'b1;
+    release_main_reset();
+    finish_case(1'b1);
+    check(!expect_restart, "reset_mid_block: no coefficient beat after the reset");
+    $display("reset_mid_block: reset after beat %0d of 256 of the 32x32 block, ports low for %0d cycles, %0d beats after it in step",
+             cut_sent, main_reset_checked - checked, coef_count);
+  endtask
+
+  // Main resets of four cycles and of one, while the node waits for the
+  // acknowledge of a CONTROL write. Each lies between two ring_clk edges, so
+  // the node may never see it, and the main side must still end the access
+  // with an error once its reset is over.
+  task automatic test_reset_short();
+    logic [47:0] received;
+    logic [31:0] value;
+    bit arrived;
+    int taken;
+    realtime edge_time;
+    realtime low_time;
+    realtime high_time;
+    int cycles;
+    for (int round = 0; round < 2; round++) begin
+      cycles = round == 0 ? 4 : 1;
+      if (brought_up)
+        start_case("short_a", 1'b1);
+      else begin
+        load_case("short_a");
+        bring_up(1'b1);
+      end
+      wait_beats(1'b0, coef_total / 2);
+      @(negedge ring_clk);
+      taken = ring_taken;
+      ring_queue.push_back(packet(KIND_WRITE, 5'd0, ADDR_CONTROL, 32'h0));
+      while (ring_taken == taken)
+        @(negedge ring_clk);
+      edge_time = ring_taken_time;
+
+      // from just after the next ring_clk edge, clear of the one after it
+      #(edge_time + ring_period + 1.0 - $realtime);
+      @(negedge clk);
+      main_reset_request = 1'b1;
+      stream_on = 1'b0;
+      monitor_on = 1'b0;
+      @(posedge clk);
+      low_time = $realtime;
+      repeat (cycles - 1) @(negedge clk);
+      @(negedge clk);
+      main_reset_request = 1'b0;
+      @(posedge clk);
+      high_time = $realtime;
+      check(high_time < edge_time + 2.0 * ring_period, "reset_short: the reset pulse reaches a second ring_clk edge");
+
+      // A beat offered before the synchronized reset acts is lost with it.
+      repeat (RESET_GRACE) @(negedge clk);
+      load_case("short_b");
+      release_main_reset();
+      ring_receive(received, arrived);
+      check(arrived && received[47:46] == KIND_WRITE_RESPONSE && received[45] && received[39:32] == ADDR_CONTROL,
+            $sformatf("reset_short: write in flight at a %0d-cycle reset ended with %h (arrived %b), expected an error response",
+                      cycles, received, arrived));
+      if (!arrived)
+        finish_run();
+      read_register(ADDR_CONTROL, value);
+      check(value == 32'h1, $sformatf("reset_short: CONTROL reads %h after a %0d-cycle reset, the refused write changed it", value, cycles));
+      expect_register(ADDR_ID, ID_VALUE, '1, "ID after a short reset");
+      write_register(ADDR_CONTROL, 32'h0);
+      expect_register(ADDR_CONTROL, 32'h0, '1, "CONTROL written after a short reset");
+      write_register(ADDR_CONTROL, 32'h1);
+      check(ring_responses.size() == 0, "reset_short: a response came that no request asked for");
+      $display("reset_short: %0d-cycle reset from %0.3f to %0.3f ns, ring_clk edges at %0.3f and %0.3f ns, write refused",
+               cycles, low_time, high_time, edge_time + ring_period, edge_time + 2.0 * ring_period);
+      finish_case(1'b1);
+    end
+  endtask
+
   // ring reset alone in mid-traffic, with a read crossing
   task automatic test_ring_reset();
     logic [47:0] received;
@@ -1019,6 +1238,8 @@ module cdec_tb;
     expect_register(ADDR_STATUS, 32'h0000_0008, 32'h0000_070f, "STATUS after reset");
     expect_register(ADDR_CONTROL, 32'h1, '1, "CONTROL after reset");
     expect_register(ADDR_ERROR, 32'h0, '1, "ERROR after reset");
+    write_register(ADDR_ERROR, ERROR_RESERVED);
+    expect_register(ADDR_ERROR, 32'h0, '1, "ERROR after a write to its reserved bit");
     for (int address = 'h10; address <= 'h18; address++)
       expect_register(8'(address), 32'h0, '1, "counter after reset");
 
@@ -1074,6 +1295,7 @@ module cdec_tb;
     gap_percent = 20 + int'(next_random() % 40);
     pause_percent = 1;
     ready_percent = 50;
+    result_ready_percent = 50;
     ring_ready_percent = 60;
     $display("stress: seed %0d, %0d%% valid gaps and pauses of 20 to 219 cycles, ready at random in half the cycles", seed, gap_percent);
     load_case(names[0]);
@@ -1091,6 +1313,7 @@ module cdec_tb;
     gap_percent = 30;
     pause_percent = 1;
     ready_percent = 70;
+    result_ready_percent = 70;
     hold_percent = 3;
     load_steady = 1'b1;
     commands_after_load = 1'b1;
@@ -1130,11 +1353,28 @@ module cdec_tb;
 
     case (test_name)
       "workload": test_workload();
-      "swap_alternate": test_swap_alternate();
-      "large_levels": test_large_levels();
+      "swap_alternate": begin
+        test_swap_alternate();
+        test_range_sets();
+      end
+      "large_levels": begin
+        test_large_levels();
+        test_raster_bits();
+        test_golomb_limits();
+      end
       "save_twice": test_save_twice();
       "errors": test_errors();
-      "main_reset": test_main_reset();
+      "main_reset": begin
+        test_main_reset();
+        test_reset_mid_block();
+        test_reset_short();
+      end
+      "block_results": test_block_results();
+      "range_sets": test_range_sets();
+      "raster_bits": test_raster_bits();
+      "golomb_limits": test_golomb_limits();
+      "reset_mid_block": test_reset_mid_block();
+      "reset_short": test_reset_short();
       "ring_reset": test_ring_reset();
       "registers": test_registers();
       "stress": test_stress();

@@ -10,6 +10,7 @@ module cdec_xprop_tb;
 
   logic        cmd_valid = 1'b0;
   logic [47:0] cmd_data = '0;
+  logic        cmd_res_ready = 1'b1;
   logic        tile_valid = 1'b0;
   logic [63:0] tile_data = '0;
   logic        cdf_in_valid = 1'b0;
@@ -23,6 +24,8 @@ module cdec_xprop_tb;
   logic [23:0] scan_in = '0;
 
   logic        cmd_ready;
+  logic        cmd_res_valid;
+  logic [7:0]  cmd_res_data;
   logic        tile_ready;
   logic        cdf_in_ready;
   logic        cdf_out_valid;
@@ -43,6 +46,9 @@ module cdec_xprop_tb;
     .cmd_valid(cmd_valid),
     .cmd_ready(cmd_ready),
     .cmd_data(cmd_data),
+    .cmd_res_valid(cmd_res_valid),
+    .cmd_res_ready(cmd_res_ready),
+    .cmd_res_data(cmd_res_data),
     .tile_valid(tile_valid),
     .tile_ready(tile_ready),
     .tile_data(tile_data),
@@ -110,6 +116,7 @@ module cdec_xprop_tb;
       check_output("cdf_in_ready", cdf_in_ready);
       check_output("cdf_out_valid", cdf_out_valid);
       check_output("coef_valid", coef_valid);
+      check_output("cmd_res_valid", cmd_res_valid);
       check_output("ring_in_ready", ring_in_ready);
       check_output("ring_out_valid", ring_out_valid);
     end
