@@ -70,7 +70,7 @@ report-place:
 	@sed -n '1,/^worst paths/p' build/flow/place_timing.txt
 
 # clock tree, with SRAM clocks on register leaves and repair at SS and FF
-CTS_SCRIPTS := flow/parasitics.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/delay_cells.tcl
+CTS_SCRIPTS := flow/parasitics.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/delay_cells.tcl flow/delay_padding.tcl
 
 cts: place
 	@$(STAGE) cts place 'flow/config.mk@clock tree' $(CTS_SCRIPTS) $(SDC) -- \
@@ -84,7 +84,7 @@ report-cts:
 
 # global route with antenna repair, timing repair on its parasitics
 grt: cts
-	@$(STAGE) grt cts flow/config.mk@routing flow/grt_pre.tcl -- \
+	@$(STAGE) grt cts flow/config.mk@routing flow/grt_pre.tcl flow/delay_cells.tcl flow/delay_padding.tcl $(SDC) -- \
 	  $(ORFS) DONT_USE_CELLS='$(DONT_USE)' clean_route do-grt
 	@$(MAKE) --no-print-directory report-grt
 
@@ -108,7 +108,7 @@ finish: route
 ECO_SPEF ?= build/signoff_full/parasitics
 
 eco: finish
-	@$(STAGE) eco finish flow/eco.tcl flow/delay_cells.tcl flow/eco_gds.mk $(wildcard $(ECO_SPEF)/*.spef) -- sh -c " \
+	@$(STAGE) eco finish flow/eco.tcl flow/delay_cells.tcl flow/delay_padding.tcl flow/eco_gds.mk $(wildcard $(ECO_SPEF)/*.spef) -- sh -c " \
 	  rm -f build/flow/eco.txt $(RESULTS)/7_eco.odb $(RESULTS)/7_eco.def $(RESULTS)/7_eco.gds; \
 	  $(ORFS) ECO_SPEF_DIR=$(ECO_SPEF) DONT_USE_CELLS='$(DONT_USE)' CDEC_REPORT=build/flow/eco.txt \
 	    RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_eco run >/dev/null; \

@@ -45,7 +45,10 @@ export PDN_TCL = $(CDEC_ROOT)/flow/pdn.tcl
 export POST_PDN_TCL = $(CDEC_ROOT)/flow/pdn_stacks.tcl
 
 # placement
-export PLACE_DENSITY = 0.55
+# At 0.55 the cells packed into islands and left the west and south-west
+# empty, and the first detailed-route pass left 15,000 markers, most of them
+# M2 end-of-line and keep-out rules beside pins.
+export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(CDEC_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL = $(CDEC_ROOT)/flow/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(CDEC_ROOT)/flow/place_connect.tcl

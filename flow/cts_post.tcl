@@ -80,6 +80,7 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
   repair_timing_helper -hold
 }
 
+source $::env(CDEC_ROOT)/flow/delay_padding.tcl
 detailed_placement
 check_placement -verbose
 global_connect

@@ -79,6 +79,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+source $::env(CDEC_ROOT)/flow/delay_padding.tcl
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

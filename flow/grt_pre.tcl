@@ -2,6 +2,7 @@
 
 # Hold repair keeps its delay cells.
 source $::env(CDEC_ROOT)/flow/delay_cells.tcl
+source $::env(CDEC_ROOT)/flow/delay_padding.tcl
 
 # M2 carries the cells' pin access, and with the platform's flat 0.25 the
 # first detailed pass left 12,900 markers on it and the second pass ran at an
