@@ -242,7 +242,9 @@ After the reset the main side waits 32 ``clk`` cycles, four ``ring_clk``
 periods, and then takes a new request only once it has seen the request line
 low. A request line that is already high when the reset ends is
 answered with an error and no access is made, so that an access still ends
-when the reset was too short for the node to see.
+when the reset was too short for the node to see. Whatever the moment of the
+reset, every request gets exactly one response, and a read returns either
+the register's value with the error bit clear or an error with data 0.
 
 A reset of the ring domain alone leaves decoding running. A request that has
 already crossed completes on the main side and its response is dropped, and

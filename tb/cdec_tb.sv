@@ -39,6 +39,8 @@ module cdec_tb;
   localparam int RESET_GRACE = 4;
   localparam int QUIET_LIMIT = 20000;
   localparam int RING_TIMEOUT = 400;
+  localparam int SWEEP_TRIALS = 60;
+  localparam int SWEEP_LEAST = 3;
 
   // clocks and resets
   logic clk = 1'b0;
@@ -214,6 +216,9 @@ module cdec_tb;
   bit main_reset_request = 1'b1;
   bit ring_reset_request = 1'b1;
 
+  // The sweep drives rst_n itself, between clk edges, while this is set.
+  bit reset_off_edge = 1'b0;
+
   // reset observation
   int main_reset_edges = 0;
   int main_reset_checked = 0;
@@ -227,6 +232,7 @@ module cdec_tb;
   bit ring_listen = 1'b0;
   int ring_ready_percent = 100;
   int ring_taken = 0;
+  int ring_answered = 0;
   realtime ring_taken_time = 0.0;
   bit reset_at_handshake = 1'b0;
 
@@ -578,7 +584,8 @@ module cdec_tb;
     end else
       main_reset_edges = 0;
     rst_n_last <= rst_n;
-    rst_n <= !main_reset_request;
+    if (!reset_off_edge)
+      rst_n <= !main_reset_request;
   end
 
   // ring clock domain: ring master and reset checks
@@ -608,8 +615,10 @@ module cdec_tb;
     if (ring_listen && ring_rst_n && ring_rst_n_last) begin
       if (ring_waiting && (!ring_out_valid || ring_out_data != ring_waiting_data))
         fail("ring_out_valid or ring_out_data changed before the packet was taken");
-      if (ring_out_valid && ring_out_ready)
+      if (ring_out_valid && ring_out_ready) begin
         ring_responses.push_back(ring_out_data);
+        ring_answered++;
+      end
       ring_waiting <= ring_out_valid && !ring_out_ready;
       ring_waiting_data <= ring_out_data;
     end else
@@ -1195,6 +1204,132 @@ module cdec_tb;
     end
   endtask
 
+  // A time clear of every clk edge by at least 50 ps.
+  function automatic realtime clear_of_clk(realtime moment);
+    realtime half;
+    realtime offset;
+    half = clk_period / 2.0;
+    offset = moment - $floor(moment / half) * half;
+    if (offset < 0.05)
+      return moment + 0.05;
+    if (offset > half - 0.05)
+      return moment - 0.05;
+    return moment;
+  endfunction
+
+  // Main resets of 3 to 5 clk cycles, off the clk edges, at random moments of
+  // a register read. Every read must return the right value or be refused
+  // with data 0, and exactly one response must come for it. Two thirds of
+  // the resets fall anywhere from the request entering ring_in to two
+  // ring_clk periods after its response. The rest fall between 3.5 and 1.5
+  // periods before the response, where the node takes the acknowledge and
+  // then the read data, because a reset there once let a read pass with
+  // data 0.
+  task automatic test_reset_sweep();
+    logic [47:0] received;
+    logic [7:0] address;
+    logic [31:0] expected;
+    logic [31:0] value;
+    bit arrived;
+    bit error;
+    realtime start_time;
+    realtime access_time;
+    realtime reset_time;
+    realtime reset_length;
+    realtime response_time;
+    int correct;
+    int refused;
+    int after_response;
+    int taken;
+    int answered;
+
+    if (brought_up) begin
+      @(negedge clk);
+      stream_on = 1'b0;
+    end else
+      bring_up(1'b0);
+    write_register(ADDR_CONTROL, 32'h1);
+
+    // length of an undisturbed read
+    @(negedge ring_clk);
+    ring_queue.push_back(packet(KIND_READ, 5'd0, ADDR_ID, '0));
+    start_time = $realtime + ring_period / 2.0;
+    ring_receive(received, arrived);
+    access_time = $realtime - ring_period / 2.0 - start_time;
+    check(arrived && received == {KIND_READ_RESPONSE, 1'b0, 5'd0, ADDR_ID, ID_VALUE},
+          $sformatf("reset_sweep: undisturbed ID read ended with %h (arrived %b)", received, arrived));
+
+    correct = 0;
+    refused = 0;
+    after_response = 0;
+    taken = ring_taken;
+    answered = ring_answered;
+    for (int trial = 0; trial < SWEEP_TRIALS; trial++) begin
+      address = trial % 2 == 0 ? ADDR_ID : ADDR_CONTROL;
+      expected = trial % 2 == 0 ? ID_VALUE : 32'h1;
+      @(negedge ring_clk);
+      check(ring_responses.size() == 0, $sformatf("reset_sweep: trial %0d, a response came that no request asked for", trial));
+      ring_responses.delete();
+      ring_queue.push_back(packet(KIND_READ, 5'd0, address, '0));
+      start_time = $realtime + ring_period / 2.0;
+      if (trial % 3 < 2)
+        reset_time = start_time + (access_time + 2.0 * ring_period) * real'(next_random() % 10000) / 10000.0;
+      else
+        reset_time = start_time + access_time - 3.5 * ring_period + 2.0 * ring_period * real'(next_random() % 10000) / 10000.0;
+      reset_time = clear_of_clk(reset_time);
+      reset_length = clear_of_clk(reset_time + clk_period * (3.0 + real'(next_random() % 2001) / 1000.0)) - reset_time;
+      fork
+        begin
+          ring_receive(received, arrived);
+          response_time = $realtime - ring_period / 2.0;
+        end
+        begin
+          #(reset_time - $realtime);
+          reset_off_edge = 1'b1;
+          rst_n = 1'b0;
+          #(reset_length);
+          rst_n = 1'b1;
+          reset_off_edge = 1'b0;
+        end
+      join
+      if (!arrived) begin
+        fail($sformatf("reset_sweep: trial %0d, no response to a read of %h with a %0.3f ns reset %0.3f ns after the request",
+                       trial, address, reset_length, reset_time - start_time));
+        finish_run();
+      end
+      if (response_time < reset_time)
+        after_response++;
+      error = received[45];
+      value = received[31:0];
+      check(received[47:46] == KIND_READ_RESPONSE && received[44:40] == 5'd0 && received[39:32] == address
+            && (error ? value == '0 : value == expected),
+            $sformatf("reset_sweep: trial %0d, read of %h with a %0.3f ns reset %0.3f ns after the request ended with %h, expected data %h or an error with data 0",
+                      trial, address, reset_length, reset_time - start_time, received, expected));
+      if (error)
+        refused++;
+      else if (value == expected)
+        correct++;
+
+      // 32 clk cycles of wait on the main side, then the node's view of the reset
+      repeat (8) @(negedge ring_clk);
+      check(ring_responses.size() == 0, $sformatf("reset_sweep: trial %0d, a second response came to one read", trial));
+      ring_responses.delete();
+      ring_access(KIND_READ, address, '0, value, error);
+      check(!error && value == expected,
+            $sformatf("reset_sweep: trial %0d, read of %h after the reset returned %h with error %b", trial, address, value, error));
+    end
+
+    repeat (20) @(negedge ring_clk);
+    taken = ring_taken - taken;
+    answered = ring_answered - answered;
+    check(ring_responses.size() == 0 && taken == answered,
+          $sformatf("reset_sweep: %0d responses to %0d requests", answered, taken));
+    check(correct >= SWEEP_LEAST && refused >= SWEEP_LEAST,
+          $sformatf("reset_sweep: %0d reads correct and %0d refused, at least %0d of each needed", correct, refused, SWEEP_LEAST));
+    $display("reset_sweep: %0d reads with a reset, %0d correct and %0d refused, %0d resets after the response, %0d responses to %0d requests, read %0.3f ns",
+             SWEEP_TRIALS, correct, refused, after_response, answered, taken, access_time);
+  endtask
+
   // ring reset alone in mid-traffic, with a read crossing
   task automatic test_ring_reset();
     logic [47:0] received;
@@ -1368,6 +1503,7 @@ module cdec_tb;
         test_main_reset();
         test_reset_mid_block();
         test_reset_short();
+        test_reset_sweep();
       end
       "block_results": test_block_results();
       "range_sets": test_range_sets();
@@ -1375,6 +1511,7 @@ module cdec_tb;
       "golomb_limits": test_golomb_limits();
       "reset_mid_block": test_reset_mid_block();
       "reset_short": test_reset_short();
+      "reset_sweep": test_reset_sweep();
       "ring_reset": test_ring_reset();
       "registers": test_registers();
       "stress": test_stress();
