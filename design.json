@@ -59,7 +59,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 5,
+    "seconds": 6,
     "plusargs": [
       "+test=workload",
       "+test=swap_alternate",

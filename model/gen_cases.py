@@ -647,6 +647,52 @@ def case_mid_block():
     return case
 
 
+def staging_block(rng, tx_size, ptype, qctx, dc_ctx, eob):
+    """A block of a few levels with a nonzero DC, so that it adapts its
+    dc_sign CDF and hands its shared words back soon after reading them."""
+    cls = rng.choice(CLASSES)
+    spec = make_block(rng, tx_size, cls, ptype, qctx, None, "medium", eob=eob)
+    if spec.values[0] == 0:
+        spec.values[0] = rng.choice((-2, -1, 1, 3))
+    spec.dc_ctx = dc_ctx
+    return spec
+
+
+def case_staging_pairs():
+    case = Case("staging_pairs", 1616)
+    rng = case.rng
+
+    # Every ordered pair of DC-sign contexts back to back in each plane type,
+    # on sizes whose eob_pt CDFs take one word or two. The saves move the
+    # live region from 0 to 1 and back, and each tile ends right after a block.
+    one_word = (0, 1, 5, 6, 13, 14, 2, 7, 8, 15, 16)
+    two_words = (3, 9, 10, 17, 18, 4, 11, 12)
+    for tile, save in enumerate((True, True, False, True)):
+        case.start(tile)
+        turn = 0
+        for ptype in (1, 0, 1):
+            for first in range(3):
+                for second in range(3):
+                    sizes = two_words if (turn + tile) % 3 == 0 else one_word
+                    tx_size = sizes[(turn * 5 + tile) % len(sizes)]
+                    for dc_ctx in (first, second):
+                        eob = 1 + (turn + tile) % 3
+                        case.block(staging_block(rng, tx_size, ptype, tile, dc_ctx, eob))
+                        turn += 1
+                        if turn % 4 == 1:
+                            tx_size = sizes[(turn * 3 + tile) % len(sizes)]
+        case.end(save=save)
+
+    # Tiles of one and two bytes, so the first 15 bits read run past a tile's end
+    for tile in range(3):
+        case.start(0)
+        values = [0] * 16
+        values[0] = (1, -1, 2)[tile]
+        case.block(BlockSpec(0, 0, tile & 1, 0, tile, values))
+        case.end(save=tile == 2)
+    return case
+
+
 def all_cases():
     return [
         case_workload(),
@@ -664,6 +710,7 @@ def all_cases():
         case_raster_bits(),
         case_golomb_limits(),
         case_mid_block(),
+        case_staging_pairs(),
     ]
 
 

@@ -842,7 +842,9 @@ module cdec_tb;
     check(flags == info[7], $sformatf("case %s: ERROR %h, expected %h", case_name, flags, info[7]));
     check(perf[4] == info[8], $sformatf("case %s: PERF_SWAPS %0d, expected %0d", case_name, perf[4], info[8]));
     check(perf[8] == info[9], $sformatf("case %s: PERF_SYMBOLS %0d, expected %0d", case_name, perf[8], info[9]));
-    check(perf[0] >= 2 * perf[1], $sformatf("case %s: PERF_BR_CYCLES %0d under two cycles a symbol", case_name, perf[0]));
+    check(perf[0] == 2 * perf[1] + perf[2],
+          $sformatf("case %s: PERF_BR_CYCLES %0d, expected two cycles for each of %0d symbols and %0d forwarding stalls",
+                    case_name, perf[0], perf[1], perf[2]));
     check(perf[2] <= perf[0], $sformatf("case %s: PERF_FWD_STALLS %0d above PERF_BR_CYCLES", case_name, perf[2]));
     check(perf[4] == 0 ? perf[3] == 0 : perf[3] >= swap_floor,
           $sformatf("case %s: PERF_SWAP_MAX %0d with %0d swaps, expected at least %0d", case_name, perf[3], perf[4], swap_floor));
@@ -911,6 +913,24 @@ module cdec_tb;
     bring_up(1'b1);
     finish_case(1'b1);
     $display("large_levels: ERROR %h", info[7]);
+  endtask
+
+  // Tile words are held back for 1,500 cycles at a time, so the passes run
+  // out of data inside and outside the base-range window. The waits must go
+  // to PERF_DATA_WAIT and leave PERF_BR_CYCLES at two cycles a symbol.
+  task automatic test_tile_starve();
+    gap_percent = 0;
+    pause_percent = 0;
+    start_case("large_levels", 1'b1);
+    while (tile_count < tile_total) begin
+      repeat (300) @(negedge clk);
+      tile_pause = 1500;
+      while (tile_pause > 0)
+        @(negedge clk);
+    end
+    finish_case(1'b1);
+    check(perf[7] != 0, "tile_starve: PERF_DATA_WAIT did not count while tile words were held back");
+    $display("tile_starve: PERF_DATA_WAIT %0d, PERF_BR_CYCLES %0d for %0d symbols", perf[7], perf[0], perf[1]);
   endtask
 
   // a case from the first reset or after the last one
@@ -1439,11 +1459,15 @@ module cdec_tb;
     gap_percent = 20 + int'(next_random() % 40);
     start_case(names[1], 1'b1);
     finish_case(1'b1);
+    gap_percent = 20 + int'(next_random() % 40);
+    start_case("staging_pairs", 1'b1);
+    finish_case(1'b1);
   endtask
 
-  // Crowded CDFs, then shared words and dropped blocks in saved tiles. Load
-  // beats come at full rate, and the commands of a tile wait for its load.
-  // The other streams gap, and coef_ready drops for runs of up to 40 cycles.
+  // Crowded CDFs, then shared words and dropped blocks in saved tiles, and
+  // DC-sign context pairs. Load beats come at full rate, and the commands of
+  // a tile wait for its load. The other streams gap, and coef_ready drops for
+  // runs of up to 40 cycles.
   task automatic test_corners();
     gap_percent = 30;
     pause_percent = 1;
@@ -1459,6 +1483,41 @@ module cdec_tb;
     finish_case(1'b1);
     start_case("large_levels", 1'b1);
     finish_case(1'b1);
+    start_case("staging_pairs", 1'b1);
+    finish_case(1'b1);
+  endtask
+
+  // The images of the next tiles follow each other with cdf_in_valid held
+  // high, so the first beats of an image wait at cdf_in while the tile before
+  // it still runs. Blocks come back to back on every pair of DC-sign contexts.
+  task automatic test_back_to_back();
+    gap_percent = 0;
+    pause_percent = 0;
+    ready_percent = 100;
+    result_ready_percent = 100;
+    load_steady = 1'b1;
+    commands_after_load = 1'b0;
+    play_case("staging_pairs");
+    $display("back_to_back: %0d blocks in %0d tiles, %0d load beats at full rate", block_count, info[10], load_total);
+    load_steady = 1'b0;
+  endtask
+
+  // one case from reset, with the stream settings from plusargs
+  task automatic test_play();
+    string name;
+    int steady;
+    int after_load;
+    name = "workload";
+    steady = 0;
+    after_load = 0;
+    void'($value$plusargs("case=%s", name));
+    void'($value$plusargs("gap=%d", gap_percent));
+    void'($value$plusargs("ready=%d", ready_percent));
+    void'($value$plusargs("steady=%d", steady));
+    void'($value$plusargs("after_load=%d", after_load));
+    load_steady = steady != 0;
+    commands_after_load = after_load != 0;
+    play_case(name);
   endtask
 
   initial begin : main_sequence
@@ -1496,8 +1555,12 @@ module cdec_tb;
         test_large_levels();
         test_raster_bits();
         test_golomb_limits();
+        test_tile_starve();
       end
-      "save_twice": test_save_twice();
+      "save_twice": begin
+        test_save_twice();
+        test_back_to_back();
+      end
       "errors": test_errors();
       "main_reset": begin
         test_main_reset();
@@ -1516,6 +1579,12 @@ module cdec_tb;
       "registers": test_registers();
       "stress": test_stress();
       "corners": test_corners();
+      "back_to_back": test_back_to_back();
+      "tile_starve": begin
+        bring_up(1'b0);
+        test_tile_starve();
+      end
+      "play": test_play();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
