@@ -105,7 +105,7 @@ finish: route
 
 # ECO on the final database. It reads the sign-off run's SPEF when there is
 # one, and passes the database through when nothing fails.
-ECO_SPEF ?= build/signoff_full/parasitics
+ECO_SPEF ?= build/signoff_results/signoff/parasitics
 
 eco: finish
 	@$(STAGE) eco finish flow/eco.tcl flow/delay_cells.tcl flow/delay_padding.tcl flow/eco_gds.mk $(wildcard $(ECO_SPEF)/*.spef) -- sh -c " \

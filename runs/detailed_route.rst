@@ -53,3 +53,32 @@ wire length                 386 mm
 vias                        595,636
 peak memory                 17.9 GB
 =========================== ================
+
+Second trial on the same netlist
+--------------------------------
+
+The global route with 0.45 on M2 and 0.35 on M3 (grt3-20cb24e) had no
+overflow, with M2 at 42.9% and M3 at 35.9% of their derated capacity.
+Detailed routing was started on it with a marker report at every pass. The
+count printed during a pass is refreshed only as batches of regions finish,
+so the "10% with 18,988" of the first trial said nothing about convergence.
+This time the passes were followed to the end::
+
+   [INFO DRT-0199]   Number of violations = 15447.     (pass 0, 22 minutes)
+   [INFO DRT-0195] Start 2nd optimization iteration.
+       Completing 10% with 2122 violations.           (after pass 1, 30 minutes)
+
+So routing does converge, at about half an hour for each of the first two
+passes. The trial was stopped in pass 2 because the RTL changed (the second
+plan review, R18 to R23 in the design review), and the layout had to be
+rebuilt from synthesis.
+
+The marker report was not written: with ``-drc_report_iter_step 1`` the
+router writes it only at the end of a pass with a report step, and the trial
+was stopped first. The layout itself showed one crowded spot. Hold repair for
+the ring domain's 300 ps of uncertainty had strung 3,871 ``HB4xp67`` delay
+cells, 2,151 of them in a 40 x 20 um box beside the ring pins, and the
+placement at a density of 0.55 left the west and south-west of the core
+empty. For the rebuilt layout the delay cells get one site of padding on
+each side before every legalization (``flow/delay_padding.tcl``) and the
+placement density is 0.45.
