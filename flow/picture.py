@@ -55,20 +55,15 @@ if layout.endswith(".def"):
     add_layer("2/0", 0x2050c0, 0)
     add_layer("3/0", 0x000000, 1)
 else:
-    # Routed: the drawn routing layers M2 to M7 in the kit's colors. Devices,
-    # M1 and the top's power layers M8 and M9 are hidden.
+    # Routed: the signal layers M2 to M7, solid, higher layers on top.
+    # Devices, M1 and the top's power layers M8 and M9 are hidden, and the
+    # SRAMs, whose views have no drawn layers, show as white.
     view.load_layout(layout, True)
     cellview = view.active_cellview()
     cellview.cell = max(cellview.layout().top_cells(), key=lambda cell: cell.dbbox().area())
-    view.load_layer_props(lyp)
-    shown = {"M2", "M3", "M4", "M5", "M6", "M7"}
-    layers = view.begin_layers()
-    while not layers.at_end():
-        properties = layers.current().dup()
-        words = properties.name.split()
-        properties.visible = "drawing" in words and bool(shown & set(words))
-        view.set_layer_properties(layers, properties)
-        layers.next()
+    view.clear_layers()
+    for gds_layer, color in ((20, 0x9db7d6), (30, 0x6fa86f), (40, 0xd9a441), (50, 0xc0504d), (60, 0x7f5fa8), (70, 0x303030)):
+        add_layer(f"{gds_layer}/0", color, 0)
 
 view.max_hier()
 view.zoom_fit()

@@ -20,8 +20,19 @@ cts-20cb24e   2026-12-20 20cb24e clock tree    +0.6     0   +4.6     -        - 
 grt-20cb24e   2026-12-20 20cb24e global route  +0.9     0   +5.0     0        -      6,606 51,704
 route-20cb24e 2026-12-20 20cb24e detail pass 2 -        -   -        -        18,988 6,606 51,704
 grt2-20cb24e  2026-12-20 20cb24e global route  failed   -   -        5        -      -     -
-grt3-20cb24e  2026-12-20 20cb24e global route  running  -   -        -        -      -     -
+grt3-20cb24e  2026-12-20 20cb24e global route  -        -   -        0        -      -     51,724
+dr2-20cb24e   2026-12-20 20cb24e detail pass 2 -        -   -        -        2,122  -     51,724
+place-4f70fb5 2026-12-20 4f70fb5 placement     +30.8    0   -278.9   -        -      5,803 45,170
+cts-4f70fb5   2026-12-20 4f70fb5 clock tree    +0.9     0   +5.0     -        -      6,390 50,189
+grt-4f70fb5   2026-12-20 4f70fb5 global route  +21.5    0   +5.0     0        -      6,413 50,409
+route-4f70fb5 2026-12-20 4f70fb5 detail route  -        -   -        -        0      6,413 50,409
 ============= ========== ======= ============= ======== === ======== ======== ====== ===== ======
+
+Commit 4f70fb5 carries the RTL of the second plan review (commit 6bffc3c)
+and the flow changes that followed the routing trials; the commits after it
+up to the sign-off run change only tests and records, so its layout is the
+current design's. The placement figures are before the clock tree, so hold
+there is the unrepaired ring domain.
 
 The placement of place-20cb24e stopped at its power-grid gate, since one
 store channel's rails missed the VDD mesh (``channel_rails.rst``). The
@@ -29,10 +40,9 @@ detailed route of route-20cb24e was stopped in its second pass, which ran at
 about an hour a pass, and its DRC figure is the first pass's
 (``detailed_route.rst``). A global route with the adjustment raised to 0.6 on M2 and 0.45 on M3
 (grt2-20cb24e) failed with five overflowing edges, one to two on each of M2
-to M5. The next one (grt3-20cb24e, 0.45 and 0.35) was running when this
-table was written. The flow stops there if overflow remains, and otherwise
-goes on to detailed route, finish and the first whole sign-off run by
-itself.
+to M5. The next one (grt3-20cb24e, 0.45 and 0.35) had none, and its detailed
+route (dr2-20cb24e) converged to 2,122 markers after two passes before it was
+stopped for the RTL change (``detailed_route.rst``).
 
 Records
 -------

@@ -82,3 +82,34 @@ placement at a density of 0.55 left the west and south-west of the core
 empty. For the rebuilt layout the delay cells get one site of padding on
 each side before every legalization (``flow/delay_padding.tcl``) and the
 placement density is 0.45.
+
+Routed layout
+-------------
+
+The layout rebuilt from commit 4f70fb5 placed at a density of 0.45 with the
+delay cells padded. Hold repair again needed 3,735 ``HB4xp67`` cells, now
+spread over a 60 x 20 um band by the ring pins. Global routing had no
+overflow (M2 at 45.4%, M3 at 36.9%) and 21.5 ps of setup slack, and the
+detailed router reached zero markers in seven passes, 80 minutes in all with
+8 threads::
+
+   [INFO DRT-0199]   Number of violations = 14112.    (pass 0, 22 minutes)
+   [INFO DRT-0199]   Number of violations = 1781.     (pass 1, 29 minutes)
+   [INFO DRT-0199]   Number of violations = 1012.     (pass 2, 15 minutes)
+   [INFO DRT-0199]   Number of violations = 26.       (pass 3, 7 minutes)
+   [INFO DRT-0199]   Number of violations = 0.        (pass 6)
+
+=========================== ============== ==============
+Figure                      route-20cb24e  route-4f70fb5
+=========================== ============== ==============
+markers after pass 0        18,988         14,112
+markers after pass 1        not reached    1,781
+markers at the end          stopped        0
+wire length                 386 mm         409 mm
+peak memory                 17.9 GB        20.2 GB
+=========================== ============== ==============
+
+Whether the padding or the lower density did more was not measured: the
+two changes went into one run, since each trial costs an hour and a half.
+The routed layout is ``cdec_routed.png`` (M2 to M7; the SRAM views have no
+drawn layers and show white).
