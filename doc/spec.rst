@@ -516,7 +516,9 @@ planning estimate was 6,500 um2 of cells and 7,510 um2 of macros, about
 201 x 134 um. The frozen RTL synthesizes to 5,742 um2 of cells, 6,117 um2
 once its 5,145 flops are scan flops, and the macros take 7,511 um2, so the
 core is ``13,628 / 0.52 = 26,205 um2``: 198.882 x 131.760 um inside a margin
-of four rows, and the die is 201.042 x 133.920 um (26,924 um2).
+of four rows, and the die is 201.042 x 133.920 um (26,924 um2). The RTL
+changes of the second plan review (R18 to R23 in the design review) made the
+logic smaller, 5,293 um2 at synthesis, and the outline was kept.
 
 * North: tile-data pins on the west half, CDF load and save pins on the east
   half, and below them a band of about 10 um for the tile buffer and the load

@@ -60,7 +60,13 @@ Records
 * ``global_route.rst``: no overflow, and timing met after the stage's repair,
   so detailed routing started with no change.
 * ``detailed_route.rst``: the first detailed route, stopped in its second
-  pass, and the M2 and M3 adjustments that followed.
+  pass, the M2 and M3 adjustments that followed, and the rebuilt layout that
+  routed to zero markers.
+* ``signoff_routed.rst``: the first whole sign-off run on the routed layout,
+  its misses and their causes.
+* ``eco.rst``: the ECO stage's detailed route, which rerouted every net until
+  the untouched nets' guides were cleared.
 
 The placed layout at the frozen outline is ``cdec_placed.png`` (standard
-cells grey, SRAMs blue).
+cells grey, SRAMs blue, from place-20cb24e), and the routed one is
+``cdec_routed.png`` (M2 to M7, from route-4f70fb5).

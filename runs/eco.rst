@@ -1,0 +1,46 @@
+ECO on the routed database
+==========================
+
+The ECO stage (``make eco``, ``flow/eco.tcl``) reads the finished database,
+takes the sign-off run's SPEF when there is one, repairs slew, setup and
+hold with a 5 ps margin, legalizes only the new and resized cells, removes
+the wires of every net whose pins changed or moved, and routes again
+incrementally.
+
+First attempt
+-------------
+
+On the flow's own extraction the stage found what sign-off later reported::
+
+   before: setup WNS 8.4 ps, hold WNS -4.6 ps, slew violations 81, capacitance violations 0
+   [INFO RSZ-0038] Inserted 6 buffers in 5 nets.
+   [INFO RSZ-0032] Inserted 79 hold buffers.
+
+Its detailed route then started over on the whole design. Track assignment
+took every net, and the first pass counted 635,916 markers at 30%::
+
+   [INFO DRT-0157] Number of guides:     505898
+   [INFO DRT-0184] Done with 234052 vertical wires in 8 frboxes and 165136 horizontal wires in 5 frboxes.
+       Completing 30% with 635916 violations.
+
+The finished database keeps the global-route guides of every net, and the
+detailed router routes each net that has guides, whether it is wired or not,
+so the old wiring and the new one collided everywhere. The run was stopped
+after 12 minutes.
+
+Second attempt
+--------------
+
+After ``global_route -end_incremental`` the stage now clears the guides of
+every net it did not touch, so only the touched nets are routed. It also
+gives every input port whose net reaches anything other than a ``BUF`` cell
+a ``BUFx2`` of its own. On the sign-off SPEF of ``build/signoff_final6``::
+
+   buffer added at port scan_in[14]   (236 ports in all, most of them behind hold delay cells)
+   [INFO RSZ-0038] Inserted 6 buffers in 5 nets.
+   [INFO RSZ-0032] Inserted 79 hold buffers.
+   [INFO DRT-0184] Done with 2149 vertical wires in 8 frboxes and 1612 horizontal wires in 5 frboxes.
+
+Track assignment now took only the touched nets. The detailed router still
+visits every region in its first pass, about 2.5 minutes for each tenth of
+the die.

@@ -8,28 +8,36 @@ coefficient substream, and sends signed levels to the inverse transform, four
 per cycle. It is one flat hardened block, `cdec`, on ASAP7 with its main clock
 at 800 MHz, about 50,000 standard cells and 14 SRAM macros.
 
-![Placed layout](runs/cdec_placed.png)
+![Routed layout, M2 to M7](runs/cdec_routed.png)
 
 ## Targets and measured results
 
 The table gives each target, the figure measured for it, and where the figure
 comes from: the commit of the sources and the run (an out folder under
-`build/`, or a flow stage report). The design is not signed off: no whole
-`signoff run` has passed yet, and the open items are listed below the table.
+`build/`, or a flow stage in runs/README.rst). The layout was built at commit
+4f70fb5, and the commits after it change only tests, records and the ECO
+script. The design is routed with a GDS, and a whole `signoff run` was made on
+the routed database (`build/signoff_final6`, `-D final=6_final`, both modes,
+at commit 12a8d62). It is **not signed off**: that run ended SIGNOFF FAIL with
+22 checks passed and rtl, ir, slack, clocks and electrical failed, and every
+miss stands in signoff/pending.
 
 | Target | Required | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Setup at SS, 5% OCV, 800 MHz | no violation | +0.9 ps after global route (flow timer, estimated wires) | 20cb24e, `grt-20cb24e` (runs/README.rst) | open: not routed yet, sign-off timing not run |
-| Hold at SS and FF, both modes | no violation | +5.0 ps at FF after global route | 20cb24e, `grt-20cb24e` | open: not routed yet, sign-off timing not run |
-| Throughput | `cycles_per_symbol` at most 2.0 | 2.000, no forwarding stall | f7546a0, `build/signoff_func` (bench, workload run) | met |
-| Class swap | at most 136 cycles | 40 (workload), 78 (same-bank swaps in `swap_alternate`) | f7546a0, `build/signoff_func` | met |
-| Store read latency | one cycle | assertion in `cdec_cdf_store`, every bench run passes | f7546a0, `build/signoff_func` | met |
-| Size | about 50,000 standard cells as placed, 10 to 14 macros | 51,704 cells after global route (`LOOKAHEAD` 2), 14 macros | 20cb24e, `grt-20cb24e` | met (estimate, see below) |
-| Utilization and outline | 52%, 3:2, frozen at RTL freeze | 52.0%, die 201.042 x 133.920 um | 20cb24e, `flow/floorplan.tcl` | met |
-| Vt mix | SLVT at most 28% of cells | 0.5% (269 cells) | 20cb24e, `grt-20cb24e` | met so far |
-| IR drop | at most 2.5% per rail | not run | | open |
-| Layers | signals M1 to M7, every third M7 track free | 1,055 reserved tracks blocked; after global route no shape on a reserved track, 0.07% of the free M7 tracks used | 20cb24e, `scripts/check_m7.tcl` on `grt-20cb24e` | open: routed check not run yet |
-| Function | bench, coverage, mutants | bench 11 of 11 runs, coverage passes, mutants 24 of 30 (bar 26) | f7546a0, `build/signoff_func` | open: mutants pending |
+| Setup at SS, 800 MHz, both modes | no violation | +8.4 ps worst (sign-off timing, own extraction) | 12a8d62, `build/signoff_final6` | met |
+| Hold at every corner, both modes | no violation | -4.6 ps at FF, 10 of 10,764 endpoints (scan links), -0.5 ps at TT on one | 12a8d62, `build/signoff_final6` | open: ECO stage not working yet |
+| Slew and port buffers | kit limits, a buffer at every input | 81 SE pins of the ring node over 320 ps (472 ps worst), scan_in[14] and [17] unbuffered | 12a8d62, `build/signoff_final6` | open |
+| Clock slew | 60 ps | 9 of 4,884 clock pins over, 132.7 ps worst | 12a8d62, `build/signoff_final6` | open |
+| IR drop | at most 2.5% per rail | 4.52% VDD, 4.92% VSS, worst at the central register file | 12a8d62, `build/signoff_final6` | open: grid change needed |
+| DRC, LVS, routing layers | clean, M2 to M7, every third M7 track free | drc, lvs and routing pass; router 0 markers | 12a8d62, `build/signoff_final6`; `route-4f70fb5` | met |
+| RTL against layout | equiv and rtl pass | equiv passes; rtl fails on 13 registers of the deferred buffers and reconstruction fetch | 12a8d62, `build/signoff_final6` | open: cause not found |
+| Throughput | `cycles_per_symbol` at most 2.0 | 2.000, no forwarding stall | 12a8d62, `build/signoff_final6` (bench) | met |
+| Class swap | at most 136 cycles | 41 across banks, 80 in one bank | 12a8d62, `build/signoff_final6` | met |
+| Function | bench, coverage, mutants, gate simulation | bench 12 of 12 runs, coverage and gatesim pass, mutants 24 of 30 (bar 26) | 12a8d62, `build/signoff_final6`; 116fc64, `build/mut7/signoff` | open: mutants pending |
+| Size | about 50,000 standard cells as placed, 10 to 14 macros | 50,409 cells after global route (`LOOKAHEAD` 2), 45,849 at synthesis, 14 macros | 4f70fb5, `grt-4f70fb5` | met (estimate, see below) |
+| Utilization and outline | 52%, 3:2, frozen at RTL freeze | die 201.042 x 133.920 um kept; 53.1% of the core with the routed cell area (6,413 um2) | 4f70fb5, `flow/floorplan.tcl`, `build/signoff_final6` | met |
+| Vt mix | SLVT at most 28% of cells | 0.5% (241 cells) after global route | 4f70fb5, `grt-4f70fb5` | met |
+| Power | reported | 61.2 mW (sign-off power check) | 12a8d62, `build/signoff_final6` | reported |
 
 `LOOKAHEAD` is 2. At depth 4 the block placed at 48,182 cells before the clock
 tree and hold repair, and each position of look-ahead costs about 375 cells,
@@ -37,28 +45,27 @@ so depth 2 comes nearest to the planned 50,000 placed cells; the specification
 records the counts. The cell count is an estimate of the plan and no cell was
 added to reach it.
 
-Open items, each with its reason:
+Open items, each with its reason (signoff/pending has a row for each):
 
-* Routing. The first detailed route (`route-20cb24e`) left 18,988 router
-  markers after its first pass, three quarters on M2 beside cell pins, and its
-  second pass cleared none in its first tenth, so it was stopped. A global
-  route with M2 and M3 derated more overflowed on 5 edges; a milder setting
-  was being tried when the work stopped (runs/detailed_route.rst). There is no
-  routed database or GDS yet, so drc, lvs, routing, antenna, power, ir,
-  parasitics, slack, clocks, electrical, gatesim, equiv and rtl have not run.
-* Mutants. 24 of 30 are caught in the all-module draw, against a bar of 26;
-  the six survivors are listed in signoff/pending.
-* The ECO stage, the hand-off views and `make signoff` are scripted, and the
-  views and the ECO's pass-through were tried on the clock-tree database, but
-  none has run on a routed database.
+* ECO. The ECO stage repairs hold and slew on the routed database, but its
+  detailed route rerouted every net, since the database keeps every net's
+  global-route guides (runs/eco.rst). The hold, slew and port-buffer misses
+  wait for it. `make eco`, `make views` and `make signoff` have therefore not
+  run end to end on the routed layout.
+* IR drop. The static drop at the sign-off bumps is 4.5% to 4.9%, about twice
+  the limit, at the register files in the middle of the core. The grid needs
+  more M5 and M6 straps there, which means a new floorplan and route.
+* Clock slew at 9 leaf pins, and the rtl check's 13 registers, are not yet
+  looked into beyond the figures above.
+* Mutants: 24 of 30 against a bar of 26; the survivors and the reasons are in
+  signoff/pending.
+* record: runs/signoff.csv waits for a passing run.
 
-Checks run on the placed or globally routed database and passing: size,
-structure, crossings, placement, grid, macros (sign-off tool, runs/README.rst)
-and the own scripts check_cells, check_vt, check_m7, memory_list,
-check_floorplan, sim_scan_shift and sim_reset_x.
-
-RTL freeze was declared at commit 20cb24e. The outline follows from the frozen
-RTL's synthesized area (the specification, section Floorplan).
+RTL freeze was declared at commit 20cb24e with the outline from the frozen
+RTL's synthesized area. A second review of the plan then changed the RTL
+(design review R18 to R23, commit 6bffc3c), each change shown by a directed
+test that fails on the frozen design. The outline was kept, so utilization is
+now 53.1% against the 52% it was sized for.
 
 ## Documents
 
@@ -78,7 +85,7 @@ Verilator, Icarus Verilog, KLayout and Python 3. Nothing else is fetched.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench`, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan and scan target check |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the withdrawn-macro check, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan target check with its damaged copy |
 | `make synth`, `make floorplan`, `make place` | flow stages; each reruns only when the content of its inputs changed |
 | `make cts`, `make grt`, `make route`, `make finish`, `make eco` | back end to GDS and the scripted ECO stage |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
