@@ -66,6 +66,28 @@ remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 repair_design
+
+# Input ports that meet logic directly get a buffer, since a port must not
+# load a cell inside the block. Hold and setup repair can remove the buffer
+# that the flow put there.
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "INPUT" || [$port getSigType] eq "CLOCK"} continue
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set direct 1
+    }
+  }
+  if {$direct && [llength [$net getITerms]]} {
+    set suffix [regsub -all {[^A-Za-z0-9]} [$port getName] _]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_L \
+      -buffer_name eco_input_$suffix -net_name eco_input_net_$suffix
+    puts $report "buffer added at port [$port getName]"
+  }
+}
+
 repair_timing -setup -setup_margin 5 -hold_margin 5 -verbose
 repair_timing -hold -setup_margin 5 -hold_margin 5 -verbose
 
@@ -113,7 +135,15 @@ dict for {name net} $touched {
 puts $report "nets rerouted: [dict size $touched]"
 
 # incremental routing
+# The database keeps every net's global-route guides, and the detailed router
+# routes each net that has guides, wired or not. Only the touched nets keep
+# theirs, so that the rest of the routing stands.
 global_route -end_incremental
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]]} {
+    $net clearGuides
+  }
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
 
 # fill and supplies

@@ -3,11 +3,13 @@
 set -euo pipefail
 views=${1:-build/views}
 results=build/flow/results/asap7/cdec/base
+final=${CDEC_FINAL:-7_eco}
+export CDEC_FINAL=$final
 orfs=(make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG=flow/config.mk)
 rm -rf "$views"
 mkdir -p "$views"
 
-cp "$results/7_eco.gds" "$views/cdec.gds"
+cp "$results/$final.gds" "$views/cdec.gds"
 cp constraints/cdec_func.sdc "$views/cdec_func.sdc"
 cp constraints/cdec_shift.sdc "$views/cdec_shift.sdc"
 grep -v '^set_driving_cell' constraints/cdec_func.sdc > "$views/cdec_views.sdc"

@@ -3,7 +3,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/7_eco.odb
+read_db $::env(RESULTS_DIR)/$::env(CDEC_FINAL).odb
 set views $::env(CDEC_VIEWS)
 set corner $::env(CDEC_CORNER)
 
