@@ -44,6 +44,21 @@ to M5. The next one (grt3-20cb24e, 0.45 and 0.35) had none, and its detailed
 route (dr2-20cb24e) converged to 2,122 markers after two passes before it was
 stopped for the RTL change (``detailed_route.rst``).
 
+Sign-off and later stages on route-4f70fb5:
+
+================= ========== ======= ==================================================
+Run               Date       Commit  Result
+================= ========== ======= ==================================================
+signoff_final6    2026-12-20 12a8d62 whole run on ``6_final``: 22 passed, rtl, ir, slack,
+                                     clocks and electrical failed (``signoff_routed.rst``)
+eco1-6_final      2026-12-20 12a8d62 79 hold and 6 slew buffers; detailed route took every
+                                     net, stopped at 635,916 markers (``eco.rst``)
+eco2-6_final      2026-12-20 e61149e 236 port, 79 hold and 6 slew buffers; touched nets
+                                     only, 872 markers after pass 0, unfinished
+own6              2026-12-20 12a8d62 own checks on ``6_final``, all pass
+views_6final      2026-12-20 e61149e hand-off views from ``6_final``, each corner alone
+================= ========== ======= ==================================================
+
 Records
 -------
 

@@ -38,6 +38,8 @@ miss stands in signoff/pending.
 | Utilization and outline | 52%, 3:2, frozen at RTL freeze | die 201.042 x 133.920 um kept; 53.1% of the core with the routed cell area (6,413 um2) | 4f70fb5, `flow/floorplan.tcl`, `build/signoff_final6` | met |
 | Vt mix | SLVT at most 28% of cells | 0.5% (241 cells) after global route | 4f70fb5, `grt-4f70fb5` | met |
 | Power | reported | 61.2 mW (sign-off power check) | 12a8d62, `build/signoff_final6` | reported |
+| M7 reserved tracks | every third track free, the rest usable | 1,047 reserved tracks free; 0.98% of the free track length used | 12a8d62, `scripts/check_m7.tcl` on `6_final` (`build/own6`) | met |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | all written, each Liberty in its own session (clock-to-output of `coef_valid` 448, 327 and 259 ps at SS, TT and FF) | e61149e, `CDEC_FINAL=6_final flow/views.sh build/views_6final` | met on `6_final`; `make views` waits for the ECO |
 
 `LOOKAHEAD` is 2. At depth 4 the block placed at 48,182 cells before the clock
 tree and hold repair, and each position of look-ahead costs about 375 cells,
@@ -47,11 +49,14 @@ added to reach it.
 
 Open items, each with its reason (signoff/pending has a row for each):
 
-* ECO. The ECO stage repairs hold and slew on the routed database, but its
+* ECO. The ECO stage repairs hold and slew on the routed database. Its first
   detailed route rerouted every net, since the database keeps every net's
-  global-route guides (runs/eco.rst). The hold, slew and port-buffer misses
-  wait for it. `make eco`, `make views` and `make signoff` have therefore not
-  run end to end on the routed layout.
+  global-route guides; with the untouched nets' guides cleared it routes only
+  the touched ones, but each router pass still sweeps the whole die (about 25
+  minutes), and the run had not finished when the work stopped
+  (runs/eco.rst). The hold, slew and port-buffer misses wait for it, so
+  `make eco`, `make views` and `make signoff` have not run end to end on the
+  routed layout, and the views were written from `6_final`.
 * IR drop. The static drop at the sign-off bumps is 4.5% to 4.9%, about twice
   the limit, at the register files in the middle of the core. The grid needs
   more M5 and M6 straps there, which means a new floorplan and route.
@@ -60,6 +65,10 @@ Open items, each with its reason (signoff/pending has a row for each):
 * Mutants: 24 of 30 against a bar of 26; the survivors and the reasons are in
   signoff/pending.
 * record: runs/signoff.csv waits for a passing run.
+
+The own checks ran on the routed database (`6_final`, `build/own6`) and pass:
+check_cells, check_vt, check_m7, check_clocks, memory_list and
+sim_scan_shift (4,884 flops on 24 chains), with sim_reset_x on the RTL.
 
 RTL freeze was declared at commit 20cb24e with the outline from the frozen
 RTL's synthesized area. A second review of the plan then changed the RTL
