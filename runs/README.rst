@@ -54,7 +54,8 @@ signoff_final6    2026-12-20 12a8d62 whole run on ``6_final``: 22 passed, rtl, i
 eco1-6_final      2026-12-20 12a8d62 79 hold and 6 slew buffers; detailed route took every
                                      net, stopped at 635,916 markers (``eco.rst``)
 eco2-6_final      2026-12-20 e61149e 236 port, 79 hold and 6 slew buffers; touched nets
-                                     only, 872 markers after pass 0, unfinished
+                                     only, 872 markers after pass 0, 146 after pass 4,
+                                     unfinished
 own6              2026-12-20 12a8d62 own checks on ``6_final``, all pass
 views_6final      2026-12-20 e61149e hand-off views from ``6_final``, each corner alone
 ================= ========== ======= ==================================================

@@ -44,3 +44,18 @@ a ``BUFx2`` of its own. On the sign-off SPEF of ``build/signoff_final6``::
 Track assignment now took only the touched nets. The detailed router still
 visits every region in its first pass, about 2.5 minutes for each tenth of
 the die.
+
+The router then went from 872 markers after pass 0 to 159, 147, 147 and
+146 in the next passes, the first sweeping the die in about 25 minutes and
+the later ones in 3 to 4 minutes. It had not converged when the work
+stopped, so there is no ``7_eco`` database yet::
+
+   [INFO DRT-0199]   Number of violations = 872.
+   [INFO DRT-0199]   Number of violations = 159.
+   [INFO DRT-0199]   Number of violations = 147.
+
+Not checked: where the remaining markers sit, since the router writes its
+report only at the end. The 236 port buffers are new cells at the die edge
+between pins, which is the first place to look. A narrower rule for them,
+one that takes the hold delay cells already at most ports as buffers as
+sign-off does, would add 2 buffers instead of 236.
