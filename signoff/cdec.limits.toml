@@ -78,3 +78,16 @@ max = 2.0
 [[goal]]
 figure = "bench_class_swap_cycles"
 max = 136
+
+# outline fixed at RTL freeze: 52% starting utilization of the frozen
+# synthesis, 3:2 (die 201.042 x 133.920 um)
+[[goal]]
+figure = "die_area_um2"
+min = 26900
+max = 26925
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.495
+max = 1.505
