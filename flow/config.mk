@@ -61,7 +61,21 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -bu
 export PRE_CTS_TCL = $(CDEC_ROOT)/flow/cts_pre.tcl
 export POST_CTS_TCL = $(CDEC_ROOT)/flow/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 5
+
+# Hold is repaired to 15 ps on the flow's parasitics. At 5 ps the routed
+# layout still missed 10 scan links at FF by up to 4.6 ps on the sign-off
+# extraction, so the two extractions differ by up to 9.6 ps on short links.
+export HOLD_SLACK_MARGIN = 15
+
+# Repair keeps slew 25% under the 320 ps limit and load 20% under each pin's
+# limit, for the same reason. A ring node branch of scan_en reached 472 ps on
+# the sign-off extraction with nothing flagged in the flow.
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 20
+
+# Timing repair keeps the input port buffers, so that no port drives a cell
+# inside the block directly.
+export SKIP_BUFFER_REMOVAL = 1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(CDEC_ROOT)/flow/grt_pre.tcl

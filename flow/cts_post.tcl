@@ -34,13 +34,19 @@ if {![llength $leaves]} {
   utl::error FLW 953 "no register leaf net found below [$clock_net getName]"
 }
 
-# Each SRAM clock pin joins the leaf net whose driver is nearest.
+# Each SRAM clock pin gets a leaf buffer of its own, a twin of the nearest
+# leaf driver on the same parent net, placed just outside the macro. Hung
+# directly on a register leaf, the pin's 25 fF slowed that leaf's flops past
+# the 60 ps clock slew limit.
+set dbu [$block getDbUnitsPerMicron]
+set sram_leaf 0
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set macro [$block findInst $inst_name]
+  set iterm [$macro findITerm $pin_name]
   lassign [$iterm getAvgXY] found x y
+  set box [$macro getBBox]
   if {!$found} {
-    set box [[$iterm getInst] getBBox]
     set x [$box xMin]
     set y [$box yMin]
   }
@@ -49,16 +55,54 @@ foreach entry $::sram_clock_pins {
   foreach net $leaves {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
-    set box [[$driver getInst] getBBox]
-    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    set driver_box [[$driver getInst] getBBox]
+    set distance [expr {abs(([$driver_box xMin] + [$driver_box xMax]) / 2 - $x) + abs(([$driver_box yMin] + [$driver_box yMax]) / 2 - $y)}]
     if {$best eq "" || $distance < $best_distance} {
       set best $net
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  utl::info FLW 954 [format "%s/%s on %s, driver %.1f um away" $inst_name $pin_name [$best getName] \
-    [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  set driver [[$best getFirstOutput] getInst]
+  set parent ""
+  foreach driver_pin [$driver getITerms] {
+    if {[$driver_pin isInputSignal] && [$driver_pin getNet] ne "NULL"} {
+      set parent [$driver_pin getNet]
+    }
+  }
+  if {$parent eq ""} {
+    utl::error FLW 955 "leaf driver [$driver getName] has no input net"
+  }
+
+  # just outside the macro edge nearest to the pin, clear of the halo
+  set margin [expr {2 * $dbu}]
+  set edges [list \
+    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $margin}] $y] \
+    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $margin}] $y] \
+    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $margin}]] \
+    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $margin}]]]
+  lassign [lindex [lsort -integer -index 0 $edges] 0] gap place_x place_y
+  set core [$block getCoreArea]
+  set place_x [expr {min(max($place_x, [$core xMin]), [$core xMax] - $margin)}]
+  set place_y [expr {min(max($place_y, [$core yMin]), [$core yMax] - $margin)}]
+
+  incr sram_leaf
+  set buffer [odb::dbInst_create $block [$driver getMaster] sram_clock_leaf_$sram_leaf]
+  set leaf [odb::dbNet_create $block sram_clock_leaf_net_$sram_leaf]
+  $leaf setSigType CLOCK
+  $buffer setLocation $place_x $place_y
+  $buffer setPlacementStatus PLACED
+  foreach buffer_pin [$buffer getITerms] {
+    set mterm [$buffer_pin getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    if {[$mterm getIoType] eq "INPUT"} {
+      $buffer_pin connect $parent
+    } else {
+      $buffer_pin connect $leaf
+    }
+  }
+  $iterm connect $leaf
+  utl::info FLW 954 [format "%s/%s on its own leaf from %s, %.1f um from the nearest leaf driver" \
+    $inst_name $pin_name [$parent getName] [expr {double($best_distance) / $dbu}]]
 }
 
 # constraints with the tree

@@ -68,15 +68,15 @@ global_route -start_incremental
 repair_design
 
 # Input ports that meet logic directly get a buffer, since a port must not
-# load a cell inside the block. Hold and setup repair can remove the buffer
-# that the flow put there.
+# load a cell inside the block. A hold delay cell counts as a buffer.
 foreach port [$block getBTerms] {
   if {[$port getIoType] ne "INPUT" || [$port getSigType] eq "CLOCK"} continue
   set net [$port getNet]
   if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
   set direct 0
   foreach iterm [$net getITerms] {
-    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set master_name [[[$iterm getInst] getMaster] getName]
+    if {![string match BUF* $master_name] && ![string match HB* $master_name]} {
       set direct 1
     }
   }

@@ -4,4 +4,4 @@
 # timing to what the tree and hold repair can keep, and lets vt_swap put SLVT
 # only on the paths that need it.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
