@@ -118,15 +118,23 @@ eco: finish
 	  else cp $(RESULTS)/6_final.gds $(RESULTS)/7_eco.gds; fi"
 	@cat build/flow/eco.txt
 
-# hand-off views under build/views, each Liberty in a session of one corner
+# hand-off views under build/views from the final database, each Liberty in a
+# session of one corner; CDEC_FINAL=6_final takes the finish stage's instead.
+# The copies in views/ are checked against these by every sign-off run.
 VIEWS := build/views
+CDEC_FINAL ?= 7_eco
+VIEW_INPUTS := flow/views.tcl flow/views.sh scripts/check_m7.tcl scripts/memory_list.tcl \
+  constraints/cdec_func.sdc constraints/cdec_shift.sdc signoff/cdec.toml
 
+# The stamp is dropped when the views are gone, since the stage would
+# otherwise call them up to date.
 views: eco
-	@$(STAGE) views eco flow/views.tcl flow/views.sh constraints/cdec_func.sdc constraints/cdec_shift.sdc -- \
-	  bash flow/views.sh $(VIEWS)
+	@[ -s $(VIEWS)/cdec.gds ] || rm -f build/flow/stamps/views.sha
+	@$(STAGE) views eco $(VIEW_INPUTS) -- env CDEC_FINAL=$(CDEC_FINAL) bash flow/views.sh $(VIEWS)
 
 # Every stage from the RTL to the ECO's GDS, the views, then the sign-off run
-# and the own checks. The stage stamps rebuild whatever a clean checkout lacks.
+# and the own checks. The stage stamps rebuild whatever a clean checkout lacks,
+# and the views are built first, so that the run compares views/ with them.
 signoff: views
 	bash flow/signoff.sh
 

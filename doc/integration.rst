@@ -2,8 +2,12 @@ Integration notes
 =================
 
 Soure-CDEC is one hardened block, ``cdec``, placed four times in the 8K
-decoder, once in each tile decoder. These notes say what the surrounding
-blocks and the top level must do for it to work.
+decoder, once in each tile decoder. The four copies are identical: same GDS,
+same abstract, same timing models. These notes say what the surrounding
+blocks and the top level must do for a copy to work, and what the top sees of
+it. Port behaviour, packet formats and registers are in the Soure-CDEC
+interface specification, and the budgets behind the figures here are in the
+Soure-CDEC specification, section Timing budget.
 
 Split with the block-syntax decoder
 -----------------------------------
@@ -17,66 +21,274 @@ keeps the all-zero flags, the transform types and the above and left level
 contexts, and sends a block command only for a block with coefficients.
 
 Those contexts need each decoded block's capped level sum and DC sign, which
-only ``cdec`` knows. It returns both on ``cmd_res`` in command order. The
-block-syntax decoder updates its above and left level contexts from them,
-derives the DC-sign context of the next block and sends it in that block's
-command. A command that depends on an earlier block must wait for that
-block's result. Four blocks of the command queue can only be filled ahead
-where the blocks do not depend on each other, for example across planes.
+only ``cdec`` knows. It returns both on ``cmd_res``, and the block-syntax
+decoder updates its above and left level contexts from them, derives the
+DC-sign context of the next block and sends it in that block's command.
 
-Streams and resets
-------------------
+Results follow one rule: every decoded block command returns exactly one
+result, in command order, and a dropped command returns none. A command that
+depends on an earlier block must therefore wait until that block's result has
+been taken. Four blocks of the command queue can only be filled ahead where
+the blocks do not depend on each other, for example across planes. The block
+holds up to two results that have not been taken. With both held, the sign
+and Golomb pass waits at the end of its next block, so a block-syntax decoder
+that stops taking results also stops the coefficient stream.
+
+Streams
+-------
 
 * Each tile starts with a tile-start command that gives the tile's length in
   bytes, and the tile DMA sends exactly ``ceil(length / 8)`` words for it.
 * The live CDF region needs a fresh 848-beat image on ``cdf_in`` for every
   tile. The image can be sent as soon as the block takes it, ahead of the tile
   start.
-* After a main reset of ``cdec`` the tile DMA, the block-syntax decoder, the
-  inverse transform, the CDF load source and the far end of the CDF save must
-  restart too. The block takes no tile word before a tile start and drops any
-  save in progress. The coefficient port has no block framing, so an inverse
-  transform that kept counting the beats of a block cut off by the reset would
-  stay out of step for the rest of the tile.
-* A reset of ``ring_clk``'s domain alone leaves decoding running. The ring
-  master must retry an access whose response was lost.
+* The coefficient port has no block framing. The inverse transform counts the
+  beats of each block from the block's size, ``cw * ch / 4`` beats as the
+  interface specification gives them.
+* ``cdf_out`` sends one 848-beat image after each tile end with the save
+  flag. The next tile can load and decode while it drains.
 
-Limits
-------
+Clocks and resets
+-----------------
 
-* A 32 x 32 block with a level of 15 or more at position 512 or later borrows
-  the second deferred-bit buffer, and the next block waits for it. Every legal
-  block is decoded.
-* Golomb prefixes longer than 19 zero bits are treated as malformed
-  (``golomb_length``).
-* The coefficient port sends the coded area only (up to 32 x 32); the inverse
-  transform fills the zeroed region of 64-point sizes itself.
+=============== ========== ============================================================
+Pin             Frequency  Use
+=============== ========== ============================================================
+``clk``         800 MHz    everything but the ring node; 100 MHz in scan shift
+``ring_clk``    100 MHz    the ring node, asynchronous to ``clk``
+``rst_n``       async      main reset, low for at least three ``clk`` cycles
+``ring_rst_n``  async      ring reset, low for at least three ``ring_clk`` cycles
+=============== ========== ============================================================
+
+Both reset pins pass a two-stage synchronizer inside, so the top can drive
+them from any clock or none. Each clock must run while its reset is low,
+since the synchronizers sample the pins on it.
+
+A main reset alone clears decoding, the command queue, both CDF regions, the
+counters and ``ERROR``, and abandons any save. The ring node keeps passing
+packets and answers requests for this copy with an error while it sees the
+reset. The interface specification, section Resets, gives the cycles after
+the reset ends. The neighbours must restart with it:
+
+* The block-syntax decoder drops every command and result in flight and
+  starts again with a tile start. Results that were not taken are lost.
+* The tile DMA starts the tile again from its first word, after the new tile
+  start. The block takes no tile word before a tile start.
+* The inverse transform drops any block it has partly received. Without
+  framing, a transform that kept counting the beats of a block cut off by the
+  reset would stay out of step for the rest of the tile.
+* The CDF load source sends a fresh image from its first beat. A partial
+  image is discarded.
+* The far end of the CDF save drops any partial image, since the rest of it
+  will not come.
+
+A ring reset alone leaves decoding running. Any packet inside the node at
+the time is lost, including a response, so the ring master must time out and
+retry an access whose response does not come. A write that was already
+crossing can take effect without a response.
 
 Register ring
 -------------
 
 The four copies are identical, so a request is addressed by hop count: each
 node passes a request on with its count less one, and the node that sees zero
-takes it. The ring master counts the nodes from its own output.
+takes it. The ring master counts the copies from its own output. For example,
+with the ring running master, tile 0, tile 1, tile 2, tile 3 and back, a read
+of tile 2's ``STATUS`` goes out with hop count 2 and address 0x02, passes
+tile 0 and tile 1, and its response passes tile 3 on its way back. Each node
+adds one ``ring_clk`` register stage to every packet it passes, and
+responses are passed on unchanged.
 
-Physical
---------
+Pins
+----
 
-=================== ==============================================================
-Item                Value
-=================== ==============================================================
-Outline             fixed at RTL freeze; 3:2, 52% starting utilization
-Signal layers       M2 to M7
-Reserved tracks     every third M7 track, full height, for the media fabric
-Power               M8 and M9 straps at the top's pitch are the block's pins
-Input drive         ``BUFx2_ASAP7_75t_L`` assumed on every input
-Output load         5 fF on every output
-Port budgets        see the specification, section Timing budget
-=================== ==============================================================
+Every signal pin is on the die edge, on M5 on the north and south edges and
+M4 on the west and east edges, spread evenly over its group's span. Spans are
+measured along the edge from the die's lower-left corner.
+
+======= ======================================= ===== =============== =====
+Edge    Ports                                   Layer Span (um)       Pins
+======= ======================================= ===== =============== =====
+North   ``tile_*``                              M5    20.7 to 89.9    66
+North   ``cdf_in_*``, ``cdf_out_*``             M5    110.8 to 180.7  132
+West    ``cmd_*``, ``cmd_res_*``                M4    47.2 to 86.7    60
+East    ``coef_*``                              M4    11.1 to 93.3    98
+South   ``ring_*``                              M5    20.5 to 90.1    102
+South   ``clk``, ``rst_n``                      M5    99.5 to 101.5   2
+South   ``scan_*``                              M5    103.6 to 111.5  49
+======= ======================================= ===== =============== =====
+
+The die is 201.042 x 133.920 um. The exact pin shapes are in the abstract
+(views/cdec.lef).
+
+Port timing
+-----------
+
+Every data and valid input goes straight into a register and every output
+comes from one, so each port has one register stage on the inside. The top
+must meet the outside share of each budget, counted from the mean clock
+arrival at the port registers:
+
+=============================== ============ ======================
+Ports                           Clock        Outside (in and out)
+=============================== ============ ======================
+``tile_*``, ``cdf_in_*``,       ``clk``      500 ps
+``cdf_out_*``
+``cmd_*``, ``cmd_res_*``        ``clk``      560 ps
+``coef_*``                      ``clk``      625 ps
+``ring_*``                      ``ring_clk`` 4 ns
+``scan_*``                      both         500 ps on ``clk``, 4 ns on ``ring_clk``
+=============================== ============ ======================
+
+The block was closed with ``BUFx2_ASAP7_75t_L`` driving every input and 5 fF
+on every output. The timing models (views/cdec_slow.lib, cdec_typical.lib
+and cdec_fast.lib) give each port's arcs against its clock pin, so their
+figures include the clock tree inside the block. The table below is the
+summary that ``make views`` writes to build/views/cdec_ports.rst: the
+largest setup and hold of each group over the three corners, the range of
+clock-to-output at 5 fF, and the range of the clock tree delay from each clock
+pin to the registers.
+
+The figures below, in ps, come from ``4_cts.odb``, the database after the
+clock tree, with parasitics estimated from the placement. They are estimates
+and will be replaced by the figures of the routed layout.
+
+.. The rows below are copied from build/views/cdec_ports.rst.
+
+================ ========= ========= ========= ================== ==================
+Ports            Clock         Setup      Hold    Clock to output         Clock tree
+================ ========= ========= ========= ================== ==================
+``cdf_in_*``     clk             109       172         242 to 414
+``cdf_out_*``    clk             177       154         229 to 404
+``clk``          clk                                                      145 to 343
+``cmd_*``        clk             125       162         276 to 466
+``cmd_res_*``    clk             136       116         235 to 450
+``coef_*``       clk             245       111         221 to 477
+``ring_clk``     ring_clk                                                  52 to 103
+``ring_in_*``    ring_clk       2015      -288        586 to 1216
+``ring_out_*``   ring_clk       1545      -368        489 to 1275
+``ring_rst_n``   ring_clk        -29
+``rst_n``        clk            -151
+``scan_en``      clk             340       156
+``scan_en``      ring_clk        301       -50
+``scan_in*``     clk             -41       235
+``scan_in*``     ring_clk        738      -297
+``scan_out*``    clk                                   228 to 585
+``scan_out*``    ring_clk                              421 to 871
+``tile_*``       clk             177       170         292 to 494
+================ ========= ========= ========= ================== ==================
+
+Command bits 30 to 24 are not read by the block, so they have no arcs. The
+reset pins have setup arcs only, since they are asynchronous.
+
+Scan
+----
+
+Scan is full scan with 24 chains. Chains 0 to 22 hold the ``clk`` registers
+and chain 23 (``scan_in[23]`` to ``scan_out[23]``) the ``ring_clk``
+registers, so no chain crosses clocks and no lockup latch is needed. The
+flow balances the ``clk`` chains, with at most 1,000 flops on any of them. In
+shift both clocks run at 100 MHz with ``scan_en`` high, and ``scan_en`` also
+opens every clock gate through its test enable.
+
+The sign-off modes hold ``scan_en`` constant, low in ``func`` and high in
+``shift``, so its edges are not timed there. The top must switch it with both
+clocks stopped, or meet its arcs in the timing models, which time it against
+both clocks.
+
+Power
+-----
+
+The block has no supply rings. Its M8 and M9 straps are its VDD and VSS pins,
+and the top's M8 and M9 power meets them directly:
+
+===== ========== ===== =========== =============================================
+Layer Direction  Width Pitch       Places (um from the die's lower-left corner)
+===== ========== ===== =========== =============================================
+M8    horizontal 1.6   10.8 each   VSS at y = 0.329 + 10.8 k, VDD at 5.729 + 10.8 k
+M9    vertical   1.6   25.0 each   VSS at x = 5.28 + 25 k, VDD at 17.78 + 25 k
+===== ========== ===== =========== =============================================
+
+The places are the lower edges of the straps. Inside, the grid has rails on
+M1 and M2 and a mesh on M5 and M6, joined to M8 through via stacks on M7
+landings between the reserved tracks.
+
+The static IR-drop analysis of the block feeds each rail from fixed points on
+the centre lines of its M9 straps. They are our assumption of the top's
+bumps, a 50 um grid for each supply with the VSS points 12.5 um east and
+25 um north of the VDD points, and are listed in signoff/cdec.toml:
+
+====== ====== ================================ ==========================
+Supply Points x (um)                           y (um)
+====== ====== ================================ ==========================
+VDD    12     18.58, 68.58, 118.58, 168.58     16.15, 66.15, 116.15
+VSS    8      31.08, 81.08, 131.08, 181.08     41.15, 91.15
+====== ====== ================================ ==========================
+
+The block's drop is measured from these points, so the top must feed the
+straps at least there. The block's own limit is 2.5% per rail. The top's drop
+to these points adds to it, so the chip's budget must be shared between the
+two levels.
+
+The analysis gives each macro a fixed power: 1.5 mW for a macro of 16 kbits
+or more and 0.8 mW for a smaller one, 16.8 mW for the 14 macros
+(views/cdec_memories.rst lists each one with its place). The standard cells
+take their power from the testbench's sustained workload run at 800 MHz,
+which gave 61.2 mW for the whole block in the sign-off run at commit 12a8d62
+on the routed layout of commit 4f70fb5 (runs/signoff_routed.rst).
+
+Reserved M7 tracks
+------------------
+
+The top reserves every third M7 track across the block for the media
+fabric's wires to the frame-buffer compressor. M7 is vertical, with tracks at
+x = 0.016 + 0.064 i um, and the reserved ones are i = 0, 3, 6 and so on up to
+3,138, which is 1,047 tracks. The block has a routing blockage over the full
+height of each and places no shape within the M7 spacing of a minimum-width
+wire on one. views/cdec_m7_tracks.rst gives every position and how much of
+the other tracks the block uses.
+
+The abstract obstructs M1 to M6 over the whole die. On M7 it obstructs the
+strips between the reserved tracks and leaves each reserved track free for a
+0.032 um wire with 0.032 um of spacing on each side. M8 and M9 carry no
+obstruction, and their only shapes are the supply straps, which are pins. A
+fabric wire can therefore cross the block on any reserved track.
 
 Hand-off views
 --------------
 
-``make views`` builds the GDS, LEF, Liberty for each corner (each written in a
-session of its own), the final netlist, SPEF and the SDC of each mode under
-``build/views``.
+``make views`` builds every view from the final database
+(build/flow/results/asap7/cdec/base/7_eco.odb; ``CDEC_FINAL=6_final`` takes the
+finish stage's) into build/views. Each Liberty file is written in an
+OpenROAD session of its own corner, because with several corners loaded the
+fast model would get the slow delays.
+
+=================== ======================== ===================================
+View                File in build/views      Committed copy
+=================== ======================== ===================================
+Layout              cdec.gds                 none
+Abstract            cdec.lef                 views/cdec.lef
+Timing models       cdec_slow.lib (SS),      views/cdec_slow.lib,
+                    cdec_typical.lib (TT),   views/cdec_typical.lib,
+                    cdec_fast.lib (FF)       views/cdec_fast.lib
+Netlist             cdec.v                   none
+Parasitics          cdec_slow.spef,          none
+                    cdec_typical.spef,
+                    cdec_fast.spef
+Constraints         cdec_func.sdc,           constraints/
+                    cdec_shift.sdc
+Memory list         cdec_memories.rst        views/cdec_memories.rst
+M7 track usage      cdec_m7_tracks.rst       views/cdec_m7_tracks.rst
+Port figures        cdec_ports.rst           the table above
+=================== ======================== ===================================
+
+ASAP7 has one set of extraction rules, so the three SPEF files are the same.
+The netlist leaves out the physical-only cells (taps and fillers). The SDC
+files source the sign-off tool's ``sdc.tcl`` (/opt/signoff/sdc.tcl), which
+places the port delays against the mean clock arrival at the port registers,
+so they need the netlist and its parasitics loaded.
+
+Every sign-off run compares the committed copies with the ones just built,
+so after a layout change they are refreshed with ``make views`` and a copy
+of the six files into views/. The first line of each says which database it
+came from.

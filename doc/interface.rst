@@ -164,7 +164,10 @@ A request whose hop count is 0 is for this node, which takes it and later
 sends a response with the same address. A request with a nonzero hop count is
 passed on with the count less one. Responses are passed on unchanged. The node
 holds one request of its own at a time; while it does, a second request for
-this node waits at ``ring_in`` and other packets wait behind it.
+this node waits at ``ring_in`` and other packets wait behind it. Where a
+packet that is passed on, the node's own response and a new arrival are ready
+for ``ring_out`` together, the packet that the node already holds goes first,
+then the response, then the new arrival.
 
 An access to an unmapped address, or a write to a read-only register, changes
 nothing and is answered with the error bit set and data 0. While the main
@@ -262,3 +265,54 @@ Ordering
   the clear wins.
 * A write of 1 to an ``ERROR`` bit in the same cycle as that flag is raised:
   the flag stays set.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+These are the places where two requests can reach one word, one macro port
+or one register in the same cycle or in an order that the ports leave open,
+and what the block does.
+
+======================================= ==============================================================
+Requests                                Outcome
+======================================= ==============================================================
+CDF load and CDF save                   They never meet. The load writes the live region and the save
+                                        reads the snapshot, and every macro of the store belongs to one
+                                        region. The regions change only at a tile end with the save
+                                        flag, which waits until the previous save has drained. The
+                                        image on ``cdf_out`` is the region as it stood at the tile end,
+                                        and the two streams run at the same time in any order.
+CDF load and decoding                   They never meet. The load only runs while the live region is
+                                        empty, and a tile start waits until the load has finished.
+Class swap write-back and the reload    The write-back of a word always comes before the reload reads
+that follows                            that word, so the new class gets every CDF as last adapted. In
+                                        one bank the write-back holds the bank from its first word to
+                                        its last, and the reload reads its first word (a word of the
+                                        new class's own) just before and the rest after. A swap between
+                                        the 32x32 and 64x64 classes of one plane reads back the range
+                                        words that it has just written. Each working word leaves the
+                                        register files for the write-back before the reload overwrites
+                                        it.
+Shared-context write-back of a block    The next block's staging read starts after the write-back has
+and the next block's staging read       finished, so a block reads the ``eob_pt`` and ``dc_sign`` CDFs
+                                        as the block before left them.
+Shared-context write-back and the       They use different words of the live region. The swap has
+class swap for the next block           priority for a bank, and the order is free.
+Tile words and a tile end               Words that the tile's blocks have not used are taken and
+                                        discarded at the tile end. A tile start that follows waits
+                                        until the discard has finished.
+Register write and decoding             No register steers decoding. ``CONTROL`` only enables and clears
+                                        the counters, and ``ERROR`` only records flags, so a write never
+                                        changes a decoded level or result. Whether an event in the
+                                        cycles around the write is counted under the old or the new
+                                        ``count_enable`` is free, since the crossing time varies.
+Ring access and a main reset            A request that reaches this node while the main domain is in
+                                        reset, or that is crossing when the reset arrives, is answered
+                                        with an error and data 0 and makes no change that outlasts the
+                                        reset. Resets gives the cycles after the reset ends.
+Ring access and a ring reset            Every packet inside the node, passed on or its own, is dropped
+                                        and gets no response. A request that had already crossed is
+                                        completed by the main side, so a write can take effect with its
+                                        response lost. A request taken in the first cycle after the
+                                        reset is served normally.
+======================================= ==============================================================

@@ -1,8 +1,7 @@
 #!/bin/sh
 # M7 track usage: reserved tracks carry no shape, use of the others in percent
-# Reserved phase: M7 grid tracks 0, 3, 6 and so on from the die's left edge (kit grid: x = 0.016 + 0.192 k um)
 # The backslash hides the next line from Tcl, so sh runs it and Tcl does not \
-exec env CHECK_DB="$1" openroad -exit -no_init -no_splash "$0"
+exec env CHECK_DB="$1" CHECK_OUT="$2" openroad -exit -no_init -no_splash "$0"
 
 proc fail {reason} {
   puts "FAIL check_m7: $reason"
@@ -23,6 +22,10 @@ proc add_via {owner via x y} {
   }
 }
 
+proc microns {value} {
+  return [format "%.3f" [expr {double($value) / $::microns}]]
+}
+
 # Database
 set db_file [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : ""}]
 if {$db_file eq "" || ![file readable $db_file]} {
@@ -41,6 +44,10 @@ set m7 [$tech findLayer M7]
 if {$m7 eq "NULL"} {
   fail "the technology has no M7"
 }
+if {[$m7 getDirection] ne "VERTICAL"} {
+  fail "M7 is not vertical"
+}
+set die [$block getDieArea]
 
 # Track grid
 set grid [$block findTrackGrid $m7]
@@ -52,20 +59,21 @@ if {[llength $tracks] < 3} {
   fail "M7 track grid has [llength $tracks] tracks"
 }
 set pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
-set die [$block getDieArea]
-puts [format "M7 track grid: %d tracks from x %.3f um at %.3f um pitch" \
-  [llength $tracks] [expr {double([lindex $tracks 0] - [$die xMin]) / $microns}] \
-  [expr {double($pitch) / $microns}]]
+set first [expr {[lindex $tracks 0] - [$die xMin]}]
+set half_width [expr {[$m7 getWidth] / 2}]
+set spacing [$m7 getSpacing]
 
 # Net shapes on M7
 # Vias count by their M7 enclosure only, the cut and the other layer are
 # not on M7.
 set shapes {}
+set wired 0
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
+    incr wired
     set iterator [odb::dbWirePathItr]
     $iterator begin $wire
     while {[$iterator getNextPath $path]} {
@@ -131,34 +139,66 @@ dict for {name master} $masters {
       }
     }
   }
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] eq $m7} {
+      fail "master $name has an M7 obstruction, which this check does not place"
+    }
+  }
 }
 
 # Shapes against tracks
-# A shape is on a track where it overlaps the track's minimum-width wire.
-set half_width [expr {[$m7 getWidth] / 2}]
+# The top's wire on a reserved track is taken at minimum width, so a shape
+# is on that track where it comes closer to that wire than the M7 spacing.
+# A shape counts as using a free track where it overlaps the track's
+# minimum-width wire.
+set reach [expr {$half_width + $spacing}]
 set offenders {}
 foreach shape $shapes {
   lassign $shape owner x_min y_min x_max y_max
-  set first [expr {[lsearch -integer -sorted -bisect $tracks [expr {$x_min - $half_width}]] + 1}]
-  set last [lsearch -integer -sorted -bisect $tracks [expr {$x_max + $half_width - 1}]]
-  for {set index $first} {$index <= $last} {incr index} {
+  set low [expr {[lsearch -integer -sorted -bisect $tracks [expr {$x_min - $reach}]] + 1}]
+  set high [lsearch -integer -sorted -bisect $tracks [expr {$x_max + $reach - 1}]]
+  for {set index $low} {$index <= $high} {incr index} {
+    set track [lindex $tracks $index]
     if {$index % 3 == 0} {
-      lappend offenders [format "%s at (%.3f %.3f) to (%.3f %.3f) on track %d" $owner \
-        [expr {double($x_min) / $microns}] [expr {double($y_min) / $microns}] \
-        [expr {double($x_max) / $microns}] [expr {double($y_max) / $microns}] $index]
-    } else {
+      lappend offenders [format "%s at (%s %s) to (%s %s) on reserved track %d (x %s)" $owner \
+        [microns [expr {$x_min - [$die xMin]}]] [microns [expr {$y_min - [$die yMin]}]] \
+        [microns [expr {$x_max - [$die xMin]}]] [microns [expr {$y_max - [$die yMin]}]] \
+        $index [microns [expr {$track - [$die xMin]}]]]
+    } elseif {$x_max > $track - $half_width && $x_min < $track + $half_width} {
       lappend used($index) [list [expr {max($y_min, [$die yMin])}] [expr {min($y_max, [$die yMax])}]]
     }
   }
 }
 
-# Use of the free tracks
-set free 0
-for {set index 0} {$index < [llength $tracks]} {incr index} {
-  if {$index % 3 != 0} {
-    incr free
+# Reservation blockages
+# Every reserved track must carry a routing blockage over the full height,
+# so that no later routing step can put a wire there.
+set blockages {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $m7 && [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
+    lappend blockages [list [$box xMin] [$box xMax]]
   }
 }
+set reserved {}
+set unblocked {}
+for {set index 0} {$index < [llength $tracks]} {incr index 3} {
+  set track [lindex $tracks $index]
+  lappend reserved $track
+  set covered 0
+  foreach span $blockages {
+    if {[lindex $span 0] <= $track - $half_width && [lindex $span 1] >= $track + $half_width} {
+      set covered 1
+      break
+    }
+  }
+  if {!$covered} {
+    lappend unblocked $index
+  }
+}
+
+# Use of the free tracks
+set free [expr {[llength $tracks] - [llength $reserved]}]
 set used_length 0
 foreach index [array names used] {
   set end -1
@@ -172,16 +212,65 @@ foreach index [array names used] {
   }
 }
 set free_length [expr {double($free) * [$die dy]}]
-puts [format "M7 shapes: %d, reserved tracks: %d, free tracks: %d" \
-  [llength $shapes] [expr {[llength $tracks] - $free}] $free]
-puts [format "free M7 tracks used: %.1f um of %.1f um (%.2f%%)" \
-  [expr {double($used_length) / $microns}] [expr {$free_length / $microns}] \
-  [expr {100.0 * $used_length / $free_length}]]
+set used_percent [format "%.2f" [expr {100.0 * $used_length / $free_length}]]
+
+# Report
+set last [expr {[llength $tracks] - 1}]
+set title "M7 track usage of [$block getName]"
+set lines [list $title [string repeat = [string length $title]] ""]
+lappend lines "The M7 track grid of the die ([microns [$die dx]] x [microns [$die dy]] um) has\
+  [llength $tracks] vertical tracks at x = [microns $first] + [microns $pitch] i um (i = 0 to $last),\
+  measured from the die's lower-left corner. The reserved tracks are i = 0, 3, 6 and so on, at\
+  x = [microns $first] + [microns [expr {3 * $pitch}]] k um. A block shape counts as on a reserved\
+  track where it comes closer than [microns $spacing] um to a [microns [$m7 getWidth]] um wire\
+  centred on the track." ""
+set rule "[string repeat = 43] [string repeat = 40]"
+lappend lines $rule
+lappend lines [format "%-43s %s" Item Value]
+lappend lines $rule
+lappend lines [format "%-43s %d" "M7 tracks" [llength $tracks]]
+lappend lines [format "%-43s %d" "Reserved tracks" [llength $reserved]]
+lappend lines [format "%-43s %d" "Reserved tracks with a full-height blockage" \
+  [expr {[llength $reserved] - [llength $unblocked]}]]
+lappend lines [format "%-43s %d" "Block shapes on reserved tracks" [llength $offenders]]
+lappend lines [format "%-43s %d" "Block shapes on M7" [llength $shapes]]
+lappend lines [format "%-43s %d" "Free tracks" $free]
+lappend lines [format "%-43s %d" "Free tracks with block shapes" [array size used]]
+lappend lines [format "%-43s %s um of %s um (%s%%)" "Free track length used" \
+  [microns $used_length] [microns $free_length] $used_percent]
+lappend lines $rule ""
+if {[llength $offenders] > 0} {
+  foreach line [lrange $offenders 0 19] {
+    lappend lines "* $line"
+  }
+  lappend lines ""
+}
+set positions [list "Reserved track positions (x, um)" [string repeat - 32] "" "::" ""]
+for {set start 0} {$start < [llength $reserved]} {incr start 10} {
+  set row {}
+  foreach track [lrange $reserved $start [expr {$start + 9}]] {
+    lappend row [format "%8s" [microns [expr {$track - [$die xMin]}]]]
+  }
+  lappend positions "  [join $row { }]"
+}
+
+set out_file [expr {[info exists ::env(CHECK_OUT)] ? $::env(CHECK_OUT) : ""}]
+if {$out_file eq ""} {
+  puts [join $lines "\n"]
+} else {
+  if {[catch {open $out_file w} channel]} {
+    fail "cannot write $out_file: $channel"
+  }
+  set state [expr {$wired > 0 ? "" : ", which is placed but not routed"}]
+  puts $channel ".. Generated by make views (scripts/check_m7.tcl) from [file tail $db_file]$state; do not edit.\n"
+  puts $channel [join [concat $lines $positions] "\n"]
+  close $channel
+}
 
 if {[llength $offenders] > 0} {
-  foreach line [lrange $offenders 0 9] {
-    puts "  $line"
-  }
   fail "[llength $offenders] shapes on reserved M7 tracks"
+}
+if {[llength $unblocked] > 0} {
+  fail "[llength $unblocked] reserved tracks without a full-height blockage, first at track [lindex $unblocked 0]"
 }
 puts "PASS check_m7"

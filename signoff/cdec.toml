@@ -102,6 +102,32 @@ scheme = "qualified"
 from = ["u_registers.main_rdata", "u_registers.main_err"]
 reason = "response held stable from before the acknowledge rises until the request falls"
 
+# Hand-off views: the copies in views/ must equal what make views has just
+# built from the final database.
+[[rebuilt]]
+committed = "views/cdec.lef"
+built = "build/views/cdec.lef"
+
+[[rebuilt]]
+committed = "views/cdec_slow.lib"
+built = "build/views/cdec_slow.lib"
+
+[[rebuilt]]
+committed = "views/cdec_typical.lib"
+built = "build/views/cdec_typical.lib"
+
+[[rebuilt]]
+committed = "views/cdec_fast.lib"
+built = "build/views/cdec_fast.lib"
+
+[[rebuilt]]
+committed = "views/cdec_memories.rst"
+built = "build/views/cdec_memories.rst"
+
+[[rebuilt]]
+committed = "views/cdec_m7_tracks.rst"
+built = "build/views/cdec_m7_tracks.rst"
+
 # The top's bumps sit on a 50 um pitch for each supply, staggered by 25 um, on
 # this block's M9 straps.
 [power]

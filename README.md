@@ -47,6 +47,10 @@ so depth 2 comes nearest to the planned 50,000 placed cells; the specification
 records the counts. The cell count is an estimate of the plan and no cell was
 added to reach it.
 
+Closed, with the figures of the table: setup at SS in both modes, DRC, LVS
+and the routing layers with every third M7 track free, throughput, the class
+swap, size, outline and utilization, and the Vt mix.
+
 Open items, each with its reason (signoff/pending has a row for each):
 
 * ECO. The ECO stage repairs hold and slew on the routed database. Its first
@@ -65,6 +69,10 @@ Open items, each with its reason (signoff/pending has a row for each):
 * Mutants: 24 of 30 against a bar of 26; the survivors and the reasons are in
   signoff/pending.
 * record: runs/signoff.csv waits for a passing run.
+* Views. The copies in views/ were built from the clock-tree database
+  `4_cts.odb`, with parasitics estimated from the placement, as their first
+  lines say. They stand until the routed layout's views replace them, and
+  until then the sign-off run's rebuilt check fails on them.
 
 The own checks ran on the routed database (`6_final`, `build/own6`) and pass:
 check_cells, check_vt, check_m7, check_clocks, memory_list and
@@ -76,13 +84,41 @@ RTL's synthesized area. A second review of the plan then changed the RTL
 test that fails on the frozen design. The outline was kept, so utilization is
 now 53.1% against the 52% it was sized for.
 
+## Hand-off views
+
+`make views` builds every view from the final database
+(`build/flow/results/asap7/cdec/base/7_eco.odb`, or the stage that
+`CDEC_FINAL` names) into `build/views`:
+
+| View | Files in `build/views` | Committed in views/ |
+|---|---|---|
+| layout | `cdec.gds` | no |
+| abstract | `cdec.lef` | yes |
+| timing models, SS, TT, FF | `cdec_slow.lib`, `cdec_typical.lib`, `cdec_fast.lib` | yes |
+| netlist | `cdec.v` | no |
+| parasitics, SS, TT, FF | `cdec_slow.spef`, `cdec_typical.spef`, `cdec_fast.spef` | no |
+| constraints, func and shift | `cdec_func.sdc`, `cdec_shift.sdc` | in constraints/ |
+| memory list | `cdec_memories.rst` | yes |
+| M7 track usage | `cdec_m7_tracks.rst` | yes |
+| port figures | `cdec_ports.rst` | in doc/integration.rst |
+
+Every sign-off run checks that the files in views/ equal the ones just built,
+so after a layout change they are refreshed with `make views` and
+`cp build/views/cdec.lef build/views/cdec_*.lib build/views/cdec_memories.rst build/views/cdec_m7_tracks.rst views/`.
+The first line of each names the database it came from. To try the scripts
+on another database, `CDEC_FINAL_ODB=path bash flow/views.sh folder` takes
+any database, and `CDEC_ESTIMATE=1` lets it be a placed one, on parasitics
+estimated from the placement; the first lines then say so, and the run stops
+at the missing GDS.
+
 ## Documents
 
 | Document | Contents |
 |---|---|
 | doc/spec.rst | specification: decoding procedure, memories, clocks, budgets, floorplan |
 | doc/interface.rst | ports, command and ring formats, registers, resets, ordering |
-| doc/integration.rst | integration notes |
+| doc/integration.rst | integration notes: pins, port figures, resets, scan, power, reserved tracks, views |
+| views/ | committed hand-off views: abstract, timing models, memory list, M7 track usage |
 | doc/design_review.rst | review findings, fixes and the tests that cover them |
 | runs/README.rst | table of flow and sign-off runs, with a record of each |
 
@@ -97,8 +133,8 @@ Verilator, Icarus Verilog, KLayout and Python 3. Nothing else is fetched.
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the withdrawn-macro check, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan target check with its damaged copy |
 | `make synth`, `make floorplan`, `make place` | flow stages; each reruns only when the content of its inputs changed |
 | `make cts`, `make grt`, `make route`, `make finish`, `make eco` | back end to GDS and the scripted ECO stage |
-| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
-| `make signoff` | every stage from a clean checkout, then `signoff run signoff/cdec.toml` and the own scripts |
+| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, memory list, M7 track usage |
+| `make signoff` | every stage from a clean checkout and the views, then `signoff run signoff/cdec.toml` and the own scripts |
 | `python3 model/gen_cases.py` | regenerates the testbench cases in tests/cases |
 | `python3 model/selftest.py` | reference model and encoder round trips |
 
