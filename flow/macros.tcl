@@ -20,7 +20,7 @@ proc snap {value step} {
 }
 
 # A channel's rows lie 1 um inside each macro's halo. At 8 um they are wider
-# than the 5.4 um pitch of the M5 mesh, so every channel holds a VDD and a VSS
+# than the 2.7 um pitch of the M5 mesh, so every channel holds a VDD and a VSS
 # strap that its rails reach. At 6 um the store's first channel held no VDD
 # strap, and 164 row ends there floated (PSM-0069).
 set channel [snap 8.0 $site_width]

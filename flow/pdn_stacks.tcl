@@ -3,8 +3,8 @@
 # Each stack is a V6 and a V7 cut on one free M7 track (track index 1 modulo
 # 3), where an M6 strap and an M8 strap of the same net overlap. Only one of
 # the two free tracks between reserved ones is used, because cuts on both would
-# break the via spacing. A stack every tenth reserved period, about 1.9 um,
-# gives each strap crossing far more cuts than its current needs.
+# break the via spacing. A stack goes on every third reserved period (0.576
+# um). At every tenth period the single cuts held about 4.6 mV of the drop.
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -14,7 +14,7 @@ set m8 [$tech findLayer M8]
 set via67 [$tech findVia VIA67]
 set via78 [$tech findVia VIA78]
 set tracks [[$block findTrackGrid $m7] getGridX]
-set every 10
+set every 3
 
 # The landing is longer than the vias' own M7 so that it meets the minimum area.
 set half_width [expr {[$m7 getWidth] / 2}]
