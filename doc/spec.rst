@@ -346,6 +346,18 @@ as an 848 beat image, while the load engine fills the other region for the
 next tile. The load engine never writes a region that the save engine has not
 finished draining.
 
+The block does not check an image, so a CDF that is not well formed (values
+that fall, a first value of 0, a counter above 32, stray bits) is decoded and
+adapted by the procedure above as it stands. The decoded symbol is the first
+whose scaled value the decoder value reaches, so a symbol with an empty
+interval is never decoded and the new ``SymbolRange`` is at least 1.
+Renormalization therefore shifts by at most 15 bits. An interval below 4
+occurs only for symbol 0 of a CDF whose first value is 0, where it is
+``(SymbolRange & 255) - 4 * (N - 1)``, so shifts of 14 and 15 bits need such
+a CDF. A counter above 32 stays as loaded and gives the rate of 32. Bits that
+hold no CDF value or counter are kept, except that a working-set half-word
+that a symbol adapts goes back with bits 57:45 at zero.
+
 Store arbitration
 ~~~~~~~~~~~~~~~~~
 
@@ -507,6 +519,39 @@ about 595 ps for its fan-out. Outside the block each input is driven by
 LVT is the main flavor. SLVT goes only where repair needs it, at most 28% of
 cells.
 
+Margins in the flow
+-------------------
+
+The flow repairs against its own wire estimates, and sign-off times the
+routed layout on its own extraction, so the flow keeps margins that cover
+the difference seen between the two.
+
+============================ ========== ==========================================
+Item                         Margin     Reason
+============================ ========== ==========================================
+hold, every endpoint         15 ps      a 5 ps repair left scan links at -4.6 ps on the sign-off extraction
+setup at ``clk`` ports       10 ps      the budgets' reference register moves between extractions
+hold at ``clk`` ports        20 ps      the same move was 13.6 ps at the CDF load inputs
+slew                         25%        repair to 240 ps against the 320 ps limit
+capacitance                  20%        of each pin's limit
+fan-out                      24         ``scan_en`` as a buffer tree, no region on one branch
+============================ ========== ==========================================
+
+The ring domain's 300 ps of hold uncertainty sets most of the hold repair.
+At placement its 364 endpoints (ring ports, the ring node and the ring reset
+synchronizer) miss hold at FF by 92.7 ns in all, 255 ps on average. An
+``HB4xp67`` delay cell gives about 48 ps at FF with its neighbour as load, so
+the ring domain needs about 92,700 / 48 = 1,930 delay cells. The flow put
+1,909 there (``make grt`` on the trial layout), so it adds what the paths
+need and no more. The other 3,197 delay cells are the 15 ps hold margin on
+about 2,900 ``clk`` endpoints, most of them scan links from one flop's output
+to the next flop's scan input, which have no logic between them.
+
+Each SRAM clock pin (25 fF) has a leaf buffer of its own, a copy of the
+nearest register leaf's buffer driven from the same parent net. Hung on a
+register leaf instead, the pin slowed that leaf's flops past the 60 ps clock
+slew limit.
+
 Floorplan
 ---------
 
@@ -545,8 +590,64 @@ Signals route on M2 to M7. Every third M7 track across the block (M7 is
 vertical) is reserved for the media fabric's wires and carries a routing
 blockage for the full height. The reserved tracks are M7 tracks 0, 3, 6 and so on,
 counted from the first track of the M7 track grid at the west edge. M8 and M9 carry the top's power. The grid has
-rails on M1 and M2, a mesh on M5 and M6, and M8 and M9 straps at the top's
-pitch that form the block's power pins. M7 carries no straps, because between
+rails on M1 and M2, a mesh on M5 and M6, and M8 and M9 straps that form
+the block's power pins. M7 carries no straps, because between
 reserved tracks only a minimum-width wire fits, and M6 joins M8 through via
 stacks on M7 landings clear of the reserved tracks. Static IR drop must stay
 within 2.5% on each rail.
+
+Power grid
+~~~~~~~~~~
+
+The top feeds the block on its M9 straps, and the sign-off models this as 12
+VDD and 8 VSS points on a 50 um pitch for each supply, staggered by 25 um.
+From each point the current spreads along M9 (vertical) and M8 (horizontal),
+goes down to M6 through the stacks, and then through M5 to the rails. M5 is
+the only vertical layer that the grid can use below M9, because M7 is
+reserved and M3 carries signals, so M5 spreads the current across the rows
+between the M9 straps.
+
+====== ======== ========= ===================================================
+Layer  Width    Pitch     Role
+====== ======== ========= ===================================================
+M1, M2 0.018 um 0.54 um   rails on every row
+M5     0.216 um 2.7 um    vertical mesh, reaches the macros' M4 pins
+M6     0.288 um 5.556 um  horizontal mesh, under the middle of the M8 straps
+M7     landings 0.576 um  a V6 and V7 stack on every third reserved period
+M8     1.7 um   5.556 um  block pins, on the rows of the top's bumps
+M9     2.0 um   25 um     block pins on the top's strap lines, feed points
+====== ======== ========= ===================================================
+
+Pitches are for each net, and each VDD strap has a VSS strap beside it. The
+M6 and M8 pitch is 50 um over 9, so that an M8 strap lies on every row of
+the top's bumps (VDD at y 16.15, 66.15 and 116.15 um, VSS at 41.15 and
+91.15 um) and each bump lands on an M8 and M9 crossing. M8 stays below
+1.805 um, where the single V7 cuts of the stacks would break the minimum-cut
+rule, and keeps the 1 um spacing that wide M8 wires need. M9 is at its
+maximum width of 2.0 um.
+
+The 2.5% limit is 17.5 mV on each rail. It is shared out as below, from the
+placed database's analysis (``analyze_power_grid``, 60.7 mW with the logic
+at a uniform activity and the macros at their IR figures). The share of a
+part is how far the worst drop falls when that part is made ideal, measured
+on an intermediate grid with the M8 straps at 10.8 um. The parts interact,
+so the shares don't add up to the total.
+
+================================== ======== =================
+Part                               Budget   Intermediate grid
+================================== ======== =================
+M9 and M8 straps from feed points  6.0 mV   12.5 mV
+M6 to M8 stacks                    1.5 mV   1.9 mV
+M5 and M6 mesh                     4.0 mV   10.2 mV
+macro pin access (M4, V4)          1.5 mV   3.1 mV
+M1 and M2 rails, V1 to V3          2.0 mV   2.6 mV
+margin                             2.5 mV
+total                              17.5 mV  17.5 mV
+================================== ======== =================
+
+The grid above gives 11.4 mV (1.62%) on VDD and 14.6 mV (2.08%) on VSS in
+the same analysis, which was pessimistic against the sign-off on the
+earlier grid (4.93% against 4.52% on VDD, 6.31% against 4.92% on VSS).
+Each pair of M5 straps blocks about 12 of the 56 M5 tracks in its 2.7 um,
+which takes 15% of the M5 and 12.5% of the M3 resource of global routing
+(the M2 to M5 via stacks).

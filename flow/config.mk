@@ -31,7 +31,10 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_REPEATABLE_BUILD = 1
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 export ADDER_MAP_FILE :=
-export SYNTH_ARGS = -noabc
+# FSM extraction re-encodes and renames state registers, which leaves the
+# netlist's registers without partners in the RTL for the sign-off's
+# comparison of next states.
+export SYNTH_ARGS = -noabc -nofsm
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(CDEC_ROOT)/flow/floorplan.tcl
