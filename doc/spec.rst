@@ -529,6 +529,7 @@ the difference seen between the two.
 ============================ ========== ==========================================
 Item                         Margin     Reason
 ============================ ========== ==========================================
+setup, every endpoint        20 ps      the global-route estimate with the sign-off constraints was 20.3 ps worse than repair's own view
 hold, every endpoint         15 ps      a 5 ps repair left scan links at -4.6 ps on the sign-off extraction
 setup at ``clk`` ports       10 ps      the budgets' reference register moves between extractions
 hold at ``clk`` ports        20 ps      the same move was 13.6 ps at the CDF load inputs
@@ -550,7 +551,10 @@ to the next flop's scan input, which have no logic between them.
 Each SRAM clock pin (25 fF) has a leaf buffer of its own, a copy of the
 nearest register leaf's buffer driven from the same parent net. Hung on a
 register leaf instead, the pin slowed that leaf's flops past the 60 ps clock
-slew limit.
+slew limit. A flop that the tree builder left more than 30 um from its
+leaf buffer moves to the nearest leaf buffer under the same root (the clock
+port or its clock gate). One such flop sat 77 um away and saw 90 ps of clock
+slew at SS.
 
 Floorplan
 ---------

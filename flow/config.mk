@@ -70,6 +70,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # extraction, so the two extractions differ by up to 9.6 ps on short links.
 export HOLD_SLACK_MARGIN = 15
 
+# Setup is repaired to 20 ps. On the global-route parasitics, read with the
+# sign-off constraints, the first layout with these margins was 20.3 ps
+# short where the flow's own view after repair was met.
+export SETUP_SLACK_MARGIN = 20
+
 # Repair keeps slew 25% under the 320 ps limit and load 20% under each pin's
 # limit, for the same reason. A ring node branch of scan_en reached 472 ps on
 # the sign-off extraction with nothing flagged in the flow.

@@ -105,6 +105,84 @@ foreach entry $::sram_clock_pins {
     $inst_name $pin_name [$parent getName] [expr {double($best_distance) / $dbu}]]
 }
 
+# far sinks onto the nearest leaf of their own tree
+# The tree builder's clusters can take a flop from another region: one flop
+# of the held-symbol clock sat 77 um from its leaf buffer and saw 90 ps of
+# clock slew at SS. Such a flop moves to the nearest leaf buffer under the
+# same root (clock port or clock gate), which is balanced like its own.
+proc clock_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set master_name [[[$driver getInst] getMaster] getName]
+    if {![string match BUF* $master_name] && ![string match INV* $master_name]} {
+      return [$net getName]
+    }
+    set above ""
+    foreach pin [[$driver getInst] getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        set above [$pin getNet]
+      }
+    }
+    if {$above eq ""} {
+      return [$net getName]
+    }
+    set net $above
+  }
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set far_limit [expr {30 * $dbu}]
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  foreach pin [$net getITerms] {
+    if {[string match SDF* [[[$pin getInst] getMaster] getName]]} {
+      lappend leaf_nets [list $net [clock_root $net] [center [$driver getInst]]]
+      break
+    }
+  }
+}
+set moved 0
+foreach entry $leaf_nets {
+  lassign $entry net root driver_xy
+  lassign $driver_xy driver_x driver_y
+  foreach pin [$net getITerms] {
+    set inst [$pin getInst]
+    if {![string match SDF* [[$inst getMaster] getName]] || [$pin isOutputSignal]} continue
+    lassign [center $inst] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance <= $far_limit} continue
+    set best ""
+    set best_distance $distance
+    foreach other $leaf_nets {
+      lassign $other other_net other_root other_xy
+      if {$other_root ne $root} continue
+      lassign $other_xy other_x other_y
+      set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+      if {$other_distance < $best_distance} {
+        set best $other_net
+        set best_distance $other_distance
+      }
+    }
+    if {$best eq ""} continue
+    $pin disconnect
+    $pin connect $best
+    incr moved
+    utl::info FLW 956 [format "%s from %s (%.1f um) to %s (%.1f um)" [$inst getName] [$net getName] \
+      [expr {double($distance) / $dbu}] [$best getName] [expr {double($best_distance) / $dbu}]]
+  }
+}
+utl::info FLW 957 "$moved far clock sinks moved to a nearer leaf"
+
 # constraints with the tree
 # The port budgets count from the mean register arrival, which exists only
 # now, so the flow's constraints are read again with the tree marked built.
