@@ -37,6 +37,7 @@ check check_m7 scripts/check_m7.tcl "$final"
 check memory_list scripts/memory_list.tcl "$final" "$out/memory_list.rst"
 check check_floorplan make --no-print-directory check-floorplan
 check sim_reset_x scripts/sim_reset_x.sh design.json
+check sim_store_probes scripts/sim_store_probes.sh design.json
 check sim_scan_shift scripts/sim_scan_shift.sh "${netlist:-missing.v}"
 
 echo "$failed of $(wc -l < "$out/summary.txt") checks failed" | tee -a "$out/summary.txt"

@@ -48,6 +48,9 @@ BR_HALF = 56
 MASK64 = (1 << 64) - 1
 MASK128 = (1 << 128) - 1
 
+# Bits 57:45 of a working-set half-word hold no CDF value
+WORKING_SPARE = ((1 << 13) - 1) << 45
+
 BASE_NEIGHBORS = {
     CLASS_2D: ((0, 1), (1, 0), (1, 1), (0, 2), (2, 0)),
     CLASS_HORIZONTAL: ((0, 1), (1, 0), (0, 2), (0, 3), (0, 4)),
@@ -273,7 +276,7 @@ class CdfRegion:
         count = (field >> (slot[3] - 6)) & 63
         return values, count
 
-    def write(self, slot, values, count):
+    def write(self, slot, values, count, working=False):
         bank, word, first, width = slot
         field = self._field(slot)
         for i, value in enumerate(values):
@@ -281,6 +284,10 @@ class CdfRegion:
             field |= value << (15 * i)
         field &= ~(63 << (width - 6))
         field |= count << (width - 6)
+        if working:
+            # An adapted working-set half-word goes back with bits 57:45 at
+            # zero, whatever the image held there.
+            field &= ~WORKING_SPARE
         if width == 256:
             self.words[bank][word] = field & MASK128
             self.words[bank][word + 1] = field >> 128
@@ -372,11 +379,11 @@ class BlockDecoder:
             return (ptype, BANK_WORDS + ((half - BR_HALF) >> 1), 64 * (half & 1), 64)
         return class_slot(ptype, tclass, half)
 
-    def symbol(self, slot, n):
+    def symbol(self, slot, n, working=True):
         values, count = self.region.read(slot, n)
         symbol = self.decoder.decode(values)
         count = adapt(values, count, symbol)
-        self.region.write(slot, values, count)
+        self.region.write(slot, values, count, working)
         return symbol
 
     def decode(self, tx_size, tx_type, ptype, dc_ctx):
@@ -390,7 +397,7 @@ class BlockDecoder:
 
         # End of block
         multisize = area.bit_length() - 5
-        eob_pt = self.symbol(eob_pt_slot(ptype, multisize, int(cls != CLASS_2D)), multisize + 5) + 1
+        eob_pt = self.symbol(eob_pt_slot(ptype, multisize, int(cls != CLASS_2D)), multisize + 5, False) + 1
         eob = eob_pt if eob_pt < 2 else (1 << (eob_pt - 2)) + 1
         if eob_pt >= 3:
             if self.symbol(self.class_slot(ptype, tclass, EOB_EXTRA_HALF + eob_pt - 3), 2):
@@ -427,7 +434,7 @@ class BlockDecoder:
             if levels[pos] == 0:
                 continue
             if c == 0:
-                negative = self.symbol(dc_sign_slot(ptype, dc_ctx), 2)
+                negative = self.symbol(dc_sign_slot(ptype, dc_ctx), 2, False)
             else:
                 negative = self.decoder.bypass()
             if levels[pos] == 15:

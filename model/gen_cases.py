@@ -82,6 +82,31 @@ def cdf_image(rng, crowded=0.0):
     return region.beats()
 
 
+def irregular_image(rng):
+    """Image that is not well formed: random bits outside the CDF values and
+    counters, counters up to 63, and CDFs that start at 0, fall between
+    neighbors or sit at the top of the scale. A two-symbol CDF never starts
+    at 0, because symbol 0 then has no interval whenever the low byte of the
+    range is below 4, and symbol 1 an interval wider than the range, which
+    the encoder cannot code."""
+    region = model.CdfRegion([rng.getrandbits(64) for _ in range(model.IMAGE_BEATS)])
+    for slot in model.all_slots():
+        n = model.slot_symbols(slot)
+        if n is None:
+            continue
+        shape = rng.random()
+        if shape < 0.5 and n > 2:
+            values = [0] + sorted(rng.randrange(64, model.PROB_TOP) for _ in range(n - 2))
+        elif shape < 0.8:
+            values = [rng.randrange(model.PROB_TOP) for _ in range(n - 1)]
+        elif shape < 0.9:
+            values = [model.PROB_TOP - 1] * (n - 1)
+        else:
+            values = random_cdf(rng, n, 1.0)
+        region.write(slot, values, rng.choice((0, 7, 31, 32, 33, 47, 63)))
+    return region.beats()
+
+
 # Chosen blocks
 
 class BlockSpec:
@@ -179,23 +204,134 @@ def make_block(rng, tx_size, cls, ptype, qctx, eob_density, profile, eob=None):
     return BlockSpec(tx_size, tx_type, ptype, qctx, rng.randrange(3), values)
 
 
+class ChoosingWriter(encoder.BlockWriter):
+    """Codes a block whose levels, end of block and DC sign are picked as it
+    goes, for CDFs that are not well formed, with the end of block as far
+    out as the CDF allows. The decoder takes the first
+    symbol whose scaled value the decoder value reaches, so a symbol is picked
+    only when its interval is not empty and the scaled value above it is the
+    lowest of those before it. An interval of 1 to 3 is taken whenever one
+    comes up, so the decoder renormalizes by 14 or 15 bits, and a symbol that
+    leaves a range which sets up an interval of 1 comes next. Otherwise a
+    first CDF value of 0 is kept for a later try."""
+
+    def __init__(self, stream, region, rng):
+        super().__init__(stream, region)
+        self.rng = rng
+        self.shifts = []
+
+    def pick(self, slot, n, highest=False):
+        values, _ = self.region.read(slot, n)
+        top = self.encoder.range
+        bounds = [encoder.scaled(top, values, n, s) for s in range(-1, n)]
+        sizes = [bounds[s] - bounds[s + 1] for s in range(n)]
+        usable = [s for s in range(n) if sizes[s] > 0 and bounds[s] == min(bounds[:s + 1])]
+        if not usable:
+            raise SystemExit("a CDF of the irregular image leaves no symbol that the encoder can code")
+        narrow = [s for s in usable if sizes[s] < 4]
+        kept = [s for s in usable if s != 0 or values[0] != 0] or usable
+        # A range whose low byte is 9 or 13 gives symbol 0 of a three- or
+        # four-symbol CDF that starts at 0 an interval of 1.
+        priming = [s for s in kept if (sizes[s] << (16 - sizes[s].bit_length())) & 0xFF in (9, 13)]
+        if narrow:
+            symbol = narrow[0]
+        elif highest:
+            symbol = usable[-1]
+        elif priming:
+            symbol = priming[0]
+        else:
+            symbol = self.rng.choice(kept)
+        self.shifts.append(16 - sizes[symbol].bit_length())
+        self.symbol(slot, n, symbol)
+        return symbol
+
+    def bit(self):
+        value = self.rng.randrange(2)
+        self.encoder.bypass(value)
+        return value
+
+    def choose(self, tx_size, tx_type, ptype, qctx, dc_ctx):
+        cw, ch = model.coded_size(tx_size)
+        area = cw * ch
+        cls = model.tx_class(tx_type)
+        tclass = model.size_class(tx_size)
+        scan = model.scan_order(cw, ch, cls)
+
+        # end of block
+        multisize = area.bit_length() - 5
+        eob_pt = self.pick(model.eob_pt_slot(ptype, multisize, int(cls != model.CLASS_2D)), multisize + 5, True) + 1
+        eob = eob_pt if eob_pt < 2 else (1 << (eob_pt - 2)) + 1
+        if eob_pt >= 3:
+            if self.pick(model.class_slot(ptype, tclass, model.EOB_EXTRA_HALF + eob_pt - 3), 2):
+                eob += 1 << (eob_pt - 3)
+            for i in range(1, eob_pt - 2):
+                if self.bit():
+                    eob += 1 << (eob_pt - 3 - i)
+
+        # base and range levels
+        levels = [0] * area
+        for c in range(eob - 1, -1, -1):
+            pos = scan[c]
+            if c == eob - 1:
+                level = self.pick(model.class_slot(ptype, tclass, model.BASE_EOB_HALF + model.eob_ctx(c, area)), 3) + 1
+            else:
+                ctx = model.base_ctx(levels, pos, cw, ch, cls)
+                level = self.pick(model.class_slot(ptype, tclass, model.BASE_HALF + ctx), 4)
+            if level > 2:
+                ctx = model.br_ctx(levels, pos, cw, ch, cls)
+                for _ in range(4):
+                    br = self.pick(model.class_slot(ptype, tclass, model.BR_HALF + ctx), 4)
+                    level += br
+                    if br < 3:
+                        break
+            levels[pos] = level
+
+        # signs and short Golomb codes
+        values = list(levels)
+        for c in range(eob):
+            pos = scan[c]
+            if levels[pos] == 0:
+                continue
+            negative = self.pick(model.dc_sign_slot(ptype, dc_ctx), 2) if c == 0 else self.bit()
+            if levels[pos] == 15:
+                length = self.rng.randint(1, 6)
+                x = (1 << (length - 1)) | self.rng.getrandbits(length - 1) if length > 1 else 1
+                for _ in range(length - 1):
+                    self.encoder.bypass(0)
+                self.encoder.bypass(1)
+                for i in range(length - 2, -1, -1):
+                    self.encoder.bypass((x >> i) & 1)
+                values[pos] = x + 14
+            if negative:
+                values[pos] = -values[pos]
+        return BlockSpec(tx_size, tx_type, ptype, qctx, dc_ctx, values)
+
+
 # Case assembly
 
 class Case:
-    """Steps of a case: ("start", qctx, junk bytes), ("block", BlockSpec),
-    ("end", save) and ("raw", command) for commands the block must drop."""
+    """Steps of a case: ("start", qctx, junk bytes, crowding, irregular),
+    ("block", BlockSpec), ("choose", command fields) for a block picked while
+    it is coded, ("end", save) and ("raw", command) for commands the block
+    must drop."""
 
     def __init__(self, name, seed):
         self.name = name
         self.rng = random.Random(seed)
         self.steps = []
         self.needs_shared_range = False
+        self.irregular = False
+        self.shifts = []
 
-    def start(self, qctx=0, junk=0, crowded=0.0):
-        self.steps.append(("start", qctx, junk, crowded))
+    def start(self, qctx=0, junk=0, crowded=0.0, irregular=False):
+        self.steps.append(("start", qctx, junk, crowded, irregular))
+        self.irregular = self.irregular or irregular
 
     def block(self, spec):
         self.steps.append(("block", spec))
+
+    def choose(self, tx_size, tx_type, ptype, qctx, dc_ctx):
+        self.steps.append(("choose", tx_size, tx_type, ptype, qctx, dc_ctx))
 
     def end(self, save=False):
         self.steps.append(("end", save))
@@ -219,14 +355,22 @@ def encode_case(case):
         kind = step[0]
         if kind == "start":
             tile_qctx, junk = step[1], step[2]
-            image = cdf_image(case.rng, step[3])
+            if step[4]:
+                image = irregular_image(case.rng)
+                writer = ChoosingWriter(encoder.Encoder(), model.CdfRegion(image), case.rng)
+            else:
+                image = cdf_image(case.rng, step[3])
+                writer = encoder.BlockWriter(encoder.Encoder(), model.CdfRegion(image))
             cdf_beats += image
-            writer = encoder.BlockWriter(encoder.Encoder(), model.CdfRegion(image))
             start_index = len(commands)
             commands.append(None)
         elif kind == "block":
             spec = step[1]
             writer.write(spec.tx_size, spec.tx_type, spec.ptype, spec.dc_ctx, spec.values, spec.malformed)
+            commands.append(spec.command())
+            chosen.append(spec)
+        elif kind == "choose":
+            spec = writer.choose(*step[1:])
             commands.append(spec.command())
             chosen.append(spec)
         elif kind == "end":
@@ -235,12 +379,16 @@ def encode_case(case):
             padded = data + bytes(-len(data) % 8)
             tile_words += [int.from_bytes(padded[i:i + 8], "little") for i in range(0, len(padded), 8)]
             commands.append(tile_end_command(step[1]))
+            if isinstance(writer, ChoosingWriter):
+                case.shifts += writer.shifts
             writer = None
         else:
             commands.append(step[1])
 
     result = model.run(commands, tile_words, cdf_beats)
     check(case.name, result, chosen)
+    if case.irregular and max(case.shifts, default=0) != 15:
+        raise SystemExit("%s: no symbol renormalizes by 15 bits" % case.name)
     if case.needs_shared_range and first_range_difference(commands, tile_words, cdf_beats, result) is None:
         raise SystemExit("%s: decodes the same with a range set for each class" % case.name)
     return commands, tile_words, cdf_beats, result
@@ -470,6 +618,18 @@ def case_crowded_cdfs():
             profile = rng.choice(("medium", "dense", "large"))
             case.block(make_block(rng, tx_size, rng.choice(CLASSES), rng.randrange(2), tile, "medium", profile))
         case.end(save=tile == 2)
+    return case
+
+
+def case_irregular_cdfs():
+    case = Case("irregular_cdfs", 1726)
+    rng = case.rng
+    for tile in range(2):
+        case.start(tile, irregular=True)
+        for tx_size in ((3, 2, 18, 1, 0, 9, 6, 4), (3, 13, 2, 12, 1, 0, 8))[tile]:
+            cls = rng.choice(CLASSES)
+            case.choose(tx_size, random_type(rng, cls), rng.randrange(2), tile, rng.randrange(3))
+        case.end(save=True)
     return case
 
 
@@ -711,6 +871,7 @@ def all_cases():
         case_golomb_limits(),
         case_mid_block(),
         case_staging_pairs(),
+        case_irregular_cdfs(),
     ]
 
 

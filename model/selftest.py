@@ -168,6 +168,27 @@ def check_image(name, beats, fresh):
             return
 
 
+def check_irregular(name, beats):
+    """An image that is meant not to be well formed must be so in every way
+    that the specification lists."""
+    for first in range(0, len(beats), model.IMAGE_BEATS):
+        region = model.CdfRegion(beats[first:first + model.IMAGE_BEATS])
+        spare = model.CdfRegion()
+        starts_at_zero = falls = counts_high = False
+        for slot in model.all_slots():
+            n = model.slot_symbols(slot)
+            if n is None:
+                continue
+            values, count = region.read(slot, n)
+            starts_at_zero = starts_at_zero or values[0] == 0
+            falls = falls or any(b < a for a, b in zip(values, values[1:]))
+            counts_high = counts_high or count > 32
+            spare.write(slot, values, count)
+        if not (starts_at_zero and falls and counts_high and spare.words != region.words):
+            fail("%s: image %d is not irregular in every way (starts at 0 %s, falls %s, counter above 32 %s)"
+                 % (name, first // model.IMAGE_BEATS, starts_at_zero, falls, counts_high))
+
+
 def read_lines(path):
     with open(path) as handle:
         return handle.read().splitlines()
@@ -238,8 +259,11 @@ def check_cases(cases_dir, corrupt):
         if info[2] != model.IMAGE_BEATS * result.tiles:
             fail("%s: %d load beats for %d tiles" % (case.name, info[2], result.tiles))
 
-        check_image(case.name + " cdf_in", cdf_beats, True)
-        check_image(case.name + " cdf_out", saved, False)
+        if case.irregular:
+            check_irregular(case.name + " cdf_in", cdf_beats)
+        else:
+            check_image(case.name + " cdf_in", cdf_beats, True)
+            check_image(case.name + " cdf_out", saved, False)
 
 
 def main():

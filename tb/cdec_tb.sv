@@ -148,6 +148,13 @@ module cdec_tb;
   endfunction
 
   task automatic finish_run();
+`ifdef CDEC_STORE_PROBES
+    check(run_reads > 0 && run_reload_words > 0 && run_swaps > 0,
+          $sformatf("the macro checks saw %0d store reads, %0d reload words and %0d class swaps in this run", run_reads,
+                    run_reload_words, run_swaps));
+    $display("run %s: %0d store reads, %0d reload words and %0d write-backs checked at the macros, %0d class swaps, longest %0d cycles",
+             test_name, run_reads, run_reload_words, run_writebacks, run_swaps, run_swap_longest);
+`endif
     $display("run %s: %0d errors, %0.1f us simulated", test_name, error_count, $realtime / 1000.0);
     if (error_count == 0)
       $display("BENCH PASS");
@@ -397,6 +404,10 @@ module cdec_tb;
     bad_blocks = 0;
     last_bad_block = -1;
     case_start_cycle = cycle;
+`ifdef CDEC_STORE_PROBES
+    swaps_measured = 0;
+    swap_longest = 0;
+`endif
     check(load_total % IMAGE_BEATS == 0 && save_total % IMAGE_BEATS == 0,
           $sformatf("case %s: CDF streams are not whole images", name));
     survey_case();
@@ -638,6 +649,317 @@ module cdec_tb;
     ring_rst_n <= !ring_reset_request;
   end
 
+  // CDF store and working CDFs, checked at the macro pins
+  // The macro probes reach inside the design, so they are kept out of the
+  // sign-off bench and compiled in only with CDEC_STORE_PROBES.
+`ifdef CDEC_STORE_PROBES
+
+  localparam int SWAP_LIMIT = 136;
+  localparam int CLASS_WORDS = 39;
+  localparam int OWN_WORDS = 28;
+  localparam int RANGE_WORD = 140;
+  localparam int RANGE_WORDS = 11;
+  localparam int SHARED_WORD = 184;
+  localparam int MACRO_QUIET = 8;
+
+  logic [63:0] store_shadow [4][2][256];
+  bit store_known [4][2][256];
+  bit word_read [4][256];
+  logic [63:0] file_shadow [2][64];
+  bit file_known [2][64];
+
+  // store reads of the last edge, and of the edge before with their data
+  bit last_read [4];
+  logic [7:0] last_address [4];
+  logic [127:0] last_expected [4];
+  bit [1:0] last_known [4];
+  logic [127:0] last_data [4];
+  bit early_read [4];
+  logic [7:0] early_address [4];
+  logic [127:0] early_data [4];
+  bit file_last_read [2];
+  logic [5:0] file_last_address [2];
+  logic [63:0] file_last_expected [2];
+  bit file_last_known [2];
+
+  bit probes_checked = 1'b0;
+  bit probes_good = 1'b0;
+  longint macro_edge = 0;
+  int macro_quiet = 0;
+
+  // class swaps as the macros show them
+  bit writeback_open = 1'b0;
+  longint writeback_start = 0;
+  int writeback_class = 0;
+  int writeback_next = -1;
+  int reload_next = -1;
+  int reload_bank = 0;
+  int reload_class = 0;
+  longint reload_start = 0;
+  int swaps_measured = 0;
+  int swap_longest = 0;
+  int run_swaps = 0;
+  int run_swap_longest = 0;
+  int run_reads = 0;
+  int run_reload_words = 0;
+  int run_writebacks = 0;
+
+  // Nothing is known of the macros' contents before the bench sees a write.
+  initial begin
+    for (int b = 0; b < 4; b++) begin
+      last_read[b] = 1'b0;
+      early_read[b] = 1'b0;
+      for (int w = 0; w < 256; w++) begin
+        word_read[b][w] = 1'b0;
+        store_known[b][0][w] = 1'b0;
+        store_known[b][1][w] = 1'b0;
+      end
+    end
+    for (int f = 0; f < 2; f++) begin
+      file_last_read[f] = 1'b0;
+      for (int w = 0; w < 64; w++)
+        file_known[f][w] = 1'b0;
+    end
+  end
+
+  function automatic int class_word(int size_class, int word);
+    if (word < OWN_WORDS)
+      return OWN_WORDS * size_class + word;
+    return RANGE_WORD + RANGE_WORDS * (size_class > 3 ? 3 : size_class) + word - OWN_WORDS;
+  endfunction
+
+  // A working word goes from both register files to the store one cycle after
+  // the files read it. Word 0 of a write-back may start a class swap.
+  function automatic void writeback_word(int bank, int address, logic [127:0] data);
+    int word;
+    check(data == {cdec_tb_macros::file_rdata[1], cdec_tb_macros::file_rdata[0]},
+          $sformatf("store write-back of bank %0d word %0d is %h, the register files give %h", bank, address, data,
+                    {cdec_tb_macros::file_rdata[1], cdec_tb_macros::file_rdata[0]}));
+    if (!(file_last_read[0] && file_last_read[1] && file_last_address[0] == file_last_address[1])) begin
+      fail($sformatf("store write-back of bank %0d word %0d without a read of both register files the cycle before", bank, address));
+      return;
+    end
+    word = int'(file_last_address[0]);
+    if (word == 0) begin
+      check(address % OWN_WORDS == 0 && address < RANGE_WORD,
+            $sformatf("write-back of bank %0d starts at word %0d, not at the first word of a size class", bank, address));
+      writeback_class = address / OWN_WORDS;
+      writeback_start = macro_edge - 1;
+      writeback_open = 1'b1;
+      writeback_next = 1;
+      run_writebacks++;
+    end else begin
+      check(word == writeback_next && address == class_word(writeback_class, word),
+            $sformatf("write-back puts working word %0d at bank %0d word %0d, expected working word %0d at word %0d", word, bank,
+                      address, writeback_next, class_word(writeback_class, writeback_next)));
+      writeback_next = word + 1;
+    end
+  endfunction
+
+  // A reload word reaches both register files two cycles after its store
+  // read: the store returns it one cycle after the address, into the
+  // manager's reload register, which writes the files in the next cycle.
+  function automatic void reload_word(int word, logic [127:0] data);
+    int found;
+    int cycles;
+    longint start;
+    run_reload_words++;
+    if (word == 0) begin
+      found = -1;
+      for (int b = 0; b < 4; b++)
+        if (found < 0 && early_read[b] && early_address[b] < RANGE_WORD && early_address[b] % OWN_WORDS == 0 && early_data[b] == data)
+          found = b;
+      if (found < 0) begin
+        fail($sformatf("register files take reload word 0 (%h) with no store read of a size class's first word two cycles before", data));
+        reload_next = -1;
+        return;
+      end
+      reload_bank = found;
+      reload_class = int'(early_address[found]) / OWN_WORDS;
+      reload_start = macro_edge - 2;
+      reload_next = 1;
+      return;
+    end
+    if (reload_next < 0) begin
+      fail($sformatf("register files take reload word %0d outside a reload that began with word 0", word));
+      return;
+    end
+    if (word != reload_next) begin
+      fail($sformatf("register files take reload word %0d, expected word %0d", word, reload_next));
+      reload_next = -1;
+      return;
+    end
+    check(early_read[reload_bank] && int'(early_address[reload_bank]) == class_word(reload_class, word) && early_data[reload_bank] == data,
+          $sformatf("reload word %0d is %h, but two cycles before bank %0d read word %0d (read %b) and returned %h", word, data,
+                    reload_bank, early_address[reload_bank], early_read[reload_bank], early_data[reload_bank]));
+    reload_next = word + 1;
+    if (word < CLASS_WORDS - 1)
+      return;
+
+    // The swap runs from its first write-back or reload request to its last
+    // register-file write, both counted.
+    start = reload_start;
+    if (writeback_open && writeback_start < start)
+      start = writeback_start;
+    writeback_open = 1'b0;
+    reload_next = -1;
+    cycles = int'(macro_edge - start) + 1;
+    swaps_measured++;
+    run_swaps++;
+    if (cycles > swap_longest)
+      swap_longest = cycles;
+    if (cycles > run_swap_longest)
+      run_swap_longest = cycles;
+    check(cycles <= SWAP_LIMIT, $sformatf("case %s: class swap of %0d cycles, from cycle %0d, above the specification's %0d", case_name,
+                                          cycles, start, SWAP_LIMIT));
+  endfunction
+
+  always @(negedge clk) begin : macro_checks
+    bit enable [2];
+    bit write;
+    bit good;
+    int half;
+    logic [7:0] address;
+    logic [127:0] data;
+    bit now_read [4];
+    logic [7:0] now_address [4];
+    logic [127:0] now_expected [4];
+    bit [1:0] now_known [4];
+    macro_edge++;
+
+    // one probe on each macro, sampling every edge
+    if (!probes_checked) begin
+      probes_checked = 1'b1;
+      good = cdec_tb_macros::stray_probes == 0;
+      for (int b = 0; b < 4; b++)
+        for (int h = 0; h < 2; h++)
+          good = good && cdec_tb_macros::store_probes[b][h] == 1;
+      for (int f = 0; f < 2; f++)
+        good = good && cdec_tb_macros::file_probes[f] == 1;
+      check(good, "the bench does not find exactly one probe on each of the 8 CDF store macros and the 2 working-CDF register files");
+      probes_good = good;
+    end
+    if (probes_good) begin
+      good = 1'b1;
+      for (int b = 0; b < 4; b++)
+        for (int h = 0; h < 2; h++)
+          good = good && cdec_tb_macros::store_edges[b][h] == macro_edge;
+      for (int f = 0; f < 2; f++)
+        good = good && cdec_tb_macros::file_edges[f] == macro_edge;
+      check(good, $sformatf("a macro probe missed clk edge %0d", macro_edge));
+      probes_good = good;
+    end
+
+    if (probes_good) begin
+      // Before the first reset acts the design may make any access, and a
+      // reset cuts a swap short, so neither is followed.
+      if (!rst_n)
+        macro_quiet = MACRO_QUIET;
+      else if (macro_quiet > 0)
+        macro_quiet--;
+      if (macro_quiet > 0) begin
+        writeback_open = 1'b0;
+        writeback_next = -1;
+        reload_next = -1;
+      end
+
+      // data of the last edge's reads, one cycle after their address
+      for (int b = 0; b < 4; b++) begin
+        data = {cdec_tb_macros::store_rdata[b][1], cdec_tb_macros::store_rdata[b][0]};
+        if (last_read[b]) begin
+          run_reads++;
+          for (int h = 0; h < 2; h++)
+            if (last_known[b][h] && data[64*h +: 64] != last_expected[b][64*h +: 64])
+              fail($sformatf("store bank %0d half %0d returns %h for word %0d one cycle after the read, the word holds %h", b, h,
+                             data[64*h +: 64], last_address[b], last_expected[b][64*h +: 64]));
+        end
+        last_data[b] = data;
+      end
+      for (int f = 0; f < 2; f++)
+        if (file_last_read[f] && file_last_known[f] && cdec_tb_macros::file_rdata[f] != file_last_expected[f])
+          fail($sformatf("register file %0d returns %h for word %0d one cycle after the read, the word holds %h", f,
+                         cdec_tb_macros::file_rdata[f], file_last_address[f], file_last_expected[f]));
+
+      // reload words into both register files
+      if (macro_quiet == 0 && cdec_tb_macros::file_write[0] && cdec_tb_macros::file_write[1]
+          && cdec_tb_macros::file_waddr[0] == cdec_tb_macros::file_waddr[1])
+        reload_word(int'(cdec_tb_macros::file_waddr[0]), {cdec_tb_macros::file_wdata[1], cdec_tb_macros::file_wdata[0]});
+
+      // store accesses of this edge
+      for (int b = 0; b < 4; b++) begin
+        now_read[b] = 1'b0;
+        now_address[b] = '0;
+        now_expected[b] = '0;
+        now_known[b] = '0;
+        enable[0] = cdec_tb_macros::store_enable[b][0];
+        enable[1] = cdec_tb_macros::store_enable[b][1];
+        if (enable[0] || enable[1]) begin
+          half = enable[0] ? 0 : 1;
+          write = cdec_tb_macros::store_write[b][half];
+          address = cdec_tb_macros::store_address[b][half];
+          data = {cdec_tb_macros::store_wdata[b][1], cdec_tb_macros::store_wdata[b][0]};
+          if (enable[0] && enable[1] && macro_quiet == 0)
+            check(cdec_tb_macros::store_write[b][0] == cdec_tb_macros::store_write[b][1]
+                  && cdec_tb_macros::store_address[b][0] == cdec_tb_macros::store_address[b][1],
+                  $sformatf("the two macros of store bank %0d take different accesses in one cycle", b));
+          if (!write) begin
+            check(enable[0] && enable[1] || macro_quiet > 0, $sformatf("a read of store bank %0d word %0d enables one macro only", b, address));
+            now_read[b] = 1'b1;
+            now_address[b] = address;
+            for (int h = 0; h < 2; h++) begin
+              now_expected[b][64*h +: 64] = store_shadow[b][h][address];
+              now_known[b][h] = store_known[b][h][address];
+            end
+            word_read[b][address] = 1'b1;
+          end else if (enable[0] && enable[1]) begin
+            // Every whole-word write puts back a working or staged word that
+            // was read since the word was last written.
+            check(word_read[b][address] || macro_quiet > 0,
+                  $sformatf("store bank %0d word %0d is written back without a read since its last write", b, address));
+            word_read[b][address] = 1'b0;
+            if (address < SHARED_WORD && macro_quiet == 0)
+              writeback_word(b, int'(address), data);
+            for (int h = 0; h < 2; h++) begin
+              store_shadow[b][h][address] = data[64*h +: 64];
+              store_known[b][h][address] = 1'b1;
+            end
+          end else begin
+            // a load beat, one half of a word, and only into an empty region
+            word_read[b][address] = 1'b0;
+            writeback_open = 1'b0;
+            store_shadow[b][half][address] = data[64*half +: 64];
+            store_known[b][half][address] = 1'b1;
+          end
+        end
+      end
+
+      // register files, where a read sees the word before a write at its edge
+      for (int f = 0; f < 2; f++) begin
+        file_last_read[f] = cdec_tb_macros::file_read[f];
+        file_last_address[f] = cdec_tb_macros::file_raddr[f];
+        file_last_expected[f] = file_shadow[f][cdec_tb_macros::file_raddr[f]];
+        file_last_known[f] = file_known[f][cdec_tb_macros::file_raddr[f]];
+        if (cdec_tb_macros::file_write[f]) begin
+          file_shadow[f][cdec_tb_macros::file_waddr[f]] = (file_shadow[f][cdec_tb_macros::file_waddr[f]] & ~cdec_tb_macros::file_wmask[f])
+                                                          | (cdec_tb_macros::file_wdata[f] & cdec_tb_macros::file_wmask[f]);
+          if (cdec_tb_macros::file_wmask[f] == '1)
+            file_known[f][cdec_tb_macros::file_waddr[f]] = 1'b1;
+        end
+      end
+
+      for (int b = 0; b < 4; b++) begin
+        early_read[b] = last_read[b];
+        early_address[b] = last_address[b];
+        early_data[b] = last_data[b];
+        last_read[b] = now_read[b];
+        last_address[b] = now_address[b];
+        last_expected[b] = now_expected[b];
+        last_known[b] = now_known[b];
+      end
+    end
+  end
+`endif
+
   // ring accesses
   function automatic logic [47:0] packet(logic [1:0] kind, logic [4:0] hops, logic [7:0] address, logic [31:0] data);
     return {kind, 1'b0, hops, address, data};
@@ -827,10 +1149,12 @@ module cdec_tb;
     read_register(ADDR_SYMBOLS, perf[8]);
   endtask
 
-  // A swap makes 39 reload requests, one a cycle, and 39 write-back requests
-  // as well on the same bank when the plane type stays. The last reload word
-  // reaches the manager's register a cycle after its request and is written
-  // into the register files in the cycle after that.
+  // With the probes in, the swap counters must agree with the swaps measured
+  // at the macros. Without them, a swap makes 39 reload requests, one a
+  // cycle, and 39 write-back requests as well on the same bank when the
+  // plane type stays. The last reload word reaches the manager's register a
+  // cycle after its request and is written into the register files in the
+  // cycle after that.
   task automatic check_counters();
     logic [31:0] flags;
     int swap_floor;
@@ -846,8 +1170,14 @@ module cdec_tb;
           $sformatf("case %s: PERF_BR_CYCLES %0d, expected two cycles for each of %0d symbols and %0d forwarding stalls",
                     case_name, perf[0], perf[1], perf[2]));
     check(perf[2] <= perf[0], $sformatf("case %s: PERF_FWD_STALLS %0d above PERF_BR_CYCLES", case_name, perf[2]));
+`ifdef CDEC_STORE_PROBES
+    check(perf[4] == swaps_measured && perf[3] == swap_longest,
+          $sformatf("case %s: PERF_SWAPS %0d and PERF_SWAP_MAX %0d, the bench measured %0d swaps and %0d cycles at the macros",
+                    case_name, perf[4], perf[3], swaps_measured, swap_longest));
+`else
     check(perf[4] == 0 ? perf[3] == 0 : perf[3] >= swap_floor,
           $sformatf("case %s: PERF_SWAP_MAX %0d with %0d swaps, expected at least %0d", case_name, perf[3], perf[4], swap_floor));
+`endif
     check(perf[6] >= coef_total, $sformatf("case %s: PERF_ACTIVE %0d below the %0d coefficient beats", case_name, perf[6], coef_total));
   endtask
 
@@ -883,6 +1213,15 @@ module cdec_tb;
     return denominator == 0 ? "0.000" : $sformatf("%0.3f", real'(numerator) / real'(denominator));
   endfunction
 
+  // longest swap of the case, measured at the macros when the probes are in
+  function automatic int longest_swap();
+`ifdef CDEC_STORE_PROBES
+    return swap_longest;
+`else
+    return int'(perf[3]);
+`endif
+  endfunction
+
   // sustained workload at full rate
   task automatic test_workload();
     load_case("workload");
@@ -890,7 +1229,7 @@ module cdec_tb;
     finish_case(1'b1);
     check(perf[1] != 0, "workload decoded no base or range symbol");
     $display("FIGURE cycles_per_symbol %s", ratio(perf[0], perf[1]));
-    $display("FIGURE class_swap_cycles %0d", perf[3]);
+    $display("FIGURE class_swap_cycles %0d", longest_swap());
     $display("FIGURE fwd_stalls %0d", perf[2]);
     $display("FIGURE cycles_per_block %s", ratio(perf[6], perf[5]));
     $display("workload: PERF_BR_CYCLES %0d PERF_BR_SYMBOLS %0d PERF_DATA_WAIT %0d PERF_SWAPS %0d PERF_ACTIVE %0d PERF_BLOCKS %0d",
@@ -902,9 +1241,9 @@ module cdec_tb;
     load_case("swap_alternate");
     bring_up(1'b1);
     finish_case(1'b1);
-    $display("FIGURE class_swap_cycles %0d", perf[3]);
+    $display("FIGURE class_swap_cycles %0d", longest_swap());
     $display("FIGURE cycles_per_block %s", ratio(perf[6], perf[5]));
-    $display("swap_alternate: %0d swaps, longest %0d cycles, %s cycles per block", perf[4], perf[3], ratio(perf[6], perf[5]));
+    $display("swap_alternate: %0d swaps, longest %0d cycles, %s cycles per block", perf[4], longest_swap(), ratio(perf[6], perf[5]));
   endtask
 
   // Golomb values on both sides of position 512, Golomb length error
@@ -970,7 +1309,7 @@ module cdec_tb;
   // 32x32 and 64x64 blocks of each plane on one range set
   task automatic test_range_sets();
     play_case("range_sets");
-    $display("range_sets: %0d blocks, longest swap %0d cycles", block_count, perf[3]);
+    $display("range_sets: %0d blocks, longest swap %0d cycles", block_count, longest_swap());
   endtask
 
   // Golomb values at most positions of diagonal-scan blocks
@@ -1464,10 +1803,10 @@ module cdec_tb;
     finish_case(1'b1);
   endtask
 
-  // Crowded CDFs, then shared words and dropped blocks in saved tiles, and
-  // DC-sign context pairs. Load beats come at full rate, and the commands of
-  // a tile wait for its load. The other streams gap, and coef_ready drops for
-  // runs of up to 40 cycles.
+  // Crowded CDFs, then shared words and dropped blocks in saved tiles,
+  // DC-sign context pairs and images that are not well formed. Load beats
+  // come at full rate, and the commands of a tile wait for its load. The
+  // other streams gap, and coef_ready drops for runs of up to 40 cycles.
   task automatic test_corners();
     gap_percent = 30;
     pause_percent = 1;
@@ -1484,6 +1823,8 @@ module cdec_tb;
     start_case("large_levels", 1'b1);
     finish_case(1'b1);
     start_case("staging_pairs", 1'b1);
+    finish_case(1'b1);
+    start_case("irregular_cdfs", 1'b1);
     finish_case(1'b1);
   endtask
 
@@ -1570,6 +1911,7 @@ module cdec_tb;
       end
       "block_results": test_block_results();
       "range_sets": test_range_sets();
+      "irregular_cdfs": play_case("irregular_cdfs");
       "raster_bits": test_raster_bits();
       "golomb_limits": test_golomb_limits();
       "reset_mid_block": test_reset_mid_block();

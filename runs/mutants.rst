@@ -1,0 +1,228 @@
+Mutant runs
+===========
+
+The mutant check on commit d6d0b20, ``signoff run signoff/cdec.toml --only
+mutants`` (out folder ``build/h_bench/so_mut``), stayed below the bar of the
+full draw::
+
+   OPEN  mutants      1 of 2 items passed, 167 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside)
+           note: survivor 4 (all): rtl/cdec_base_range.sv:281: u_base_range.state[1] stuck at 1 in 'state == SIGN', ...
+           note: survivor 8 (all): rtl/cdec_cdf_store.sv:32: u_cdf_manager.u_store.bank_we[1] stuck at 0 in '!bank_we[b]', ...
+           note: survivor 28 (all): rtl/cdec_symbol_decoder.sv:241: u_bitstream.window[0] stuck at 1 in '~window', ...
+           note: survivor 29 (all): rtl/cdec_cdf_manager.sv:709: bit 0 of a constant inverted in 'stage_state == STAGE_READ', ...
+
+Survivors 13 and 15 got no new test in this round.
+
+Survivor 29
+-----------
+
+The mutant turns the staging read of a block's shared contexts into a write
+of whatever the staging register still holds. The ``fakeram_256x64`` model
+returns the old word on a write, and the read port's bank select still points
+at the bank of the last reload, which is always the staging bank, so the right
+word lands in the staging register anyway. The stale word that went into the
+store is overwritten by the block's own write-back before anything reads it.
+Nothing changes at the ports.
+
+We answer it at the macro pins. Built with the store probes (see below), the
+bench follows every access of the eight store macros and the two working-CDF
+register files, and a whole-word store write must put back a word that was
+read since it was last written (a load beat writes one half). The mutant's
+first staging access breaks this. The same rule catches survivor 8, whose
+load beats write both halves of a bank 1 word, the second half being fixed a
+cycle later by the next beat.
+
+Survivor 4
+----------
+
+The mutant makes ``sign_phase`` true in ``PREPARE`` as well as in ``SIGN``.
+The sign pass is idle in ``PREPARE``, since the base-range pass leaves
+``SIGN`` only on its done, so the level-map port sees no request and no
+``DC_LOAD`` prefetch either way. The only register that changes is the level
+map's decode mask, which takes the sign pass's idle address for the two
+``PREPARE`` cycles, and nothing reads the map in the cycle after. We found no
+input that shows the mutant at the ports or at the macro pins. This is read
+from the RTL and not proved.
+
+Survivor 28
+-----------
+
+Bit 0 of the inverted window enters the decoder value only on a
+renormalization of 16 bits, which needs an empty interval. The decoded
+symbol's interval is never empty, whatever the CDF, so the shift is at most
+15 bits (specification, Regions, load and save). A short script outside the
+repository went through every range with every weight of a first CDF value
+and of two neighboring values. It found no decodable interval below 1, and
+none below 4 except for symbol 0 of a CDF whose first value is 0. With a
+first value of 1 or more, symbol 0 gets at least 24.
+The new case ``irregular_cdfs`` loads images that are not well formed and
+renormalizes by 15 bits five times, checked against the reference model; the
+mutant still needs 16 and survives. The case did find that the block clears
+bits 57:45 of an adapted working-set half-word, which the model now does too.
+It is the only case that fails when a counter above 32 adapts at the wrong
+rate (see below).
+
+Result
+------
+
+The first mutant run had the probes bound in the sign-off bench itself
+(``build/h_bench/so_mut3``)::
+
+   FAIL  mutants      2 of 3 items passed, 160 s
+           fail pending/all: nothing fails under the pending row cdec:mutants:all: remove the row
+           note: survivor 4 (all): ...
+           note: survivor 13 (all): ...
+           note: survivor 15 (all): ...
+           note: survivor 28 (all): ...
+
+Mutants 8 and 29 were caught by ``test=ring_reset``, the first run that the
+check plays. The design check refuses that bench, because the ``bind``
+statements reach inside the design (``build/h_bench/so_bench3``)::
+
+   FAIL  design       13 of 14 items passed, 12 s
+           fail bench/inside: 2 places where the bench reaches inside the design:
+           tb/cdec_tb.sv:2031 bind fakeram_256x64, tb/cdec_tb.sv:2040 bind fakeregfile_64x64
+   PASS  bench        16 of 16 items passed, 88 s
+
+Store probes as an own check
+----------------------------
+
+The probe modules and their ``bind`` statements now live in
+``tb/cdec_store_probes.sv``, which design.json does not list. The bench
+compiles its macro checks only when ``CDEC_STORE_PROBES`` is defined. Without
+it, ``class_swap_cycles`` comes from ``PERF_SWAP_MAX`` and the counter is
+checked against its floor of 41 cycles (80 in one bank), as before the probes.
+``scripts/sim_store_probes.sh`` builds the bench with the probe file and the
+define, plays every run of design.json and ``test=irregular_cdfs``, and fails
+on a run that does not pass, a probe that saw nothing, or a swap above the
+specification's limit. ``flow/signoff.sh`` runs it with the other own checks.
+
+The sign-off bench passes the design check again
+(``signoff run signoff/cdec.toml --only design,bench,coverage``,
+``build/h_probe/so_dbc``, 112 s)::
+
+   PASS  design       14 of 14 items passed, 9 s
+   PASS  bench        16 of 16 items passed, 109 s
+   PASS  coverage     3 of 3 items passed, 110 s
+   figures: bench_cycles_per_symbol=2 bench_class_swap_cycles=41 bench_fwd_stalls=0 bench_cycles_per_block=390.64
+
+The own check passes on the same sources (``build/h_probe/final``, 85 s, of
+which the runs take about 6 s)::
+
+   longest class swap 80 cycles of 980 measured, limit 136
+   store reads followed for the one-cycle latency check: 60338 in 13 runs
+   PASS sim_store_probes
+
+The bench compares the data of a read with its own copy of the word only
+where the word has been written since the start of the run, so not every
+read that is followed is compared.
+
+Mutants 8 and 29 are caught only by the probes. They are now caught by the
+own check and not by the sign-off's mutant runs, so the sign-off's figure for
+the full draw stays at 24 of 30, below its bar of 26, and the pending row for
+it stays. The mutant check with the sign-off bench
+(``build/h_probe/so_mut``, 247 s)::
+
+   OPEN  mutants      1 of 2 items passed, 247 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside)
+
+========================= ===================== ===================== =====================
+Draw                      Before the probes     Probes in the bench   Probes in own check
+========================= ===================== ===================== =====================
+all (bar 26 of 30)        24 of 30              26 of 30              24 of 30
+control (bar 14 of 20)    20 of 20              20 of 20              20 of 20
+survivors of all          4 8 13 15 28 29       4 13 15 28            4 8 13 15 28 29
+run                       ``build/h_bench/      ``build/h_bench/      ``build/h_probe/
+                          so_mut``              so_mut3``             so_mut``
+========================= ===================== ===================== =====================
+
+Copies of the RTL with mutant 8 and with mutant 29, run through the own
+check, both fail in the workload run::
+
+   mutant 8:  ERROR at 558.750 ns: store bank 1 word 0 is written back without a read since its last write
+              FAIL sim_store_probes: run test=workload: BENCH FAIL (4896 errors)
+   mutant 29: ERROR at 1150.000 ns: store bank 0 word 195 is written back without a read since its last write
+              FAIL sim_store_probes: run test=workload: BENCH FAIL (584 errors)
+
+Checks seen to fail
+-------------------
+
+Each new check of the bench with the probes was run once against a copy of
+the RTL, the macro models or the bench with one fault, selected by a plusarg,
+in a build folder outside the repository. Every fault failed the bench, and
+the fault-free copy passed.
+
+=================================== ================================================= ==========================
+Fault in the copy                   First error                                       Check
+=================================== ================================================= ==========================
+store model returns data a cycle    store bank 0 half 0 returns ... for word 29 one   store read latency
+late                                cycle after the read, the word holds ...
+register file model a cycle late    register file 1 returns ... for word 24 one       register-file read latency
+                                    cycle after the read
+write-back data bit 0 flipped       store write-back of bank 0 word 28 is ..., the    write-back data
+                                    register files give ...
+file 1 not read for the write-back  store write-back of bank 0 word 28 without a      write-back read
+                                    read of both register files the cycle before
+write-back base one word high       write-back of bank 0 starts at word 29, not at    write-back order and
+                                    the first word of a size class                    addresses
+reload base one word high           register files take reload word 0 ... with no     reload start, reload order
+                                    store read of a size class's first word two
+                                    cycles before
+reload register one cycle late      the same message for word 0                       reload start
+reload skips a word after word 5    reload word 6 is ..., but two cycles before bank  reload addresses and data
+                                    0 read word 35
+reload held 100 cycles              class swap of 141 cycles ..., above the           swap limit
+                                    specification's 136
+``PERF_SWAP_MAX`` one high          PERF_SWAPS 36 and PERF_SWAP_MAX 81, the bench     counters against the
+                                    measured 36 swaps and 80 cycles                   measurement
+bank 0 reads without half 1         a read of store bank 0 word 28 enables one        whole-word reads
+                                    macro only
+address bit 0 flipped on half 1     the two macros of store bank 0 take different     bank halves agree
+writes                              accesses in one cycle
+mutant 29                           store bank 0 word 195 is written back without a   write after read
+                                    read since its last write
+mutant 8                            store bank 1 word 0 is written back without a     write after read
+                                    read since its last write
+probes look for ``bnk[``            the bench does not find exactly one probe on      probes in place, and the
+                                    each of the 8 CDF store macros ...; the macro     run's totals
+                                    checks saw 0 store reads ...
+probe of bank 2 half 1 skips an     a macro probe missed clk edge 5001                probes sample every edge
+edge
+rate of a counter above 32 as if    coefficient beat 0 ... is ..., expected ...       ``irregular_cdfs``
+it were below                       (``irregular_cdfs`` only, the other eleven
+                                    runs pass)
+=================================== ================================================= ==========================
+
+The reference model's own check of the new case, ``check_irregular`` in
+``model/selftest.py``, reports a failure when it is given the workload's
+first image, which is well formed.
+
+The script itself was run on copies of the sources in build folders outside
+the repository, each given as its design file argument, and once with no
+Verilator on the PATH. Every one failed.
+
+=================================== =========================================================
+Copy                                Last line
+=================================== =========================================================
+``fakeram_256x64`` model with two   FAIL sim_store_probes: run test=workload: BENCH FAIL
+cycles of read latency              (10462 errors), the first being ``store bank 0 half 0
+                                    returns ... for word 28 one cycle after the read``
+bench without its line of macro     FAIL sim_store_probes: run test=workload gives no single
+totals                              line of macro totals
+no ``tb/cdec_store_probes.sv``      FAIL sim_store_probes: cannot read tb/cdec_store_probes.sv
+sources unchanged, no Verilator     FAIL sim_store_probes: no verilator on the PATH
+=================================== =========================================================
+
+Not run
+-------
+
+Gate-level simulation (``gatesim``) was not run with the probes, and the own
+check builds the RTL only. The earlier mutant builds with the probes in the
+sign-off bench simulated the flattened Yosys netlist, in which the probes
+found all ten macros and every mutant-free run passed, but the final netlist
+was not tried. The script's own test of a swap above the limit was not seen
+to fail, because the bench already fails such a run. The floor on
+``PERF_SWAP_MAX`` in the bench without the probes is the check from before
+the probes, and it was not run against a fault in this round.
+Survivors 4 and 28 rest on the arguments above, not on a proof.

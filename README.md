@@ -135,6 +135,7 @@ Verilator, Icarus Verilog, KLayout and Python 3. Nothing else is fetched.
 | `make cts`, `make grt`, `make route`, `make finish`, `make eco` | back end to GDS and the scripted ECO stage |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, memory list, M7 track usage |
 | `make signoff` | every stage from a clean checkout and the views, then `signoff run signoff/cdec.toml` and the own scripts |
+| `scripts/sim_store_probes.sh` | the bench runs with probes on the CDF store and working-CDF macros, which time every class swap and check the store's one-cycle read latency (an own check, because the sign-off bench must not reach inside the design) |
 | `python3 model/gen_cases.py` | regenerates the testbench cases in tests/cases |
 | `python3 model/selftest.py` | reference model and encoder round trips |
 
