@@ -149,33 +149,33 @@ largest setup and hold of each group over the three corners, the range of
 clock-to-output at 5 fF, and the range of the clock tree delay from each clock
 pin to the registers.
 
-The figures below, in ps, come from ``4_cts.odb``, the database after the
-clock tree, with parasitics estimated from the placement. They are estimates
-and will be replaced by the figures of the routed layout.
+The figures below, in ps, come from the routed database ``7_eco.odb`` of
+commit 5bfcb21, on the flow's own extraction. The macro views are typical
+only, so figures on paths through the SRAMs are estimates.
 
 .. The rows below are copied from build/views/cdec_ports.rst.
 
 ================ ========= ========= ========= ================== ==================
 Ports            Clock         Setup      Hold    Clock to output         Clock tree
 ================ ========= ========= ========= ================== ==================
-``cdf_in_*``     clk             109       172         242 to 414
-``cdf_out_*``    clk             177       154         229 to 404
-``clk``          clk                                                      145 to 343
-``cmd_*``        clk             125       162         276 to 466
-``cmd_res_*``    clk             136       116         235 to 450
-``coef_*``       clk             245       111         221 to 477
-``ring_clk``     ring_clk                                                  52 to 103
-``ring_in_*``    ring_clk       2015      -288        586 to 1216
-``ring_out_*``   ring_clk       1545      -368        489 to 1275
-``ring_rst_n``   ring_clk        -29
-``rst_n``        clk            -151
-``scan_en``      clk             340       156
-``scan_en``      ring_clk        301       -50
-``scan_in*``     clk             -41       235
-``scan_in*``     ring_clk        738      -297
-``scan_out*``    clk                                   228 to 585
-``scan_out*``    ring_clk                              421 to 871
-``tile_*``       clk             177       170         292 to 494
+``cdf_in_*``     clk             241       138         263 to 449
+``cdf_out_*``    clk             241        97         239 to 433
+``clk``          clk                                                      146 to 379
+``cmd_*``        clk             202       133         278 to 479
+``cmd_res_*``    clk              81       119         243 to 492
+``coef_*``       clk             155       158         233 to 469
+``ring_clk``     ring_clk                                                  51 to 101
+``ring_in_*``    ring_clk       2208      -286        635 to 1317
+``ring_out_*``   ring_clk       1634      -279        495 to 1414
+``ring_rst_n``   ring_clk        -31
+``rst_n``        clk            -148
+``scan_en``      clk             299       185
+``scan_en``      ring_clk        205       -20
+``scan_in*``     clk              -2       197
+``scan_in*``     ring_clk        740      -298
+``scan_out*``    clk                                   234 to 486
+``scan_out*``    ring_clk                              410 to 854
+``tile_*``       clk             172       161         276 to 472
 ================ ========= ========= ========= ================== ==================
 
 Command bits 30 to 24 are not read by the block, so they have no arcs. The
@@ -205,11 +205,12 @@ and the top's M8 and M9 power meets them directly:
 ===== ========== ===== =========== =============================================
 Layer Direction  Width Pitch       Places (um from the die's lower-left corner)
 ===== ========== ===== =========== =============================================
-M8    horizontal 1.6   10.8 each   VSS at y = 0.329 + 10.8 k, VDD at 5.729 + 10.8 k
-M9    vertical   1.6   25.0 each   VSS at x = 5.28 + 25 k, VDD at 17.78 + 25 k
+M8    horizontal 1.7   5.556 each  VSS at y = 1.410 + 5.556 k, VDD at 4.188 + 5.556 k
+M9    vertical   2.0   25.0 each   VSS at x = 5.08 + 25 k, VDD at 17.58 + 25 k
 ===== ========== ===== =========== =============================================
 
-The places are the lower edges of the straps. Inside, the grid has rails on
+The places are the lower edges of the straps. The M8 pitch is 50 um over 9,
+so that an M8 strap lies on every row of the bumps below. Inside, the grid has rails on
 M1 and M2 and a mesh on M5 and M6, joined to M8 through via stacks on M7
 landings between the reserved tracks.
 

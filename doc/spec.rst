@@ -543,10 +543,11 @@ At placement its 364 endpoints (ring ports, the ring node and the ring reset
 synchronizer) miss hold at FF by 92.7 ns in all, 255 ps on average. An
 ``HB4xp67`` delay cell gives about 48 ps at FF with its neighbour as load, so
 the ring domain needs about 92,700 / 48 = 1,930 delay cells. The flow put
-1,909 there (``make grt`` on the trial layout), so it adds what the paths
-need and no more. The other 3,197 delay cells are the 15 ps hold margin on
-about 2,900 ``clk`` endpoints, most of them scan links from one flop's output
-to the next flop's scan input, which have no logic between them.
+1,910 there (global route of the signed layout), so it adds what the paths
+need and no more. The other 3,883 delay cells hold the 15 ps margin on about
+2,900 ``clk`` endpoints and the 20 ps port margin, most of them on scan links
+from one flop's output to the next flop's scan input, which have no logic
+between them.
 
 Each SRAM clock pin (25 fF) has a leaf buffer of its own, a copy of the
 nearest register leaf's buffer driven from the same parent net. Hung on a
