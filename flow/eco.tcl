@@ -10,7 +10,7 @@ set report [open $::env(CDEC_REPORT) w]
 
 # parasitics
 # Sign-off's own SPEF is preferred, one file for each corner. Without a
-# sign-off run the database is extracted here with the platform's rules.
+# sign-off run the finish stage's own extraction is read.
 set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
 set spef_files [dict create slow [glob -nocomplain $spef_dir/SS*.spef] fast [glob -nocomplain $spef_dir/FF*.spef]]
 if {$spef_dir ne "" && [llength [dict get $spef_files slow]] == 1 && [llength [dict get $spef_files fast]] == 1} {
@@ -19,14 +19,17 @@ if {$spef_dir ne "" && [llength [dict get $spef_files slow]] == 1 && [llength [d
   }
   puts $report "parasitics: sign-off SPEF from $spef_dir"
 } else {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set own_spef $::env(OBJECTS_DIR)/7_eco_extracted.spef
-  write_spef $own_spef
+  # The finish stage's extraction is read, not made here: extract_parasitics
+  # drops the routing patches from the database in memory, and a database
+  # written after it fails the minimum-area and corner rules.
+  set own_spef $::env(RESULTS_DIR)/6_final.spef
+  if {![file readable $own_spef]} {
+    utl::error FLW 960 "no sign-off SPEF in '$spef_dir' and no $own_spef"
+  }
   foreach corner {slow fast} {
     read_spef -corner $corner $own_spef
   }
-  puts $report "parasitics: own extraction with the platform's rules (no sign-off SPEF in '$spef_dir')"
+  puts $report "parasitics: the finish stage's extraction 6_final.spef (no sign-off SPEF in '$spef_dir')"
 }
 
 proc timing_figures {} {
