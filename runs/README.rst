@@ -26,6 +26,12 @@ place-4f70fb5 2026-12-20 4f70fb5 placement     +30.8    0   -278.9   -        - 
 cts-4f70fb5   2026-12-20 4f70fb5 clock tree    +0.9     0   +5.0     -        -      6,390 50,189
 grt-4f70fb5   2026-12-20 4f70fb5 global route  +21.5    0   +5.0     0        -      6,413 50,409
 route-4f70fb5 2026-12-20 4f70fb5 detail route  -        -   -        -        0      6,413 50,409
+grt-60a3101   2026-12-20 60a3101 global route  -3.9     -   +1.4     0        -      6,529 51,906
+place-383f3fa 2026-12-20 383f3fa placement     +7.6     0   -276.9   -        -      5,807 45,709
+grt-383f3fa   2026-12-20 383f3fa global route  -20.3    -   +14.9    0        -      6,596 52,733
+cts-5bfcb21   2026-12-20 5bfcb21 clock tree    +19.9    0   +14.7    -        -      6,573 52,497
+grt-5bfcb21   2026-12-20 5bfcb21 global route  -9.8     -   +14.9    0        -      6,603 52,795
+route-5bfcb21 2026-12-20 5bfcb21 detail route  -        -   -        -        0      6,603 52,795
 ============= ========== ======= ============= ======== === ======== ======== ====== ===== ======
 
 Commit 4f70fb5 carries the RTL of the second plan review (commit 6bffc3c)
@@ -43,6 +49,18 @@ about an hour a pass, and its DRC figure is the first pass's
 to M5. The next one (grt3-20cb24e, 0.45 and 0.35) had none, and its detailed
 route (dr2-20cb24e) converged to 2,122 markers after two passes before it was
 stopped for the RTL change (``detailed_route.rst``).
+
+From grt-60a3101 on, the global-route figures are read with the sign-off
+constraints (``constraints/cdec_func.sdc``, budgets re-referenced to the
+tree) on the global-route parasitics, in a session of their own, because the
+stage's own figure after repair had been 20 to 30 ps kinder on setup. grt-60a3101
+carried the new margins on the old grid and showed the CDF load inputs at
++1.4 ps of hold, which set the flow's port margins. grt-383f3fa had the new
+grid and synthesis without FSM recoding, and missed setup by 20.3 ps, which
+set the 20 ps setup margin. cts-5bfcb21 and grt-5bfcb21 added it and the move
+of far clock sinks; route-5bfcb21 reached 0 markers in 7 passes and 48
+minutes (16,122, 2,135, 1,469, 26, 5, 5, 0), and ``make eco`` found nothing
+to fix, so its ``7_eco`` is the finish stage's database (``closure.rst``).
 
 Sign-off and later stages on route-4f70fb5:
 
@@ -82,7 +100,13 @@ Records
   its misses and their causes.
 * ``eco.rst``: the ECO stage's detailed route, which rerouted every net until
   the untouched nets' guides were cleared.
+* ``ir_grid.rst``: the IR analysis of the grid and the denser M5, M6 and M8.
+* ``rtl_check.rst``: the rtl check's causes in synthesis, FSM recoding,
+  constant flops and a moved decode, and their fixes.
+* ``mutants.rst``: the store probes, the irregular CDF case and the survivors.
+* ``closure.rst``: the layout of 5bfcb21 and its sign-off run, class by class.
 
 The placed layout at the frozen outline is ``cdec_placed.png`` (standard
 cells grey, SRAMs blue, from place-20cb24e), and the routed one is
-``cdec_routed.png`` (M2 to M7, from route-4f70fb5).
+``cdec_routed.png`` (M2 to M7, from route-5bfcb21). ``ir_map.png`` is the VSS
+drop on the placed database before and after the grid change.

@@ -12,71 +12,67 @@ at 800 MHz, about 50,000 standard cells and 14 SRAM macros.
 
 ## Targets and measured results
 
-The table gives each target, the figure measured for it, and where the figure
-comes from: the commit of the sources and the run (an out folder under
-`build/`, or a flow stage in runs/README.rst). The layout was built at commit
-4f70fb5, and the commits after it change only tests, records and the ECO
-script. The design is routed with a GDS, and a whole `signoff run` was made on
-the routed database (`build/signoff_final6`, `-D final=6_final`, both modes,
-at commit 12a8d62). It is **not signed off**: that run ended SIGNOFF FAIL with
-22 checks passed and rtl, ir, slack, clocks and electrical failed, and every
-miss stands in signoff/pending.
+The layout was built at commit 5bfcb21. The commits after it change the ECO
+stage's parasitics source, the pending list and records, not the layout. A
+whole sign-off run was made on the routed database `7_eco` in both modes
+with `bash flow/signoff.sh` at commit 7480b20 (`build/signoff_results`). It
+ended **SIGNOFF OPEN**: 27 checks passed, and rtl, mutants and record are
+open, so the block is **not signed off**. Every open item stands in
+signoff/pending. Figures below are from that run unless the row says
+otherwise; SRAM paths rest on typical-only views and are estimates.
 
 | Target | Required | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Setup at SS, 800 MHz, both modes | no violation | +8.4 ps worst (sign-off timing, own extraction) | 12a8d62, `build/signoff_final6` | met |
-| Hold at every corner, both modes | no violation | -4.6 ps at FF, 10 of 10,764 endpoints (scan links), -0.5 ps at TT on one | 12a8d62, `build/signoff_final6` | open: ECO stage not working yet |
-| Slew and port buffers | kit limits, a buffer at every input | 81 SE pins of the ring node over 320 ps (472 ps worst), scan_in[14] and [17] unbuffered | 12a8d62, `build/signoff_final6` | open |
-| Clock slew | 60 ps | 9 of 4,884 clock pins over, 132.7 ps worst | 12a8d62, `build/signoff_final6` | open |
-| IR drop | at most 2.5% per rail | 4.52% VDD, 4.92% VSS, worst at the central register file | 12a8d62, `build/signoff_final6` | open: grid change needed |
-| DRC, LVS, routing layers | clean, M2 to M7, every third M7 track free | drc, lvs and routing pass; router 0 markers | 12a8d62, `build/signoff_final6`; `route-4f70fb5` | met |
-| RTL against layout | equiv and rtl pass | equiv passes; rtl fails on 13 registers of the deferred buffers and reconstruction fetch | 12a8d62, `build/signoff_final6` | open: cause not found |
-| Throughput | `cycles_per_symbol` at most 2.0 | 2.000, no forwarding stall | 12a8d62, `build/signoff_final6` (bench) | met |
-| Class swap | at most 136 cycles | 41 across banks, 80 in one bank | 12a8d62, `build/signoff_final6` | met |
-| Function | bench, coverage, mutants, gate simulation | bench 12 of 12 runs, coverage and gatesim pass, mutants 24 of 30 (bar 26) | 12a8d62, `build/signoff_final6`; 116fc64, `build/mut7/signoff` | open: mutants pending |
-| Size | about 50,000 standard cells as placed, 10 to 14 macros | 50,409 cells after global route (`LOOKAHEAD` 2), 45,849 at synthesis, 14 macros | 4f70fb5, `grt-4f70fb5` | met (estimate, see below) |
-| Utilization and outline | 52%, 3:2, frozen at RTL freeze | die 201.042 x 133.920 um kept; 53.1% of the core with the routed cell area (6,413 um2) | 4f70fb5, `flow/floorplan.tcl`, `build/signoff_final6` | met |
-| Vt mix | SLVT at most 28% of cells | 0.5% (241 cells) after global route | 4f70fb5, `grt-4f70fb5` | met |
-| Power | reported | 61.2 mW (sign-off power check) | 12a8d62, `build/signoff_final6` | reported |
-| M7 reserved tracks | every third track free, the rest usable | 1,047 reserved tracks free; 0.98% of the free track length used | 12a8d62, `scripts/check_m7.tcl` on `6_final` (`build/own6`) | met |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | all written, each Liberty in its own session (clock-to-output of `coef_valid` 448, 327 and 259 ps at SS, TT and FF) | e61149e, `CDEC_FINAL=6_final flow/views.sh build/views_6final` | met on `6_final`; `make views` waits for the ECO |
+| Setup at SS, 800 MHz, both modes | no violation | +2.4 ps worst (func, SS), shift +180 ps | 5bfcb21, `build/signoff_results` | met |
+| Hold at every corner, both modes | no violation | +4.1 ps FF, +13.0 ps TT, +22.6 ps SS | 5bfcb21, `build/signoff_results` | met |
+| Slew, load, port buffers | kit limits, a buffer at every input | electrical 13 of 13 items pass | 5bfcb21, `build/signoff_results` | met |
+| Clock slew | 60 ps | 30.1 ps worst | 5bfcb21, `build/signoff_results` | met |
+| IR drop | at most 2.5% per rail | 1.35% VDD, 1.60% VSS (11.2 mV at a level-map macro) | 5bfcb21, `build/signoff_results` | met |
+| DRC, LVS, routing layers | clean, M2 to M7, every third M7 track free | drc, lvs and routing pass; router 0 markers | 5bfcb21, `build/signoff_results`; `route-5bfcb21` | met |
+| RTL against layout | equiv and rtl pass | equiv passes; rtl open, 143 registers behind 9 constant flop bits and a moved decode | 5bfcb21, `build/signoff_results` | open: fix proved on a synthesized netlist, waits for the next layout |
+| Throughput | `cycles_per_symbol` at most 2.0 | 2.000, no forwarding stall | 5bfcb21, `build/signoff_results` (bench) | met |
+| Class swap | at most 136 cycles | 41 across banks, 80 in one bank; every swap measured at the macros by `scripts/sim_store_probes.sh` (longest 80) | 5bfcb21, `build/signoff_results` | met |
+| Function | bench, coverage, mutants, gate simulation | bench 12 of 12 runs, coverage 98.7% lines, gatesim pass, mutants 24 of 30 (bar 26) | 5bfcb21, `build/signoff_results` | open: mutants pending |
+| Size | about 50,000 standard cells as placed, 10 to 14 macros | 52,795 cells after route (`LOOKAHEAD` 2), 45,901 at synthesis, 14 macros | 5bfcb21, `build/signoff_results` | met (estimate, see below) |
+| Utilization and outline | 52%, 3:2, frozen at RTL freeze | die 201.042 x 133.920 um (26,923.5 um2, 1.5012), 54.4% of the core with the routed cell area | 5bfcb21, `build/signoff_results` (goals pass) | met |
+| Vt mix | SLVT at most 28% of cells | 1.3% (704 cells) after global route | 5bfcb21, `grt-5bfcb21` | met |
+| Power | reported | 61.2 mW on the workload | 5bfcb21, `build/signoff_results` | reported |
+| M7 reserved tracks | every third track free, the rest usable | 1,047 reserved tracks free (views/cdec_m7_tracks.rst) | 5bfcb21, `make views` | met |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | built by `make views` from `7_eco`; the rebuilt check passes 6 of 6 | 5bfcb21, `build/views`, `build/signoff_results` | met |
 
 `LOOKAHEAD` is 2. At depth 4 the block placed at 48,182 cells before the clock
 tree and hold repair, and each position of look-ahead costs about 375 cells,
 so depth 2 comes nearest to the planned 50,000 placed cells; the specification
 records the counts. The cell count is an estimate of the plan and no cell was
-added to reach it.
+added to reach it. About 5,800 of the placed cells are hold delay cells, 1,910
+of them for the ring domain's 300 ps of hold uncertainty.
 
-Closed, with the figures of the table: setup at SS in both modes, DRC, LVS
-and the routing layers with every third M7 track free, throughput, the class
-swap, size, outline and utilization, and the Vt mix.
+Closed, with the figures of the table: setup and hold at every corner in
+both modes, slew, load and port buffers, clock slew, IR drop, DRC, LVS and
+the routing layers with every third M7 track free, throughput, the class
+swap, size, outline and utilization, the Vt mix and the hand-off views.
 
 Open items, each with its reason (signoff/pending has a row for each):
 
-* ECO. The ECO stage repairs hold and slew on the routed database. Its first
-  detailed route rerouted every net, since the database keeps every net's
-  global-route guides; with the untouched nets' guides cleared it routes only
-  the touched ones, but each router pass still sweeps the whole die (about 25
-  minutes), and the run had not finished when the work stopped
-  (runs/eco.rst). The hold, slew and port-buffer misses wait for it, so
-  `make eco`, `make views` and `make signoff` have not run end to end on the
-  routed layout, and the views were written from `6_final`.
-* IR drop. The static drop at the sign-off bumps is 4.5% to 4.9%, about twice
-  the limit, at the register files in the middle of the core. The grid needs
-  more M5 and M6 straps there, which means a new floorplan and route.
-* Clock slew at 9 leaf pins, and the rtl check's 13 registers, are not yet
-  looked into beyond the figures above.
-* Mutants: 24 of 30 against a bar of 26; the survivors and the reasons are in
-  signoff/pending.
+* rtl. Synthesis replaced nine register bits that have no reset and only
+  load constants, and moved the command queue's size decode across its
+  register, so 143 registers cannot be matched to the RTL. Registering only
+  the varying bits and `-nordff` in synthesis pass the rtl check on their
+  synthesized netlist (runs/rtl_check.rst). The change is not in the
+  sources yet, since it needs a new layout, and with it the floorplan check
+  reads 50.5% utilization against 52 +- 1.5% at the frozen outline.
+* Mutants: 24 of 30 against a bar of 26. Survivors 8 and 29 are caught by
+  the store probes of `scripts/sim_store_probes.sh`, which the sign-off bench
+  cannot carry because a bench may not reach inside the design; the other
+  four are argued in signoff/pending.
 * record: runs/signoff.csv waits for a passing run.
-* Views. The copies in views/ were built from the clock-tree database
-  `4_cts.odb`, with parasitics estimated from the placement, as their first
-  lines say. They stand until the routed layout's views replace them, and
-  until then the sign-off run's rebuilt check fails on them.
+* Release 1.0 has not been made: no clean-checkout `make signoff` ran in one
+  go, and the verdict is not yet PASS.
 
-The own checks ran on the routed database (`6_final`, `build/own6`) and pass:
-check_cells, check_vt, check_m7, check_clocks, memory_list and
-sim_scan_shift (4,884 flops on 24 chains), with sim_reset_x on the RTL.
+The own checks of `flow/signoff.sh` ran on `7_eco` in the same run and pass:
+check_cells, check_vt, check_clocks, check_m7, memory_list, check_floorplan,
+sim_reset_x, sim_store_probes (longest class swap 80 cycles) and
+sim_scan_shift (4,861 flops on 24 chains).
 
 RTL freeze was declared at commit 20cb24e with the outline from the frozen
 RTL's synthesized area. A second review of the plan then changed the RTL
@@ -102,7 +98,8 @@ now 53.1% against the 52% it was sized for.
 | M7 track usage | `cdec_m7_tracks.rst` | yes |
 | port figures | `cdec_ports.rst` | in doc/integration.rst |
 
-Every sign-off run checks that the files in views/ equal the ones just built,
+The platform has one set of RC rules, so the three SPEF files are the same
+extraction. Every sign-off run checks that the files in views/ equal the ones just built,
 so after a layout change they are refreshed with `make views` and
 `cp build/views/cdec.lef build/views/cdec_*.lib build/views/cdec_memories.rst build/views/cdec_m7_tracks.rst views/`.
 The first line of each names the database it came from. To try the scripts
