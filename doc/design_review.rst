@@ -8,7 +8,8 @@ hazards. Each row gives the failing case, its severity, the fix, and the test
 or run that covers it. R15 to R17 come from the same kind of review of the
 specification, when the unit interfaces were fixed, and R18 to R23 from a
 second review of the plan after RTL freeze. R18, R19, R21 and R22 changed the
-RTL; R7 and R15 are superseded by R21.
+RTL; R7 and R15 are superseded by R21. R24 and R25 come from the sign-off of
+the first routed layout and changed the flow.
 
 .. list-table::
    :header-rows: 1
@@ -193,3 +194,21 @@ RTL; R7 and R15 are superseded by R21.
        The integration notes give the reason.
      - bench test ``reset_mid_block`` (the first beat after the reset is
        beat 0 of a new block)
+   * - R24
+     - The plan's grid, a mesh on M5 and M6 with M8 and M9 straps at the top's
+       pitch, gave 4.52% on VDD and 4.92% on VSS at the sign-off's bump
+       points, twice the 2.5% limit, at the central register files.
+     - serious
+     - The specification derives the grid from a budget: M5 at 0.216 um every
+       2.7 um, three times the M6 to M8 stacks, and M6 and M8 at 50 um over
+       9 so that an M8 strap lies on every row of bumps.
+     - sign-off ir on the layout of 5bfcb21 (1.35% VDD, 1.60% VSS)
+   * - R25
+     - The plan hangs each SRAM clock pin on the nearest register leaf. Its
+       25 fF slowed that leaf's flops to 132.7 ps of clock slew against
+       60 ps.
+     - moderate
+     - Each SRAM clock pin gets a leaf buffer of its own on the same parent
+       net, and a flop far from its leaf buffer moves to the nearest leaf of
+       its own tree.
+     - sign-off clocks on the layout of 5bfcb21 (30.1 ps worst)
