@@ -44,6 +44,33 @@ estimate of grt-60a3101). Sign-off now sees +4.1 ps at FF, +13.0 ps at TT and
 ring domain needs 1,930 delay cells by its hold deficit and got 1,910
 (``doc/spec.rst``, margins in the flow).
 
+On this layout the correlation was made at the same endpoints, hold at FF,
+between the global-route estimate that the flow repairs on
+(``5_1_grt.odb``, ``estimate_parasitics -global_routing``) and the routed
+extraction (``6_final.spef`` of the finish stage; the sign-off's SPEF gives
+the same slacks to 0.1 ps at every endpoint below). Each list is the worst
+endpoints of the routed layout in that mode, in ps:
+
+============================================================ ===== ======== ======
+Endpoint                                                     Mode  Estimate Routed
+============================================================ ===== ======== ======
+``u_bitstream.slot[2].stored[57]/D`` (from ``tile_data``)    func  16.2     4.1
+``u_bitstream.slot[2].stored[59]/D``                         func  17.2     4.6
+``u_cdf_manager.u_store.bank[2].half[0]`` ``wd_in[26]``      func  26.4     5.6
+``u_cdf_manager.u_store.bank[2].half[0]`` ``wd_in[61]``      shift 16.8     10.9
+``u_sign_golomb.word[18]/SI``                                shift 15.9     12.5
+``u_cmd_queue.slot[0][10]/SI``                               shift 15.7     12.9
+``u_registers.main_rdata[17]/SI``                            shift 16.0     13.3
+``u_ring_node.ring_out_valid/D``                             both  21.4     8.8
+``u_ring_node.ring_out_data[7]/D``                           both  30.4     15.5
+============================================================ ===== ======== ======
+
+Scan links and macro inputs inside the ``clk`` domain lose 3 to 7 ps from
+the estimate to the routed extraction, the ``tile_data`` inputs about 12 ps
+and one store input 21 ps, and the ring domain 8 to 15 ps. The 15 ps
+margin, with the 20 ps more at the ports, covers all of it on this layout,
+with 4.1 ps left at the worst endpoint.
+
 Setup. With the new margins the global-route estimate read with the
 sign-off constraints was 20.3 ps short (grt-383f3fa) where the stage's own
 repair had seen it met, so setup is repaired to 20 ps. Sign-off sees
