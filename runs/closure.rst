@@ -119,6 +119,6 @@ command register. A fix for both passes rtl on its own synthesized netlist
 floorplan check reads 50.5% utilization at the frozen outline, at the edge
 of the 52 +- 1.5% that the own check holds.
 
-Not checked or not done: the correlation table between the two extractions
-at the same endpoints (above), a release run, and ``--record``, which waits
-for SIGNOFF PASS.
+Not checked or not done: the same correlation on the old layout, whose
+database is gone, a release run, and ``--record``, which waits for SIGNOFF
+PASS.
