@@ -5,8 +5,9 @@ The first whole sign-off run on the routed layout (``build/signoff_final6``,
 layout of 4f70fb5) failed ir, slack, electrical, clocks and rtl. This record
 covers the layout of commit 5bfcb21, which carries one fix for each class,
 and its sign-off run. The run is ``bash flow/signoff.sh`` on ``7_eco`` in
-both modes, at commit 7480b20 with the views of that database in views/
-(out folder ``build/signoff_results``). It ended::
+both modes, at commit 7480b20 with the views of that database in views/ and the
+pending list as committed in bd14f8e and 5c1ada8 (out folder
+``build/signoff_results``). It ended::
 
    SIGNOFF OPEN cdec (not signed off): 27 passed; open: mutants, rtl, record; not applicable: frozen, antenna, levels, faults
 

@@ -15,7 +15,8 @@ at 800 MHz, about 50,000 standard cells and 14 SRAM macros.
 The layout was built at commit 5bfcb21. The commits after it change the ECO
 stage's parasitics source, the pending list and records, not the layout. A
 whole sign-off run was made on the routed database `7_eco` in both modes
-with `bash flow/signoff.sh` at commit 7480b20 (`build/signoff_results`). It
+with `bash flow/signoff.sh` at commit 7480b20, with the pending list of
+bd14f8e and the M7 track report of 5c1ada8 in the tree (`build/signoff_results`). It
 ended **SIGNOFF OPEN**: 27 checks passed, and rtl, mutants and record are
 open, so the block is **not signed off**. Every open item stands in
 signoff/pending. Figures below are from that run unless the row says
