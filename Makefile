@@ -153,14 +153,16 @@ CHECK_FLOORPLAN = env $(ROUTING_LAYERS) FLOORPLAN_ODB=$(RESULTS)/2_1_floorplan.o
 check-floorplan:
 	PLACED_ODB=$(RESULTS)/3_place.odb $(CHECK_FLOORPLAN)
 
-# The same check must fail, by its own verdict, on a copy with a pin moved and
-# a channel blockage removed.
+# The same check must fail, by its own verdict, on a copy with a pin moved, a
+# channel blockage removed and the die widened.
 check-floorplan-fault:
 	DAMAGE_FROM=$(RESULTS)/3_place.odb DAMAGE_TO=build/flow/damaged.odb \
 	  openroad -no_init -no_splash -exit flow/damage_floorplan.tcl >/dev/null
 	-PLACED_ODB=build/flow/damaged.odb $(CHECK_FLOORPLAN) > build/flow/check_floorplan_fault.txt 2>&1
 	@grep -E "^FAIL|^check_floorplan" build/flow/check_floorplan_fault.txt
 	@grep -q "^check_floorplan: FAIL" build/flow/check_floorplan_fault.txt
+	@grep -q "^FAIL outline" build/flow/check_floorplan_fault.txt
+	@grep -q "^FAIL pins" build/flow/check_floorplan_fault.txt
 
 # CI: function checks, the flow through placement, early sign-off, floorplan check
 ci:

@@ -33,8 +33,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 1250
 export ADDER_MAP_FILE :=
 # FSM extraction re-encodes and renames state registers, which leaves the
 # netlist's registers without partners in the RTL for the sign-off's
-# comparison of next states.
-export SYNTH_ARGS = -noabc -nofsm
+# comparison of next states. For the same reason no flop is merged into a
+# memory read port. The command queue's size decode is read as a ROM, and
+# the merge moves it ahead of the command register.
+export SYNTH_ARGS = -noabc -nofsm -nordff
 
 # floorplan
 export PRE_FLOORPLAN_TCL = $(CDEC_ROOT)/flow/floorplan.tcl

@@ -1,6 +1,6 @@
 # A deliberately damaged copy of a placed database, on which the floorplan
-# check must fail: tile_data[0] moves to the south edge and the first soft
-# blockage goes.
+# check must fail: tile_data[0] moves to the south edge, the first soft
+# blockage goes, and the die grows by 2 um to the east.
 
 read_db $::env(DAMAGE_FROM)
 set block [ord::get_db_block]
@@ -22,4 +22,6 @@ foreach blockage [$block getBlockages] {
     break
   }
 }
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 2 * [$block getDbUnitsPerMicron]}] [$die yMax]]
 write_db $::env(DAMAGE_TO)

@@ -282,6 +282,8 @@ module cdec_cdf_manager
 
   stage_state_t stage_state;
   logic         stage_bank_plane;
+  logic [4:0]   stage_eob_offset;
+  logic         stage_dc_index;
   logic [7:0]   stage_eob_addr;
   logic [7:0]   stage_dc_addr;
   logic [1:0]   stage_step;
@@ -292,6 +294,12 @@ module cdec_cdf_manager
   logic         stage_grant;
   logic [7:0]   stage_addr;
   logic [127:0] stage_wdata;
+
+  // Only the offsets are registered. The upper address bits never change, and
+  // synthesis removes flops that hold a constant, so the netlist's registers
+  // would no longer match these.
+  assign stage_eob_addr = WORD_EOB_PT + 8'(stage_eob_offset);
+  assign stage_dc_addr = WORD_DC_SIGN + 8'(stage_dc_index);
 
   assign stage_busy = (stage_state != STAGE_IDLE);
   assign stage_steps = stage_double ? 2'd2 : 2'd1;
@@ -351,9 +359,9 @@ module cdec_cdf_manager
     if (stage_load && (stage_state == STAGE_IDLE)) begin
       stage_bank_plane <= stage_plane;
       stage_double <= (stage_multisize > 3'd4);
-      stage_eob_addr <= (stage_multisize > 3'd4) ? (8'd202 + {4'd0, 2'(stage_multisize - 3'd5), 2'b00} + {6'd0, stage_eob_ctx, 1'b0})
-                                                 : (WORD_EOB_PT + {4'd0, stage_multisize, 1'b0} + 8'(stage_eob_ctx));
-      stage_dc_addr <= WORD_DC_SIGN + 8'(stage_dc_ctx[1]);
+      stage_eob_offset <= (stage_multisize > 3'd4) ? (5'd10 + {1'b0, 2'(stage_multisize - 3'd5), 2'b00} + {3'd0, stage_eob_ctx, 1'b0})
+                                                   : ({1'b0, stage_multisize, 1'b0} + 5'(stage_eob_ctx));
+      stage_dc_index <= stage_dc_ctx[1];
       stage_dc_half <= stage_dc_ctx[0];
     end
   end
@@ -410,7 +418,7 @@ module cdec_cdf_manager
   logic [5:0] writeback_stored;
   logic       writeback_bank_plane;
   logic [7:0] writeback_addr;
-  logic [7:0] writeback_range;
+  logic [1:0] writeback_shared;
   logic       reload_active;
   logic [5:0] reload_index;
   logic       reload_land;
@@ -420,7 +428,7 @@ module cdec_cdf_manager
   logic [127:0] reload_data;
   logic       reload_bank_plane;
   logic [7:0] reload_addr;
-  logic [7:0] reload_range;
+  logic [1:0] reload_shared;
   logic       reload_request;
   logic       reload_grant;
   logic       counting;
@@ -431,9 +439,13 @@ module cdec_cdf_manager
     return 8'(OWN_WORDS) * 8'(size);
   endfunction
 
-  function automatic logic [7:0] range_base(input logic [2:0] size);
-    logic [1:0] shared;
-    shared = (size > 3'd3) ? 2'd3 : size[1:0];
+  // A swap registers the range set of a class rather than its first word,
+  // whose top bit is always set.
+  function automatic logic [1:0] range_set(input logic [2:0] size);
+    return (size > 3'd3) ? 2'd3 : size[1:0];
+  endfunction
+
+  function automatic logic [7:0] range_base(input logic [1:0] shared);
     return WORD_RANGE + 8'(RANGE_WORDS) * 8'(shared);
   endfunction
 
@@ -482,10 +494,10 @@ module cdec_cdf_manager
       reload_index <= '0;
       writeback_bank_plane <= class_plane;
       writeback_addr <= own_base(class_size);
-      writeback_range <= range_base(class_size);
+      writeback_shared <= range_set(class_size);
       reload_bank_plane <= swap_plane;
       reload_addr <= own_base(swap_class);
-      reload_range <= range_base(swap_class);
+      reload_shared <= range_set(swap_class);
       class_plane <= swap_plane;
       class_size <= swap_class;
       swap_counter <= 8'd0;
@@ -494,11 +506,11 @@ module cdec_cdf_manager
         writeback_index <= writeback_index + 6'd1;
       end
       if (writeback_store) begin
-        writeback_addr <= (writeback_stored == 6'(OWN_WORDS - 1)) ? writeback_range : writeback_addr + 8'd1;
+        writeback_addr <= (writeback_stored == 6'(OWN_WORDS - 1)) ? range_base(writeback_shared) : writeback_addr + 8'd1;
       end
       if (reload_request && reload_grant) begin
         reload_index <= reload_index + 6'd1;
-        reload_addr <= (reload_index == 6'(OWN_WORDS - 1)) ? reload_range : reload_addr + 8'd1;
+        reload_addr <= (reload_index == 6'(OWN_WORDS - 1)) ? range_base(reload_shared) : reload_addr + 8'd1;
       end
       if (counting) begin
         swap_counter <= swap_counter + 8'd1;

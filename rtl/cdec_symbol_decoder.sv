@@ -142,6 +142,7 @@ module cdec_symbol_decoder
   logic                  upper_range;
   logic [CDF_VALUES-1:0] kept;
   logic [CDF_VALUES-1:0] lowered;
+  logic [1:0]            rate_step;
   logic [2:0]            rate;
 
   // Adaptation controls are settled in the compare cycle. The three values of
@@ -150,6 +151,7 @@ module cdec_symbol_decoder
   localparam int FAST = 3;
 
   logic [CDF_VALUES-1:0]  kept_next;
+  logic [1:0]             rate_step_next;
   logic [2:0]             rate_next;
   logic [FAST-1:0][14:0]  raised_next;
   logic [FAST-1:0][14:0]  reduced_next;
@@ -164,7 +166,10 @@ module cdec_symbol_decoder
     return value_i - (value_i >> shift_by);
   endfunction
 
-  assign rate_next = 3'd4 + 3'(count > 6'd15) + 3'(count > 6'd31) + 3'(nsym > 4'd3);
+  // The rate runs from 4 to 7, so only its step above 4 is registered.
+  assign rate_step_next = 2'(count > 6'd15) + 2'(count > 6'd31) + 2'(nsym > 4'd3);
+  assign rate_next = 3'd4 + 3'(rate_step_next);
+  assign rate = 3'd4 + 3'(rate_step);
 
   always_comb begin
     for (int i = 0; i < FAST; i++) begin
@@ -184,7 +189,7 @@ module cdec_symbol_decoder
     upper_range <= first[0];
     kept <= kept_next;
     lowered <= lowered_next;
-    rate <= rate_next;
+    rate_step <= rate_step_next;
     raised <= raised_next;
     reduced <= reduced_next;
     if (bypass) begin

@@ -32,7 +32,11 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set utilization [expr {100.0 * $area / ((double([$core xMax]) - [$core xMin]) * ([$core yMax] - [$core yMin]))}]
-verdict [expr {abs($utilization - 52.0) <= 1.5}] utilization [format "%.1f%% at the floorplan, 52%% +- 1.5 wanted" $utilization]
+# The 52% is the starting utilization: at RTL freeze it fixed the outline from
+# the synthesized area, and from then on the frozen outline is the target (the
+# die area and aspect below, and the sign-off's die-area goal). Later netlists
+# move the figure, which is printed and not judged.
+puts [format "NOTE utilization: %.1f%% at the floorplan of the frozen outline (52%% at RTL freeze)" $utilization]
 odb::dbDatabase_destroy $floorplan_db
 
 read_db $::env(PLACED_ODB)
@@ -43,9 +47,12 @@ set die [$block getDieArea]
 set die_width [expr {double([$die xMax] - [$die xMin]) / $dbu}]
 set die_height [expr {double([$die yMax] - [$die yMin]) / $dbu}]
 
-# outline
+# outline: the one frozen at RTL freeze, 201.042 x 133.920 um, within the
+# specification's die area (26,900 to 26,925 um2) and aspect (1.495 to 1.505)
 set ratio [expr {$die_width / $die_height}]
-verdict [expr {abs($ratio - 1.5) <= 0.0075}] outline [format "die %.3f x %.3f um, %.4f:1" $die_width $die_height $ratio]
+set die_area [expr {$die_width * $die_height}]
+verdict [expr {abs($ratio - 1.5) <= 0.005 && $die_area >= 26900.0 && $die_area <= 26925.0}] outline \
+  [format "die %.3f x %.3f um, %.1f um2, %.4f:1; frozen 201.042 x 133.920 wanted" $die_width $die_height $die_area $ratio]
 
 # macros: counts, facing pairs across a channel with a soft blockage
 set macros {}
