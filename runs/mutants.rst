@@ -226,3 +226,140 @@ to fail, because the bench already fails such a run. The floor on
 ``PERF_SWAP_MAX`` in the bench without the probes is the check from before
 the probes, and it was not run against a fault in this round.
 Survivors 4 and 28 rest on the arguments above, not on a proof.
+
+Survivors at the ports
+----------------------
+
+The RTL now registers the staging offsets, the range sets of a swap and the
+decoder's rate step, which moved two survivors by a few lines. The mutant
+check on these sources (``build/h_mut/so_mut0``, 174 s) gives the same six::
+
+   OPEN  mutants      1 of 2 items passed, 174 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside)
+           note: survivor 4 (all): rtl/cdec_base_range.sv:281: u_base_range.state[1] stuck at 1 in 'state == SIGN', ...
+           note: survivor 8 (all): rtl/cdec_cdf_store.sv:32: u_cdf_manager.u_store.bank_we[1] stuck at 0 in '!bank_we[b]', ...
+           note: survivor 13 (all): rtl/cdec_stream_buffer.sv:31: the value after 'skid_valid_next = 1'b1;' inverted ..., in the logic of u_load_buffer.skid_valid_next
+           note: survivor 15 (all): rtl/cdec_clock_gate.sv:10: ...clk inverted at pin CLK of u_recon.remainder_slot[3].gate.u_icg
+           note: survivor 28 (all): rtl/cdec_symbol_decoder.sv:246: u_bitstream.window[0] stuck at 1 in '~window', ...
+           note: survivor 29 (all): rtl/cdec_cdf_manager.sv:721: bit 0 of a constant inverted in 'stage_state == STAGE_READ', ...
+
+We looked for a legal input sequence that shows each of them at an output of
+the block, and found none. The sign-off bench may only drive and observe the
+ports, so the figure for the full draw stays at 24 of 30 and no test was added.
+The reasons, read from the RTL and not proved, are these.
+
+=========== ==================================================================
+Survivor    Why no port sequence shows it
+=========== ==================================================================
+4           The sign pass is idle whenever the base-range pass is in
+            ``PREPARE``, so taking its level-map request there changes no
+            macro access. Only the level map's decode mask register changes,
+            and in the cycle after a ``PREPARE`` cycle neither pass uses the
+            map's read data (no slot has started, and the sign pass is not in
+            ``CHECK``).
+8           Half 1 of bank 1 is enabled on every access of the bank, so a load
+            beat for bits 63:0 of a word also writes bits 127:64. The next
+            access of the bank is always the load beat for bits 127:64 of the
+            same word, which puts them right. While the live region loads,
+            nothing else uses it (a tile start waits for the load, and the
+            save drains the other region). A load can only be cut by a main
+            reset, and the next load then starts at beat 0 of a fresh image
+            and writes every word again.
+13          The load buffer drops a beat that arrives while its output entry
+            waits. That entry waits only when the load engine refuses a beat,
+            which needs its bank taken or its region not due for a load.
+            During a load no swap or staging runs, the save region is the
+            other one from the cycle the regions swap, and the port credit
+            stops ``cdf_in`` after exactly 848 beats, so the skid entry is
+            never filled.
+15          Remainder slot 3 of the reconstruction unit takes the returning
+            deferred-bit value at the falling edge of the cycle in which it
+            returns, half a cycle early, and the value is the same. In that
+            cycle the emit stage takes the returning value directly and not
+            the slot, so in a simulation without delays no output moves. The
+            slot would differ with ``scan_en`` high, which the specification
+            allows in the shift mode only.
+28          Bit 0 of the window enters the value only on a renormalization of
+            16 bits. The decoded interval always contains the decoder value,
+            so it is at least 1 and the shift is at most 15 (specification,
+            Regions, load and save). The start of a tile takes bits 15:1 only.
+29          A block's staging read becomes a write of the staging register's
+            old words to the block's shared words. The register still takes
+            the right words, because the macro returns the old word on a write
+            and the read port still selects the bank of the last reload, which
+            is always the block's bank. The block's write-back after its last
+            sign covers the same words. In between, reloads read only words
+            0 to 183, the save reads the other region, and the next block's
+            staging waits for the write-back. Only a main reset ends a block
+            without its write-back, and the live region is then loaded again
+            from a fresh image before anything reads it.
+=========== ==================================================================
+
+Two experiments outside the repository back these readings. Neither is a
+proof.
+
+The sign-off bench, built with monitors on the design's internal signals
+(``build/h_mut/b/mon``), played every run of design.json and also
+``test=irregular_cdfs``, ``test=tile_starve`` and ``test=stress`` with seeds 3
+and 4. Every run passed, and the monitors counted these events over the 16
+runs.
+
+=============================================================== ======
+Event                                                           Count
+=============================================================== ======
+load beats held at the load buffer's output                     0
+bank 1 load beats for bits 63:0                                 12296
+of them, followed by another bank 1 access before bits 127:64   0
+staging reads of a shared word                                  4827
+reads of a staged word before the block wrote it back           0
+``PREPARE`` cycles                                              4202
+level-map read data used in the cycle after one                 0
+renormalizations by 16 bits (largest shift seen: 15)            0
+=============================================================== ======
+
+In ``test=main_reset`` a main reset fell between a block's staging read and
+its write-back, which is where survivor 29 leaves stale words in the store,
+and no access read those words before a load had written them again.
+
+The mutant netlist of ``build/h_mut/so_mut0`` was also built with a bench that
+has one more test (``build/h_mut/b/exp``). It holds ``cdf_in`` for 300 cycles
+right after the load beat for bits 63:0 of a chroma word. After word 7 it
+resumes the load, and after word 7 or word 0 it cuts the load with a main
+reset and plays ``short_b``.
+Those three runs and the four extra runs above passed for the mutant-free
+design and for each of the six survivors. Mutant 3, which the sign-off
+catches, failed the held-load run with a wrong save beat, which shows that the
+mutant selection took effect.
+
+=========================== ===================== =====================
+Draw                        Before                After
+=========================== ===================== =====================
+all (bar 26 of 30)          24 of 30              24 of 30
+control (bar 14 of 20)      20 of 20              20 of 20
+survivors of all            4 8 13 15 28 29       4 8 13 15 28 29
+=========================== ===================== =====================
+
+The mutant check was run again on the final sources (``build/h_mut/so_mut1``,
+189 s), with the same result::
+
+   OPEN  mutants      1 of 2 items passed, 189 s
+           fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside)
+
+The design, bench and coverage checks pass (``build/h_mut/so_dbc``)::
+
+   PASS  design       14 of 14 items passed, 8 s
+   PASS  bench        16 of 16 items passed, 88 s
+   PASS  coverage     3 of 3 items passed, 96 s
+
+``scripts/sim_store_probes.sh`` passes on these sources and fails on copies
+with survivor 8 or 29 applied::
+
+   sources:   PASS sim_store_probes
+   mutant 8:  ERROR at 558.750 ns: store bank 1 word 0 is written back without a read since its last write
+              FAIL sim_store_probes: run test=workload: BENCH FAIL (1121 errors)
+   mutant 29: ERROR at 1150.000 ns: store bank 0 word 195 is written back without a read since its last write
+              FAIL sim_store_probes: run test=workload: BENCH FAIL (584 errors)
+
+None of the six readings was proved with a formal tool, and the experiments
+ran on RTL only. Reaching the bar of 26 with this draw needs a check that can
+see the store's contents, such as the store probes, counted by the sign-off.
