@@ -150,7 +150,7 @@ clock-to-output at 5 fF, and the range of the clock tree delay from each clock
 pin to the registers.
 
 The figures below, in ps, come from the routed database ``7_eco.odb`` of
-commit 5bfcb21, on the flow's own extraction. The macro views are typical
+commit e2d5980, on the flow's own extraction. The macro views are typical
 only, so figures on paths through the SRAMs are estimates.
 
 .. The rows below are copied from build/views/cdec_ports.rst.
@@ -158,24 +158,24 @@ only, so figures on paths through the SRAMs are estimates.
 ================ ========= ========= ========= ================== ==================
 Ports            Clock         Setup      Hold    Clock to output         Clock tree
 ================ ========= ========= ========= ================== ==================
-``cdf_in_*``     clk             241       138         263 to 449
-``cdf_out_*``    clk             241        97         239 to 433
-``clk``          clk                                                      146 to 379
-``cmd_*``        clk             202       133         278 to 479
-``cmd_res_*``    clk              81       119         243 to 492
-``coef_*``       clk             155       158         233 to 469
-``ring_clk``     ring_clk                                                  51 to 101
-``ring_in_*``    ring_clk       2208      -286        635 to 1317
-``ring_out_*``   ring_clk       1634      -279        495 to 1414
-``ring_rst_n``   ring_clk        -31
-``rst_n``        clk            -148
-``scan_en``      clk             299       185
-``scan_en``      ring_clk        205       -20
-``scan_in*``     clk              -2       197
-``scan_in*``     ring_clk        740      -298
-``scan_out*``    clk                                   234 to 486
-``scan_out*``    ring_clk                              410 to 854
-``tile_*``       clk             172       161         276 to 472
+``cdf_in_*``     clk             291       134         249 to 435
+``cdf_out_*``    clk             234        86         227 to 407
+``clk``          clk                                                      138 to 345
+``cmd_*``        clk             141       122         261 to 451
+``cmd_res_*``    clk             264       117         232 to 452
+``coef_*``       clk             194       123         222 to 458
+``ring_clk``     ring_clk                                                  52 to 104
+``ring_in_*``    ring_clk       2417      -283        610 to 1272
+``ring_out_*``   ring_clk       1542      -287        508 to 1281
+``ring_rst_n``   ring_clk        -30
+``rst_n``        clk            -140
+``scan_en``      clk             323       151
+``scan_en``      ring_clk        225       -27
+``scan_in*``     clk              16       187
+``scan_in*``     ring_clk        707      -280
+``scan_out*``    clk                                   231 to 472
+``scan_out*``    ring_clk                              396 to 827
+``tile_*``       clk             200       126         266 to 453
 ================ ========= ========= ========= ================== ==================
 
 Command bits 30 to 24 are not read by the block, so they have no arcs. The
@@ -235,8 +235,8 @@ The analysis gives each macro a fixed power: 1.5 mW for a macro of 16 kbits
 or more and 0.8 mW for a smaller one, 16.8 mW for the 14 macros
 (views/cdec_memories.rst lists each one with its place). The standard cells
 take their power from the testbench's sustained workload run at 800 MHz,
-which gave 61.2 mW for the whole block in the sign-off run at commit 12a8d62
-on the routed layout of commit 4f70fb5 (runs/signoff_routed.rst).
+which gave 61.1 mW for the whole block in the sign-off run on the routed
+layout of commit e2d5980. The drop there was 1.35% on VDD and 1.60% on VSS.
 
 Reserved M7 tracks
 ------------------

@@ -570,6 +570,14 @@ of four rows, and the die is 201.042 x 133.920 um (26,924 um2). The RTL
 changes of the second plan review (R18 to R23 in the design review) made the
 logic smaller, 5,293 um2 at synthesis, and the outline was kept.
 
+From RTL freeze on, the target is the frozen outline, and the 52% is only the
+figure that sized it. The floorplan check (``make check-floorplan``) judges
+the die at 201.042 x 133.920 um, within the die area of 26,900 to
+26,925 um2 and the aspect of 1.495 to 1.505, and prints the utilization at
+the floorplan as a note. Later RTL changes move that figure. It read 50.8%
+with the netlist of the layout of commit 5bfcb21, and 50.5% once synthesis
+kept the command queue's read ports out of flops (commit e2d5980).
+
 * North: tile-data pins on the west half, CDF load and save pins on the east
   half, and below them a band of about 10 um for the tile buffer and the load
   and save buffers.
