@@ -32,6 +32,10 @@ grt-383f3fa   2026-12-20 383f3fa global route  -20.3    -   +14.9    0        - 
 cts-5bfcb21   2026-12-20 5bfcb21 clock tree    +19.9    0   +14.7    -        -      6,573 52,497
 grt-5bfcb21   2026-12-20 5bfcb21 global route  -9.8     -   +14.9    0        -      6,603 52,795
 route-5bfcb21 2026-12-20 5bfcb21 detail route  -        -   -        -        0      6,603 52,795
+place-e2d5980 2026-12-20 e2d5980 placement     +2.0     0   -279.2   -        -      5,719 45,191
+cts-e2d5980   2026-12-20 e2d5980 clock tree    +19.4    0   -1.6     -        -      6,411 51,277
+grt-e2d5980   2026-12-20 e2d5980 global route  +19.3    -   +15.0    0        -      6,438 51,571
+route-e2d5980 2026-12-20 e2d5980 detail route  -        -   -        -        0      6,438 51,571
 ============= ========== ======= ============= ======== === ======== ======== ====== ===== ======
 
 Commit 4f70fb5 carries the RTL of the second plan review (commit 6bffc3c)
@@ -61,6 +65,16 @@ set the 20 ps setup margin. cts-5bfcb21 and grt-5bfcb21 added it and the move
 of far clock sinks; route-5bfcb21 reached 0 markers in 7 passes and 48
 minutes (16,122, 2,135, 1,469, 26, 5, 5, 0), and ``make eco`` found nothing
 to fix, so its ``7_eco`` is the finish stage's database (``closure.rst``).
+
+The layout of e2d5980 carries the rtl fix (``rtl_check.rst``): the netlist
+registers only the bits that change and synthesis runs with ``-nordff``. It
+kept every flow setting of 5bfcb21. Its global route read +19.3 ps of setup
+on the sign-off constraints, against -9.8 ps for grt-5bfcb21, and
+route-e2d5980 reached 0 markers in 8 passes and 65 minutes (15,979, 2,075,
+1,472, 58, 12, 11, 11, 0). ``make eco`` found nothing to fix on the finish
+stage's extraction (setup +26.0 ps, hold +2.6 ps), so ``7_eco`` is again the
+finish stage's database. The hold figure of cts-e2d5980 is the flow's report
+on placement parasitics before the stage's last repair read it.
 
 Sign-off and later stages on route-4f70fb5:
 
@@ -104,9 +118,11 @@ Records
 * ``rtl_check.rst``: the rtl check's causes in synthesis, FSM recoding,
   constant flops and a moved decode, and their fixes.
 * ``mutants.rst``: the store probes, the irregular CDF case and the survivors.
-* ``closure.rst``: the layout of 5bfcb21 and its sign-off run, class by class.
+* ``closure.rst``: the layout of 5bfcb21 and its sign-off run, class by
+  class, and the layout of e2d5980 that closed rtl.
 
 The placed layout at the frozen outline is ``cdec_placed.png`` (standard
 cells grey, SRAMs blue, from place-20cb24e), and the routed one is
-``cdec_routed.png`` (M2 to M7, from route-5bfcb21). ``ir_map.png`` is the VSS
+``cdec_routed.png`` (M2 to M7 of ``7_eco`` from route-e2d5980, drawn by
+``scripts/layout_picture.py``). ``ir_map.png`` is the VSS
 drop on the placed database before and after the grid change.

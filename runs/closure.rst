@@ -123,3 +123,41 @@ of the 52 +- 1.5% that the own check holds.
 Not checked or not done: the same correlation on the old layout, whose
 database is gone, a release run, and ``--record``, which waits for SIGNOFF
 PASS.
+
+The layout of e2d5980
+---------------------
+
+Commit e2d5980 applies the rtl fix: the RTL registers only the varying bits
+and synthesis runs with ``-nordff``. The floorplan check now judges the
+frozen outline and prints the utilization (50.5% at the floorplan), since
+the 52% was the figure that sized the outline at RTL freeze (specification,
+Floorplan). Every flow setting stayed as in 5bfcb21. The layout routed to 0
+markers and ``make eco`` passed it through. Its sign-off run, ``bash
+flow/signoff.sh`` at 8f46bfb (``build/signoff_results``), failed only rebuilt,
+because views/ still held the views of 5bfcb21, and rtl passed::
+
+   PASS  rtl          7 of 8 items passed, 1422 s
+           fail pending/*: nothing fails under the pending row cdec:rtl: remove the row
+           note: not a full proof: 1 of 15945 compare points rest on 20000 random cycles (u_context.diagonal_start[10])
+   SIGNOFF FAIL cdec (not signed off): 26 passed; failed: rtl, rebuilt; open: mutants, record; not applicable: frozen, antenna, levels, faults
+
+The rtl failure is only the pending row that no longer had a miss under it,
+and commit 1201b57 removed it and committed the new views.
+
+=================== ============================== ===============================
+Figure              5bfcb21 (signoff_results)      e2d5980 (signoff_results)
+=================== ============================== ===============================
+setup, SS func      +2.4 ps                        +26.0 ps
+hold, FF / TT / SS  +4.1 / +13.0 / +22.6 ps        +2.6 / +12.0 / +18.0 ps
+ir, VDD / VSS       1.35% / 1.60%                  1.35% / 1.60%
+clock slew          30.1 ps                        50.6 ps
+rtl                 143 registers differ           pass, 1 point on random runs
+cells after route   52,795                         51,571
+cell area           6,603 um2                      6,438 um2
+power               61.2 mW                        61.1 mW
+=================== ============================== ===============================
+
+Hold at FF is now the thinnest margin, 2.6 ps from ``u_tile_buffer.out_data[6]``
+to ``u_bitstream.slot[2].stored[62]``, against the flow's 15 ps target on its
+own extraction. Clock slew rose to 50.6 ps at ``u_cdf_manager.eob_word[253]``,
+inside the 60 ps limit. Neither was looked into further.

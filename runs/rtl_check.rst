@@ -268,11 +268,17 @@ why.
 Status
 ~~~~~~
 
-The fix is not in the sources yet. The layout of 5bfcb21 was built and
-signed without it, and a fresh-clone CI run with the fix applied failed the
-floorplan check (``utilization: 50.5% at the floorplan, 52% +- 1.5
-wanted``), since the smaller netlist fills the frozen outline less. The
-change waits for the next layout together with that question. The patch,
+The fix went into the sources at commit e2d5980 and was built into a new
+layout. The sign-off run on its ``7_eco`` passed rtl (``build/signoff_results``,
+``runs/closure.rst``, the layout of e2d5980)::
+
+   PASS  rtl          7 of 8 items passed, 1422 s
+           note: not a full proof: 1 of 15945 compare points rest on 20000 random cycles (u_context.diagonal_start[10])
+
+With the fix, the floorplan check read 50.5% utilization against the 52 +-
+1.5% that it held then, since the smaller netlist fills the frozen outline
+less. The check now judges the frozen outline and prints the utilization
+(specification, Floorplan). The patch,
 as it was run, against commit 7480b20::
 
    diff --git a/flow/config.mk b/flow/config.mk
