@@ -8,8 +8,9 @@ hazards. Each row gives the failing case, its severity, the fix, and the test
 or run that covers it. R15 to R17 come from the same kind of review of the
 specification, when the unit interfaces were fixed, and R18 to R23 from a
 second review of the plan after RTL freeze. R18, R19, R21 and R22 changed the
-RTL; R7 and R15 are superseded by R21. R24 and R25 come from the sign-off of
-the first routed layout and changed the flow.
+RTL; R7 and R15 are superseded by R21. R24 to R27 come from the sign-off of
+the routed layouts. R24 and R25 changed the flow, R26 the RTL and synthesis,
+and R27 the floorplan check.
 
 .. list-table::
    :header-rows: 1
@@ -212,3 +213,24 @@ the first routed layout and changed the flow.
        net, and a flop far from its leaf buffer moves to the nearest leaf of
        its own tree.
      - sign-off clocks on the layout of 5bfcb21 (30.1 ps worst)
+   * - R26
+     - Synthesis replaces register bits that have no reset and only load
+       constants (the upper staging and range addresses, one bit of the
+       decoder's rate), and moves the command queue's size decode across its
+       register (memory_dff). 143 netlist registers then have no RTL
+       partner in the sign-off's comparison.
+     - moderate
+     - The RTL registers only the bits that change and adds the constant
+       after the register, and synthesis runs with ``-nordff``.
+     - sign-off rtl on the layout of e2d5980 (pass, 1 of 15,945 points on
+       random cycles)
+   * - R27
+     - The floorplan check held utilization at 52 +- 1.5% after RTL freeze.
+       With R26 the netlist fills the frozen outline to 50.5%, and the check
+       would fail a fix while the outline may not move.
+     - minor
+     - The 52% sizes the outline at RTL freeze. From then on the check
+       judges the frozen outline (die area and aspect) and prints the
+       utilization.
+     - ``make check-floorplan-fault``, whose damaged copy widens the die
+       by 2 um and must fail the outline
