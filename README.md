@@ -139,5 +139,5 @@ Verilator, Icarus Verilog, KLayout and Python 3. Nothing else is fetched.
 | `python3 model/selftest.py` | reference model and encoder round trips |
 
 `build/` holds every result and is never committed. A fresh clone of commit
-bd14f8e, run through `.ci/run` with an empty HOME, gave 6 passed, 0 failed in
-about 23 minutes; the commits after it change only documents.
+df97853, run through `.ci/run` with an empty HOME, gave 6 passed, 0 failed in
+about 24 minutes; the commits after it change only documents.
