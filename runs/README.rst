@@ -120,6 +120,8 @@ Records
 * ``mutants.rst``: the store probes, the irregular CDF case and the survivors.
 * ``closure.rst``: the layout of 5bfcb21 and its sign-off run, class by
   class, and the layout of e2d5980 that closed rtl.
+* ``release_1.0.rst``: the clean-checkout ``make signoff`` of release 1.0 and
+  its ``--release`` run.
 
 The placed layout at the frozen outline is ``cdec_placed.png`` (standard
 cells grey, SRAMs blue, from place-20cb24e), and the routed one is

@@ -17,8 +17,9 @@ the commits after it change views, records and documents, not the layout.
 A whole sign-off run was made on the routed database `7_eco` in both modes
 with `bash flow/signoff.sh` (`build/signoff_results`). It failed only
 rebuilt, since views/ still held the previous layout's views, and commit
-1201b57 committed the new ones. Figures below are from that run unless the
-row says otherwise. SRAM paths rest on typical-only views and are estimates.
+1201b57 committed the new ones. The clean-checkout release build of 1201b57
+(below) gave the same layout and every figure again, with rebuilt passing.
+Figures below are from that run unless the row says otherwise. SRAM paths rest on typical-only views and are estimates.
 The block is **not signed off**: mutants and record stay open.
 
 | Target | Required | Measured | Commit, run | State |
@@ -80,6 +81,27 @@ sources the sign-off's own Tcl helper; a ring reset drops packets that are
 passing through (interface, Resets); the rtl check's count of points on
 random cycles has varied between runs; and the three SPEF views are one
 extraction, since the platform has one RC rule set.
+
+## Release 1.0
+
+Release 1.0 is the layout of commit e2d5980 with the views of 1201b57. From
+a fresh clone of 1201b57 with `build/` empty, `make signoff` rebuilt every
+stage, the views and the whole sign-off run in one go, in about 103
+minutes. It ended **SIGNOFF OPEN** (27 passed; open: mutants, record), and
+all 10 own checks passed (runs/release_1.0.rst). It reproduced the layout,
+the views and every figure of the table above. `signoff run
+signoff/cdec.toml --release` on that build ended **SIGNOFF FAIL** (27
+passed; failed: mutants, record), since the release bars allow no pending
+row. The lock check had nothing to compare in the clone and passes in the
+working checkout.
+
+Figures of the release build: setup +26.0 ps at SS, hold +2.6 ps
+at FF, IR drop 1.35% and 1.60%, clock slew 50.6 ps, 51,571 cells on a die of
+201.042 x 133.920 um, and 61.1 mW on the workload. The release is **not
+signed off**. These items are open:
+
+* Mutants: 24 of 30 against a bar of 26 (see above and signoff/pending).
+* record: runs/signoff.csv can only be written by a passing run.
 
 ## Hand-off views
 
