@@ -77,7 +77,7 @@ sim_scan_shift (4,846 flops on 24 chains).
 
 Known weaknesses: the sign-off bench does not see the store latency or each
 swap's length, which only the own probe check measures; the handed-off SDC
-sources the sign-off's own Tcl helper; a ring reset drops packets that are
+sources a Tcl file installed with the sign-off command; a ring reset drops packets that are
 passing through (interface, Resets); the rtl check's count of points on
 random cycles has varied between runs; and the three SPEF views are one
 extraction, since the platform has one RC rule set.
