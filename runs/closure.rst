@@ -158,6 +158,14 @@ power               61.2 mW                        61.1 mW
 =================== ============================== ===============================
 
 Hold at FF is now the thinnest margin, 2.6 ps from ``u_tile_buffer.out_data[6]``
-to ``u_bitstream.slot[2].stored[62]``, against the flow's 15 ps target on its
-own extraction. Clock slew rose to 50.6 ps at ``u_cdf_manager.eob_word[253]``,
-inside the 60 ps limit. Neither was looked into further.
+to ``u_bitstream.slot[2].stored[62]``, against the flow's 15 ps target. The
+data path is the flop and one inverter (49 ps). The capture flop sits behind
+the clock gate of bitstream slot 2 on the tree of the root's other branch,
+and its clock arrives 34 ps after the launching leaf's, with no common path
+to credit. The finish stage's own extraction gave the same 2.6 ps, so the
+margin was lost in detailed routing, after the last hold repair, and
+``make eco`` repairs only a miss. The worst clock slew, 50.6 ps at TT on
+``u_cdf_manager.eob_word[253]``, is on a leaf net of the CDF manager's staging
+clock whose buffer drives six loads spread over 38 um (the farthest 20.7 um
+away) and a balancing load, inside both the 60 ps limit and the 30 um rule
+of the clock-tree step. Neither was changed, since both pass.
