@@ -81,6 +81,7 @@ module cdec_cdf_manager
   for (genvar f = 0; f < 2; f++) begin : file
     cdec_sram_regfile_64x64 ram (
       .clk   (clk),
+      .test_enable (scan_en),
       .ren   (file_read[f]),
       .raddr (file_raddr[f]),
       .rdata (file_rdata[f]),
@@ -103,6 +104,7 @@ module cdec_cdf_manager
   cdec_cdf_store u_store (
     .clk        (clk),
     .rst        (rst),
+    .scan_en    (scan_en),
     .bank_req   (bank_req),
     .bank_we    (bank_we),
     .bank_wmask (bank_wmask),

@@ -6,6 +6,7 @@
 module cdec_cdf_store (
   input  logic              clk,
   input  logic              rst,
+  input  logic              scan_en,
   // bank accesses
   input  logic [3:0]        bank_req,
   input  logic [3:0]        bank_we,
@@ -33,6 +34,7 @@ module cdec_cdf_store (
 
       cdec_sram_256x64 ram (
         .clk   (clk),
+        .test_enable (scan_en),
         .ce    (enable),
         .we    (bank_we[b]),
         .addr  (bank_addr[b]),

@@ -100,6 +100,7 @@ module cdec_deferred_bits (
 
     cdec_sram_256x32 ram (
       .clk   (clk),
+      .test_enable (scan_en),
       .ce    (decode_hit || recon_hit),
       .we    (decode_hit && dw_we),
       .addr  (decode_hit ? dw_addr[7:0] : rec_addr[7:0]),
@@ -129,9 +130,5 @@ module cdec_deferred_bits (
       assert (!(dw_req && rec_req && decode_bank == recon_bank));
     end
   end
-
-  // no clock gates in this unit
-  logic unused;
-  assign unused = scan_en;
 
 endmodule

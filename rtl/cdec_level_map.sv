@@ -86,6 +86,7 @@ module cdec_level_map (
 
     cdec_sram_128x64 ram (
       .clk   (clk),
+      .test_enable (scan_en),
       .ce    (decode_hit || recon_hit),
       .we    (decode_hit && dec_we),
       .addr  (decode_hit ? dec_addr : rec_addr),
@@ -136,9 +137,5 @@ module cdec_level_map (
       assert (!(dec_req && rec_req && decode_index == recon_index));
     end
   end
-
-  // no clock gates in this unit
-  logic unused;
-  assign unused = scan_en;
 
 endmodule
