@@ -363,3 +363,214 @@ with survivor 8 or 29 applied::
 None of the six readings was proved with a formal tool, and the experiments
 ran on RTL only. Reaching the bar of 26 with this draw needs a check that can
 see the store's contents, such as the store probes, counted by the sign-off.
+
+Gated macro clocks
+------------------
+
+The RTL now gates the clock of every SRAM macro to its accesses. Each
+macro's clock pin is driven by a ``cdec_clock_gate`` enabled by the macro's
+``ce`` (``ren`` and ``wen`` for the two register files), with ``scan_en`` as
+the test enable. The store probes were bound to that clock pin, so each
+probe counted only the gated pulses, and the probe check failed in its first
+cycle with the probe file unchanged (``build/h_probe2/oldprobe``)::
+
+   ERROR at 1.250 ns: a macro probe missed clk edge 1
+   ERROR at 67413.370 ns: the macro checks saw 0 store reads, 0 reload words and 0 class swaps in this run
+   FAIL sim_store_probes: run test=workload: BENCH FAIL (3 errors)
+
+Probing ``clk`` and the enable instead would count every edge again, but it
+would report an access wherever ``ce`` is high, also where a gate stays
+closed and the macro does nothing.
+
+The probes now take the design's ``clk``, found upward by the top module's
+name (``cdec.clk``), and the macro's own clock pins. At every ``clk`` edge a
+probe counts the edge and reports an access only where the macro's clock pin
+rose at that edge with ``ce_in`` high (``ren_in`` on ``rclk``, ``wen_in`` on
+``wclk``), with the pins that the macro took at that rise. The gated clock
+rises a delta after ``clk``, so the probe decides 1 ps after the edge.
+``rdata`` is still the output just before the edge, which now holds through
+gated cycles. A macro clock that rises anywhere but on a ``clk`` edge stops
+the run with an error, because the macro would then take an access that the
+bench cannot place in a cycle. The bench and its checks are unchanged.
+
+The probe check passes on the gated RTL, with the same totals as before the
+gating (``sh scripts/sim_store_probes.sh design.json build/h_probe2/final``,
+100 s on four cores)::
+
+   run test=workload: 3290 store reads, 66 class swaps, longest 41 cycles
+   ...
+   longest class swap 80 cycles of 980 measured, limit 136
+   store reads followed for the one-cycle latency check: 60338 in 13 runs
+   PASS sim_store_probes
+
+========================== ======================= =======================
+Probe check, gated RTL     Probe file before       Probe file after
+========================== ======================= =======================
+result                     FAIL in the first run   PASS
+clk edges counted          gated pulses only       every edge
+store reads followed       0                       60338 in 13 runs
+class swaps measured       0                       980, longest 80 cycles
+========================== ======================= =======================
+
+Faults of the probe check on the gated RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every fault of the two tables above was planted again, now in the gated RTL,
+together with five faults of the macro clock gates. As before, the faults
+sit in one copy of the sources outside the repository
+(``build/h_probe2/faulty``, written by ``build/h_probe2/plant.py``), and each
+is selected by a plusarg. The unchanged check ran once for each fault::
+
+   sh scripts/sim_store_probes.sh build/h_probe2/faulty/design.FAULT.json build/h_probe2/faulty/build
+
+where ``design.FAULT.json`` is design.json with ``+FAULT`` added to every run
+and a run of ``test=irregular_cdfs +FAULT`` added last. The missing probe
+file and the missing Verilator were tried on their own, as before. Because
+the macro clocks are now gated, the model faults delay the read word by
+cycles of the design's clock (``cdec.clk``) instead of the macro's. Every
+fault failed the check, and the copy without a plusarg passed.
+
+================================== ======================================== ====================================================
+Fault                              How planted                              First error of the probe check
+================================== ======================================== ====================================================
+none (the copy as planted)         no plusarg                               PASS, 60338 store reads in 13 runs, 980 class swaps,
+                                                                            longest 80 cycles
+store model a cycle late           ``fakeram_256x64`` model: ``rd_out`` is  store bank 0 half 0 returns 0000000000000000 for
+                                   the read word delayed by one cycle of    word 28 one cycle after the read, the word holds
+                                   ``cdec.clk`` (``+fault_store_late``)     00001e78b606ce54
+register file a cycle late         ``fakeregfile_64x64`` model: the same    register file 1 returns 0000000000000000 for word 24
+                                   for ``rdata_out`` (``+fault_file_late``) one cycle after the read, the word holds
+                                                                            00000000000012e0
+write-back data bit 0 flipped      manager: write-back ``bank_wdata`` XOR 1 store write-back of bank 0 word 28 is ...74a3cd63,
+                                   (``+fault_wb_data``)                     the register files give ...74a3cd62
+file 1 not read for write-back     manager: ``file_read[1]`` without        store write-back of bank 0 word 28 without a read of
+                                   ``writeback_active``                     both register files the cycle before
+                                   (``+fault_wb_noread``)
+write-back base one word high      manager: ``writeback_addr`` starts at    write-back of bank 0 starts at word 29, not at the
+                                   ``own_base + 1`` (``+fault_wb_addr``)    first word of a size class
+reload base one word high          manager: ``reload_addr`` starts at       register files take reload word 0 (...) with no
+                                   ``own_base + 1``                         store read of a size class's first word two cycles
+                                   (``+fault_reload_addr``)                 before
+reload register a cycle late       manager: ``reload_write``,               the same message for word 0
+                                   ``reload_written`` and the reload gate's
+                                   enable one register later
+                                   (``+fault_reload_late``)
+reload skips a word after word 5   manager: ``reload_addr`` steps by 2      reload word 6 is ..., but two cycles before bank 0
+                                   after reload index 5                     read word 35 (read 1) and returned ...
+                                   (``+fault_reload_skip``)
+reload held 100 cycles             manager: ``reload_request`` low for 100  case workload: class swap of 141 cycles, from cycle
+                                   cycles after a swap start                1231, above the specification's 136
+                                   (``+fault_reload_wait``)
+PERF_SWAP_MAX one high             manager: ``swap_cycles`` plus 1          case workload: PERF_SWAPS 66 and PERF_SWAP_MAX 42,
+                                   (``+fault_swap_count``)                  the bench measured 66 swaps and 41 cycles at the
+                                                                            macros
+bank 0 reads without half 1        store: enable of bank 0 half 1 low on    a read of store bank 0 word 28 enables one macro
+                                   reads (``+fault_half_read``)             only
+half 1 write address bit 0 flipped store: ``addr`` XOR 1 on half 1 writes   case workload: result of block 0 is {0, 63},
+                                   (``+fault_half_addr``)                   expected {1, 59}, then 2 ns later: the two macros of
+                                                                            store bank 0 take different accesses in one cycle
+mutant 29 of the earlier draw      manager: ``stage_reads`` compares with   store bank 0 word 195 is written back without a read
+                                   ``STAGE_IDLE`` (``+fault_stage_write``)  since its last write
+mutant 8 of the earlier draw       store: enable of bank 1 half 1 ignores   store bank 1 word 0 is written back without a read
+                                   ``bank_we`` (``+fault_load_both``)       since its last write
+probes look for ``bnk[``           probe file (``+fault_probe_names``)      the bench does not find exactly one probe on each of
+                                                                            the 8 CDF store macros and the 2 working-CDF
+                                                                            register files
+probe skips an edge                probe file: bank 2 half 1 does not       a macro probe missed clk edge 5001
+                                   report edge 5001 (``+fault_probe_edge``)
+counter above 32 at the lower rate symbol decoder: ``count == 32`` for      the first ten runs pass, then ``test=corners`` in
+                                   ``count > 31`` (``+fault_rate``)         its case irregular_cdfs: coefficient beat 0 (block
+                                                                            0, beat 0) is ..., expected ...
+store model two cycles late        ``fakeram_256x64`` model: delayed by two BENCH FAIL (10462 errors), the first as for one
+                                   cycles (``+fault_store_late2``)          cycle
+bench without the totals line      bench copy (``+fault_no_totals``)        FAIL sim_store_probes: run
+                                                                            test=workload,fault_no_totals gives no single line
+                                                                            of macro totals
+no probe file                      copy without ``tb/cdec_store_probes.sv`` FAIL sim_store_probes: cannot read
+                                                                            tb/cdec_store_probes.sv
+no Verilator                       sources unchanged, a PATH without        FAIL sim_store_probes: no verilator on the PATH
+                                   ``verilator``
+gate closed on odd-word writes     store RAM wrapper: the gate of bank 1    case workload: result of block 3 is {0, 27},
+                                   half 0 also needs ``!(we && addr[0])``,  expected {0, 13}, then: write-back puts working word
+                                   ``ce_in`` unchanged                      2 at bank 1 word 30, expected working word 1 at word
+                                   (``+fault_gate_write``)                  29
+gate closed one cycle in eight     store RAM wrapper: the gate of bank 0    a read of store bank 0 word 30 enables one macro
+                                   half 1 is low when a 3-bit count of clk  only
+                                   edges is 7 (``+fault_gate_cycle``)
+read gate closed on word 38        register file wrapper: the read gate of  store write-back of bank 0 word 161 without a read
+                                   file 1 also needs ``raddr != 38``        of both register files the cycle before
+                                   (``+fault_gate_read``)
+store clock rises off the edge     store RAM wrapper: the clock pin of bank run stopped by the probe: macro clock at
+                                   2 half 0 is ORed with ``!clk && ce &&    ...bank[2].half[0]... rose 1 times since the last
+                                   we`` (``+fault_gate_extra``)             clk edge, 0 of them at the edge of 47984.375 ns
+write clock rises off the edge     register file wrapper: ``wclk`` of file  run stopped by the probe: macro clocks at
+                                   1 is ORed with ``!clk && wen``           ...file[1]... rose 0 (rclk) and 1 (wclk) times since
+                                   (``+fault_gate_extra_file``)             the last clk edge, 0 and 0 of them at the edge of
+                                                                            1099.375 ns
+================================== ======================================== ====================================================
+
+Mutants on the gated RTL
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant check on the gated RTL (``signoff run signoff/cdec.toml --only
+mutants --out build/h_probe2/so_mutants``, 248 s on four cores)::
+
+   OPEN  mutants      1 of 2 items passed, 248 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+           note: survivor 4 (all): rtl/cdec_base_range.sv:281: u_base_range.state[1] stuck at 1 in 'state == SIGN', ...
+           note: survivor 13 (all): rtl/cdec_stream_buffer.sv:31: the value after 'skid_valid_next = 1'b1;' inverted ..., in the logic of u_load_buffer.skid_valid_next
+           note: survivor 16 (all): rtl/cdec_clock_gate.sv:10: u_cdf_manager.u_store.bank[0].half[0].ram.u_clock_gate.clk inverted at pin CLK of u_recon.remainder_slot[3].gate.u_icg
+           note: survivor 28 (all): rtl/cdec_symbol_decoder.sv:246: u_bitstream.window[0] stuck at 1 in '~window', ...
+           note: survivor 29 (all): rtl/cdec_cdf_manager.sv:723: bit 0 of a constant inverted in 'stage_state == STAGE_READ', ...
+
+The draw moved with the RTL. Survivor 8 of the earlier draw
+(``bank_we[1]`` stuck at 0 in ``!bank_we[b]``, the enable of store bank 1
+half 1) is no longer drawn. Mutant 11 now takes ``bank_wmask[3]`` stuck at 0
+in the same expression, which the mutant tool reads as the enable of that
+macro's clock gate, and ``test=ring_reset`` catches it. Survivor 15 of the
+earlier draw is now number 16. It is the same change, and the main clock net
+has a new name in the flattened design. Mutants 8 to 10 and 15 are the
+earlier 9 to 11 and 16 under new numbers. No mutant survives that did not
+survive before. In the control draw, two new mutants of the store's gate
+enables were proved equivalent and drawn again, and the draw stays at 20 of
+20.
+
+The probe check catches survivor 29 (``+fault_stage_write`` above). The other
+four change nothing at the store or register-file pins, so the probes cannot
+show them. The readings of survivors 4, 13 and 28 in the table of survivors
+above concern logic that the gating does not change, and we did not read them
+again. For survivor 16 we read the recon unit again with the gated
+deferred-bit macros. Slot 3 takes the returning word at the falling edge in
+the middle of the cycle where it returns. The deferred-bit macro's output
+changes only at a rising edge that accesses the macro, so that word is still
+on ``read_half`` at the next rising edge, and in that cycle the emit stage
+takes ``read_half`` directly and not the slot. This is read from the RTL and
+not proved.
+
+=========================== ======================= ===============================
+Draw                        Before the gating       Gated macro clocks
+=========================== ======================= ===============================
+all (bar 26 of 30)          24 of 30                25 of 30
+control (bar 14 of 20)      20 of 20                20 of 20
+survivors of all            4 8 13 15 28 29         4 13 16 28 29
+caught by the probe check   8 29                    29
+run                         ``build/h_mut/so_mut1`` ``build/h_probe2/so_mutants``
+=========================== ======================= ===============================
+
+The figure stays below the bar of 26, so the pending row for the full draw
+stays, with the new figure and survivors.
+
+Not run on the gated RTL
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The probe check was run on RTL only. In a flattened netlist the macros and the
+top module keep their names, so ``cdec.clk`` and the bindings should resolve
+there too, but that was not tried. The probes decide 1 ps after each ``clk``
+edge, which holds only while the clock gates have no delay, as in the RTL and
+in zero-delay netlist simulation. The faults were planted by a script in a
+build folder, not by one in the repository, so the table can be rerun only
+from the plants as described. The script's own test of a swap above the limit
+was not seen to fail on its own, because the bench fails first
+(``+fault_reload_wait``), and the two stray-rise faults stop the run at the
+probe, so it was not tried whether the bench's other checks would have seen
+them. Survivors 4, 13, 16 and 28 rest on readings, not on a proof.
