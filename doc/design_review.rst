@@ -10,7 +10,9 @@ specification, when the unit interfaces were fixed, and R18 to R23 from a
 second review of the plan after RTL freeze. R18, R19, R21 and R22 changed the
 RTL; R7 and R15 are superseded by R21. R24 to R27 come from the sign-off of
 the routed layouts. R24 and R25 changed the flow, R26 the RTL and synthesis,
-and R27 the floorplan check.
+and R27 the floorplan check. R28 to R31 come from the power and hand-off
+review of release 1.0. R28 changed the RTL, R29 and R30 the flow, and R31
+the views.
 
 .. list-table::
    :header-rows: 1
@@ -234,3 +236,38 @@ and R27 the floorplan check.
        utilization.
      - ``make check-floorplan-fault``, whose damaged copy widens the die
        by 2 um and must fail the outline
+   * - R28
+     - The workload's power on the 1.0 layout is 61.14 mW, 53.16 mW of it in
+       the macros. About 36.4 mW is their clock pins: the macros' Liberty
+       charges 1.345 pJ on each edge of the clock whatever the enable, while
+       the workload enables the store banks in 2 to 5% of cycles.
+     - serious
+     - Each macro clock (both clocks of a register file) goes through its own
+       clock gate, enabled in the cycles that access it. The store probes
+       report an access only where the macro's clock pulsed with its enable.
+     - sign-off power on the layout of ea49a36 or later; the store probes'
+       fault record, with a gate held closed on an access edge
+   * - R29
+     - The 1.0 tree had no targets. ``clk`` arrived at its sinks over
+       126.6 ps at SS, and the worst hold path's capture clock came 34 ps
+       late on a gated branch with no common path.
+     - moderate
+     - The specification sets targets for skew, insertion, the SRAM pins and
+       the SRAM gates. Early leaves get a delay buffer after the tree is
+       built, and ``scripts/check_clocks.tcl`` judges the targets.
+     - ``check_clocks`` in ``make signoff``, and its run against a 10 ps
+       skew target, which must fail
+   * - R30
+     - ``make eco`` repaired only misses, so hold at FF ended at +2.6 ps,
+       the margin lost in detailed routing after the last repair.
+     - moderate
+     - The ECO repairs every endpoint below 10 ps at SS, TT and FF on the
+       routed extraction, for 5 ps at sign-off.
+     - sign-off slack on the ECO's layout
+   * - R31
+     - The SDC of each mode sources a Tcl file installed with the sign-off
+       command to resolve the port budgets, which an integrator does not have.
+     - moderate
+     - ``make views`` writes each mode's SDC from the final database with the
+       budgets resolved against the tree, and checks it against the source.
+     - sign-off rebuilt on the views, and the views stage's own comparison

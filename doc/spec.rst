@@ -488,7 +488,7 @@ Chains stay within one clock domain (chains 0 to 22 for ``clk`` with at most
 1,000 flops each, chain 23 for ``ring_clk``), so no lockup latches are
 needed, and no chain ends on a synchronizer's first stage. Clock gates are
 ``ICGx1`` cells behind ``cdec_clock_gate`` with the test enable on
-``scan_en``. The flow's constraints leave ``scan_en`` free, so that shift
+``scan_en`` (the SRAM gates become ``ICGx8DC`` in the flow, see Clock tree). The flow's constraints leave ``scan_en`` free, so that shift
 paths get hold repair, and the sign-off modes hold it by case analysis.
 
 Timing budget
@@ -549,13 +549,63 @@ need and no more. The other 3,883 delay cells hold the 15 ps margin on about
 from one flop's output to the next flop's scan input, which have no logic
 between them.
 
-Each SRAM clock pin (25 fF) has a leaf buffer of its own, a copy of the
-nearest register leaf's buffer driven from the same parent net. Hung on a
-register leaf instead, the pin slowed that leaf's flops past the 60 ps clock
-slew limit. A flop that the tree builder left more than 30 um from its
-leaf buffer moves to the nearest leaf buffer under the same root (the clock
-port or its clock gate). One such flop sat 77 um away and saw 90 ps of clock
-slew at SS.
+Clock tree
+----------
+
+The ``clk`` tree is built from ``BUFx12`` cells with the clock gates
+balanced against the free branches, and its wires are estimated on M5.
+Every SRAM clock pin is driven by its own clock gate, which opens only in
+the cycles that access the macro (``ce``, or ``ren`` and ``wen`` of a
+register file). The macros' Liberty charges 1.345 pJ on each edge of the
+clock pin, enabled or not, so an ungated macro costs about 2.15 mW at
+800 MHz whatever it does. These 16 gates are ``ICGx8DC`` in the layout.
+An ``ICGx1`` would drive the pin's 25 fF with about 95 ps of slew at TT,
+and ``ICGx8DC`` gives about 30 ps and 18 ps less delay at SS than
+``ICGx5``. Each gate takes the place of a register leaf buffer: it sits
+within 2 um of the leaf buffer nearest to its macro's clock pin, and its
+clock pin is on the net that feeds that buffer, so the macro is clocked
+with the registers around it. The parent net gets only a short stub, and
+the long wire to the macro is on the gated side, which toggles only with an
+access.
+
+After the tree is built the flow moves leaves by their registers' arrival
+at SS on placement estimates. A flop that the tree builder left more than
+30 um from its leaf buffer first moves to the nearest leaf buffer under the
+same root (the clock port or its clock gate). Some level-5 buffers stand in
+the channels between the store macros, far from the leaves that they feed,
+and those leaves came 40 to 80 ps after the mean. A leaf clocked more than
+30 ps after the mean moves to the parent net whose driver is nearest to its
+own buffer. Then a leaf whose earliest register is clocked more than 50 ps
+ahead of the latest ``clk`` register gets a buffer ahead of its registers,
+in up to four rounds, as long as its own latest register stays within that
+arrival. The gated branches of the bitstream queue and the CDF save buffer
+are the early ones.
+
+The targets below are judged on the routed layout with the sign-off
+extraction by ``scripts/check_clocks.tcl``.
+
+=========================================== ========= ===========================================
+Target                                      Limit     Reason
+=========================================== ========= ===========================================
+``clk`` register skew at FF                 60 ps     a flop's output through one inverter into the next flop takes about 49 ps at FF, which holds 8 ps of uncertainty, the flop's hold time and the 5 ps sign-off margin across about 30 ps of skew without delay cells, and registers that far apart rarely talk directly, so the tree may use twice that
+``clk`` register skew at SS                 80 ps     the FF limit scaled by the tree buffers' SS to FF delay ratio of about 1.35
+``clk`` insertion at SS (latest register)   400 ps    the 5% early and late derates turn up to 10% of the insertion below the common point into pessimism, 40 ps at this limit, which the 20 ps setup margin and the skew limits still leave room for
+SRAM clock pin against the register mean    +-40 ps   a macro clocked 40 ps late gives up 40 ps of the store read path (about 500 ps of 1,160 ps) and needs about one ``HB4xp67`` more at each input for the 50 ps hold that its pins need, and one clocked early costs its input paths the same
+``ring_clk`` register skew at SS            40 ps     under 15% of the ring domain's 300 ps hold uncertainty
+SRAM gate to macro clock pin                25 um     the gate drives 25 fF alone, and 25 um of wire adds about 5 fF, which keeps the pin's slew near 50 ps at TT, under the 60 ps clock slew limit
+=========================================== ========= ===========================================
+
+Hold after routing
+------------------
+
+Sign-off asks for at least 5 ps of hold slack at every endpoint, in every
+mode at every corner. The flow repairs hold to 15 ps on its own wire
+estimates, but detailed routing moves the fastest paths by a few ps, and
+the 1.0 layout (commit e2d5980) ended at +2.6 ps at FF. ``make eco``
+therefore reads the routed extraction at SS, TT and FF and repairs every
+endpoint below 10 ps, not only the misses. Its own delay cells and their
+routing have cost up to a few ps, so 10 ps in the ECO holds the 5 ps at
+sign-off.
 
 Floorplan
 ---------

@@ -1,11 +1,11 @@
-# After the tree: SRAM clocks on leaf nets, port budgets, setup and hold repair
+# After the tree: SRAM clock gates at the leaf level, port budgets, setup and hold repair
 
 set block [ord::get_db_block]
 
 # register leaf nets of clk
 # The tree below the clock port is walked through its buffers. A leaf is a
 # net that clocks scan flops, and clock gates end the walk, so that an SRAM
-# never lands behind a gate.
+# gate never lands behind another gate.
 set clock_net [[$block findBTerm clk] getNet]
 set leaves {}
 set pending [list $clock_net]
@@ -32,77 +32,6 @@ while {[llength $pending]} {
 }
 if {![llength $leaves]} {
   utl::error FLW 953 "no register leaf net found below [$clock_net getName]"
-}
-
-# Each SRAM clock pin gets a leaf buffer of its own, a twin of the nearest
-# leaf driver on the same parent net, placed just outside the macro. Hung
-# directly on a register leaf, the pin's 25 fF slowed that leaf's flops past
-# the 60 ps clock slew limit.
-set dbu [$block getDbUnitsPerMicron]
-set sram_leaf 0
-foreach entry $::sram_clock_pins {
-  lassign $entry inst_name pin_name
-  set macro [$block findInst $inst_name]
-  set iterm [$macro findITerm $pin_name]
-  lassign [$iterm getAvgXY] found x y
-  set box [$macro getBBox]
-  if {!$found} {
-    set x [$box xMin]
-    set y [$box yMin]
-  }
-  set best ""
-  set best_distance 0
-  foreach net $leaves {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    set driver_box [[$driver getInst] getBBox]
-    set distance [expr {abs(([$driver_box xMin] + [$driver_box xMax]) / 2 - $x) + abs(([$driver_box yMin] + [$driver_box yMax]) / 2 - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  set driver [[$best getFirstOutput] getInst]
-  set parent ""
-  foreach driver_pin [$driver getITerms] {
-    if {[$driver_pin isInputSignal] && [$driver_pin getNet] ne "NULL"} {
-      set parent [$driver_pin getNet]
-    }
-  }
-  if {$parent eq ""} {
-    utl::error FLW 955 "leaf driver [$driver getName] has no input net"
-  }
-
-  # just outside the macro edge nearest to the pin, clear of the halo
-  set margin [expr {2 * $dbu}]
-  set edges [list \
-    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $margin}] $y] \
-    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $margin}] $y] \
-    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $margin}]] \
-    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $margin}]]]
-  lassign [lindex [lsort -integer -index 0 $edges] 0] gap place_x place_y
-  set core [$block getCoreArea]
-  set place_x [expr {min(max($place_x, [$core xMin]), [$core xMax] - $margin)}]
-  set place_y [expr {min(max($place_y, [$core yMin]), [$core yMax] - $margin)}]
-
-  incr sram_leaf
-  set buffer [odb::dbInst_create $block [$driver getMaster] sram_clock_leaf_$sram_leaf]
-  set leaf [odb::dbNet_create $block sram_clock_leaf_net_$sram_leaf]
-  $leaf setSigType CLOCK
-  $buffer setLocation $place_x $place_y
-  $buffer setPlacementStatus PLACED
-  foreach buffer_pin [$buffer getITerms] {
-    set mterm [$buffer_pin getMTerm]
-    if {[$mterm getSigType] ne "SIGNAL"} continue
-    if {[$mterm getIoType] eq "INPUT"} {
-      $buffer_pin connect $parent
-    } else {
-      $buffer_pin connect $leaf
-    }
-  }
-  $iterm connect $leaf
-  utl::info FLW 954 [format "%s/%s on its own leaf from %s, %.1f um from the nearest leaf driver" \
-    $inst_name $pin_name [$parent getName] [expr {double($best_distance) / $dbu}]]
 }
 
 # far sinks onto the nearest leaf of their own tree
@@ -138,6 +67,7 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+set dbu [$block getDbUnitsPerMicron]
 set far_limit [expr {30 * $dbu}]
 set leaf_nets {}
 foreach net [$block getNets] {
@@ -182,6 +112,210 @@ foreach entry $leaf_nets {
   }
 }
 utl::info FLW 957 "$moved far clock sinks moved to a nearer leaf"
+
+# register arrivals at SS
+# The steps below move leaves by their registers' arrival. Only the clock is
+# defined here, so that the port budgets are set once the tree is final.
+create_clock -name clk -period 1250 [get_ports clk]
+set_propagated_clock [get_clocks clk]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+proc slow_arrival {pin} {
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ slow \S+ clk \^} [$path tag]]} continue
+    set time [sta::time_sta_ui [$path arrival]]
+    if {$latest eq "" || $time > $latest} {
+      set latest $time
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+# Registers of clk per leaf net: {net earliest latest}, and the latest and
+# mean arrival at SS.
+proc leaf_spans {} {
+  set spans {}
+  set latest 0
+  set sum 0.0
+  set count 0
+  foreach pin [sta::all_registers -clock_pins] {
+    if {![string match SDF* [get_property [$pin instance] ref_name]]} continue
+    set time [slow_arrival $pin]
+    if {$time eq ""} continue
+    set net [$pin net]
+    set key [get_full_name $net]
+    if {[dict exists $spans $key]} {
+      lassign [dict get $spans $key] net early late
+      dict set spans $key [list $net [expr {min($early, $time)}] [expr {max($late, $time)}]]
+    } else {
+      dict set spans $key [list $net $time $time]
+    }
+    set latest [expr {max($latest, $time)}]
+    set sum [expr {$sum + $time}]
+    incr count
+  }
+  return [list $spans $latest [expr {$sum / $count}]]
+}
+
+proc driver_of {net} {
+  set driver ""
+  set pins [$net pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[$pin is_driver]} {
+      set driver $pin
+    }
+  }
+  $pins finish
+  return $driver
+}
+
+# late leaves to a nearer parent
+# The tree builder puts some level-5 buffers in the channels between the
+# store macros, far from the leaves they feed, and those leaves come 40 to
+# 80 ps after the mean. A leaf clocked more than 30 ps after the mean moves
+# to the parent net whose driver is nearest to its own buffer.
+set parents {}
+foreach net $leaves {
+  set driver [[$net getFirstOutput] getInst]
+  foreach pin [$driver getITerms] {
+    if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+      set parent [$pin getNet]
+      set parent_driver [$parent getFirstOutput]
+      if {$parent_driver ne "NULL"} {
+        dict set parents [$parent getName] [list $parent [center [$parent_driver getInst]]]
+      }
+    }
+  }
+}
+lassign [leaf_spans] spans latest mean
+set moved 0
+dict for {key span} $spans {
+  lassign $span net early late
+  if {$early <= $mean + 30} continue
+  set leaf [sta::sta_to_db_net $net]
+  set buffer [[$leaf getFirstOutput] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} continue
+  lassign [center $buffer] x y
+  set input ""
+  foreach pin [$buffer getITerms] {
+    if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+      set input $pin
+    }
+  }
+  if {$input eq "" || ![dict exists $parents [[$input getNet] getName]]} continue
+  set best ""
+  set best_distance 0
+  dict for {name entry} $parents {
+    lassign $entry parent xy
+    lassign $xy parent_x parent_y
+    set distance [expr {abs($parent_x - $x) + abs($parent_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $parent
+      set best_distance $distance
+    }
+  }
+  if {$best eq [$input getNet]} continue
+  utl::info FLW 965 [format "%s (%.1f ps) from %s to %s, %.1f um from its driver" [$leaf getName] $early \
+    [[$input getNet] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+  $input disconnect
+  $input connect $best
+  incr moved
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+lassign [leaf_spans] spans latest2 mean2
+utl::info FLW 966 [format "%d late leaves moved, latest register %.1f to %.1f ps at SS, mean %.1f ps" $moved $latest $latest2 $mean2]
+
+# Each SRAM clock gate takes the place of a leaf buffer. It moves beside the
+# register leaf buffer nearest to its macro's clock pin, and its clock pin
+# joins the net that feeds that buffer. The parent net so gets a short stub,
+# and the long wire to the macro is on the gated side, which toggles only
+# with an access.
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name
+  set gate [$block findInst $inst_name]
+  set iterm [$gate findITerm $pin_name]
+  set macro_pin ""
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      set macro_pin $load
+    }
+  }
+  lassign [$macro_pin getAvgXY] found x y
+  if {!$found} {
+    utl::error FLW 963 "no shape for the clock pin of [[$macro_pin getInst] getName]"
+  }
+  set best ""
+  set best_distance 0
+  foreach net $leaves {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_box [[$driver getInst] getBBox]
+    set distance [expr {abs(([$driver_box xMin] + [$driver_box xMax]) / 2 - $x) + abs(([$driver_box yMin] + [$driver_box yMax]) / 2 - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set driver [[$best getFirstOutput] getInst]
+  set parent ""
+  foreach driver_pin [$driver getITerms] {
+    if {[$driver_pin isInputSignal] && [$driver_pin getNet] ne "NULL"} {
+      set parent [$driver_pin getNet]
+    }
+  }
+  if {$parent eq ""} {
+    utl::error FLW 955 "leaf driver [$driver getName] has no input net"
+  }
+  # up to 2 um from the leaf buffer, toward the macro pin
+  lassign [$driver getLocation] driver_x driver_y
+  set step [expr {2 * $dbu}]
+  set gate_x [expr {$driver_x + max(-$step, min($step, $x - $driver_x))}]
+  set gate_y [expr {$driver_y + max(-$step, min($step, $y - $driver_y))}]
+  $gate setLocation $gate_x $gate_y
+  $gate setPlacementStatus PLACED
+  $iterm connect $parent
+  utl::info FLW 954 [format "%s/%s on %s, beside leaf driver %s, %.1f um from the macro pin" \
+    $inst_name $pin_name [$parent getName] [$driver getName] [expr {double($best_distance) / $dbu}]]
+}
+
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# leaf balancing
+# The tree builder balances gated branches against free ones coarsely and
+# leaves its early leaves as they are. A leaf whose earliest register is
+# clocked more than 50 ps ahead of the latest register of clk at SS gets a
+# buffer ahead of its registers, in up to four rounds, as long as its own
+# latest register stays within the latest arrival.
+set balance_window 50
+set balance_step 25
+set delay_buffers 0
+for {set round 1} {$round <= 4} {incr round} {
+  lassign [leaf_spans] spans latest mean
+  set added 0
+  dict for {key span} $spans {
+    lassign $span net early late
+    if {$early >= $latest - $balance_window || $late + $balance_step > $latest} continue
+    set driver [driver_of $net]
+    incr delay_buffers
+    insert_buffer -net $net -buffer_cell BUFx12_ASAP7_75t_L \
+      -buffer_name clock_delay_$delay_buffers -net_name clock_delay_net_$delay_buffers
+    # The leaf keeps its net, and the driver gets a new one up to the buffer.
+    [sta::sta_to_db_net [$driver net]] setSigType CLOCK
+    incr added
+  }
+  utl::info FLW 959 [format "leaf balancing round %d: latest register %.1f ps at SS, mean %.1f ps, %d leaves delayed" $round $latest $mean $added]
+  if {!$added} break
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
 
 # constraints with the tree
 # The port budgets count from the mean register arrival, which exists only

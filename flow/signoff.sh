@@ -33,6 +33,9 @@ netlist=$(ls "$out"/signoff/layout/final.v build/views/cdec.v 2>/dev/null | head
 check check_cells scripts/check_cells.tcl "$final"
 check check_vt scripts/check_vt.tcl "$final"
 check check_clocks scripts/check_clocks.tcl "$final" "${spef:-missing.spef}"
+# The same check must fail on targets it can't meet: 10 ps of register skew.
+check check_clocks_fault sh -c "! scripts/check_clocks.tcl '$final' '${spef:-missing.spef}' constraints/cdec_func.sdc \
+  'clk_register_skew_ss 10' > '$out/check_clocks_fault.log' 2>&1 && grep -q '^FAIL clk register skew at SS' '$out/check_clocks_fault.log' && echo 'PASS check_clocks fails on a 10 ps skew target'"
 check check_m7 scripts/check_m7.tcl "$final"
 check memory_list scripts/memory_list.tcl "$final" "$out/memory_list.rst"
 check check_floorplan make --no-print-directory check-floorplan

@@ -1,7 +1,7 @@
 #!/bin/sh
-# Clock insertion delay and skew per clock at SS and FF, from a routed database and its SPEF
+# Clock tree against the specification's targets, from a routed database and its SPEF
 # The backslash hides the next line from Tcl, so sh runs it and Tcl does not \
-exec env CHECK_DB="$1" CHECK_SPEF="$2" CHECK_SDC="${3:-constraints/cdec_func.sdc}" openroad -exit -no_init -no_splash "$0"
+exec env CHECK_DB="$1" CHECK_SPEF="$2" CHECK_SDC="${3:-constraints/cdec_func.sdc}" CHECK_TARGETS="${4:-}" openroad -exit -no_init -no_splash "$0"
 
 proc fail {reason} {
   puts "FAIL check_clocks: $reason"
@@ -16,6 +16,26 @@ proc input_file {variable kind} {
   return $path
 }
 
+# targets (ps), from the specification's Clock tree section
+set targets {
+  clk_register_skew_ss      80
+  clk_register_skew_ff      60
+  clk_insertion_ss         400
+  sram_early_ss             40
+  sram_late_ss              40
+  ring_clk_register_skew_ss 40
+  sram_gate_distance_um     25
+}
+# A damaged copy of the targets, for the check's own fault test
+if {[info exists ::env(CHECK_TARGETS)] && $::env(CHECK_TARGETS) ne ""} {
+  foreach {name value} $::env(CHECK_TARGETS) {
+    if {![dict exists $targets $name]} {
+      fail "unknown target '$name'"
+    }
+    dict set targets $name $value
+  }
+}
+
 set db_file [input_file CHECK_DB database]
 set spef_file [input_file CHECK_SPEF SPEF]
 set sdc_file [input_file CHECK_SDC SDC]
@@ -24,7 +44,7 @@ if {![info exists ::env(FLOW_HOME)]} {
 }
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-# Corners
+# corners
 # Every flavor is read, since the design mixes them. The macro views are
 # typical only, so the same file serves both corners. The kit's Liberty
 # files give thousands of STA-1212 warnings on output timing groups, which
@@ -46,7 +66,7 @@ foreach corner {ss ff} {
   }
 }
 
-# Design
+# design
 if {[catch {read_db $db_file} message]} {
   fail "read_db $db_file: $message"
 }
@@ -78,40 +98,156 @@ foreach corner {ss ff} {
   }
 }
 set_propagated_clock [all_clocks]
+sta::worst_slack_cmd max
 
-# Latency per clock and corner
-# The rising edge at the register clock pins is read from
-# report_clock_latency (min and max network latency, and their difference).
-set rows {}
-foreach clock [all_clocks] {
-  set name [get_name $clock]
-  if {[llength [get_property $clock sources]] == 0} {
+# Late arrival of the clock's rising edge at a pin, per clock and corner. The
+# corner and clock are read from each path's tag, which reads
+# "index corner min/max clock edge (clock prop) ...".
+proc arrivals {pin} {
+  set found {}
+  set vertex [lindex [[sta::get_port_pin_error pin $pin] vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> corner clock]} continue
+    set time [sta::time_sta_ui [$path arrival]]
+    if {![dict exists $found $clock $corner] || $time > [dict get $found $clock $corner]} {
+      dict set found $clock $corner $time
+    }
+  }
+  $paths finish
+  return $found
+}
+
+# clock sinks
+# Registers are the scan and plain flops and the synchronizers. SRAM pins
+# are the macros' clock pins, and gates the clock gates' own clock pins.
+set sinks {}
+set sram_gates {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  if {[$master isBlock]} {
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] in {clk rclk wclk}} {
+        lappend sinks [list sram "[$inst getName]/[$mterm getName]"]
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL"} {
+          lappend sram_gates [list [$driver getInst] $iterm]
+        }
+      }
+    }
+  } elseif {[string match ICG* $master_name]} {
+    lappend sinks [list gate "[$inst getName]/CLK"]
+  } elseif {[$master isSequential]} {
+    lappend sinks [list register "[$inst getName]/CLK"]
+  }
+}
+
+set times {}
+foreach sink $sinks {
+  lassign $sink kind name
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    fail "no pin $name"
+  }
+  dict for {clock corners} [arrivals $pin] {
+    dict for {corner time} $corners {
+      dict lappend times [list $clock $kind $corner] [list $time $name]
+    }
+  }
+}
+foreach key {{clk register ss} {clk register ff} {clk sram ss} {ring_clk register ss}} {
+  if {![dict exists $times $key]} {
+    fail "no clock arrival for [join $key { }]"
+  }
+}
+
+proc spread {key} {
+  set list [lsort -real -index 0 [dict get $::times $key]]
+  set sum 0.0
+  foreach entry $list {
+    set sum [expr {$sum + [lindex $entry 0]}]
+  }
+  return [list [lindex $list 0] [lindex $list end] [expr {$sum / [llength $list]}] [llength $list]]
+}
+
+# figures per clock, kind and corner
+set rule [format "%-9s %-9s %-6s %6s %10s %10s %10s %9s" [string repeat = 9] [string repeat = 9] \
+  [string repeat = 6] [string repeat = 6] [string repeat = 10] [string repeat = 10] [string repeat = 10] [string repeat = 9]]
+puts $rule
+puts [format "%-9s %-9s %-6s %6s %10s %10s %10s %9s" Clock Sinks Corner Count Earliest Mean Latest Spread]
+puts $rule
+foreach key [lsort [dict keys $times]] {
+  lassign [spread $key] early late mean count
+  lassign $key clock kind corner
+  puts [format "%-9s %-9s %-6s %6d %7.1f ps %7.1f ps %7.1f ps %6.1f ps" $clock $kind [string toupper $corner] $count \
+    [lindex $early 0] $mean [lindex $late 0] [expr {[lindex $late 0] - [lindex $early 0]}]]
+}
+puts $rule
+
+# targets
+set failed 0
+proc judge {label value limit {unit ps}} {
+  if {$value <= $limit} {
+    puts [format "PASS %-46s %7.1f %s (target %s)" $label $value $unit $limit]
+  } else {
+    puts [format "FAIL %-46s %7.1f %s (target %s)" $label $value $unit $limit]
+    incr ::failed
+  }
+}
+
+foreach {key target} {{clk register ss} clk_register_skew_ss {clk register ff} clk_register_skew_ff
+                      {ring_clk register ss} ring_clk_register_skew_ss} {
+  lassign [spread $key] early late
+  judge "[lindex $key 0] register skew at [string toupper [lindex $key 2]]" \
+    [expr {[lindex $late 0] - [lindex $early 0]}] [dict get $targets $target]
+  puts "     latest [lindex $late 1], earliest [lindex $early 1]"
+}
+lassign [spread {clk register ss}] early late register_mean
+judge "clk insertion at SS (latest register)" [lindex $late 0] [dict get $targets clk_insertion_ss]
+
+foreach entry [lsort -real -index 0 [dict get $times {clk sram ss}]] {
+  lassign $entry time name
+  set offset [expr {$time - $register_mean}]
+  if {$offset < 0} {
+    judge "$name early" [expr {-$offset}] [dict get $targets sram_early_ss]
+  } else {
+    judge "$name late" $offset [dict get $targets sram_late_ss]
+  }
+}
+
+# SRAM gates beside their macros, each driving its macro's pin alone
+set dbu [$block getDbUnitsPerMicron]
+if {[llength $sram_gates] != 16} {
+  puts "FAIL 16 SRAM clock pins behind a driver, found [llength $sram_gates]"
+  incr failed
+}
+foreach entry $sram_gates {
+  lassign $entry gate iterm
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    puts "FAIL $name is driven by [[$gate getMaster] getName], not a clock gate"
+    incr failed
     continue
   }
-  foreach corner {ss ff} {
-    sta::redirect_string_begin
-    report_clock_latency -clocks $clock -scenes $corner -digits 1
-    set text [sta::redirect_string_end]
-    if {![regexp -line {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency$} $text -> low high]
-        || ![regexp -line {^\s*(-?[0-9.]+) skew$} $text -> skew]} {
-      fail "no clock latency for $name at $corner:\n$text"
-    }
-    lappend rows [list $name [string toupper $corner] $low $high $skew]
+  set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+  if {$loads != 1} {
+    puts "FAIL $name shares its gate with [expr {$loads - 1}] other pins"
+    incr failed
   }
-}
-if {[llength $rows] == 0} {
-  fail "no clock with a source in $sdc_file"
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    fail "no shape for pin $name"
+  }
+  set box [$gate getBBox]
+  set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
+  judge "gate of $name, distance" $distance [dict get $targets sram_gate_distance_um] um
 }
 
-# Table for the README
-set rule [format "%-12s %-6s %-14s %-14s %-9s" [string repeat = 12] [string repeat = 6] \
-  [string repeat = 14] [string repeat = 14] [string repeat = 9]]
-puts $rule
-puts [format "%-12s %-6s %-14s %-14s %-9s" Clock Corner "Insertion min" "Insertion max" "Skew"]
-puts $rule
-foreach row $rows {
-  lassign $row name corner low high skew
-  puts [format "%-12s %-6s %14s %14s %9s" $name $corner "$low ps" "$high ps" "$skew ps"]
+if {$failed} {
+  puts "FAIL check_clocks: $failed targets missed"
+  exit 1
 }
-puts $rule
 puts "PASS check_clocks"
