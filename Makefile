@@ -21,7 +21,7 @@ DONT_USE_SYNTH := $(DONT_USE) *_ASAP7_75t_SL
 TOOLS := build/flow/tools.txt
 SDC := constraints/cdec_flow.sdc constraints/cdec_func.sdc
 
-.PHONY: all tech tech-check synth floorplan place report-place check-floorplan check-floorplan-fault ci clean-flow \
+.PHONY: all tech tech-check synth floorplan place report-place check-floorplan check-floorplan-fault probe-faults ci clean-flow \
   cts grt route finish eco views report-cts report-grt report-route signoff
 
 all: place
@@ -103,14 +103,15 @@ finish: route
 	@$(STAGE) finish route flow/config.mk@finishing -- \
 	  $(ORFS) DONT_USE_CELLS='$(DONT_USE)' clean_finish do-finish do-gds
 
-# ECO on the final database. It reads the sign-off run's SPEF when there is
-# one, and passes the database through when nothing fails.
+# ECO on the final database at SS, TT and FF. It reads the sign-off run's
+# SPEF when there is one, and passes the database through when nothing is
+# below its margins.
 ECO_SPEF ?= build/signoff_results/signoff/parasitics
 
 eco: finish
 	@$(STAGE) eco finish flow/eco.tcl flow/delay_cells.tcl flow/delay_padding.tcl flow/eco_gds.mk $(wildcard $(ECO_SPEF)/*.spef) -- sh -c " \
 	  rm -f build/flow/eco.txt $(RESULTS)/7_eco.odb $(RESULTS)/7_eco.def $(RESULTS)/7_eco.gds; \
-	  $(ORFS) ECO_SPEF_DIR=$(ECO_SPEF) DONT_USE_CELLS='$(DONT_USE)' CDEC_REPORT=build/flow/eco.txt \
+	  $(ORFS) ECO_SPEF_DIR=$(ECO_SPEF) DONT_USE_CELLS='$(DONT_USE)' CORNERS='slow typical fast' CDEC_REPORT=build/flow/eco.txt \
 	    RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_eco run >/dev/null; \
 	  grep -q '^eco: ' build/flow/eco.txt && test -s $(RESULTS)/7_eco.odb || exit 1; \
 	  if grep -q 'database changed' build/flow/eco.txt; then \
@@ -163,6 +164,11 @@ check-floorplan-fault:
 	@grep -q "^check_floorplan: FAIL" build/flow/check_floorplan_fault.txt
 	@grep -q "^FAIL outline" build/flow/check_floorplan_fault.txt
 	@grep -q "^FAIL pins" build/flow/check_floorplan_fault.txt
+
+# The store probes' fault record: the unchanged probe check must pass on the
+# sources and fail on each planted fault (runs/mutants.rst). About 40 minutes.
+probe-faults:
+	sh scripts/probe_faults.sh
 
 # CI: function checks, the flow through placement, early sign-off, floorplan check
 ci:

@@ -1,4 +1,4 @@
-# ECO on the routed database: timing at SS and FF, then setup, hold and slew
+# ECO on the routed database: timing at SS, TT and FF, then setup, hold and slew
 # repair with incremental routing. With nothing to fix, the database passes
 # through unchanged.
 
@@ -9,11 +9,21 @@ set block [ord::get_db_block]
 set report [open $::env(CDEC_REPORT) w]
 
 # parasitics
-# Sign-off's own SPEF is preferred, one file for each corner. Without a
-# sign-off run the finish stage's own extraction is read.
+# The stage runs with the slow, typical and fast corners loaded. Sign-off's
+# own SPEF is preferred, one file for each corner. Without a sign-off run the
+# finish stage's own extraction is read.
 set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
-set spef_files [dict create slow [glob -nocomplain $spef_dir/SS*.spef] fast [glob -nocomplain $spef_dir/FF*.spef]]
-if {$spef_dir ne "" && [llength [dict get $spef_files slow]] == 1 && [llength [dict get $spef_files fast]] == 1} {
+set spef_files [dict create]
+foreach {corner tag} {slow SS typical TT fast FF} {
+  if {$corner ni $::env(CORNERS)} {
+    utl::error FLW 961 "the ECO needs the $corner corner, CORNERS is '$::env(CORNERS)'"
+  }
+  set found [glob -nocomplain $spef_dir/$tag*.spef]
+  if {[llength $found] == 1} {
+    dict set spef_files $corner $found
+  }
+}
+if {$spef_dir ne "" && [dict size $spef_files] == 3} {
   dict for {corner file} $spef_files {
     read_spef -corner $corner $file
   }
@@ -26,11 +36,18 @@ if {$spef_dir ne "" && [llength [dict get $spef_files slow]] == 1 && [llength [d
   if {![file readable $own_spef]} {
     utl::error FLW 960 "no sign-off SPEF in '$spef_dir' and no $own_spef"
   }
-  foreach corner {slow fast} {
+  foreach corner {slow typical fast} {
     read_spef -corner $corner $own_spef
   }
   puts $report "parasitics: the finish stage's extraction 6_final.spef (no sign-off SPEF in '$spef_dir')"
 }
+
+# Hold is repaired to 10 ps at every corner, not only where it misses. The
+# specification asks for 5 ps at sign-off, and the ECO's own cells and their
+# routing cost up to a few ps more (see the specification's Clock tree and
+# hold section).
+set hold_margin 10
+set setup_margin 5
 
 proc timing_figures {} {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -44,7 +61,7 @@ lassign [timing_figures] setup hold slews caps
 puts $report [format "before: setup WNS %.1f ps, hold WNS %.1f ps, slew violations %d, capacitance violations %d" \
   $setup $hold $slews $caps]
 
-if {$setup >= 0 && $hold >= 0 && !$slews && !$caps} {
+if {$setup >= 0 && $hold >= $hold_margin && !$slews && !$caps} {
   puts $report "eco: nothing to fix, database passed through"
   close $report
   orfs_write_db $::env(RESULTS_DIR)/7_eco.odb
@@ -91,8 +108,8 @@ foreach port [$block getBTerms] {
   }
 }
 
-repair_timing -setup -setup_margin 5 -hold_margin 5 -verbose
-repair_timing -hold -setup_margin 5 -hold_margin 5 -verbose
+repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 
 # Only new and resized cells move: the rest is locked around legalization.
 set locked {}
@@ -124,8 +141,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Fill cells are taken out for the repair and placed again after routing.
 foreach name [dict keys $before] {
-  if {[$block findInst $name] eq "NULL"} {
+  if {[$block findInst $name] eq "NULL" && ![string match FILLER_* $name]} {
     puts $report "removed instance $name"
   }
 }
@@ -164,7 +182,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set own_spef $::env(OBJECTS_DIR)/7_eco_after.spef
 write_spef $own_spef
-foreach corner {slow fast} {
+foreach corner {slow typical fast} {
   read_spef -corner $corner $own_spef
 }
 lassign [timing_figures] setup hold slews caps

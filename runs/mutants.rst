@@ -2,7 +2,7 @@ Mutant runs
 ===========
 
 The mutant check on commit d6d0b20, ``signoff run signoff/cdec.toml --only
-mutants`` (out folder ``build/h_bench/so_mut``), stayed below the bar of the
+mutants`` (out folder ``build/bench/so_mut``), stayed below the bar of the
 full draw::
 
    OPEN  mutants      1 of 2 items passed, 167 s
@@ -67,7 +67,7 @@ Result
 ------
 
 The first mutant run had the probes bound in the sign-off bench itself
-(``build/h_bench/so_mut3``)::
+(``build/bench/so_mut3``)::
 
    FAIL  mutants      2 of 3 items passed, 160 s
            fail pending/all: nothing fails under the pending row cdec:mutants:all: remove the row
@@ -78,7 +78,7 @@ The first mutant run had the probes bound in the sign-off bench itself
 
 Mutants 8 and 29 were caught by ``test=ring_reset``, the first run that the
 check plays. The design check refuses that bench, because the ``bind``
-statements reach inside the design (``build/h_bench/so_bench3``)::
+statements reach inside the design (``build/bench/so_bench3``)::
 
    FAIL  design       13 of 14 items passed, 12 s
            fail bench/inside: 2 places where the bench reaches inside the design:
@@ -100,14 +100,14 @@ specification's limit. ``flow/signoff.sh`` runs it with the other own checks.
 
 The sign-off bench passes the design check again
 (``signoff run signoff/cdec.toml --only design,bench,coverage``,
-``build/h_probe/so_dbc``, 112 s)::
+``build/probe/so_dbc``, 112 s)::
 
    PASS  design       14 of 14 items passed, 9 s
    PASS  bench        16 of 16 items passed, 109 s
    PASS  coverage     3 of 3 items passed, 110 s
    figures: bench_cycles_per_symbol=2 bench_class_swap_cycles=41 bench_fwd_stalls=0 bench_cycles_per_block=390.64
 
-The own check passes on the same sources (``build/h_probe/final``, 85 s, of
+The own check passes on the same sources (``build/probe/final``, 85 s, of
 which the runs take about 6 s)::
 
    longest class swap 80 cycles of 980 measured, limit 136
@@ -122,7 +122,7 @@ Mutants 8 and 29 are caught only by the probes. They are now caught by the
 own check and not by the sign-off's mutant runs, so the sign-off's figure for
 the full draw stays at 24 of 30, below its bar of 26, and the pending row for
 it stays. The mutant check with the sign-off bench
-(``build/h_probe/so_mut``, 247 s)::
+(``build/probe/so_mut``, 247 s)::
 
    OPEN  mutants      1 of 2 items passed, 247 s
            fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside)
@@ -133,7 +133,7 @@ Draw                      Before the probes     Probes in the bench   Probes in 
 all (bar 26 of 30)        24 of 30              26 of 30              24 of 30
 control (bar 14 of 20)    20 of 20              20 of 20              20 of 20
 survivors of all          4 8 13 15 28 29       4 13 15 28            4 8 13 15 28 29
-run                       ``build/h_bench/      ``build/h_bench/      ``build/h_probe/
+run                       ``build/bench/      ``build/bench/      ``build/probe/
                           so_mut``              so_mut3``             so_mut``
 ========================= ===================== ===================== =====================
 
@@ -232,7 +232,7 @@ Survivors at the ports
 
 The RTL now registers the staging offsets, the range sets of a swap and the
 decoder's rate step, which moved two survivors by a few lines. The mutant
-check on these sources (``build/h_mut/so_mut0``, 174 s) gives the same six::
+check on these sources (``build/mut/so_mut0``, 174 s) gives the same six::
 
    OPEN  mutants      1 of 2 items passed, 174 s
            fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside)
@@ -299,7 +299,7 @@ Two experiments outside the repository back these readings. Neither is a
 proof.
 
 The sign-off bench, built with monitors on the design's internal signals
-(``build/h_mut/b/mon``), played every run of design.json and also
+(``build/mut/b/mon``), played every run of design.json and also
 ``test=irregular_cdfs``, ``test=tile_starve`` and ``test=stress`` with seeds 3
 and 4. Every run passed, and the monitors counted these events over the 16
 runs.
@@ -321,8 +321,8 @@ In ``test=main_reset`` a main reset fell between a block's staging read and
 its write-back, which is where survivor 29 leaves stale words in the store,
 and no access read those words before a load had written them again.
 
-The mutant netlist of ``build/h_mut/so_mut0`` was also built with a bench that
-has one more test (``build/h_mut/b/exp``). It holds ``cdf_in`` for 300 cycles
+The mutant netlist of ``build/mut/so_mut0`` was also built with a bench that
+has one more test (``build/mut/b/exp``). It holds ``cdf_in`` for 300 cycles
 right after the load beat for bits 63:0 of a chroma word. After word 7 it
 resumes the load, and after word 7 or word 0 it cuts the load with a main
 reset and plays ``short_b``.
@@ -339,13 +339,13 @@ control (bar 14 of 20)      20 of 20              20 of 20
 survivors of all            4 8 13 15 28 29       4 8 13 15 28 29
 =========================== ===================== =====================
 
-The mutant check was run again on the final sources (``build/h_mut/so_mut1``,
+The mutant check was run again on the final sources (``build/mut/so_mut1``,
 189 s), with the same result::
 
    OPEN  mutants      1 of 2 items passed, 189 s
            fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent, 1 set aside)
 
-The design, bench and coverage checks pass (``build/h_mut/so_dbc``)::
+The design, bench and coverage checks pass (``build/mut/so_dbc``)::
 
    PASS  design       14 of 14 items passed, 8 s
    PASS  bench        16 of 16 items passed, 88 s
@@ -372,7 +372,7 @@ macro's clock pin is driven by a ``cdec_clock_gate`` enabled by the macro's
 ``ce`` (``ren`` and ``wen`` for the two register files), with ``scan_en`` as
 the test enable. The store probes were bound to that clock pin, so each
 probe counted only the gated pulses, and the probe check failed in its first
-cycle with the probe file unchanged (``build/h_probe2/oldprobe``)::
+cycle with the probe file unchanged (``build/probe2/oldprobe``)::
 
    ERROR at 1.250 ns: a macro probe missed clk edge 1
    ERROR at 67413.370 ns: the macro checks saw 0 store reads, 0 reload words and 0 class swaps in this run
@@ -394,7 +394,7 @@ the run with an error, because the macro would then take an access that the
 bench cannot place in a cycle. The bench and its checks are unchanged.
 
 The probe check passes on the gated RTL, with the same totals as before the
-gating (``sh scripts/sim_store_probes.sh design.json build/h_probe2/final``,
+gating (``sh scripts/sim_store_probes.sh design.json build/probe2/final``,
 100 s on four cores)::
 
    run test=workload: 3290 store reads, 66 class swaps, longest 41 cycles
@@ -416,19 +416,50 @@ Faults of the probe check on the gated RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every fault of the two tables above was planted again, now in the gated RTL,
-together with five faults of the macro clock gates. As before, the faults
-sit in one copy of the sources outside the repository
-(``build/h_probe2/faulty``, written by ``build/h_probe2/plant.py``), and each
-is selected by a plusarg. The unchanged check ran once for each fault::
+together with five faults of the macro clock gates. ``scripts/probe_faults.py``
+copies the sources into a scratch tree and plants every fault there, each
+selected by a plusarg. The bench and the test cases are copied read-only and
+left as they are, so the one bench fault (``+fault_no_totals``) goes into a
+second copy of the bench under another name. ``scripts/probe_faults.sh``
+plants the tree and runs the unchanged check on it, once without a fault and
+once for each fault, from the repository root::
 
-   sh scripts/sim_store_probes.sh build/h_probe2/faulty/design.FAULT.json build/h_probe2/faulty/build
+   sh scripts/probe_faults.sh build/faults/run
 
-where ``design.FAULT.json`` is design.json with ``+FAULT`` added to every run
-and a run of ``test=irregular_cdfs +FAULT`` added last. The missing probe
-file and the missing Verilator were tried on their own, as before. Because
-the macro clocks are now gated, the model faults delay the read word by
-cycles of the design's clock (``cdec.clk``) instead of the macro's. Every
-fault failed the check, and the copy without a plusarg passed.
+Each fault's run takes design.json with ``+FAULT`` added to every run and a
+run of ``test=irregular_cdfs +FAULT`` added last. ``no_probe_file`` runs on a
+tree without the probe file, and ``no_verilator`` with a PATH that holds the
+other tools only. The script prints a line for each fault with the check's
+result and first error. It exits non-zero unless the copy without a fault
+passes and every fault fails, and a failure in the bench build counts as a
+miss. The scratch folder defaults to ``build/probe_faults``. Because the
+macro clocks are now gated, the model faults delay the read word by cycles of
+the design's clock (``cdec.clk``) instead of the macro's.
+
+The script's plants give the same RTL, macro models and bench copy as the
+earlier plants of this table, which were made by a script outside the
+repository. The probe file differs only in a comment of the committed file
+and in the line that the skipped-edge fault is anchored to, which is now one
+that the probe files before and after the gating share. Every fault failed
+the check, and the copy without a plusarg passed (41 minutes on three cores)::
+
+   none                   PASS   store reads followed for the one-cycle latency check: 60338 in 13 runs
+   fault_store_late       FAIL   ERROR at 1098.750 ns: store bank 0 half 0 returns 0000000000000000 for word 28 ...
+   ...
+   fault_rate             FAIL   ERROR at 146730.625 ns: case irregular_cdfs: coefficient beat 0 (block 0, beat 0) is ...
+   fault_store_late2      FAIL   ERROR at 1098.750 ns: store bank 0 half 0 returns 0000000000000000 for word 28 ...
+   fault_no_totals        FAIL   FAIL sim_store_probes: run test=workload,fault_no_totals gives no single line of macro totals, ...
+   no_probe_file          FAIL   FAIL sim_store_probes: cannot read tb/cdec_store_probes.sv
+   no_verilator           FAIL   FAIL sim_store_probes: no verilator on the PATH
+   ...
+   fault_gate_extra_file  FAIL   [1099000] %Error: cdec_store_probes.sv:197: Assertion failed in ...file[1]...
+   26 of 26 faults fail the probe check, the copy without a fault passes
+   PASS probe_faults
+
+The first error of every fault in that run is the one in the table, and the
+later lines that the table quotes for ``+fault_half_addr`` and
+``+fault_gate_write`` are in its logs too. The exit status of this run was not
+printed.
 
 ================================== ======================================== ====================================================
 Fault                              How planted                              First error of the probe check
@@ -483,13 +514,13 @@ counter above 32 at the lower rate symbol decoder: ``count == 32`` for      the 
                                                                             0, beat 0) is ..., expected ...
 store model two cycles late        ``fakeram_256x64`` model: delayed by two BENCH FAIL (10462 errors), the first as for one
                                    cycles (``+fault_store_late2``)          cycle
-bench without the totals line      bench copy (``+fault_no_totals``)        FAIL sim_store_probes: run
-                                                                            test=workload,fault_no_totals gives no single line
-                                                                            of macro totals
+bench without the totals line      a second bench copy,                     FAIL sim_store_probes: run
+                                   ``tb/cdec_tb_no_totals.sv``              test=workload,fault_no_totals gives no single line
+                                   (``+fault_no_totals``)                   of macro totals
 no probe file                      copy without ``tb/cdec_store_probes.sv`` FAIL sim_store_probes: cannot read
-                                                                            tb/cdec_store_probes.sv
+                                   (``no_probe_file``)                      tb/cdec_store_probes.sv
 no Verilator                       sources unchanged, a PATH without        FAIL sim_store_probes: no verilator on the PATH
-                                   ``verilator``
+                                   ``verilator`` (``no_verilator``)
 gate closed on odd-word writes     store RAM wrapper: the gate of bank 1    case workload: result of block 3 is {0, 27},
                                    half 0 also needs ``!(we && addr[0])``,  expected {0, 13}, then: write-back puts working word
                                    ``ce_in`` unchanged                      2 at bank 1 word 30, expected working word 1 at word
@@ -509,11 +540,28 @@ write clock rises off the edge     register file wrapper: ``wclk`` of file  run 
                                                                             1099.375 ns
 ================================== ======================================== ====================================================
 
+The fault script was seen to fail on bad inputs. Given the probe file from
+before the gating (``git show ea49a36:tb/cdec_store_probes.sv``, passed with
+``-p``), the copy without a fault fails in its first cycle, and the script
+stops with exit status 1 before it runs any fault (``build/faults/oldprobe``)::
+
+   none                   FAIL   ERROR at 1.250 ns: a macro probe missed clk edge 1
+   FAIL probe_faults: the copy without a fault gives FAIL, so no fault was run (see build/faults/oldprobe/work/none)
+
+A fault name that has no plant (``fault_bogus``) stops it at the planting,
+also with exit status 1. The result lines were tried in a copy of the
+repository whose ``scripts/sim_store_probes.sh`` was replaced by a stand-in
+that passes or fails by the name of the design file. A fault that passed, one
+that failed in the Verilator build and one that ended without a result line
+were each listed as not failing, and the script exited with status 1. With
+two faults only (``no_probe_file no_verilator``) it passed and exited with
+status 0.
+
 Mutants on the gated RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The mutant check on the gated RTL (``signoff run signoff/cdec.toml --only
-mutants --out build/h_probe2/so_mutants``, 248 s on four cores)::
+mutants --out build/probe2/so_mutants``, 248 s on four cores)::
 
    OPEN  mutants      1 of 2 items passed, 248 s
            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
@@ -554,7 +602,7 @@ all (bar 26 of 30)          24 of 30                25 of 30
 control (bar 14 of 20)      20 of 20                20 of 20
 survivors of all            4 8 13 15 28 29         4 13 16 28 29
 caught by the probe check   8 29                    29
-run                         ``build/h_mut/so_mut1`` ``build/h_probe2/so_mutants``
+run                         ``build/mut/so_mut1`` ``build/probe2/so_mutants``
 =========================== ======================= ===============================
 
 The figure stays below the bar of 26, so the pending row for the full draw
@@ -567,10 +615,10 @@ The probe check was run on RTL only. In a flattened netlist the macros and the
 top module keep their names, so ``cdec.clk`` and the bindings should resolve
 there too, but that was not tried. The probes decide 1 ps after each ``clk``
 edge, which holds only while the clock gates have no delay, as in the RTL and
-in zero-delay netlist simulation. The faults were planted by a script in a
-build folder, not by one in the repository, so the table can be rerun only
-from the plants as described. The script's own test of a swap above the limit
-was not seen to fail on its own, because the bench fails first
+in zero-delay netlist simulation. ``scripts/probe_faults.sh`` is not part of
+``flow/signoff.sh`` or the Makefile, and it plants the sources of the working
+tree, not those of a commit. The check script's own test of a swap above the
+limit was not seen to fail on its own, because the bench fails first
 (``+fault_reload_wait``), and the two stray-rise faults stop the run at the
 probe, so it was not tried whether the bench's other checks would have seen
 them. Survivors 4, 13, 16 and 28 rest on readings, not on a proof.

@@ -18,7 +18,7 @@ We ran the check on the synthesized netlist alone. It was linked into a
 database of its own with OpenROAD and judged through a copy of
 ``signoff/cdec.toml`` whose ``synth`` and ``odb`` name that netlist::
 
-   signoff run build/h_rtl/cdec_synth.toml --only rtl --out build/h_rtl/so_rtl_synth
+   signoff run build/rtl/cdec_synth.toml --only rtl --out build/rtl/so_rtl_synth
 
 The netlist came from the flow's synthesis with ``SYNTH_ARGS = -noabc``, that
 is with Yosys FSM extraction on. The RTL is the same as at commit 383f3fa,
@@ -90,7 +90,7 @@ runs through the recoded ``u_base_range.state`` and ``u_sign_golomb.state``.
 Synthesis with ``-nofsm`` keeps every state register in its RTL encoding and
 under its RTL name. Commit 383f3fa sets it in ``flow/config.mk``. The same
 RTL, synthesized that way with the flow's script into
-``build/h_rtl/orfs_nofsm``, gives a netlist identical byte for byte to the
+``build/rtl/orfs_nofsm``, gives a netlist identical byte for byte to the
 flow's own ``1_2_yosys.v`` after that commit, and::
 
    fail registers: 143 of 4916 registers' next states differ from the RTL: u_cdf_manager.eob_word[0], ...
@@ -129,8 +129,8 @@ The check was not rerun on a routed layout, since none has been built from a
 sequentially equal to the RTL as a whole. Only the eleven D pins above were
 proved, and the bench passed on the layout built from such a netlist
 (``gatesim`` in ``build/signoff_final6``). No small reproducer of the check's verdict was built. The side-by-side
-testbench and the proof scripts stay in ``build/h_rtl/exp`` and
-``build/h_rtl/eqnet`` and are not part of the repository.
+testbench and the proof scripts stay in ``build/rtl/exp`` and
+``build/rtl/eqnet`` and are not part of the repository.
 
 
 RTL comparison: constant flops and a retimed size decode
