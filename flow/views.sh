@@ -13,9 +13,6 @@ rm -rf "$views"
 mkdir -p "$views/logs"
 views=$(realpath "$views")
 
-cp constraints/cdec_func.sdc "$views/cdec_func.sdc"
-cp constraints/cdec_shift.sdc "$views/cdec_shift.sdc"
-
 # The timing model takes the functional constraints without the outside
 # driver, which write_timing_model would otherwise count into every arc, and
 # with scan_en free, so that the scan ports get their arcs too.
@@ -46,4 +43,60 @@ scripts/memory_list.tcl "$database" "$views/cdec_memories.rst" > "$views/logs/me
 
 [ -s "$gds" ] || { echo "views: no GDS $gds beside the database" >&2; exit 1; }
 cp "$gds" "$views/cdec.gds"
+
+# SDC per mode
+# Each mode's file is written with the three corners loaded, on the views'
+# own extraction, so that it depends on the database alone. The sessions run
+# two at a time.
+session () {
+  "${orfs[@]}" CDEC_FINAL_ODB="$database" RUN_SCRIPT=flow/handoff_sdc.tcl "$@" run > /dev/null
+}
+for mode in func shift; do
+  session RUN_LOG_NAME_STEM=sdc_$mode CORNERS="slow typical fast" \
+    CDEC_SPEF="slow $views/cdec_slow.spef typical $views/cdec_typical.spef fast $views/cdec_fast.spef" \
+    CDEC_MODE=$mode CDEC_SDC_SOURCE="$PWD/constraints/cdec_$mode.sdc" CDEC_SDC_WRITE="$views/cdec_$mode.sdc" &
+done
+wait
+for mode in func shift; do
+  [ -s "$views/cdec_$mode.sdc" ] || { echo "views: $views/cdec_$mode.sdc was not written, see $views/logs" >&2; exit 1; }
+  grep -h 'FLW-0971' "$views/logs/sdc_$mode.log" || true
+done
+
+# check of the SDC
+# Sign-off resolves the source SDC in a session of each corner. Its port
+# slacks there must match those of the hand-off file. The sign-off run's SPEF
+# is read when that run was on this database.
+signoff=build/signoff_results/signoff
+declare -A spef=([slow]=$views/cdec_slow.spef [fast]=$views/cdec_fast.spef)
+if cmp -s "$signoff/layout/final.odb" "$database"; then
+  spef=([slow]=$(realpath $signoff/parasitics/SS.spef) [fast]=$(realpath $signoff/parasitics/FF.spef))
+fi
+echo "slow ${spef[slow]} fast ${spef[fast]}" > "$views/logs/sdc_parasitics.txt"
+for mode in func shift; do
+  for corner in slow fast; do
+    session RUN_LOG_NAME_STEM=sdc_${mode}_source_$corner CORNERS=$corner CDEC_SPEF="$corner ${spef[$corner]}" \
+      CDEC_MODE=$mode CDEC_SDC_READ="$PWD/constraints/cdec_$mode.sdc" CDEC_SDC_SLACKS="$views/logs/sdc_${mode}_source_$corner.txt" &
+  done
+  wait
+done
+for mode in func shift; do
+  session RUN_LOG_NAME_STEM=sdc_${mode}_handoff CORNERS="slow fast" CDEC_SPEF="$(cat "$views/logs/sdc_parasitics.txt")" \
+    CDEC_MODE=$mode CDEC_SDC_READ="$views/cdec_$mode.sdc" CDEC_SDC_SLACKS="$views/logs/sdc_${mode}_handoff.txt" \
+    CDEC_SDC_AGAINST="$views/logs/sdc_${mode}_source_slow.txt $views/logs/sdc_${mode}_source_fast.txt" \
+    CDEC_SDC_REPORT="$views/logs/sdc_${mode}_check.txt" &
+done
+wait
+echo "handoff_sdc: parasitics from ${spef[slow]} and ${spef[fast]}"
+failed=0
+for mode in func shift; do
+  report=$views/logs/sdc_${mode}_check.txt
+  if ! grep -q "^handoff_sdc $mode: PASS" "$report" 2> /dev/null; then
+    failed=1
+    grep -h '^\[ERROR' "$views/logs/sdc_$mode"*.log >&2 || true
+    grep -s '^FAIL' "$report" | head -n 10 >&2 || true
+  fi
+  grep -s "^handoff_sdc" "$report" || echo "handoff_sdc $mode: FAIL, no report, see $views/logs"
+done
+
 ls -l "$views"
+[ $failed -eq 0 ]

@@ -128,6 +128,14 @@ built = "build/views/cdec_memories.rst"
 committed = "views/cdec_m7_tracks.rst"
 built = "build/views/cdec_m7_tracks.rst"
 
+[[rebuilt]]
+committed = "views/cdec_func.sdc"
+built = "build/views/cdec_func.sdc"
+
+[[rebuilt]]
+committed = "views/cdec_shift.sdc"
+built = "build/views/cdec_shift.sdc"
+
 # The top's bumps sit on a 50 um pitch for each supply, staggered by 25 um, on
 # this block's M9 straps.
 [power]
