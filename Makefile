@@ -120,15 +120,16 @@ eco: finish
 
 # hand-off views under build/views from the final database, each Liberty in a
 # session of one corner; CDEC_FINAL=6_final takes the finish stage's instead.
-# The SDC of each mode is checked against the source SDC on the sign-off run's
-# SPEF, when that run was on the same database. The copies in views/ are
-# checked against these by every sign-off run.
+# The SDC of each mode and corner is checked against the source SDC, and the
+# extraction against the sign-off run's when that run was on the same
+# database. The copies in views/ are checked against these by every sign-off
+# run.
 VIEWS := build/views
 CDEC_FINAL ?= 7_eco
 SIGNOFF_LAYOUT := build/signoff_results/signoff/layout/final.odb
 VIEW_INPUTS := flow/views.tcl flow/views.sh flow/handoff_sdc.tcl scripts/check_m7.tcl scripts/memory_list.tcl \
   constraints/cdec_func.sdc constraints/cdec_shift.sdc signoff/cdec.toml \
-  $(wildcard $(SIGNOFF_LAYOUT) $(ECO_SPEF)/SS.spef $(ECO_SPEF)/FF.spef)
+  $(wildcard $(SIGNOFF_LAYOUT) $(ECO_SPEF)/SS.spef $(ECO_SPEF)/TT.spef $(ECO_SPEF)/FF.spef)
 
 # The stamp is dropped when the views are gone, since the stage would
 # otherwise call them up to date.
@@ -169,21 +170,21 @@ check-floorplan-fault:
 	@grep -q "^FAIL pins" build/flow/check_floorplan_fault.txt
 
 # The SDC check of the views stage must fail on a copy of the functional
-# hand-off SDC with the tile inputs' setup budget raised by 10 ps and the ring
-# clock's reference pin dropped, at the slow corner.
+# hand-off SDC for SS with the tile inputs' setup budget raised by 10 ps and
+# the ring clock's reference pin dropped.
 check-handoff-sdc-fault:
 	sed -e '/^set_input_delay .* -max 500 \[get_ports {tile_valid /s/-max 500/-max 510/' \
-	  -e '/^set ring_clock /s/ -reference_pin \[get_pins {[^}]*}\]//' $(VIEWS)/cdec_func.sdc > $(VIEWS)/logs/cdec_func_damaged.sdc
-	test $$(diff $(VIEWS)/cdec_func.sdc $(VIEWS)/logs/cdec_func_damaged.sdc | grep -c '^>') -eq 2
+	  -e '/^set ring_clock /s/ -reference_pin \[get_pins {[^}]*}\]//' $(VIEWS)/cdec_func_ss.sdc > $(VIEWS)/logs/cdec_func_ss_damaged.sdc
+	test $$(diff $(VIEWS)/cdec_func_ss.sdc $(VIEWS)/logs/cdec_func_ss_damaged.sdc | grep -c '^>') -eq 2
 	rm -f build/flow/check_handoff_sdc_fault.txt
 	$(ORFS) WORK_HOME=$(abspath $(VIEWS)/logs) LOG_DIR=$(abspath $(VIEWS)/logs) \
-	  CDEC_FINAL_ODB=$(abspath $(RESULTS)/$(CDEC_FINAL).odb) RUN_SCRIPT=flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=sdc_func_damaged \
-	  CORNERS=slow CDEC_SPEF="$$(cut -d' ' -f1,2 $(VIEWS)/logs/sdc_parasitics.txt)" CDEC_MODE=func \
-	  CDEC_SDC_READ=$(abspath $(VIEWS)/logs/cdec_func_damaged.sdc) CDEC_SDC_SLACKS=$(abspath $(VIEWS)/logs/sdc_func_damaged.txt) \
-	  CDEC_SDC_AGAINST=$(abspath $(VIEWS)/logs/sdc_func_source_slow.txt) \
+	  CDEC_FINAL_ODB=$(abspath $(RESULTS)/$(CDEC_FINAL).odb) RUN_SCRIPT=flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=sdc_func_ss_damaged \
+	  CORNERS=slow CDEC_SPEF="slow $(abspath $(VIEWS)/cdec_slow.spef)" CDEC_MODE=func \
+	  CDEC_SDC_READ=$(abspath $(VIEWS)/logs/cdec_func_ss_damaged.sdc) CDEC_SDC_SLACKS=$(abspath $(VIEWS)/logs/sdc_func_ss_damaged.txt) \
+	  CDEC_SDC_AGAINST=$(abspath $(VIEWS)/logs/sdc_func_ss_source.txt) \
 	  CDEC_SDC_REPORT=$(abspath build/flow/check_handoff_sdc_fault.txt) run >/dev/null
 	@grep -E "^handoff_sdc|^FAIL func slow (tile_valid|ring_in_valid) " build/flow/check_handoff_sdc_fault.txt
-	@grep -q "^handoff_sdc func: FAIL" build/flow/check_handoff_sdc_fault.txt
+	@grep -q "^handoff_sdc func SS: FAIL" build/flow/check_handoff_sdc_fault.txt
 	@grep -q "^FAIL func slow tile_valid clk setup" build/flow/check_handoff_sdc_fault.txt
 	@grep -q "^FAIL func slow ring_in_valid ring_clk setup" build/flow/check_handoff_sdc_fault.txt
 

@@ -129,12 +129,28 @@ committed = "views/cdec_m7_tracks.rst"
 built = "build/views/cdec_m7_tracks.rst"
 
 [[rebuilt]]
-committed = "views/cdec_func.sdc"
-built = "build/views/cdec_func.sdc"
+committed = "views/cdec_func_ss.sdc"
+built = "build/views/cdec_func_ss.sdc"
 
 [[rebuilt]]
-committed = "views/cdec_shift.sdc"
-built = "build/views/cdec_shift.sdc"
+committed = "views/cdec_func_tt.sdc"
+built = "build/views/cdec_func_tt.sdc"
+
+[[rebuilt]]
+committed = "views/cdec_func_ff.sdc"
+built = "build/views/cdec_func_ff.sdc"
+
+[[rebuilt]]
+committed = "views/cdec_shift_ss.sdc"
+built = "build/views/cdec_shift_ss.sdc"
+
+[[rebuilt]]
+committed = "views/cdec_shift_tt.sdc"
+built = "build/views/cdec_shift_tt.sdc"
+
+[[rebuilt]]
+committed = "views/cdec_shift_ff.sdc"
+built = "build/views/cdec_shift_ff.sdc"
 
 # The top's bumps sit on a 50 um pitch for each supply, staggered by 25 um, on
 # this block's M9 straps.
