@@ -126,8 +126,9 @@ Port timing
 
 Every data and valid input goes straight into a register and every output
 comes from one, so each port has one register stage on the inside. The top
-must meet the outside share of each budget, counted from the mean clock
-arrival at the port registers:
+must meet the outside share of each budget, counted from the clock arrival
+at the register that the hand-off SDC of each corner names for each clock
+(see Constraints below):
 
 =============================== ============ ======================
 Ports                           Clock        Outside (in and out)
@@ -262,7 +263,10 @@ Hand-off views
 (build/flow/results/asap7/cdec/base/7_eco.odb; ``CDEC_FINAL=6_final`` takes the
 finish stage's) into build/views. Each Liberty file is written in an
 OpenROAD session of its own corner, because with several corners loaded the
-fast model would get the slow delays.
+fast model would get the slow delays. The models are written from the
+functional SDC without its ``set_driving_cell``, since
+``write_timing_model`` would count the outside driver into every arc, and
+the top adds its own.
 
 =================== ======================== ===================================
 View                File in build/views      Committed copy
@@ -276,20 +280,95 @@ Netlist             cdec.v                   none
 Parasitics          cdec_slow.spef,          none
                     cdec_typical.spef,
                     cdec_fast.spef
-Constraints         cdec_func.sdc,           constraints/
-                    cdec_shift.sdc
+Constraints         cdec_func_ss.sdc,        views/cdec_func_ss.sdc,
+                    cdec_func_tt.sdc,        views/cdec_func_tt.sdc,
+                    cdec_func_ff.sdc,        views/cdec_func_ff.sdc,
+                    cdec_shift_ss.sdc,       views/cdec_shift_ss.sdc,
+                    cdec_shift_tt.sdc,       views/cdec_shift_tt.sdc,
+                    cdec_shift_ff.sdc        views/cdec_shift_ff.sdc
 Memory list         cdec_memories.rst        views/cdec_memories.rst
 M7 track usage      cdec_m7_tracks.rst       views/cdec_m7_tracks.rst
 Port figures        cdec_ports.rst           the table above
 =================== ======================== ===================================
 
 ASAP7 has one set of extraction rules, so the three SPEF files are the same.
-The netlist leaves out the physical-only cells (taps and fillers). The SDC
-files source the sign-off tool's ``sdc.tcl`` (/opt/signoff/sdc.tcl), which
-places the port delays against the mean clock arrival at the port registers,
-so they need the netlist and its parasitics loaded.
+The netlist leaves out the physical-only cells (taps and fillers).
 
 Every sign-off run compares the committed copies with the ones just built,
 so after a layout change they are refreshed with ``make views`` and a copy
-of the six files into views/. The first line of each says which database it
-came from.
+of the twelve files into views/. The first line of each says which database
+it came from.
+
+Constraints
+-----------
+
+The constraints come as six SDC files, one for each mode and corner
+(views/cdec_func_ss.sdc to views/cdec_shift_ff.sdc). ``make views`` generates
+them from the final database, and each reads in plain OpenSTA or OpenROAD
+with no other file. A file is the mode's SDC from constraints/ with the port
+budgets resolved against the built clock tree: every ``set_input_delay`` and
+``set_output_delay`` counts from the clock pin of one named register
+(``-reference_pin``). The clock tree delay up to that register is the
+block's, and the rest of the budget is the top's.
+
+The top times each corner with that corner's file, for example its SS
+analysis of functional mode with cdec_func_ss.sdc. A file must not be used at
+another corner, because the register it names belongs to its own corner.
+
+The SDC files in constraints/ are for our own flow and sign-off. They source
+the sign-off command's Tcl file (/opt/signoff/sdc.tcl), whose
+``at_mean_arrival`` picks the register with the clock arrival nearest the
+mean over every register of the clock. That needs the file, the netlist and
+its parasitics, which the top does not have.
+
+The kit's clock gates (``ICGx*``) have a default CLK to GCLK arc and a
+falling arc under the condition ENA + !ENA * SE. With ``scan_en`` held high,
+OpenSTA disables the default arc, so in shift the rising clock stops at
+every gate, and on this layout 2,256 of the 4,695 ``clk`` registers get no
+rising clock. The SDC sessions and sign-off read the sequential Liberty files
+without that condition, and the top must do the same to time shift.
+
+Why one file per corner
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets count from the mean register arrival. The register arrivals do
+not all move by the same amount from one corner to the next, so the register
+nearest the mean is a different one at SS, TT and FF. Sign-off reads each
+corner in a session of its own and picks that corner's register.
+``make views`` writes each file in the same way, in an OpenROAD session with
+only its corner loaded, so the file names the register that sign-off uses
+there. On the routed database ``7_eco.odb`` of commit e2d5980 both modes get
+these registers:
+
+====== ============================================== ==============================================
+Corner ``clk``                                        ``ring_clk``
+====== ============================================== ==============================================
+SS     ``u_recon.word_pending_last$_SDFF_PN0_``       ``u_ring_node.skid_data[20]$_DFFE_PP_``
+TT     ``u_bitstream.slot[4].stored[39]$_DFF_P_``     ``u_ring_node.ring_req_wdata[20]$_DFFE_PP_``
+FF     ``u_recon.coef_buffer.out_data[18]$_DFFE_PP_`` ``u_ring_node.ring_req_wdata[10]$_DFFE_PP_``
+====== ============================================== ==============================================
+
+A single file for all corners has to name one register for every corner. We
+tried that on the same database with the register that lies nearest the
+mean over SS, TT and FF together. It arrives 0.67 ps before the mean at FF,
+and the ``clk`` port slacks at FF then differed from sign-off by up to
+0.90 ps. No ``clk`` register lies within 0.5 ps of the mean at both SS and
+FF.
+
+Check
+~~~~~
+
+``make views`` checks every file against the source SDC. The session that
+writes a file also times every input and output port with the source SDC,
+as sign-off reads it. A fresh session of the same corner then reads the
+hand-off file alone and times the same ports. The worst setup and hold
+slack of each port and clock must agree within 0.5 ps, or the stage fails
+with a FAIL line for each port. When the sign-off run was on the same
+database, the views' extraction must also equal the sign-off run's SPEF of
+each corner apart from its date line, so that both sides see the
+parasitics that sign-off timed. On the database above all six files pass,
+each on 996 port slacks, with a largest difference of 0.000 ps.
+
+The target ``check-handoff-sdc-fault`` damages a copy of cdec_func_ss.sdc
+(the tile inputs' setup budget raised by 10 ps, the ring clock's reference
+pin dropped) and requires the same check to fail on it.
