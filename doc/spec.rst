@@ -581,6 +581,13 @@ in up to four rounds, as long as its own latest register stays within that
 arrival. The gated branches of the bitstream queue and the CDF save buffer
 are the early ones.
 
+Routing lengthens some gates' wires to their macros. On the first routed
+tree of the gated RTL one register-file write clock came 46.5 ps after the
+register mean at SS. ``make eco`` therefore reads the routed extraction and
+moves a gate one level up the tree, from the net that feeds its leaf buffer
+to the net above that buffer, when its macro pin is more than 35 ps after
+the mean. That is about one buffer earlier.
+
 The targets below are judged on the routed layout with the sign-off
 extraction by ``scripts/check_clocks.tcl``.
 

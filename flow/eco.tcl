@@ -1,6 +1,6 @@
-# ECO on the routed database: timing at SS, TT and FF, then setup, hold and slew
-# repair with incremental routing. With nothing to fix, the database passes
-# through unchanged.
+# ECO on the routed database: timing at SS, TT and FF, late SRAM clock gates,
+# then setup, hold and slew repair with incremental routing. With nothing to
+# fix, the database passes through unchanged.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
@@ -61,7 +61,117 @@ lassign [timing_figures] setup hold slews caps
 puts $report [format "before: setup WNS %.1f ps, hold WNS %.1f ps, slew violations %d, capacitance violations %d" \
   $setup $hold $slews $caps]
 
-if {$setup >= 0 && $hold >= $hold_margin && !$slews && !$caps} {
+# SRAM clock pins against the tree's targets
+# The specification allows an SRAM clock pin up to 40 ps after the mean
+# register arrival of clk at SS. Routing can move a gate's long wire to its
+# macro past that, so a pin more than 35 ps after the mean gets its gate one
+# level up the tree: the gate's clock pin leaves the net that feeds its leaf
+# buffer for the net above that buffer, which is about one buffer earlier.
+# The other SRAM gates on the same net go up with it. Left behind, they
+# would come later still, since the net above also feeds their buffer.
+
+proc eco_slow_arrival {pin} {
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\S+ slow \S+ clk \^} [$path tag]]} continue
+    set time [sta::time_sta_ui [$path arrival]]
+    if {$latest eq "" || $time > $latest} {
+      set latest $time
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+# {gate pin offset} for each SRAM clock pin later than the limit (ps)
+proc eco_late_sram_gates {limit} {
+  set block [ord::get_db_block]
+  sta::worst_slack_cmd max
+  set sum 0.0
+  set count 0
+  foreach pin [sta::all_registers -clock_pins] {
+    if {![string match SDF* [get_property [$pin instance] ref_name]]} continue
+    set time [eco_slow_arrival $pin]
+    if {$time eq ""} continue
+    set sum [expr {$sum + $time}]
+    incr count
+  }
+  if {!$count} {
+    utl::error FLW 967 "no register clock arrival at the slow corner"
+  }
+  set mean [expr {$sum / $count}]
+  set late {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set time [eco_slow_arrival [get_pins $name]]
+      if {$time eq ""} {
+        utl::error FLW 968 "no clock arrival at $name"
+      }
+      set offset [expr {$time - $mean}]
+      if {$offset <= $limit} continue
+      set driver [[$iterm getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        utl::error FLW 969 "$name is not driven by a clock gate"
+      }
+      lappend late [list [$driver getInst] $name $offset]
+    }
+  }
+  return $late
+}
+
+# Moves the late gates and the SRAM gates beside them one level up; returns
+# {gate from to} for each gate moved.
+proc eco_raise_gates {late} {
+  set block [ord::get_db_block]
+  set parents {}
+  foreach entry $late {
+    set net [[[lindex $entry 0] findITerm CLK] getNet]
+    dict set parents [$net getName] $net
+  }
+  set moved {}
+  dict for {name net} $parents {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      utl::warn FLW 970 "$name has no buffer above it, its SRAM gates stay"
+      continue
+    }
+    set above ""
+    foreach pin [[$driver getInst] getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        set above [$pin getNet]
+      }
+    }
+    if {$above eq ""} continue
+    foreach iterm [$net getITerms] {
+      set gate [$iterm getInst]
+      if {![string match ICG* [[$gate getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      set sram 0
+      foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} {
+          set sram 1
+        }
+      }
+      if {!$sram} continue
+      $iterm disconnect
+      $iterm connect $above
+      lappend moved [list $gate $net $above]
+    }
+  }
+  return $moved
+}
+
+set late_gates [eco_late_sram_gates 35]
+foreach entry $late_gates {
+  lassign $entry gate pin offset
+  puts $report [format "SRAM clock pin %s: %.1f ps after the register mean at SS" $pin $offset]
+}
+
+if {$setup >= 0 && $hold >= $hold_margin && !$slews && !$caps && ![llength $late_gates]} {
   puts $report "eco: nothing to fix, database passed through"
   close $report
   orfs_write_db $::env(RESULTS_DIR)/7_eco.odb
@@ -85,6 +195,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+
+# late SRAM clock gates one level up
+set clock_nets {}
+foreach entry [eco_raise_gates $late_gates] {
+  lassign $entry gate from to
+  lappend clock_nets $from $to
+  puts $report "SRAM clock gate [$gate getName] from [$from getName] to [$to getName]"
+}
+
 repair_design
 
 # Input ports that meet logic directly get a buffer, since a port must not
@@ -142,6 +261,9 @@ foreach inst [$block getInsts] {
   }
 }
 # Fill cells are taken out for the repair and placed again after routing.
+foreach net $clock_nets {
+  dict set touched [$net getName] $net
+}
 foreach name [dict keys $before] {
   if {[$block findInst $name] eq "NULL" && ![string match FILLER_* $name]} {
     puts $report "removed instance $name"
