@@ -249,10 +249,15 @@ check_placement -verbose
 
 # touched nets lose their wires
 set touched {}
+set changed_boxes {}
+set margin [expr {[$block getDbUnitsPerMicron] / 2}]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set state [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+  set box [$inst getBBox]
+  lappend changed_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -260,10 +265,37 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# Fill cells are taken out for the repair and placed again after routing.
 foreach net $clock_nets {
   dict set touched [$net getName] $net
 }
+
+# Wires of other nets can pass over a new or resized cell's pins, and the
+# router can't move a net that has no guides: the first ECO with new cells
+# stopped at 144 M1 and M2 spacing markers, unchanged over three passes.
+# Every net whose guides come within 0.5 um of such a cell is routed again.
+set beside 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} continue
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set hit 0
+    foreach changed $changed_boxes {
+      lassign $changed x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        set hit 1
+        break
+      }
+    }
+    if {$hit} {
+      dict set touched [$net getName] $net
+      incr beside
+      break
+    }
+  }
+}
+puts $report "nets beside changed cells: $beside"
+
+# Fill cells are taken out for the repair and placed again after routing.
 foreach name [dict keys $before] {
   if {[$block findInst $name] eq "NULL" && ![string match FILLER_* $name]} {
     puts $report "removed instance $name"
