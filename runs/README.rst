@@ -36,6 +36,13 @@ place-e2d5980 2026-12-20 e2d5980 placement     +2.0     0   -279.2   -        - 
 cts-e2d5980   2026-12-20 e2d5980 clock tree    +19.4    0   -1.6     -        -      6,411 51,277
 grt-e2d5980   2026-12-20 e2d5980 global route  +19.3    -   +15.0    0        -      6,438 51,571
 route-e2d5980 2026-12-20 e2d5980 detail route  -        -   -        -        0      6,438 51,571
+place-ea49a36 2026-12-20 ea49a36 placement     +47.4    0   -279.7   -        -      5,779 45,016
+cts-ea49a36   2026-12-20 ea49a36 clock tree    +20.0    0   +14.8    -        -      6,520 51,568
+grt-ea49a36   2026-12-20 ea49a36 global route  +48.3    -   -4.4     0        -      6,562 52,000
+route-ea49a36 2026-12-20 ea49a36 detail route  -        -   -        -        0      6,562 52,000
+cts-69f4e47   2026-12-21 69f4e47 clock tree    +21.8    0   +14.7    -        -      6,499 51,219
+grt-69f4e47   2026-12-21 69f4e47 global route  +49.5    -   -8.4     0        -      6,532 51,566
+route-69f4e47 2026-12-21 69f4e47 detail route  -        -   -        -        0      6,532 51,566
 ============= ========== ======= ============= ======== === ======== ======== ====== ===== ======
 
 Commit 4f70fb5 carries the RTL of the second plan review (commit 6bffc3c)
@@ -75,6 +82,18 @@ route-e2d5980 reached 0 markers in 8 passes and 65 minutes (15,979, 2,075,
 stage's extraction (setup +26.0 ps, hold +2.6 ps), so ``7_eco`` is again the
 finish stage's database. The hold figure of cts-e2d5980 is the flow's report
 on placement parasitics before the stage's last repair read it.
+
+Commit ea49a36 gates every SRAM clock (design review R28). place-ea49a36 to
+route-ea49a36 carry the first hook for the gates, which hung each one beside
+its macro on the parent net of the nearest register leaf; that tree is
+recorded in ``clock_tree.rst``, with the workload power of its finish
+database (31.24 mW). route-ea49a36 reached 0 markers in 7 passes (15,978,
+2,369, 1,594, 35, 11, 11, 0). cts-69f4e47 to route-69f4e47 carry the hook of
+commit 69f4e47 from the same placement: the gates beside the leaf buffers,
+late leaves on the nearest parent and early leaves delayed. route-69f4e47
+reached 0 markers in 8 passes and 60 minutes (16,114, 2,282, 1,510, 43, 8,
+7, 7, 0). The global-route hold figures are the one or four endpoints that
+the ECO repairs.
 
 Sign-off and later stages on route-4f70fb5:
 
@@ -122,6 +141,11 @@ Records
   class, and the layout of e2d5980 that closed rtl.
 * ``release_1.0.rst``: the clean-checkout ``make signoff`` of release 1.0 and
   its ``--release`` run.
+* ``clock_tree.rst``: the tree with gated SRAM clocks against the
+  specification's targets, attempt by attempt.
+* ``release_1.1.rst``: the clean-checkout ``make signoff`` of release 1.1,
+  its ``--release`` run, and the power by part and by macro before and after
+  the SRAM clock gates.
 
 The placed layout at the frozen outline is ``cdec_placed.png`` (standard
 cells grey, SRAMs blue, from place-20cb24e), and the routed one is

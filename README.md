@@ -12,15 +12,15 @@ at 800 MHz, about 50,000 standard cells and 14 SRAM macros.
 
 ## Targets and measured results
 
-The layout was built at commit e2d5980, which carries the last RTL change;
-the commits after it change views, records and documents, not the layout.
-A whole sign-off run was made on the routed database `7_eco` in both modes
-with `bash flow/signoff.sh` (`build/signoff_results`). It failed only
-rebuilt, since views/ still held the previous layout's views, and commit
-1201b57 committed the new ones. The clean-checkout release build of 1201b57
-(below) gave the same layout and every figure again, with rebuilt passing.
-Figures below are from that run unless the row says otherwise. SRAM paths rest on typical-only views and are estimates.
-The block is **not signed off**: mutants and record stay open.
+Release 1.1 gates the clock of every SRAM macro to its accesses, builds the
+`clk` tree to the specification's targets, repairs hold after routing to
+10 ps, and hands off SDC files that stand alone. Its clean-checkout build
+is running at the time of this commit, so the table still gives the
+sign-off of the 1.0 layout (commit e2d5980, `build/signoff_results`, and the
+release build of 1201b57, which gave the same figures), and the figures of
+1.1 measured so far are listed below it. SRAM paths rest on typical-only
+views and are estimates. The block is **not signed off**: mutants and
+record stay open.
 
 | Target | Required | Measured | Commit, run | State |
 |---|---|---|---|---|
@@ -40,6 +40,20 @@ The block is **not signed off**: mutants and record stay open.
 | Power | reported | 61.1 mW on the workload | e2d5980, `build/signoff_results` | reported |
 | M7 reserved tracks | every third track free, the rest usable | 1,047 reserved tracks free, 2.1% of the free track length used (views/cdec_m7_tracks.rst) | e2d5980, `make views` | met |
 | Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | built by `make views` from `7_eco`; committed at 1201b57 | e2d5980, `build/views` | met |
+
+Figures of 1.1 so far, each on a database of the new RTL before its ECO:
+
+* Power on the workload: 31.24 mW against the 1.1 target of at most 40 mW
+  (1.0: 61.14 mW), on the finish database of the first gated layout
+  (route-ea49a36, `signoff run --only power -D final=6_final`).
+* Clock tree on the finish database of route-69f4e47 with its own
+  extraction (`scripts/check_clocks.tcl`): register skew 54.2 ps at SS
+  (target 80) and 48.1 ps at FF (target 60), insertion 373.5 ps (target
+  400), `ring_clk` skew 8.5 ps (target 40), SRAM pins up to 46.5 ps after
+  the register mean (target 40; `make eco` moves the gates of that pin,
+  runs/clock_tree.rst).
+* CI: a fresh clone of cd709ed run through `.ci/run` with an empty HOME
+  gave 6 passed, 0 failed in about 28 minutes.
 
 `LOOKAHEAD` is 2. At depth 4 the block placed at 48,182 cells before the clock
 tree and hold repair, and each position of look-ahead costs about 375 cells,
@@ -61,13 +75,14 @@ throughput, the class swap, size, outline, the Vt mix and the hand-off views.
 
 Open items, each with its reason (signoff/pending has a row for each):
 
-* Mutants: 24 of 30 against a bar of 26, after three attempts (the store
-  probes, the `irregular_cdfs` case, and port-only tests with held and
-  reset-cut loads; runs/mutants.rst). Survivors 8 and 29 are caught by the
-  store probes of `scripts/sim_store_probes.sh`, which the sign-off bench
-  cannot carry because a bench may not reach inside the design. No legal
-  port sequence was found for the other four, and the arguments are read from
-  the RTL, not proved.
+* Mutants: 25 of 30 on the gated RTL against a bar of 26 (1.0: 24 of 30),
+  after three attempts (the store probes, the `irregular_cdfs` case, and
+  port-only tests with held and reset-cut loads; runs/mutants.rst). Survivor
+  29 is caught by the store probes of `scripts/sim_store_probes.sh`, which
+  the sign-off bench cannot carry because a bench may not reach inside the
+  design. No legal port sequence was found for the other four (4, 13, 16,
+  28), and the arguments are read from the RTL, not proved. The bench and
+  the test cases are locked, so no test can be added there.
 * record: runs/signoff.csv is written only by a passing run.
 
 The own checks of `flow/signoff.sh` ran on `7_eco` in the same run and pass:
@@ -76,11 +91,17 @@ sim_reset_x, sim_store_probes (longest class swap 80 cycles) and
 sim_scan_shift (4,846 flops on 24 chains).
 
 Known weaknesses: the sign-off bench does not see the store latency or each
-swap's length, which only the own probe check measures; the handed-off SDC
-sources a Tcl file installed with the sign-off command; a ring reset drops packets that are
-passing through (interface, Resets); the rtl check's count of points on
-random cycles has varied between runs; and the three SPEF views are one
-extraction, since the platform has one RC rule set.
+swap's length, which only the own probe check measures; the probe check
+assumes clock gates without delay in simulation and was run on the RTL
+only; a ring reset drops packets that are passing through (interface,
+Resets); the rtl check's count of points on random cycles has varied
+between runs; the three SPEF views are one extraction, since the platform
+has one RC rule set; the hand-off SDC check compares the project's own port
+timing of the two SDCs, not sign-off's reports, and fails if sign-off's
+extraction ever differs from the views'; and the clock-tree steps after the
+tree builder (late leaves, delay buffers, SRAM gates) are placed by a
+script from placement estimates, so routing can still move an SRAM pin past
+its target, which the ECO then corrects.
 
 ## Release 1.0
 
@@ -116,15 +137,22 @@ signed off**. These items are open:
 | timing models, SS, TT, FF | `cdec_slow.lib`, `cdec_typical.lib`, `cdec_fast.lib` | yes |
 | netlist | `cdec.v` | no |
 | parasitics, SS, TT, FF | `cdec_slow.spef`, `cdec_typical.spef`, `cdec_fast.spef` | no |
-| constraints, func and shift | `cdec_func.sdc`, `cdec_shift.sdc` | in constraints/ |
+| constraints, func and shift, one file per corner | `cdec_func_ss.sdc`, `cdec_func_tt.sdc`, `cdec_func_ff.sdc`, `cdec_shift_ss.sdc`, `cdec_shift_tt.sdc`, `cdec_shift_ff.sdc` | yes |
 | memory list | `cdec_memories.rst` | yes |
 | M7 track usage | `cdec_m7_tracks.rst` | yes |
 | port figures | `cdec_ports.rst` | in doc/integration.rst |
 
 The platform has one set of RC rules, so the three SPEF files are the same
-extraction. Every sign-off run checks that the files in views/ equal the ones just built,
+extraction. Each hand-off SDC is written from the final database in a session
+of its corner, with every port budget counted from the register that
+sign-off itself takes as the mean clock arrival at that corner, and reads in
+OpenSTA with no other file. The stage times every port with it and with the
+source SDC of constraints/ and fails if any slack differs by more than
+0.5 ps; `make check-handoff-sdc-fault` shows that check failing on a damaged
+copy. The source SDCs need the sign-off command's Tcl file and serve the
+project's own flow. Every sign-off run checks that the files in views/ equal the ones just built,
 so after a layout change they are refreshed with `make views` and
-`cp build/views/cdec.lef build/views/cdec_*.lib build/views/cdec_memories.rst build/views/cdec_m7_tracks.rst views/`.
+`cp build/views/cdec.lef build/views/cdec_*.lib build/views/cdec_*.sdc build/views/cdec_memories.rst build/views/cdec_m7_tracks.rst views/`.
 The first line of each names the database it came from. To try the scripts
 on another database, `CDEC_FINAL_ODB=path bash flow/views.sh folder` takes
 any database, and `CDEC_ESTIMATE=1` lets it be a placed one, on parasitics
@@ -138,7 +166,7 @@ at the missing GDS.
 | doc/spec.rst | specification: decoding procedure, memories, clocks, budgets, floorplan |
 | doc/interface.rst | ports, command and ring formats, registers, resets, ordering |
 | doc/integration.rst | integration notes: pins, port figures, resets, scan, power, reserved tracks, views |
-| views/ | committed hand-off views: abstract, timing models, memory list, M7 track usage |
+| views/ | committed hand-off views: abstract, timing models, constraints per mode and corner, memory list, M7 track usage |
 | doc/design_review.rst | review findings, fixes and the tests that cover them |
 | runs/README.rst | table of flow and sign-off runs, with a record of each |
 
@@ -156,6 +184,9 @@ Verilator, Icarus Verilog, KLayout and Python 3. Nothing else is fetched.
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC, memory list, M7 track usage |
 | `make signoff` | every stage from a clean checkout and the views, then `signoff run signoff/cdec.toml` and the own scripts |
 | `scripts/sim_store_probes.sh` | the bench runs with probes on the CDF store and working-CDF macros, which time every class swap and check the store's one-cycle read latency (an own check, because the sign-off bench must not reach inside the design) |
+| `make probe-faults` | the probe check's fault record: it must pass on the sources and fail on each of 26 planted faults (about 40 minutes) |
+| `make check-handoff-sdc-fault` | the views stage's SDC comparison, which must fail on a damaged copy of a hand-off SDC |
+| `scripts/power_table.py BEFORE AFTER` | power by part and by macro from two sign-off runs, as in runs/release_1.1.rst |
 | `$PYTHON_EXE scripts/layout_picture.py GDS PNG` | the layout picture of runs/ (M2 to M7), with KLayout's Python module |
 | `python3 model/gen_cases.py` | regenerates the testbench cases in tests/cases |
 | `python3 model/selftest.py` | reference model and encoder round trips |
