@@ -612,7 +612,10 @@ the 1.0 layout (commit e2d5980) ended at +2.6 ps at FF. ``make eco``
 therefore reads the routed extraction at SS, TT and FF and repairs every
 endpoint below 10 ps, not only the misses. Its own delay cells and their
 routing have cost up to a few ps, so 10 ps in the ECO holds the 5 ps at
-sign-off.
+sign-off. The ECO's incremental route must close within three passes.
+Where it leaves markers, the stage drops its changes and passes the finish
+stage's database through, and the margin is then whatever the flow's own
+15 ps repair left.
 
 Floorplan
 ---------

@@ -59,3 +59,32 @@ report only at the end. The 236 port buffers are new cells at the die edge
 between pins, which is the first place to look. A narrower rule for them,
 one that takes the hold delay cells already at most ports as buffers as
 sign-off does, would add 2 buffers instead of 236.
+
+Release 1.1
+-----------
+
+With the hold margin of 10 ps at SS, TT and FF and the move of late SRAM
+clock gates, the ECO had work on the release build of the gated RTL: the
+four register-file gates moved up one level, 4 cells were resized for
+setup (1 up, 3 to a faster Vt) and 5 hold buffers were added. Only 9 cells
+moved, by at most 0.3 um. The incremental route stopped the same way as
+before, at markers that no later pass removed:
+
+============================================ ============================ =====================
+Attempt                                      Markers after each pass      Result
+============================================ ============================ =====================
+1.0 trial, 236 port buffers, 85 new cells    872, 159, 147, 147, 146      stopped
+touched nets only (cd709ed)                  268, 146, 144, 144, 144      stopped after 3 passes unchanged
+also every net whose guides pass within      2,865, 228, 143, 143, 143,   stopped after 4 passes unchanged
+0.5 um of a changed cell (f645838)           143
+============================================ ============================ =====================
+
+In both runs of 1.1 the markers were M1 and M2 metal spacing only (59 on
+M1 and 84 or 85 on M2), the same count whichever nets were routed again.
+They don't come from wires that the router could not move, then. Not
+checked: where they sit, since the router writes its report only when it
+ends, and each stopped run was ended by hand. The release therefore takes
+the finish stage's database: ``make eco`` now routes for three passes and,
+with markers left, drops its changes and passes that database through
+(7eb5495). The hold margin and the SRAM clock target that the ECO was to
+close stay open in the README with their figures.
