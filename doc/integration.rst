@@ -151,7 +151,8 @@ clock-to-output at 5 fF, and the range of the clock tree delay from each clock
 pin to the registers.
 
 The figures below, in ps, come from the routed database ``7_eco.odb`` of
-commit e2d5980, on the flow's own extraction. The macro views are typical
+release 1.1 (the clean-checkout build of commit 7eb5495), on the flow's own
+extraction. The macro views are typical
 only, so figures on paths through the SRAMs are estimates.
 
 .. The rows below are copied from build/views/cdec_ports.rst.
@@ -159,24 +160,24 @@ only, so figures on paths through the SRAMs are estimates.
 ================ ========= ========= ========= ================== ==================
 Ports            Clock         Setup      Hold    Clock to output         Clock tree
 ================ ========= ========= ========= ================== ==================
-``cdf_in_*``     clk             291       134         249 to 435
-``cdf_out_*``    clk             234        86         227 to 407
-``clk``          clk                                                      138 to 345
-``cmd_*``        clk             141       122         261 to 451
-``cmd_res_*``    clk             264       117         232 to 452
-``coef_*``       clk             194       123         222 to 458
-``ring_clk``     ring_clk                                                  52 to 104
-``ring_in_*``    ring_clk       2417      -283        610 to 1272
-``ring_out_*``   ring_clk       1542      -287        508 to 1281
-``ring_rst_n``   ring_clk        -30
-``rst_n``        clk            -140
-``scan_en``      clk             323       151
-``scan_en``      ring_clk        225       -27
-``scan_in*``     clk              16       187
-``scan_in*``     ring_clk        707      -280
-``scan_out*``    clk                                   231 to 472
-``scan_out*``    ring_clk                              396 to 827
-``tile_*``       clk             200       126         266 to 453
+``cdf_in_*``     clk             250       122         260 to 443
+``cdf_out_*``    clk             247        90         229 to 426
+``clk``          clk                                                      146 to 330
+``cmd_*``        clk              81       125         271 to 465
+``cmd_res_*``    clk              86        99         249 to 480
+``coef_*``       clk             114       145         226 to 447
+``ring_clk``     ring_clk                                                  52 to 105
+``ring_in_*``    ring_clk       2022      -289        615 to 1274
+``ring_out_*``   ring_clk       1605      -280        523 to 1321
+``ring_rst_n``   ring_clk        -31
+``rst_n``        clk            -150
+``scan_en``      clk             308       138
+``scan_en``      ring_clk        233         0
+``scan_in*``     clk              10       177
+``scan_in*``     ring_clk        723      -288
+``scan_out*``    clk                                   227 to 505
+``scan_out*``    ring_clk                              447 to 936
+``tile_*``       clk             159       123         245 to 410
 ================ ========= ========= ========= ================== ==================
 
 Command bits 30 to 24 are not read by the block, so they have no arcs. The
@@ -236,8 +237,9 @@ The analysis gives each macro a fixed power: 1.5 mW for a macro of 16 kbits
 or more and 0.8 mW for a smaller one, 16.8 mW for the 14 macros
 (views/cdec_memories.rst lists each one with its place). The standard cells
 take their power from the testbench's sustained workload run at 800 MHz,
-which gave 61.1 mW for the whole block in the sign-off run on the routed
-layout of commit e2d5980. The drop there was 1.35% on VDD and 1.60% on VSS.
+which gave 31.25 mW for the whole block in the sign-off run of release 1.1
+(61.1 mW in release 1.0, before the SRAM clocks were gated). The drop there
+was 0.84% at worst.
 
 Reserved M7 tracks
 ------------------

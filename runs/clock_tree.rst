@@ -93,4 +93,6 @@ pins of the first file and moves all four gates to ``clknet_4_9_0``. On
 placement estimates, moving only the late file's gates made the other
 file's pins 8.5 ps later (34.5 to 43.0 ps), since the net above also feeds
 their buffer; moving all four put the four pins 5.6 to 11.1 ps after the
-mean. The routed result of the ECO is in the release record.
+mean. On the release build that ECO's route stopped at 143 markers and the
+stage dropped its changes (``eco.rst``), so release 1.1 keeps the 46.5 ps
+pin, and the move remains to be made before routing.

@@ -12,48 +12,40 @@ at 800 MHz, about 50,000 standard cells and 14 SRAM macros.
 
 ## Targets and measured results
 
-Release 1.1 gates the clock of every SRAM macro to its accesses, builds the
-`clk` tree to the specification's targets, repairs hold after routing to
-10 ps, and hands off SDC files that stand alone. Its clean-checkout build
-is running at the time of this commit, so the table still gives the
-sign-off of the 1.0 layout (commit e2d5980, `build/signoff_results`, and the
-release build of 1201b57, which gave the same figures), and the figures of
-1.1 measured so far are listed below it. SRAM paths rest on typical-only
-views and are estimates. The block is **not signed off**: mutants and
-record stay open.
+Release 1.1 gates the clock of every SRAM macro to its accesses (commit
+ea49a36), builds the `clk` tree to targets that the specification now
+sets, and hands off SDC files that stand alone. Its layout comes from the
+clean-checkout release build of commit 7eb5495 (`release-7eb5495`,
+runs/release_1.1.rst): `make signoff` in a fresh clone, with the
+sign-off run and the own checks in `build/signoff_results`. Figures below
+are from that run unless the row says otherwise. The ECO stage could not
+route its changes there and passed the finish stage's database through
+(runs/eco.rst), so the hold margin and one SRAM clock pin are short of the
+1.1 targets. SRAM paths rest on typical-only views and are estimates.
+The block is **not signed off**: mutants and record stay open in
+signoff/pending, and the 1.1 targets for hold margin and the SRAM clock
+pins are missed.
 
 | Target | Required | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Setup at SS, 800 MHz, both modes | no violation | +26.0 ps worst (func, SS), shift +462 ps | e2d5980, `build/signoff_results` | met |
-| Hold at every corner, both modes | no violation | +2.6 ps FF, +12.0 ps TT, +18.0 ps SS | e2d5980, `build/signoff_results` | met |
-| Slew, load, port buffers | kit limits, a buffer at every input | electrical 13 of 13 items pass | e2d5980, `build/signoff_results` | met |
-| Clock slew | 60 ps | 50.6 ps worst | e2d5980, `build/signoff_results` | met |
-| IR drop | at most 2.5% per rail | 1.35% VDD, 1.60% VSS (11.2 mV at a level-map macro) | e2d5980, `build/signoff_results` | met |
-| DRC, LVS, routing layers | clean, M2 to M7, every third M7 track free | drc, lvs and routing pass; router 0 markers | e2d5980, `build/signoff_results`; `route-e2d5980` | met |
-| RTL against layout | equiv and rtl pass | equiv and rtl pass (1 of 15,945 points on random cycles) | e2d5980, `build/signoff_results` | met |
-| Throughput | `cycles_per_symbol` at most 2.0 | 2.000, no forwarding stall | e2d5980, `build/signoff_results` (bench) | met |
-| Class swap | at most 136 cycles | 41 across banks, 80 in one bank; every swap measured at the macros by `scripts/sim_store_probes.sh` (longest 80) | e2d5980, `build/signoff_results` | met |
-| Function | bench, coverage, mutants, gate simulation | bench 12 of 12 runs, coverage 98.7% lines, gatesim pass, mutants 24 of 30 (bar 26) | e2d5980, `build/signoff_results` | open: mutants pending |
-| Size | about 50,000 standard cells as placed, 10 to 14 macros | 51,571 cells after route (`LOOKAHEAD` 2), 45,408 at synthesis, 14 macros | e2d5980, `build/signoff_results` | met (estimate, see below) |
-| Utilization and outline | 52% at the start, 3:2, frozen at RTL freeze | die 201.042 x 133.920 um (26,923.5 um2, 1.5012); 50.5% at the floorplan, 53.8% with the routed cell area | e2d5980, `build/signoff_results` (goals pass) | met (see below) |
-| Vt mix | SLVT at most 28% of cells | 1.1% (545 cells) | e2d5980, `build/signoff_results` (check_vt) | met |
-| Power | reported | 61.1 mW on the workload | e2d5980, `build/signoff_results` | reported |
-| M7 reserved tracks | every third track free, the rest usable | 1,047 reserved tracks free, 2.1% of the free track length used (views/cdec_m7_tracks.rst) | e2d5980, `make views` | met |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC | built by `make views` from `7_eco`; committed at 1201b57 | e2d5980, `build/views` | met |
-
-Figures of 1.1 so far, each on a database of the new RTL before its ECO:
-
-* Power on the workload: 31.24 mW against the 1.1 target of at most 40 mW
-  (1.0: 61.14 mW), on the finish database of the first gated layout
-  (route-ea49a36, `signoff run --only power -D final=6_final`).
-* Clock tree on the finish database of route-69f4e47 with its own
-  extraction (`scripts/check_clocks.tcl`): register skew 54.2 ps at SS
-  (target 80) and 48.1 ps at FF (target 60), insertion 373.5 ps (target
-  400), `ring_clk` skew 8.5 ps (target 40), SRAM pins up to 46.5 ps after
-  the register mean (target 40; `make eco` moves the gates of that pin,
-  runs/clock_tree.rst).
-* CI: a fresh clone of cd709ed run through `.ci/run` with an empty HOME
-  gave 6 passed, 0 failed in about 28 minutes.
+| Setup at SS, 800 MHz, both modes | no violation | +4.7 ps worst (func, SS), shift +473 ps | 7eb5495, release-7eb5495 | met |
+| Hold at every corner, both modes | no violation | +2.4 ps FF, +10.0 ps TT, +23.9 ps SS | 7eb5495, release-7eb5495 | met |
+| Hold margin (1.1) | at least +5 ps at every corner | +2.4 ps at FF | 7eb5495, release-7eb5495 | open: the ECO that repairs to 10 ps can't route its cells (runs/eco.rst) |
+| Power on the workload (1.1) | at most 40 mW | 31.25 mW (1.0: 61.14 mW), macros 23.36 mW | 7eb5495, release-7eb5495 | met |
+| Clock tree (1.1) | the specification's targets (Clock tree) | register skew 54.2 ps SS, 48.1 ps FF; insertion 373.5 ps; `ring_clk` skew 8.5 ps; 15 of 16 SRAM pins within 40 ps of the register mean, one at 46.5 ps | 7eb5495, release-7eb5495 (check_clocks) | open: one SRAM pin; the ECO's move of its gate can't be routed |
+| Slew, load, port buffers | kit limits, a buffer at every input | electrical 13 of 13 items pass | 7eb5495, release-7eb5495 | met |
+| Clock slew | 60 ps | 26.1 ps worst | 7eb5495, release-7eb5495 | met |
+| IR drop | at most 2.5% per rail | 0.84% worst | 7eb5495, release-7eb5495 | met |
+| DRC, LVS, routing layers | clean, M2 to M7, every third M7 track free | drc, lvs and routing pass; router 0 markers | 7eb5495, release-7eb5495 | met |
+| RTL against layout | equiv and rtl pass | equiv and rtl pass | 7eb5495, release-7eb5495 | met |
+| Throughput | `cycles_per_symbol` at most 2.0 | 2.000, no forwarding stall | 7eb5495, release-7eb5495 (bench) | met |
+| Class swap | at most 136 cycles | 41 across banks, 80 in one bank; every swap measured at the macros by `scripts/sim_store_probes.sh` (longest 80) | 7eb5495, release-7eb5495 | met |
+| Function | bench, coverage, mutants, gate simulation | bench 16 of 16 items, coverage 98.7% lines, gatesim pass, mutants 25 of 30 (bar 26) | 7eb5495, release-7eb5495 | open: mutants pending |
+| Size | about 50,000 standard cells as placed, 10 to 14 macros | 51,566 cells after route (`LOOKAHEAD` 2), 45,617 at synthesis, 14 macros | 7eb5495, release-7eb5495 | met (estimate, see below) |
+| Utilization and outline | 52% at the start, 3:2, frozen at RTL freeze | die 201.042 x 133.920 um (26,923.5 um2, 1.5012); 54.1% with the routed cell area | 7eb5495, release-7eb5495 (goals pass) | met (see below) |
+| Vt mix | SLVT at most 28% of cells | check_vt passes | 7eb5495, release-7eb5495 | met |
+| M7 reserved tracks | every third track free, the rest usable | check_m7 passes (views/cdec_m7_tracks.rst) | 7eb5495, release-7eb5495 | met |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and corner | built by `make views` from `7_eco`, committed at 98ea91f; rebuilt 12 of 12 | 7eb5495, release-7eb5495 | met |
 
 `LOOKAHEAD` is 2. At depth 4 the block placed at 48,182 cells before the clock
 tree and hold repair, and each position of look-ahead costs about 375 cells,
@@ -62,18 +54,13 @@ records the counts. The cell count is an estimate of the plan and no cell was
 added to reach it.
 
 The 52% utilization sized the outline at RTL freeze (commit 20cb24e). The
-second review of the plan (design review R18 to R23, commit 6bffc3c) and the
-rtl fix (e2d5980) then changed the RTL, each for a failing test or check,
-and made the netlist smaller. The outline was kept, as the die-area goal requires, and
-the floorplan check now judges the frozen outline and prints the utilization
-(specification, Floorplan).
+second review of the plan (design review R18 to R23, commit 6bffc3c), the
+rtl fix (e2d5980) and the SRAM clock gates (ea49a36) then changed the RTL,
+each for a failing test, check or target. The outline was kept, as the
+die-area goal requires, and the floorplan check judges the frozen outline
+and prints the utilization (specification, Floorplan).
 
-Closed, with the figures of the table: setup and hold at every corner in
-both modes, slew, load and port buffers, clock slew, IR drop, DRC, LVS and
-the routing layers with every third M7 track free, RTL against layout,
-throughput, the class swap, size, outline, the Vt mix and the hand-off views.
-
-Open items, each with its reason (signoff/pending has a row for each):
+Open items, each with its reason:
 
 * Mutants: 25 of 30 on the gated RTL against a bar of 26 (1.0: 24 of 30),
   after three attempts (the store probes, the `irregular_cdfs` case, and
@@ -82,13 +69,25 @@ Open items, each with its reason (signoff/pending has a row for each):
   the sign-off bench cannot carry because a bench may not reach inside the
   design. No legal port sequence was found for the other four (4, 13, 16,
   28), and the arguments are read from the RTL, not proved. The bench and
-  the test cases are locked, so no test can be added there.
-* record: runs/signoff.csv is written only by a passing run.
+  the test cases are locked, so no test can be added there. signoff/pending
+  has the row.
+* record: runs/signoff.csv is written only by a passing run (signoff/pending).
+* Hold margin of 5 ps: +2.4 ps at FF. `make eco` repairs every endpoint
+  below 10 ps, but its incremental route has stopped at 143 to 146 M1 and
+  M2 spacing markers in all three ECOs tried (runs/eco.rst), so the stage
+  drops its changes. The next step is to raise the flow's own hold margin
+  before routing, which needs a new layout.
+* Clock tree: the write clock of the first register file comes 46.5 ps
+  after the register mean at SS (target 40 ps). The ECO's move of the four
+  register-file gates one level up (5.6 to 11.1 ps on placement estimates)
+  was dropped with the rest of its changes. The same move can be made in
+  the clock-tree stage, which needs a new layout.
 
-The own checks of `flow/signoff.sh` ran on `7_eco` in the same run and pass:
-check_cells, check_vt, check_clocks, check_m7, memory_list, check_floorplan,
-sim_reset_x, sim_store_probes (longest class swap 80 cycles) and
-sim_scan_shift (4,846 flops on 24 chains).
+The own checks of `flow/signoff.sh` ran on `7_eco` in the same run: 10 of
+11 pass (check_clocks_fault, check_cells, check_vt, check_m7, memory_list,
+check_floorplan, sim_reset_x, sim_store_probes with the longest class swap
+80 cycles, and sim_scan_shift with 4,846 flops on 24 chains), and
+check_clocks fails on that one SRAM pin (runs/release_1.1.rst).
 
 Known weaknesses: the sign-off bench does not see the store latency or each
 swap's length, which only the own probe check measures; the probe check
@@ -98,31 +97,35 @@ Resets); the rtl check's count of points on random cycles has varied
 between runs; the three SPEF views are one extraction, since the platform
 has one RC rule set; the hand-off SDC check compares the project's own port
 timing of the two SDCs, not sign-off's reports, and fails if sign-off's
-extraction ever differs from the views'; and the clock-tree steps after the
-tree builder (late leaves, delay buffers, SRAM gates) are placed by a
-script from placement estimates, so routing can still move an SRAM pin past
-its target, which the ECO then corrects.
+extraction ever differs from the views'; the clock-tree steps after the
+tree builder are placed by a script from placement estimates, so routing
+can move an SRAM pin past its target; and setup at SS is down to +4.7 ps
+from +26.0 ps in 1.0, on paths that the ECO's setup repair would also have
+touched.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the layout of commit e2d5980 with the views of 1201b57. From
-a fresh clone of 1201b57 with `build/` empty, `make signoff` rebuilt every
-stage, the views and the whole sign-off run in one go, in about 103
-minutes. It ended **SIGNOFF OPEN** (27 passed; open: mutants, record), and
-all 10 own checks passed (runs/release_1.0.rst). It reproduced the layout,
-the views and every figure of the table above. `signoff run
-signoff/cdec.toml --release` on that build ended **SIGNOFF FAIL** (27
-passed; failed: mutants, record), since the release bars allow no pending
-row. The lock check had nothing to compare in the clone and passes in the
-working checkout.
+Release 1.1 is the layout of the clean-checkout build of 7eb5495 with the
+views of 98ea91f. The build started from a fresh clone of 5cd6eca with
+`build/` empty and was fast-forwarded twice while it ran, each time to a
+commit that changed only `flow/eco.tcl` and documents; the content-hashed
+stage stamps kept every stage up to `finish` as built, and the ECO, the
+views and the sign-off run were built afresh at 7eb5495. The views of
+views/ were refreshed from that build before its sign-off run and
+committed as 98ea91f (runs/release_1.1.rst gives the whole sequence). It
+ended **SIGNOFF OPEN** (27 passed; open: mutants, record).
+`signoff run signoff/cdec.toml --release` on the same build was still running at this commit.
 
-Figures of the release build: setup +26.0 ps at SS, hold +2.6 ps
-at FF, IR drop 1.35% and 1.60%, clock slew 50.6 ps, 51,571 cells on a die of
-201.042 x 133.920 um, and 61.1 mW on the workload. The release is **not
-signed off**. These items are open:
+Figures of the release build: setup +4.7 ps at SS, hold +2.4 ps at FF,
+IR drop 0.84%, clock slew 26.1 ps, 51,566 cells on a die of
+201.042 x 133.920 um, and 31.25 mW on the workload, of which 23.36 mW in
+the macros (1.0: 53.16 mW). The release is **not signed off**. These items
+are open: mutants (25 of 30, bar 26), record, the hold margin of 5 ps
+(+2.4 ps) and one SRAM clock pin (46.5 ps against 40 ps), each with its
+reason above.
 
-* Mutants: 24 of 30 against a bar of 26 (see above and signoff/pending).
-* record: runs/signoff.csv can only be written by a passing run.
+Release 1.0 (commit 4baee9f, layout of e2d5980) ended SIGNOFF OPEN with
+setup +26.0 ps, hold +2.6 ps and 61.1 mW (runs/release_1.0.rst).
 
 ## Hand-off views
 
@@ -192,5 +195,6 @@ Verilator, Icarus Verilog, KLayout and Python 3. Nothing else is fetched.
 | `python3 model/selftest.py` | reference model and encoder round trips |
 
 `build/` holds every result and is never committed. A fresh clone of commit
-df97853, run through `.ci/run` with an empty HOME, gave 6 passed, 0 failed in
-about 24 minutes; the commits after it change only documents.
+cd709ed, run through `.ci/run` with an empty HOME, gave 6 passed, 0 failed in
+about 28 minutes; the commits after it change the ECO stage, views and
+documents, none of which CI runs.
