@@ -57,7 +57,18 @@ Sign-off
 The lock check had nothing to compare in the clone, which has no reference
 copy of the locked files beside it.
 
-`signoff run signoff/cdec.toml --release` on the same build was still running at this commit.
+``signoff run signoff/cdec.toml --release -j 3`` on the same build
+(``build/signoff_release``, beside the sign-off run) applies the release
+bars, under which a pending row does not hold a miss::
+
+   FAIL  mutants      1 of 2 items passed, 2501 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for cdec: run once with --record, and commit it
+   SIGNOFF FAIL cdec (not signed off): 27 passed; failed: mutants, record; not applicable: lock, frozen, antenna, levels, faults
+
+The release is made with that verdict as it stands. The lock check passes
+in the working checkout (``signoff run --only lock``).
 
 Figures of the run:
 

@@ -114,7 +114,9 @@ views and the sign-off run were built afresh at 7eb5495. The views of
 views/ were refreshed from that build before its sign-off run and
 committed as 98ea91f (runs/release_1.1.rst gives the whole sequence). It
 ended **SIGNOFF OPEN** (27 passed; open: mutants, record).
-`signoff run signoff/cdec.toml --release` on the same build was still running at this commit.
+`signoff run signoff/cdec.toml --release` on the same build ended
+**SIGNOFF FAIL** (27 passed; failed: mutants, record), since the release
+bars allow no pending row.
 
 Figures of the release build: setup +4.7 ps at SS, hold +2.4 ps at FF,
 IR drop 0.84%, clock slew 26.1 ps, 51,566 cells on a die of
