@@ -43,6 +43,7 @@ route-ea49a36 2026-12-20 ea49a36 detail route  -        -   -        -        0 
 cts-69f4e47   2026-12-21 69f4e47 clock tree    +21.8    0   +14.7    -        -      6,499 51,219
 grt-69f4e47   2026-12-21 69f4e47 global route  +49.5    -   -8.4     0        -      6,532 51,566
 route-69f4e47 2026-12-21 69f4e47 detail route  -        -   -        -        0      6,532 51,566
+eco-7eb5495   2026-12-21 7eb5495 ECO route     -        -   -        -        143    -     -
 ============= ========== ======= ============= ======== === ======== ======== ====== ===== ======
 
 Commit 4f70fb5 carries the RTL of the second plan review (commit 6bffc3c)
@@ -93,7 +94,10 @@ commit 69f4e47 from the same placement: the gates beside the leaf buffers,
 late leaves on the nearest parent and early leaves delayed. route-69f4e47
 reached 0 markers in 8 passes and 60 minutes (16,114, 2,282, 1,510, 43, 8,
 7, 7, 0). The global-route hold figures are the one or four endpoints that
-the ECO repairs.
+the ECO repairs. eco-7eb5495 is the ECO of the release build, which
+stopped at 143 markers and passed the finish database through
+(``eco.rst``); release-7eb5495 is that build's sign-off run
+(``release_1.1.rst``), on the same layout as route-69f4e47.
 
 Sign-off and later stages on route-4f70fb5:
 
