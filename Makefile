@@ -110,14 +110,8 @@ finish: route
 ECO_SPEF ?= build/signoff_results/signoff/parasitics
 
 eco: finish
-	@$(STAGE) eco finish flow/eco.tcl flow/delay_cells.tcl flow/delay_padding.tcl flow/eco_gds.mk $(wildcard $(ECO_SPEF)/*.spef) -- sh -c " \
-	  rm -f build/flow/eco.txt $(RESULTS)/7_eco.odb $(RESULTS)/7_eco.def $(RESULTS)/7_eco.gds; \
-	  $(ORFS) ECO_SPEF_DIR=$(ECO_SPEF) DONT_USE_CELLS='$(DONT_USE)' CORNERS='slow typical fast' CDEC_REPORT=build/flow/eco.txt \
-	    RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=7_eco run >/dev/null; \
-	  grep -q '^eco: ' build/flow/eco.txt && test -s $(RESULTS)/7_eco.odb || exit 1; \
-	  if grep -q 'database changed' build/flow/eco.txt; then \
-	    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile -f flow/eco_gds.mk DESIGN_CONFIG=flow/config.mk do-eco-gds; \
-	  else cp $(RESULTS)/6_final.gds $(RESULTS)/7_eco.gds; fi"
+	@$(STAGE) eco finish flow/eco.sh flow/eco.tcl flow/delay_cells.tcl flow/delay_padding.tcl flow/eco_gds.mk $(wildcard $(ECO_SPEF)/*.spef) -- \
+	  env DONT_USE_CELLS='$(DONT_USE)' bash flow/eco.sh $(ECO_SPEF)
 	@cat build/flow/eco.txt
 
 # hand-off views under build/views from the final database, each Liberty in a

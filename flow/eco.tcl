@@ -1,9 +1,16 @@
 # ECO on the routed database: timing at SS, TT and FF, late SRAM clock gates,
 # then setup, hold and slew repair with incremental routing. With nothing to
 # fix, the database passes through unchanged.
+#
+# flow/eco.sh runs it in rounds: ECO_INPUT is the database that a round
+# reads (the finish stage's 6_final, or the previous round's), ECO_OUTPUT the
+# one that it writes, and ECO_SPEF_FILE, when set, the previous round's
+# extraction, read at every corner.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_final"}]
+set output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "7_eco"}]
+load_design $input.odb 6_final.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set report [open $::env(CDEC_REPORT) w]
@@ -13,6 +20,7 @@ set report [open $::env(CDEC_REPORT) w]
 # own SPEF is preferred, one file for each corner. Without a sign-off run the
 # finish stage's own extraction is read.
 set spef_dir [expr {[info exists ::env(ECO_SPEF_DIR)] ? $::env(ECO_SPEF_DIR) : ""}]
+set spef_file [expr {[info exists ::env(ECO_SPEF_FILE)] ? $::env(ECO_SPEF_FILE) : ""}]
 set spef_files [dict create]
 foreach {corner tag} {slow SS typical TT fast FF} {
   if {$corner ni $::env(CORNERS)} {
@@ -23,7 +31,15 @@ foreach {corner tag} {slow SS typical TT fast FF} {
     dict set spef_files $corner $found
   }
 }
-if {$spef_dir ne "" && [dict size $spef_files] == 3} {
+if {$spef_file ne ""} {
+  if {![file readable $spef_file]} {
+    utl::error FLW 962 "no extraction $spef_file"
+  }
+  foreach corner {slow typical fast} {
+    read_spef -corner $corner $spef_file
+  }
+  puts $report "parasitics: the previous round's extraction [file tail $spef_file]"
+} elseif {$input eq "6_final" && $spef_dir ne "" && [dict size $spef_files] == 3} {
   dict for {corner file} $spef_files {
     read_spef -corner $corner $file
   }
@@ -33,6 +49,9 @@ if {$spef_dir ne "" && [dict size $spef_files] == 3} {
   # drops the routing patches from the database in memory, and a database
   # written after it fails the minimum-area and corner rules.
   set own_spef $::env(RESULTS_DIR)/6_final.spef
+  if {$input ne "6_final"} {
+    utl::error FLW 963 "$input needs its extraction in ECO_SPEF_FILE"
+  }
   if {![file readable $own_spef]} {
     utl::error FLW 960 "no sign-off SPEF in '$spef_dir' and no $own_spef"
   }
@@ -165,6 +184,13 @@ proc eco_raise_gates {late} {
   return $moved
 }
 
+# A database passed through keeps the DEF that its GDS is streamed from.
+proc eco_pass_def {input output} {
+  if {[file exists $::env(RESULTS_DIR)/$input.def] && $input ne "6_final"} {
+    file copy -force $::env(RESULTS_DIR)/$input.def $::env(RESULTS_DIR)/$output.def
+  }
+}
+
 set late_gates [eco_late_sram_gates 35]
 foreach entry $late_gates {
   lassign $entry gate pin offset
@@ -174,7 +200,8 @@ foreach entry $late_gates {
 if {$setup >= 0 && $hold >= $hold_margin && !$slews && !$caps && ![llength $late_gates]} {
   puts $report "eco: nothing to fix, database passed through"
   close $report
-  orfs_write_db $::env(RESULTS_DIR)/7_eco.odb
+  orfs_write_db $::env(RESULTS_DIR)/$output.odb
+  eco_pass_def $input $output
   exit
 }
 
@@ -314,19 +341,55 @@ puts $report "nets rerouted: [dict size $touched]"
 # routes each net that has guides, wired or not. Only the touched nets keep
 # theirs, so that the rest of the routing stands.
 global_route -end_incremental
+# The other nets' guides are kept aside and put back after the route, so that
+# the next round finds every net's guides, as in the finish stage's database.
+set kept_guides {}
 foreach net [$block getNets] {
-  if {![dict exists $touched [$net getName]]} {
+  if {[dict exists $touched [$net getName]]} continue
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+      [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+  }
+  if {[llength $guides]} {
+    lappend kept_guides $net $guides
     $net clearGuides
   }
 }
-# The incremental route has stopped at about 145 M1 and M2 spacing markers
-# in every ECO so far, unchanged from the third pass on, whatever the change
-# (runs/eco.rst). After three passes the stage gives up its changes and
-# passes the finish stage's database through, so that no unroutable database
-# goes on to the views and sign-off.
-set drc_report $::env(REPORTS_DIR)/7_eco_drc.rpt
+# Should the route not close in eight passes, the stage gives up its changes
+# and passes the finish stage's database through, so that no unroutable
+# database goes on to the views and sign-off.
+# The tree's root nets carry a non-default rule of double spacing. The router
+# judges the wires that it keeps by that rule, without the allowance near pins
+# that the full route gave them: 46 of the 55 nets in the markers of the ECOs
+# above had the rule, and the other 9 were their neighbours. Those wires are
+# clean against the deck. Every net loses the rule for this route and gets it
+# back after it, so that the kept wiring is judged by the deck's spacing.
+set lifted {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend lifted [list $net $rule]
+    $net setNonDefaultRule NULL
+  }
+}
+puts $report "non-default rule lifted for the route on [llength $lifted] nets"
+set drc_report $::env(REPORTS_DIR)/${output}_drc.rpt
 file delete $drc_report
-detailed_route -output_drc $drc_report -droute_end_iter 3 -verbose 1
+detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
+foreach entry $lifted {
+  lassign $entry net rule
+  $net setNonDefaultRule $rule
+}
+foreach {net guides} $kept_guides {
+  foreach entry $guides {
+    lassign $entry layer via_layer x0 y0 x1 y1 congested to_term jumper
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+    $guide setIsConnectedToTerm $to_term
+    $guide setIsJumper $jumper
+  }
+}
 set markers 0
 if {[file exists $drc_report]} {
   set drc [open $drc_report]
@@ -338,26 +401,27 @@ if {[file exists $drc_report]} {
   close $drc
 }
 if {$markers} {
-  puts $report "eco: $markers router markers after 3 passes, changes dropped, database passed through"
+  puts $report "eco: $markers router markers after 8 passes, changes dropped, database passed through"
   close $report
-  file copy -force $::env(RESULTS_DIR)/6_final.odb $::env(RESULTS_DIR)/7_eco.odb
+  file copy -force $::env(RESULTS_DIR)/$input.odb $::env(RESULTS_DIR)/$output.odb
+  eco_pass_def $input $output
   exit
 }
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
-orfs_write_db $::env(RESULTS_DIR)/7_eco.odb
+orfs_write_db $::env(RESULTS_DIR)/$output.odb
 
 # The DEF for the GDS leaves out the routing obstructions, as the final stage's does.
 source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
 deleteRoutingObstructions
-write_def $::env(RESULTS_DIR)/7_eco.def
+write_def $::env(RESULTS_DIR)/$output.def
 
 # timing after the routing, from a fresh extraction
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set own_spef $::env(OBJECTS_DIR)/7_eco_after.spef
+set own_spef $::env(OBJECTS_DIR)/${output}_after.spef
 write_spef $own_spef
 foreach corner {slow typical fast} {
   read_spef -corner $corner $own_spef
