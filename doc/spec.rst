@@ -612,10 +612,24 @@ the 1.0 layout (commit e2d5980) ended at +2.6 ps at FF. ``make eco``
 therefore reads the routed extraction at SS, TT and FF and repairs every
 endpoint below 10 ps, not only the misses. Its own delay cells and their
 routing have cost up to a few ps, so 10 ps in the ECO holds the 5 ps at
-sign-off. The ECO's incremental route must close within three passes.
-Where it leaves markers, the stage drops its changes and passes the finish
-stage's database through, and the margin is then whatever the flow's own
-15 ps repair left.
+sign-off.
+
+The ECO (``flow/eco.sh`` running ``flow/eco.tcl``) routes only the nets
+whose cells changed or moved and the nets whose guides pass within 0.5 um of
+such a cell. For that route every net loses the clock tree's double-spacing
+rule, which it gets back afterwards. The kept wires of the 52 nets that
+carry the rule are clean against the deck, but in places, mostly by cell
+pins beside the rails, closer than the rule: the full route left them so,
+and the incremental route marked them and could not move them, since a net
+that keeps its wires has no guides. It stopped at about 145 markers
+whatever it rerouted (runs/eco.rst).
+
+A round that moves an SRAM clock gate is timed before the gate's new clock
+wires exist, and the registers under the net that takes the gate come later
+than it saw. When the first round changes the database, a second round
+therefore reads the first round's fresh extraction and repairs again to the
+same margins. A round whose route leaves markers after eight passes drops its
+changes and passes its input database on.
 
 Floorplan
 ---------

@@ -88,3 +88,59 @@ the finish stage's database: ``make eco`` now routes for three passes and,
 with markers left, drops its changes and passes that database through
 (7eb5495). The hold margin and the SRAM clock target that the ECO was to
 close stay open in the README with their figures.
+
+Where the markers came from (07797da)
+-------------------------------------
+
+The stopped ECO of the release 1.1 build had written its marker report
+(``7_eco_drc.rpt``, 143 markers, all M1 and M2 metal spacing) once the
+stage ended it after three passes. 55 signal nets appear in it. Read against
+the finish stage's database, 46 of them are among the 52 nets that carry the
+clock tree's non-default rule ``CTS_NDR_0`` (the root nets of each gated
+tree and the gate outputs), and the other 9 are nets beside them. The
+markers sit mostly at cell pins beside the M1 and M2 rails, for example::
+
+   violation type: Metal Spacing
+       srcs: net:clknet_0_u_bitstream.slot\[1\].slot_clock net:VSS
+       bbox = (72.9180, 129.0330) - (72.9540, 129.0510) on Layer M1
+
+These wires are the full route's, kept by the ECO. The sign-off drc passes
+on them, so they keep the deck's spacing but not the rule's double
+spacing, and the incremental route, which routes only nets with guides,
+could not move them. That is why the count did not follow the set of nets
+routed again.
+
+The stage now lifts the rule from every net for its route and puts it back
+afterwards. On the same database and the same changes (four register-file
+gates one level up, 4 cells resized, 5 hold buffers, 437 nets routed again)
+the route closed in six passes::
+
+   2,693   78   16   1   1   0      markers after each pass
+
+After it, the fresh extraction read 15.6 ps of setup at SS but only 2.5 ps
+of hold at FF, on scan paths into ``u_cdf_manager.last_data``. Those
+registers hang under ``clknet_5_18__leaf_clk_regs``, whose parent net
+``clknet_4_9_0_clk_regs`` took the four moved gates (3 loads before, 7
+after), so their clock came later. The round's hold repair had timed the
+moved gates on the finish stage's extraction, which had no wires for them
+yet, and found those paths above 10 ps.
+
+``flow/eco.sh`` therefore runs ``flow/eco.tcl`` in two rounds: a second
+round reads the first round's database and fresh extraction and repairs to
+the same margins. The first round keeps aside the guides of the nets that
+it does not route and puts them back after its route, so that the second
+round, like the first, finds every net's guides. On the release build
+(``make signoff`` of 07797da, build/flow/eco.txt)::
+
+   round 1  before: setup WNS 4.7 ps, hold WNS 2.4 ps
+            four register-file SRAM gates one level up, 4 cells resized,
+            5 hold buffers, 437 nets routed again
+            route: 2,693, 78, 16, 1, 1, 0 markers
+            after:  setup WNS 15.6 ps, hold WNS 2.5 ps
+   round 2  before: setup WNS 15.6 ps, hold WNS 2.5 ps
+            no late SRAM gate, 10 hold buffers, 547 nets routed again
+            route: 2,962, 112, 39, 5, 5, 0 markers
+            after:  setup WNS 16.1 ps, hold WNS 7.8 ps
+
+The figures are the stage's own timing with the three corners loaded on
+one extraction; sign-off's are in runs/release_1.1.rst.

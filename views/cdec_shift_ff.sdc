@@ -30,7 +30,7 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # Port budgets count from the register nearest the mean clock arrival at FF.
-set main_clock [list -clock clk -reference_pin [get_pins {u_recon.coef_buffer.skid_data[56]$_DFFE_PP_/CLK}]]
+set main_clock [list -clock clk -reference_pin [get_pins {u_recon.beat_sign[3]$_DFFE_PP_/CLK}]]
 set ring_clock [list -clock ring_clk -reference_pin [get_pins {u_ring_node.ring_req_wdata[14]$_DFFE_PP_/CLK}]]
 
 # tile data
