@@ -151,8 +151,8 @@ clock-to-output at 5 fF, and the range of the clock tree delay from each clock
 pin to the registers.
 
 The figures below, in ps, come from the routed database ``7_eco.odb`` of
-release 1.1 (the clean-checkout build of commit 7eb5495), on the flow's own
-extraction. The macro views are typical
+release 1.1 (the second release build, ECO of commit 07797da), on the flow's
+own extraction. The macro views are typical
 only, so figures on paths through the SRAMs are estimates.
 
 .. The rows below are copied from build/views/cdec_ports.rst.
@@ -160,24 +160,24 @@ only, so figures on paths through the SRAMs are estimates.
 ================ ========= ========= ========= ================== ==================
 Ports            Clock         Setup      Hold    Clock to output         Clock tree
 ================ ========= ========= ========= ================== ==================
-``cdf_in_*``     clk             250       122         260 to 443
-``cdf_out_*``    clk             247        90         229 to 426
-``clk``          clk                                                      146 to 330
-``cmd_*``        clk              81       125         271 to 465
-``cmd_res_*``    clk              86        99         249 to 480
-``coef_*``       clk             114       145         226 to 447
+``cdf_in_*``     clk             322       125         262 to 444
+``cdf_out_*``    clk             245        93         231 to 428
+``clk``          clk                                                      150 to 333
+``cmd_*``        clk              79       127         272 to 467
+``cmd_res_*``    clk              83       101         251 to 483
+``coef_*``       clk             112       148         228 to 449
 ``ring_clk``     ring_clk                                                  52 to 105
 ``ring_in_*``    ring_clk       2022      -289        615 to 1274
 ``ring_out_*``   ring_clk       1605      -280        523 to 1321
 ``ring_rst_n``   ring_clk        -31
-``rst_n``        clk            -150
-``scan_en``      clk             308       138
+``rst_n``        clk            -152
+``scan_en``      clk             305       143
 ``scan_en``      ring_clk        233         0
-``scan_in*``     clk              10       177
+``scan_in*``     clk              12       179
 ``scan_in*``     ring_clk        723      -288
-``scan_out*``    clk                                   227 to 505
+``scan_out*``    clk                                   231 to 508
 ``scan_out*``    ring_clk                              447 to 936
-``tile_*``       clk             159       123         245 to 410
+``tile_*``       clk             156       125         247 to 412
 ================ ========= ========= ========= ================== ==================
 
 Command bits 30 to 24 are not read by the block, so they have no arcs. The

@@ -44,6 +44,8 @@ cts-69f4e47   2026-12-21 69f4e47 clock tree    +21.8    0   +14.7    -        - 
 grt-69f4e47   2026-12-21 69f4e47 global route  +49.5    -   -8.4     0        -      6,532 51,566
 route-69f4e47 2026-12-21 69f4e47 detail route  -        -   -        -        0      6,532 51,566
 eco-7eb5495   2026-12-21 7eb5495 ECO route     -        -   -        -        143    -     -
+eco1-07797da  2026-12-21 07797da ECO round 1   +15.6    -   +2.5     -        0      -     -
+eco2-07797da  2026-12-21 07797da ECO round 2   +16.1    -   +7.8     -        0      -     -
 ============= ========== ======= ============= ======== === ======== ======== ====== ===== ======
 
 Commit 4f70fb5 carries the RTL of the second plan review (commit 6bffc3c)
@@ -97,7 +99,11 @@ reached 0 markers in 8 passes and 60 minutes (16,114, 2,282, 1,510, 43, 8,
 the ECO repairs. eco-7eb5495 is the ECO of the release build, which
 stopped at 143 markers and passed the finish database through
 (``eco.rst``); release-7eb5495 is that build's sign-off run
-(``release_1.1.rst``), on the same layout as route-69f4e47.
+(``release_1.1.rst``), on the same layout as route-69f4e47. eco1-07797da
+and eco2-07797da are the two ECO rounds of the second release build on
+that layout, with the clock roots' spacing rule lifted for their routes;
+their figures are the stage's own timing after the route with its own
+extraction (``eco.rst``), and release-b1b4622 is that build's sign-off run.
 
 Sign-off and later stages on route-4f70fb5:
 
@@ -147,12 +153,13 @@ Records
   its ``--release`` run.
 * ``clock_tree.rst``: the tree with gated SRAM clocks against the
   specification's targets, attempt by attempt.
-* ``release_1.1.rst``: the clean-checkout ``make signoff`` of release 1.1,
-  its ``--release`` run, and the power by part and by macro before and after
-  the SRAM clock gates.
+* ``release_1.1.rst``: the clean-checkout ``make signoff`` of release 1.1
+  (second build, with the two-round ECO), its ``--release`` run, the power by
+  part and by macro before and after the SRAM clock gates, and the first
+  build, whose ECO could not route.
 
 The placed layout at the frozen outline is ``cdec_placed.png`` (standard
 cells grey, SRAMs blue, from place-20cb24e), and the routed one is
-``cdec_routed.png`` (M2 to M7 of ``7_eco`` from route-e2d5980, drawn by
+``cdec_routed.png`` (M2 to M7 of ``7_eco`` from eco2-07797da, drawn by
 ``scripts/layout_picture.py``). ``ir_map.png`` is the VSS
 drop on the placed database before and after the grid change.

@@ -14,38 +14,35 @@ at 800 MHz, about 50,000 standard cells and 14 SRAM macros.
 
 Release 1.1 gates the clock of every SRAM macro to its accesses (commit
 ea49a36), builds the `clk` tree to targets that the specification now
-sets, and hands off SDC files that stand alone. Its layout comes from the
-clean-checkout release build of commit 7eb5495 (`release-7eb5495`,
-runs/release_1.1.rst): `make signoff` in a fresh clone, with the
-sign-off run and the own checks in `build/signoff_results`. Figures below
-are from that run unless the row says otherwise. The ECO stage could not
-route its changes there and passed the finish stage's database through
-(runs/eco.rst), so the hold margin and one SRAM clock pin are short of the
-1.1 targets. SRAM paths rest on typical-only views and are estimates.
-The block is **not signed off**: mutants and record stay open in
-signoff/pending, and the 1.1 targets for hold margin and the SRAM clock
-pins are missed.
+sets, repairs hold after routing to a margin, and hands off SDC files that
+stand alone. Its layout comes from the second release build: the ECO of
+commit 07797da, in two rounds, on the finish database of the first build
+(`release-b1b4622`, runs/release_1.1.rst), with `make signoff` at b1b4622,
+whose only change from 07797da is the views and documents. Figures below
+are from that run unless the row says otherwise. SRAM paths rest on
+typical-only views and are estimates. Every 1.1 target is met. The block is
+**not signed off**: mutants and record stay open in signoff/pending.
 
 | Target | Required | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Setup at SS, 800 MHz, both modes | no violation | +4.7 ps worst (func, SS), shift +473 ps | 7eb5495, release-7eb5495 | met |
-| Hold at every corner, both modes | no violation | +2.4 ps FF, +10.0 ps TT, +23.9 ps SS | 7eb5495, release-7eb5495 | met |
-| Hold margin (1.1) | at least +5 ps at every corner | +2.4 ps at FF | 7eb5495, release-7eb5495 | open: the ECO that repairs to 10 ps can't route its cells (runs/eco.rst) |
-| Power on the workload (1.1) | at most 40 mW | 31.25 mW (1.0: 61.14 mW), macros 23.36 mW | 7eb5495, release-7eb5495 | met |
-| Clock tree (1.1) | the specification's targets (Clock tree) | register skew 54.2 ps SS, 48.1 ps FF; insertion 373.5 ps; `ring_clk` skew 8.5 ps; 15 of 16 SRAM pins within 40 ps of the register mean, one at 46.5 ps | 7eb5495, release-7eb5495 (check_clocks) | open: one SRAM pin; the ECO's move of its gate can't be routed |
-| Slew, load, port buffers | kit limits, a buffer at every input | electrical 13 of 13 items pass | 7eb5495, release-7eb5495 | met |
-| Clock slew | 60 ps | 26.1 ps worst | 7eb5495, release-7eb5495 | met |
-| IR drop | at most 2.5% per rail | 0.84% worst | 7eb5495, release-7eb5495 | met |
-| DRC, LVS, routing layers | clean, M2 to M7, every third M7 track free | drc, lvs and routing pass; router 0 markers | 7eb5495, release-7eb5495 | met |
-| RTL against layout | equiv and rtl pass | equiv and rtl pass | 7eb5495, release-7eb5495 | met |
-| Throughput | `cycles_per_symbol` at most 2.0 | 2.000, no forwarding stall | 7eb5495, release-7eb5495 (bench) | met |
-| Class swap | at most 136 cycles | 41 across banks, 80 in one bank; every swap measured at the macros by `scripts/sim_store_probes.sh` (longest 80) | 7eb5495, release-7eb5495 | met |
-| Function | bench, coverage, mutants, gate simulation | bench 16 of 16 items, coverage 98.7% lines, gatesim pass, mutants 25 of 30 (bar 26) | 7eb5495, release-7eb5495 | open: mutants pending |
-| Size | about 50,000 standard cells as placed, 10 to 14 macros | 51,566 cells after route (`LOOKAHEAD` 2), 45,617 at synthesis, 14 macros | 7eb5495, release-7eb5495 | met (estimate, see below) |
-| Utilization and outline | 52% at the start, 3:2, frozen at RTL freeze | die 201.042 x 133.920 um (26,923.5 um2, 1.5012); 54.1% with the routed cell area | 7eb5495, release-7eb5495 (goals pass) | met (see below) |
-| Vt mix | SLVT at most 28% of cells | check_vt passes | 7eb5495, release-7eb5495 | met |
-| M7 reserved tracks | every third track free, the rest usable | check_m7 passes (views/cdec_m7_tracks.rst) | 7eb5495, release-7eb5495 | met |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and corner | built by `make views` from `7_eco`, committed at 98ea91f; rebuilt 12 of 12 | 7eb5495, release-7eb5495 | met |
+| Setup at SS, 800 MHz, both modes | no violation | +16.1 ps worst (func, SS), shift +473 ps | b1b4622, release-b1b4622 | met |
+| Hold at every corner, both modes | no violation | +7.8 ps FF, +17.3 ps TT, +26.6 ps SS | b1b4622, release-b1b4622 | met |
+| Hold margin (1.1) | at least +5 ps at every corner | +7.8 ps at FF (1.0: +2.6 ps) | b1b4622, release-b1b4622 | met |
+| Power on the workload (1.1) | at most 40 mW | 31.25 mW (1.0: 61.14 mW), macros 23.36 mW | b1b4622, release-b1b4622 | met |
+| Clock tree (1.1) | the specification's targets (Clock tree) | register skew 55.9 ps SS, 46.4 ps FF; insertion 383.9 ps; `ring_clk` skew 8.5 ps; SRAM pins 1.9 ps before to 30.2 ps after the register mean; gates at most 21.2 um from their pins | b1b4622, release-b1b4622 (check_clocks) | met |
+| Slew, load, port buffers | kit limits, a buffer at every input | electrical 13 of 13 items pass | b1b4622, release-b1b4622 | met |
+| Clock slew | 60 ps | 26.1 ps worst | b1b4622, release-b1b4622 | met |
+| IR drop | at most 2.5% per rail | 0.84% worst | b1b4622, release-b1b4622 | met |
+| DRC, LVS, routing layers | clean, M2 to M7, every third M7 track free | drc, lvs and routing pass; router 0 markers | b1b4622, release-b1b4622 | met |
+| RTL against layout | equiv and rtl pass | equiv and rtl pass | b1b4622, release-b1b4622 | met |
+| Throughput | `cycles_per_symbol` at most 2.0 | 2.000, no forwarding stall | b1b4622, release-b1b4622 (bench) | met |
+| Class swap | at most 136 cycles | 41 across banks, 80 in one bank; every swap measured at the macros by `scripts/sim_store_probes.sh` (longest 80) | b1b4622, release-b1b4622 | met |
+| Function | bench, coverage, mutants, gate simulation | bench 16 of 16 items, coverage 98.7% lines, gatesim pass, mutants 25 of 30 (bar 26) | b1b4622, release-b1b4622 | open: mutants pending |
+| Size | about 50,000 standard cells as placed, 10 to 14 macros | 51,581 cells after route (`LOOKAHEAD` 2), 45,617 at synthesis, 14 macros | b1b4622, release-b1b4622 | met (estimate, see below) |
+| Utilization and outline | 52% at the start, 3:2, frozen at RTL freeze | die 201.042 x 133.920 um (26,923.5 um2, 1.5012); 54.1% with the routed cell area | b1b4622, release-b1b4622 (goals pass) | met (see below) |
+| Vt mix | SLVT at most 28% of cells | check_vt passes | b1b4622, release-b1b4622 | met |
+| M7 reserved tracks | every third track free, the rest usable | check_m7 passes (views/cdec_m7_tracks.rst) | b1b4622, release-b1b4622 | met |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and corner | built by `make views` from `7_eco`, committed at b1b4622; rebuilt 12 of 12 | b1b4622, release-b1b4622 | met |
 
 `LOOKAHEAD` is 2. At depth 4 the block placed at 48,182 cells before the clock
 tree and hold repair, and each position of look-ahead costs about 375 cells,
@@ -72,22 +69,21 @@ Open items, each with its reason:
   the test cases are locked, so no test can be added there. signoff/pending
   has the row.
 * record: runs/signoff.csv is written only by a passing run (signoff/pending).
-* Hold margin of 5 ps: +2.4 ps at FF. `make eco` repairs every endpoint
-  below 10 ps, but its incremental route has stopped at 143 to 146 M1 and
-  M2 spacing markers in all three ECOs tried (runs/eco.rst), so the stage
-  drops its changes. The next step is to raise the flow's own hold margin
-  before routing, which needs a new layout.
-* Clock tree: the write clock of the first register file comes 46.5 ps
-  after the register mean at SS (target 40 ps). The ECO's move of the four
-  register-file gates one level up (5.6 to 11.1 ps on placement estimates)
-  was dropped with the rest of its changes. The same move can be made in
-  the clock-tree stage, which needs a new layout.
 
-The own checks of `flow/signoff.sh` ran on `7_eco` in the same run: 10 of
-11 pass (check_clocks_fault, check_cells, check_vt, check_m7, memory_list,
-check_floorplan, sim_reset_x, sim_store_probes with the longest class swap
-80 cycles, and sim_scan_shift with 4,846 flops on 24 chains), and
-check_clocks fails on that one SRAM pin (runs/release_1.1.rst).
+The hold margin and the SRAM clock pin, open in the first release build
+(7eb5495: +2.4 ps at FF, one pin 46.5 ps late), are closed by the ECO of
+07797da. Its incremental route had stopped at about 145 markers in every
+ECO tried: they were the full route's wires of the 52 clock nets with the
+tree's double-spacing rule, clean against the deck but closer than the rule,
+which the incremental route could not move. The ECO now routes with the
+rule lifted and runs a second round on the first round's extraction
+(runs/eco.rst).
+
+The own checks of `flow/signoff.sh` ran on `7_eco` in the same run: 11 of
+11 pass (check_clocks, check_clocks_fault, check_cells, check_vt, check_m7,
+memory_list, check_floorplan, sim_reset_x, sim_store_probes with the longest
+class swap 80 cycles, and sim_scan_shift with 4,846 flops on 24 chains;
+runs/release_1.1.rst).
 
 Known weaknesses: the sign-off bench does not see the store latency or each
 swap's length, which only the own probe check measures; the probe check
@@ -99,32 +95,38 @@ has one RC rule set; the hand-off SDC check compares the project's own port
 timing of the two SDCs, not sign-off's reports, and fails if sign-off's
 extraction ever differs from the views'; the clock-tree steps after the
 tree builder are placed by a script from placement estimates, so routing
-can move an SRAM pin past its target; and setup at SS is down to +4.7 ps
-from +26.0 ps in 1.0, on paths that the ECO's setup repair would also have
-touched.
+can move an SRAM pin past its target, which the ECO then repairs by moving
+the gate one level up; the ECO times its three corners on one extraction,
+not on sign-off's SPEF, in a clean build; and the ECO's first round is
+timed before its moved clock gates have wires, which its second round
+exists to correct.
 
 ## Release 1.1
 
-Release 1.1 is the layout of the clean-checkout build of 7eb5495 with the
-views of 98ea91f. The build started from a fresh clone of 5cd6eca with
-`build/` empty and was fast-forwarded twice while it ran, each time to a
-commit that changed only `flow/eco.tcl` and documents; the content-hashed
-stage stamps kept every stage up to `finish` as built, and the ECO, the
-views and the sign-off run were built afresh at 7eb5495. The views of
-views/ were refreshed from that build before its sign-off run and
-committed as 98ea91f (runs/release_1.1.rst gives the whole sequence). It
-ended **SIGNOFF OPEN** (27 passed; open: mutants, record).
-`signoff run signoff/cdec.toml --release` on the same build ended
-**SIGNOFF FAIL** (27 passed; failed: mutants, record), since the release
-bars allow no pending row.
+Release 1.1 is the layout of the second release build, with the views of
+b1b4622. That build is the clone of the first one (a fresh clone of 5cd6eca
+with `build/` empty, fast-forwarded to 7eb5495 while it ran), fast-forwarded
+to 07797da, which changes only the ECO stage's inputs: the content-hashed
+stage stamps kept every stage up to `finish` as built, and `make signoff`
+built the ECO, the views and the sign-off run afresh. Its views were
+committed as b1b4622, which changes nothing else but documents, and `make
+signoff` ran again at b1b4622 in the same clone: **SIGNOFF OPEN** (27
+passed; open: mutants, record), own checks 11 of 11 (runs/release_1.1.rst
+gives the whole sequence).
+`signoff run --release` on that build was ended, without a verdict, when
+the machine was stopped.
 
-Figures of the release build: setup +4.7 ps at SS, hold +2.4 ps at FF,
-IR drop 0.84%, clock slew 26.1 ps, 51,566 cells on a die of
-201.042 x 133.920 um, and 31.25 mW on the workload, of which 23.36 mW in
-the macros (1.0: 53.16 mW). The release is **not signed off**. These items
-are open: mutants (25 of 30, bar 26), record, the hold margin of 5 ps
-(+2.4 ps) and one SRAM clock pin (46.5 ps against 40 ps), each with its
-reason above.
+Figures of the release build: setup +16.1 ps at SS, hold +7.8 ps at FF,
+IR drop 0.84%, clock slew 26.1 ps, 51,581 cells on a die of
+201.042 x 133.920 um, 31.25 mW on the workload, of which 23.36 mW in the
+macros (1.0: 53.16 mW), and every clock-tree target met (register skew
+55.9 ps at SS, SRAM pins within 30.2 ps of the register mean). The release
+is **not signed off**. These items are open: mutants (25 of 30, bar 26) and
+record, each with its reason above.
+
+The first release build (7eb5495) ended SIGNOFF OPEN with setup +4.7 ps,
+hold +2.4 ps and one SRAM clock pin 46.5 ps late, since its ECO could not
+route its changes (runs/release_1.1.rst, First build).
 
 Release 1.0 (commit 4baee9f, layout of e2d5980) ended SIGNOFF OPEN with
 setup +26.0 ps, hold +2.6 ps and 61.1 mW (runs/release_1.0.rst).
