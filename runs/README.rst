@@ -46,6 +46,9 @@ route-69f4e47 2026-12-21 69f4e47 detail route  -        -   -        -        0 
 eco-7eb5495   2026-12-21 7eb5495 ECO route     -        -   -        -        143    -     -
 eco1-07797da  2026-12-21 07797da ECO round 1   +15.6    -   +2.5     -        0      -     -
 eco2-07797da  2026-12-21 07797da ECO round 2   +16.1    -   +7.8     -        0      -     -
+route-b1b4622 2026-12-21 b1b4622 detail route  -        -   -        -        0      -     -
+eco1-b1b4622  2026-12-21 b1b4622 ECO round 1   +15.6    -   +2.5     -        0      -     -
+eco2-b1b4622  2026-12-21 b1b4622 ECO round 2   +16.1    -   +7.8     -        0      -     -
 ============= ========== ======= ============= ======== === ======== ======== ====== ===== ======
 
 Commit 4f70fb5 carries the RTL of the second plan review (commit 6bffc3c)
@@ -104,6 +107,12 @@ and eco2-07797da are the two ECO rounds of the second release build on
 that layout, with the clock roots' spacing rule lifted for their routes;
 their figures are the stage's own timing after the route with its own
 extraction (``eco.rst``), and release-b1b4622 is that build's sign-off run.
+route-b1b4622, eco1-b1b4622 and eco2-b1b4622 are the clean build of
+b1b4622 from an empty ``build/`` on a new machine: the same router passes
+as route-69f4e47 and the same ECO figures and marker counts as the second
+build (2,693, 78, 16, 1, 1, 0 and 2,962, 112, 39, 5, 5, 0), and
+clean-b1b4622 is its sign-off run, whose figures equal release-b1b4622's
+(``release_1.1.rst``, Clean build).
 
 Sign-off and later stages on route-4f70fb5:
 
@@ -160,6 +169,7 @@ Records
 
 The placed layout at the frozen outline is ``cdec_placed.png`` (standard
 cells grey, SRAMs blue, from place-20cb24e), and the routed one is
-``cdec_routed.png`` (M2 to M7 of ``7_eco`` from eco2-07797da, drawn by
+``cdec_routed.png`` (M2 to M7 of ``7_eco`` from eco2-07797da; drawn from
+eco2-b1b4622 it is the same file byte for byte; drawn by
 ``scripts/layout_picture.py``). ``ir_map.png`` is the VSS
 drop on the placed database before and after the grid change.

@@ -5,11 +5,81 @@ Release 1.1 gates the clock of every SRAM macro to its accesses (commit
 ea49a36), builds the ``clk`` tree to the specification's targets, repairs
 hold after routing to a margin, and hands off SDC files that stand alone.
 
-Its layout is the second release build below (``release-b1b4622``). The
-first build, whose ECO could not route its changes, follows at the end.
+Its layout is the clean build below (``clean-b1b4622``): b1b4622 built
+from nothing on a new machine, which came out as the second release build
+(``release-b1b4622``). The second build and the first build, whose ECO
+could not route its changes, follow it.
+
+Clean build
+-----------
+
+The build
+~~~~~~~~~
+
+A fresh clone of b1b4622, with ``build/`` a link to an empty folder on a
+new machine (15 cores, 47 GiB), ran ``make signoff`` at eight threads from
+09:43 to 14:46 UTC on 2026-12-21. Every stage was built from the RTL.
+Stage times on this machine, from the build log::
+
+   yosys 250 s, synth 24 s, floorplan 100 s, place 494 s, place-check 89 s
+   cts 366 s, grt 982 s, route 7,011 s, finish 334 s
+   eco 5,613 s (two rounds), views 501 s, sign-off run and own checks 2,393 s
+
+The detailed route took 7,011 s against 3,714 s on the machine of the
+second build, with the same passes (16,114, 2,282, 1,510, 43, 8, 7, 7, 0
+markers, as route-69f4e47), and the ECO's two rounds gave the second
+build's figures line for line (``build/flow/eco.txt``)::
+
+   round 1  before: setup WNS 4.7 ps, hold WNS 2.4 ps
+            the same four register-file SRAM gates moved to clknet_4_9_0_clk_regs
+            437 nets routed again, 52 nets' spacing rule lifted
+            after:  setup WNS 15.6 ps, hold WNS 2.5 ps
+   round 2  547 nets routed again
+            after:  setup WNS 16.1 ps, hold WNS 7.8 ps
+
+Sign-off
+~~~~~~~~
+
+``flow/signoff.sh`` in the clone (``build/signoff_results``)::
+
+   signoff          PASS 1960 s  SIGNOFF OPEN cdec (not signed off): 27 passed; open: mutants, record; not applicable: lock, frozen, antenna, levels, faults
+   check_cells      PASS    4 s  PASS check_cells
+   check_vt         PASS    4 s  PASS check_vt
+   check_clocks     PASS  134 s  PASS check_clocks
+   check_clocks_fault PASS  114 s  PASS check_clocks fails on a 10 ps skew target
+   check_m7         PASS   32 s  PASS check_m7
+   memory_list      PASS    2 s  PASS memory_list
+   check_floorplan  PASS    6 s  PASS scan: 24 chains, 4846 flops, longest 205; 0 faults
+   sim_reset_x      PASS    1 s  PASS sim_reset_x
+   sim_store_probes PASS  141 s  PASS sim_store_probes
+   sim_scan_shift   PASS   24 s  PASS sim_scan_shift
+   0 of 11 checks failed
+
+``signoff run signoff/cdec.toml --release -j 3`` on the same build
+(``build/signoff_release``, started beside the sign-off run) was still
+running at this commit.
+
+The figures of the run equal the second build's at every digit that its
+table, power tables and clock-tree table below record (that build's
+report files were lost with its machine). This run's own values: setup +16.058 ps at SS (func), +473.3 ps
+(shift), hold +7.831 / +17.341 / +26.576 ps at FF / TT / SS, IR drop 0.844%,
+clock slew 26.148 ps, 51,581 placed cells, 45,617 at synthesis, cell area
+6,533.88 um2, 54.13% utilization and 31.2528 mW on the workload, with the
+same power by part and by macro (``scripts/power_table.py`` on the run) and
+the same ``scripts/check_clocks.tcl`` figures (register skew 55.9 ps at SS
+and 46.4 ps at FF, insertion 383.9 ps, SRAM pins 1.9 ps early to 30.2 ps
+late, ``ring_clk`` skew 8.5 ps). The rebuilt check passed 12 of 12: the
+views that this build wrote equal those committed at b1b4622. The lock check
+had nothing to compare in the clone, as in the second build; it passes in
+the working checkout. ``scripts/layout_picture.py`` on this build's
+``7_eco.gds`` drew ``cdec_routed.png`` again, the same file byte for byte.
 
 Second build
 ------------
+
+The second build gave the figures below, the power tables, the clock-tree
+figures and the layout picture; the clean build repeated them, as told
+above.
 
 The build
 ~~~~~~~~~

@@ -15,34 +15,35 @@ at 800 MHz, about 50,000 standard cells and 14 SRAM macros.
 Release 1.1 gates the clock of every SRAM macro to its accesses (commit
 ea49a36), builds the `clk` tree to targets that the specification now
 sets, repairs hold after routing to a margin, and hands off SDC files that
-stand alone. Its layout comes from the second release build: the ECO of
-commit 07797da, in two rounds, on the finish database of the first build
-(`release-b1b4622`, runs/release_1.1.rst), with `make signoff` at b1b4622,
-whose only change from 07797da is the views and documents. Figures below
-are from that run unless the row says otherwise. SRAM paths rest on
-typical-only views and are estimates. Every 1.1 target is met. The block is
-**not signed off**: mutants and record stay open in signoff/pending.
+stand alone. Its layout comes from a clean checkout of b1b4622 built from
+nothing with `make signoff` (`clean-b1b4622`, runs/release_1.1.rst), which
+repeated the second release build (`release-b1b4622`: the ECO of commit
+07797da in two rounds on the first build's finish database) figure for
+figure. Figures below are from the clean build's run unless the row says
+otherwise. SRAM paths rest on typical-only views and are estimates. Every
+1.1 target is met. The block is **not signed off**: mutants and record
+stay open in signoff/pending.
 
 | Target | Required | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Setup at SS, 800 MHz, both modes | no violation | +16.1 ps worst (func, SS), shift +473 ps | b1b4622, release-b1b4622 | met |
-| Hold at every corner, both modes | no violation | +7.8 ps FF, +17.3 ps TT, +26.6 ps SS | b1b4622, release-b1b4622 | met |
-| Hold margin (1.1) | at least +5 ps at every corner | +7.8 ps at FF (1.0: +2.6 ps) | b1b4622, release-b1b4622 | met |
-| Power on the workload (1.1) | at most 40 mW | 31.25 mW (1.0: 61.14 mW), macros 23.36 mW | b1b4622, release-b1b4622 | met |
-| Clock tree (1.1) | the specification's targets (Clock tree) | register skew 55.9 ps SS, 46.4 ps FF; insertion 383.9 ps; `ring_clk` skew 8.5 ps; SRAM pins 1.9 ps before to 30.2 ps after the register mean; gates at most 21.2 um from their pins | b1b4622, release-b1b4622 (check_clocks) | met |
-| Slew, load, port buffers | kit limits, a buffer at every input | electrical 13 of 13 items pass | b1b4622, release-b1b4622 | met |
-| Clock slew | 60 ps | 26.1 ps worst | b1b4622, release-b1b4622 | met |
-| IR drop | at most 2.5% per rail | 0.84% worst | b1b4622, release-b1b4622 | met |
-| DRC, LVS, routing layers | clean, M2 to M7, every third M7 track free | drc, lvs and routing pass; router 0 markers | b1b4622, release-b1b4622 | met |
-| RTL against layout | equiv and rtl pass | equiv and rtl pass | b1b4622, release-b1b4622 | met |
-| Throughput | `cycles_per_symbol` at most 2.0 | 2.000, no forwarding stall | b1b4622, release-b1b4622 (bench) | met |
-| Class swap | at most 136 cycles | 41 across banks, 80 in one bank; every swap measured at the macros by `scripts/sim_store_probes.sh` (longest 80) | b1b4622, release-b1b4622 | met |
-| Function | bench, coverage, mutants, gate simulation | bench 16 of 16 items, coverage 98.7% lines, gatesim pass, mutants 25 of 30 (bar 26) | b1b4622, release-b1b4622 | open: mutants pending |
-| Size | about 50,000 standard cells as placed, 10 to 14 macros | 51,581 cells after route (`LOOKAHEAD` 2), 45,617 at synthesis, 14 macros | b1b4622, release-b1b4622 | met (estimate, see below) |
-| Utilization and outline | 52% at the start, 3:2, frozen at RTL freeze | die 201.042 x 133.920 um (26,923.5 um2, 1.5012); 54.1% with the routed cell area | b1b4622, release-b1b4622 (goals pass) | met (see below) |
-| Vt mix | SLVT at most 28% of cells | check_vt passes | b1b4622, release-b1b4622 | met |
-| M7 reserved tracks | every third track free, the rest usable | check_m7 passes (views/cdec_m7_tracks.rst) | b1b4622, release-b1b4622 | met |
-| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and corner | built by `make views` from `7_eco`, committed at b1b4622; rebuilt 12 of 12 | b1b4622, release-b1b4622 | met |
+| Setup at SS, 800 MHz, both modes | no violation | +16.1 ps worst (func, SS), shift +473 ps | b1b4622, clean-b1b4622 | met |
+| Hold at every corner, both modes | no violation | +7.8 ps FF, +17.3 ps TT, +26.6 ps SS | b1b4622, clean-b1b4622 | met |
+| Hold margin (1.1) | at least +5 ps at every corner | +7.8 ps at FF (1.0: +2.6 ps) | b1b4622, clean-b1b4622 | met |
+| Power on the workload (1.1) | at most 40 mW | 31.25 mW (1.0: 61.14 mW), macros 23.36 mW | b1b4622, clean-b1b4622 | met |
+| Clock tree (1.1) | the specification's targets (Clock tree) | register skew 55.9 ps SS, 46.4 ps FF; insertion 383.9 ps; `ring_clk` skew 8.5 ps; SRAM pins 1.9 ps before to 30.2 ps after the register mean; gates at most 21.2 um from their pins | b1b4622, clean-b1b4622 (check_clocks) | met |
+| Slew, load, port buffers | kit limits, a buffer at every input | electrical 13 of 13 items pass | b1b4622, clean-b1b4622 | met |
+| Clock slew | 60 ps | 26.1 ps worst | b1b4622, clean-b1b4622 | met |
+| IR drop | at most 2.5% per rail | 0.84% worst | b1b4622, clean-b1b4622 | met |
+| DRC, LVS, routing layers | clean, M2 to M7, every third M7 track free | drc, lvs and routing pass; router 0 markers | b1b4622, clean-b1b4622 | met |
+| RTL against layout | equiv and rtl pass | equiv and rtl pass | b1b4622, clean-b1b4622 | met |
+| Throughput | `cycles_per_symbol` at most 2.0 | 2.000, no forwarding stall | b1b4622, clean-b1b4622 (bench) | met |
+| Class swap | at most 136 cycles | 41 across banks, 80 in one bank; every swap measured at the macros by `scripts/sim_store_probes.sh` (longest 80) | b1b4622, clean-b1b4622 | met |
+| Function | bench, coverage, mutants, gate simulation | bench 16 of 16 items, coverage 98.7% lines, gatesim pass, mutants 25 of 30 (bar 26) | b1b4622, clean-b1b4622 | open: mutants pending |
+| Size | about 50,000 standard cells as placed, 10 to 14 macros | 51,581 cells after route (`LOOKAHEAD` 2), 45,617 at synthesis, 14 macros | b1b4622, clean-b1b4622 | met (estimate, see below) |
+| Utilization and outline | 52% at the start, 3:2, frozen at RTL freeze | die 201.042 x 133.920 um (26,923.5 um2, 1.5012); 54.1% with the routed cell area | b1b4622, clean-b1b4622 (goals pass) | met (see below) |
+| Vt mix | SLVT at most 28% of cells | check_vt passes | b1b4622, clean-b1b4622 | met |
+| M7 reserved tracks | every third track free, the rest usable | check_m7 passes (views/cdec_m7_tracks.rst) | b1b4622, clean-b1b4622 | met |
+| Hand-off views | GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode and corner | built by `make views` from `7_eco`, committed at b1b4622; rebuilt 12 of 12 | b1b4622, clean-b1b4622 | met |
 
 `LOOKAHEAD` is 2. At depth 4 the block placed at 48,182 cells before the clock
 tree and hold repair, and each position of look-ahead costs about 375 cells,
@@ -103,18 +104,15 @@ exists to correct.
 
 ## Release 1.1
 
-Release 1.1 is the layout of the second release build, with the views of
-b1b4622. That build is the clone of the first one (a fresh clone of 5cd6eca
-with `build/` empty, fast-forwarded to 7eb5495 while it ran), fast-forwarded
-to 07797da, which changes only the ECO stage's inputs: the content-hashed
-stage stamps kept every stage up to `finish` as built, and `make signoff`
-built the ECO, the views and the sign-off run afresh. Its views were
-committed as b1b4622, which changes nothing else but documents, and `make
-signoff` ran again at b1b4622 in the same clone: **SIGNOFF OPEN** (27
-passed; open: mutants, record), own checks 11 of 11 (runs/release_1.1.rst
-gives the whole sequence).
-`signoff run --release` on that build was ended, without a verdict, when
-the machine was stopped.
+Release 1.1 is the layout of b1b4622 built from a clean checkout: a fresh
+clone with `build/` empty, on a new machine, ran `make signoff` from the
+RTL to the sign-off run (five hours at eight threads). It ended **SIGNOFF
+OPEN** (27 passed; open: mutants, record), with the own checks 11 of 11,
+the views equal to the committed ones (rebuilt 12 of 12) and every figure
+equal to the second release build's, whose views b1b4622 committed.
+`signoff run --release` on that build was still running at this commit.
+runs/release_1.1.rst gives the builds, their sign-off output and the power
+and clock-tree tables.
 
 Figures of the release build: setup +16.1 ps at SS, hold +7.8 ps at FF,
 IR drop 0.84%, clock slew 26.1 ps, 51,581 cells on a die of
