@@ -56,8 +56,18 @@ Sign-off
    0 of 11 checks failed
 
 ``signoff run signoff/cdec.toml --release -j 3`` on the same build
-(``build/signoff_release``, started beside the sign-off run) was still
-running at this commit.
+(``build/signoff_release``, started beside the sign-off run, 14:06 to
+15:04) applies the release bars, under which a pending row does not hold a
+miss::
+
+   FAIL  mutants      1 of 2 items passed, 3475 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for cdec: run once with --record, and commit it
+   SIGNOFF FAIL cdec (not signed off): 27 passed; failed: mutants, record; not applicable: lock, frozen, antenna, levels, faults
+
+Every other check passed under the release bars, drc, gatesim and rtl
+among them. The release is made with that verdict as it stands.
 
 The figures of the run equal the second build's at every digit that its
 table, power tables and clock-tree table below record (that build's

@@ -110,7 +110,9 @@ RTL to the sign-off run (five hours at eight threads). It ended **SIGNOFF
 OPEN** (27 passed; open: mutants, record), with the own checks 11 of 11,
 the views equal to the committed ones (rebuilt 12 of 12) and every figure
 equal to the second release build's, whose views b1b4622 committed.
-`signoff run --release` on that build was still running at this commit.
+`signoff run --release` on the same build ended **SIGNOFF FAIL** (27
+passed; failed: mutants at 83.3% against 85%, and record), since the
+release bars let no pending row hold a miss.
 runs/release_1.1.rst gives the builds, their sign-off output and the power
 and clock-tree tables.
 
