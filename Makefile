@@ -13,9 +13,10 @@ STAGE := flow/stage.sh
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk
 
 # The platform's DONT_USE_CELLS is replaced here, on the command line. DFFHQx4
-# has no scan twin, so flops map to DFFHQN and are swapped for SDFH later.
-# Synthesis maps to LVT alone, and SLVT comes only from timing repair.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# and DFFLQx4 have no scan twin, so flops map to DFFHQN and DFFLQN and are
+# swapped for SDFH and SDFL later. Synthesis maps to LVT alone, and SLVT comes
+# only from timing repair.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 DONT_USE_SYNTH := $(DONT_USE) *_ASAP7_75t_SL
 
 TOOLS := build/flow/tools.txt
@@ -71,7 +72,7 @@ report-place:
 	@sed -n '1,/^worst paths/p' build/flow/place_timing.txt
 
 # clock tree, with SRAM clocks on register leaves and repair at SS and FF
-CTS_SCRIPTS := flow/parasitics.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/delay_cells.tcl flow/delay_padding.tcl
+CTS_SCRIPTS := flow/parasitics.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/scan_order.tcl flow/delay_cells.tcl flow/delay_padding.tcl
 
 cts: place
 	@$(STAGE) cts place 'flow/config.mk@clock tree' $(CTS_SCRIPTS) $(SDC) -- \

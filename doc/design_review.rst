@@ -12,7 +12,8 @@ RTL; R7 and R15 are superseded by R21. R24 to R27 come from the sign-off of
 the routed layouts. R24 and R25 changed the flow, R26 the RTL and synthesis,
 and R27 the floorplan check. R28 to R31 come from the power and hand-off
 review of release 1.0. R28 changed the RTL, R29 and R30 the flow, and R31
-the views.
+the views. R32 and R33 come from the count of hold delay cells in the 1.1
+layout (``scripts/hold_cells.tcl``). R32 changed the RTL and R33 the flow.
 
 .. list-table::
    :header-rows: 1
@@ -271,3 +272,25 @@ the views.
      - ``make views`` writes each mode's SDC from the final database with the
        budgets resolved against the tree, and checks it against the source.
      - sign-off rebuilt on the views, and the views stage's own comparison
+   * - R32
+     - The ring domain carries 300 ps of hold uncertainty, and every path
+       between two rising edges of ``ring_clk`` needs about twelve
+       ``HB4xp67`` at FF. The 1.1 layout had 2,464 delay cells in the ring
+       domain for 151 registers, 2,376 of them inside the node and on its
+       inputs.
+     - moderate
+     - Every register of the ring node is a pair: the falling edge takes the
+       next state and the rising edge copies it (specification, Clocks,
+       resets and modes). The ports keep their cycle behaviour, and the
+       falling edge assumes a 50% duty cycle of ``ring_clk``.
+     - bench (16 items), equiv, crossings, ``hold_cells`` on the routed
+       layout
+   * - R33
+     - The ``clk`` scan chains are stitched by location before the clock tree
+       exists, so neighbours on a chain sit on different leaf buffers and
+       their skew costs delay cells on the link. The 1.1 layout had 1,874
+       delay cells on ``clk`` scan links.
+     - moderate
+     - After the tree is built the flow orders the chains leaf by leaf in the
+       tree's depth-first order and repairs hold only afterwards.
+     - ``sim_scan_shift`` on the routed netlist, ``hold_cells``

@@ -481,12 +481,43 @@ the response data held stable while they are sampled. The main domain's reset
 crosses into the ring domain through ``cdec_sync`` so that the node can answer
 with errors.
 
+Every register of the ring node is a pair of flops. The falling edge of
+``ring_clk`` takes the next state into the first, and the rising edge copies
+it into the second, which the logic and the ports read. With a single edge,
+the 300 ps hold uncertainty of ``ring_clk`` needs about 300 ps of delay
+cells on every path inside the node and from its inputs, about twelve
+``HB4xp67`` at FF, and 2,376 of the 2,464 ring-domain delay cells of the
+1.1 layout were there. With the pairs every such path runs between opposite
+edges and has half a period of hold room. The ports keep their cycle
+behaviour, because the falling edge takes the inputs that the next rising
+edge would have sampled, and the outputs still change at the rising edge. The synchronizers and the ring reset
+synchronizer stay on the rising edge, so the crossings keep their latency.
+
+The pairs assume that ``ring_clk`` has a 50% duty cycle, with its falling
+edge within the clock's 300 ps uncertainty of the half period. A ring input
+may arrive 4 ns after the rising edge, so the node's input logic (route
+decode, hop count decrement, and the muxes into the skid, output and request
+registers) has 1,000 ps less the 300 ps uncertainty to the falling edge.
+A clock with a duty cycle below 45% would leave it no room. The outputs
+leave the rising-edge registers as before, and their hold rests on the
+clock-to-output delay and the port buffers.
+
 There are two modes. ``func`` runs ``clk`` at 1.25 ns and ``ring_clk`` at
 10 ns with ``scan_en`` low. ``shift`` runs both at 10 ns with ``scan_en``
-high. Scan is full scan with ASAP7's ``SDFH`` flops swapped in by the flow.
-Chains stay within one clock domain (chains 0 to 22 for ``clk`` with at most
-1,000 flops each, chain 23 for ``ring_clk``), so no lockup latches are
-needed, and no chain ends on a synchronizer's first stage. Clock gates are
+high. Scan is full scan with ASAP7's ``SDFH`` flops, and ``SDFL`` for the
+ring node's falling-edge registers, swapped in by the flow. Chains stay
+within one clock domain (chains 0 to 22 for ``clk`` with at most 1,000 flops
+each, chain 23 for ``ring_clk``), so no lockup latches are needed, and no
+chain ends on a synchronizer's first stage. The ``clk`` chains are stitched
+by location after global placement and ordered again once the clock tree is
+built: the registers are listed leaf by leaf in the tree's depth-first order
+and cut into 23 chains of equal length, so that a link crosses leaf buffers
+only where a leaf ends and needs no delay cells for skew. Chain 23 runs each
+falling-edge register into its rising-edge copy and that into the next
+pair, so that every link but those between the six synchronizer flops at
+its end crosses edges. A falling-edge flop passes its bit on in the same
+cycle, so chain 23 shifts its 296 flops in 151 cycles, and the longest
+chain in shift cycles is a ``clk`` chain. Clock gates are
 ``ICGx1`` cells behind ``cdec_clock_gate`` with the test enable on
 ``scan_en`` (the SRAM gates become ``ICGx8DC`` in the flow, see Clock tree). The flow's constraints leave ``scan_en`` free, so that shift
 paths get hold repair, and the sign-off modes hold it by case analysis.

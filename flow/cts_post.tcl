@@ -317,6 +317,9 @@ for {set round 1} {$round <= 4} {incr round} {
   sta::worst_slack_cmd max
 }
 
+# scan chains on the finished tree, ahead of hold repair
+source $::env(CDEC_ROOT)/flow/scan_order.tcl
+
 # constraints with the tree
 # The port budgets count from the mean register arrival, which exists only
 # now, so the flow's constraints are read again with the tree marked built.

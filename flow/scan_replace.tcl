@@ -1,8 +1,10 @@
 # Scan flops, after the floorplan
 #
-# Every DFFHQN becomes the SDFH of the same drive and Vt, keeping its name, so
-# that equivalence still matches registers. The SDFH has pins the DFFHQN lacks,
-# and odb only swaps masters with the same pins, so each flop is re-created.
+# Every DFFHQN becomes the SDFH of the same drive and Vt, and every DFFLQN
+# (the ring node's falling-edge registers) the SDFL, keeping its name, so that
+# equivalence still matches registers. The scan flops have pins the others
+# lack, and odb only swaps masters with the same pins, so each flop is
+# re-created.
 # SE goes to scan_en now, and SI is stitched after global placement.
 
 set block [ord::get_db_block]
@@ -13,14 +15,14 @@ set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
-  if {![regexp {^DFFHQNx([1-3])_ASAP7_75t_(L|SL)$} $master_name -> drive vt]} {
-    if {[[$inst getMaster] isSequential] && ![string match SDFH* $master_name]
+  if {![regexp {^DFF(H|L)QNx([1-3])_ASAP7_75t_(L|SL)$} $master_name -> edge drive vt]} {
+    if {[[$inst getMaster] isSequential] && ![string match SDF* $master_name]
         && ![string match ICG* $master_name] && ![[$inst getMaster] isBlock]} {
       lappend kept "[$inst getName] ($master_name)"
     }
     continue
   }
-  set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  set scan_master [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
 
   set name [$inst getName]
   set nets {}
@@ -42,4 +44,4 @@ foreach inst [$block getInsts] {
 if {[llength $kept]} {
   utl::error FLW 940 "flops without a scan twin: [join $kept {, }]"
 }
-utl::info FLW 941 "$swapped flops replaced by SDFH"
+utl::info FLW 941 "$swapped flops replaced by SDFH and SDFL"

@@ -1,9 +1,10 @@
 # Scan chains, stitched by location after global placement
 #
 # Chains 0 to 22 hold the clk registers, at most 1,000 each, and chain 23 the
-# ring_clk registers, so no chain needs a lockup latch. SDFH has only QN, so
-# each link inverts. No chain ends on a synchronizer's first stage, because
-# the scan output would then carry a metastable value.
+# ring_clk registers, so no chain needs a lockup latch. The scan flops have
+# only QN, so each link inverts. No chain ends on a synchronizer's first
+# stage, because the scan output would then carry a metastable value. The clk
+# chains are ordered again on the clock tree (scan_order.tcl).
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -24,7 +25,7 @@ proc clock_domain {port} {
       set inst [$iterm getInst]
       set master [$inst getMaster]
       set pin [[$iterm getMTerm] getName]
-      if {[string match SDFH* [$master getName]] && $pin eq "CLK"} {
+      if {[string match SDF* [$master getName]] && $pin eq "CLK"} {
         lappend flops $inst
       } elseif {[string match ICG* [$master getName]] && $pin eq "CLK"} {
         lappend nets [[$inst findITerm GCLK] getNet]
@@ -131,7 +132,7 @@ set main [clock_domain clk]
 set ring [clock_domain ring_clk]
 set all_scan 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
     incr all_scan
   }
 }
@@ -161,7 +162,63 @@ for {set chain 0} {$chain < $main_chains} {incr chain} {
   set flops [lrange $ordered [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
   set chains($chain) $flops
 }
-set chains(23) [by_location $ring $band]
+
+# Chain 23 links each falling-edge register (SDFL) to the rising-edge
+# register that copies it, and that one to the next pair, so that every link
+# runs between opposite edges of ring_clk. The rising-edge registers with no
+# partner, the synchronizers, close the chain.
+proc partner_of {flop} {
+  set net [[$flop findITerm QN] getNet]
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master_name] && $pin eq "D"} {
+        return $inst
+      }
+      if {[regexp {^(BUF|INV|HB)} $master_name]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            set next [$output getNet]
+          }
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+set falling {}
+set rising {}
+foreach flop $ring {
+  if {[string match SDFL* [[$flop getMaster] getName]]} {
+    lappend falling $flop
+  } else {
+    lappend rising $flop
+  }
+}
+set paired {}
+set ring_order {}
+foreach flop [by_location $falling $band] {
+  set partner [partner_of $flop]
+  if {$partner eq "" || [dict exists $paired [$partner getName]]} {
+    utl::error FLW 954 "falling-edge register [$flop getName] has no rising-edge copy of its own"
+  }
+  dict set paired [$partner getName] 1
+  lappend ring_order $flop $partner
+}
+set unpaired {}
+foreach flop $rising {
+  if {![dict exists $paired [$flop getName]]} {
+    lappend unpaired $flop
+  }
+}
+set chains(23) [concat $ring_order [by_location $unpaired $band]]
+utl::info FLW 955 "scan chain 23: [llength $falling] register pairs, [llength $unpaired] rising-edge registers at its end"
 
 for {set chain 0} {$chain <= 23} {incr chain} {
   set flops $chains($chain)

@@ -37,6 +37,7 @@ check check_clocks scripts/check_clocks.tcl "$final" "${spef:-missing.spef}"
 check check_clocks_fault sh -c "! scripts/check_clocks.tcl '$final' '${spef:-missing.spef}' constraints/cdec_func.sdc \
   'clk_register_skew_ss 10' > '$out/check_clocks_fault.log' 2>&1 && grep -q '^FAIL clk register skew at SS' '$out/check_clocks_fault.log' && echo 'PASS check_clocks fails on a 10 ps skew target'"
 check check_m7 scripts/check_m7.tcl "$final"
+check hold_cells scripts/hold_cells.tcl "$final" 2000
 check memory_list scripts/memory_list.tcl "$final" "$out/memory_list.rst"
 check check_floorplan make --no-print-directory check-floorplan
 check sim_reset_x scripts/sim_reset_x.sh design.json

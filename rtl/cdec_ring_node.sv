@@ -3,6 +3,14 @@
 // ring_in_ready can be registered. A request for this node is held in the
 // ring_req registers while it crosses to the main domain, and its response
 // joins the outgoing packets ahead of new arrivals.
+//
+// Every register of the node is a pair. The falling edge of ring_clk takes
+// the next state into the *_fall register and the rising edge copies it to
+// the register that the logic and the ports read. Each path inside the node
+// and from its inputs so runs between opposite edges, with half a period of
+// hold room against the 300 ps hold uncertainty of ring_clk. This relies on
+// the inputs settling within their 4 ns budget after the rising edge, and on
+// a falling edge of ring_clk at half the period within its uncertainty.
 
 module cdec_ring_node (
   input  logic        ring_clk,
@@ -49,6 +57,21 @@ module cdec_ring_node (
   logic [47:0] answer;
   logic        launch;
   logic        unpark;
+
+  // next state, taken at the falling edge
+  logic        ring_in_ready_fall;
+  logic        ring_out_valid_fall;
+  logic        skid_valid_fall;
+  logic [47:0] ring_out_data_fall;
+  logic [47:0] skid_data_fall;
+  logic        skid_parked_fall;
+  logic        held_fall;
+  logic        ring_req_fall;
+  logic        answer_valid_fall;
+  logic        ring_req_write_fall;
+  logic [7:0]  ring_req_addr_fall;
+  logic [31:0] ring_req_wdata_fall;
+  logic        answer_error_fall;
 
   // Both synchronizers reset to 1, so after a ring reset the node waits for
   // a real low on the acknowledge and treats the main side as in reset.
@@ -98,35 +121,41 @@ module cdec_ring_node (
     end
   end
 
-  always_ff @(posedge ring_clk) begin
+  always_ff @(negedge ring_clk) begin
+    ring_in_ready_fall <= ring_in_ready;
+    ring_out_valid_fall <= ring_out_valid;
+    skid_valid_fall <= skid_valid;
     if (ring_rst) begin
-      ring_in_ready <= 1'b0;
-      ring_out_valid <= 1'b0;
-      skid_valid <= 1'b0;
+      ring_in_ready_fall <= 1'b0;
+      ring_out_valid_fall <= 1'b0;
+      skid_valid_fall <= 1'b0;
     end else begin
       if (advance) begin
-        ring_out_valid <= skid_forward || answer_valid || (take && !for_node);
+        ring_out_valid_fall <= skid_forward || answer_valid || (take && !for_node);
       end
-      skid_valid <= skid_valid_next;
-      ring_in_ready <= !skid_valid_next;
+      skid_valid_fall <= skid_valid_next;
+      ring_in_ready_fall <= !skid_valid_next;
     end
   end
 
   // Order at the outgoing register: the skid packet, then the answer, then a
   // new arrival. A packet is only taken while the skid register is empty.
-  always_ff @(posedge ring_clk) begin
+  always_ff @(negedge ring_clk) begin
+    ring_out_data_fall <= ring_out_data;
+    skid_data_fall <= skid_data;
+    skid_parked_fall <= skid_parked;
     if (advance) begin
       if (skid_forward) begin
-        ring_out_data <= skid_data;
+        ring_out_data_fall <= skid_data;
       end else if (answer_valid) begin
-        ring_out_data <= answer;
+        ring_out_data_fall <= answer;
       end else if (take && !for_node) begin
-        ring_out_data <= passed_on;
+        ring_out_data_fall <= passed_on;
       end
     end
     if (take && (for_node ? held : (!advance || answer_valid))) begin
-      skid_data <= passed_on;
-      skid_parked <= for_node;
+      skid_data_fall <= passed_on;
+      skid_parked_fall <= for_node;
     end
   end
 
@@ -134,55 +163,80 @@ module cdec_ring_node (
   assign launch = held && !ring_req && !answer_valid;
   assign unpark = !held && skid_valid && skid_parked;
 
-  always_ff @(posedge ring_clk) begin
+  always_ff @(negedge ring_clk) begin
+    held_fall <= held;
+    ring_req_fall <= ring_req;
+    answer_valid_fall <= answer_valid;
     if (ring_rst) begin
-      held <= 1'b0;
-      ring_req <= 1'b0;
-      answer_valid <= 1'b0;
+      held_fall <= 1'b0;
+      ring_req_fall <= 1'b0;
+      answer_valid_fall <= 1'b0;
     end else begin
       if (!held && ((take && for_node) || unpark)) begin
-        held <= 1'b1;
+        held_fall <= 1'b1;
       end
 
       if (launch && main_in_reset) begin
-        answer_valid <= 1'b1;
+        answer_valid_fall <= 1'b1;
       end else if (launch && !ack) begin
-        ring_req <= 1'b1;
+        ring_req_fall <= 1'b1;
       end
 
       // An access in flight ends with an error once the main reset is seen.
       if (ring_req && (ack || main_in_reset)) begin
-        ring_req <= 1'b0;
-        answer_valid <= 1'b1;
+        ring_req_fall <= 1'b0;
+        answer_valid_fall <= 1'b1;
       end
 
       if (answer_valid && advance && !skid_forward) begin
-        answer_valid <= 1'b0;
-        held <= 1'b0;
+        answer_valid_fall <= 1'b0;
+        held_fall <= 1'b0;
       end
     end
   end
 
-  always_ff @(posedge ring_clk) begin
+  always_ff @(negedge ring_clk) begin
+    ring_req_write_fall <= ring_req_write;
+    ring_req_addr_fall <= ring_req_addr;
+    ring_req_wdata_fall <= ring_req_wdata;
+    answer_error_fall <= answer_error;
     if (!held && take && for_node) begin
-      ring_req_write <= ring_in_data[KIND_WRITE];
-      ring_req_addr <= ring_in_data[39:32];
-      ring_req_wdata <= ring_in_data[31:0];
+      ring_req_write_fall <= ring_in_data[KIND_WRITE];
+      ring_req_addr_fall <= ring_in_data[39:32];
+      ring_req_wdata_fall <= ring_in_data[31:0];
     end else if (unpark) begin
-      ring_req_write <= skid_data[KIND_WRITE];
-      ring_req_addr <= skid_data[39:32];
-      ring_req_wdata <= skid_data[31:0];
+      ring_req_write_fall <= skid_data[KIND_WRITE];
+      ring_req_addr_fall <= skid_data[39:32];
+      ring_req_wdata_fall <= skid_data[31:0];
     end else if (launch && main_in_reset) begin
-      answer_error <= 1'b1;
-      ring_req_wdata <= '0;
+      answer_error_fall <= 1'b1;
+      ring_req_wdata_fall <= '0;
     end else if (ring_req && main_in_reset) begin
-      answer_error <= 1'b1;
-      ring_req_wdata <= '0;
+      answer_error_fall <= 1'b1;
+      ring_req_wdata_fall <= '0;
     end else if (ring_req && ack) begin
       // main_rdata and main_err have been stable since before main_ack rose
-      answer_error <= main_err;
-      ring_req_wdata <= main_rdata;
+      // and stay so until ring_req falls, after this edge.
+      answer_error_fall <= main_err;
+      ring_req_wdata_fall <= main_rdata;
     end
+  end
+
+  // rising edge copies
+  always_ff @(posedge ring_clk) begin
+    ring_in_ready <= ring_in_ready_fall;
+    ring_out_valid <= ring_out_valid_fall;
+    skid_valid <= skid_valid_fall;
+    ring_out_data <= ring_out_data_fall;
+    skid_data <= skid_data_fall;
+    skid_parked <= skid_parked_fall;
+    held <= held_fall;
+    ring_req <= ring_req_fall;
+    answer_valid <= answer_valid_fall;
+    ring_req_write <= ring_req_write_fall;
+    ring_req_addr <= ring_req_addr_fall;
+    ring_req_wdata <= ring_req_wdata_fall;
+    answer_error <= answer_error_fall;
   end
 
 endmodule

@@ -305,7 +305,7 @@ proc clock_domain {port} {
       set inst [$iterm getInst]
       set master [$inst getMaster]
       if {[$master isBlock]} continue
-      if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [$master getName]]} {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [$master getName]]} {
         dict set flops [$inst getName] 1
       } elseif {![$master isSequential] || [string match ICG* [$master getName]]} {
         foreach output [$inst getITerms] {

@@ -15,8 +15,9 @@ mkdir -p "$work" || fail "cannot create $work"
 
 # Flop counts
 scan_flops=$(grep -cE '^ *SDF[HL]x[0-9]+_ASAP7_75t_(L|R|SL) ' "$netlist")
+falling_flops=$(grep -cE '^ *SDFLx[0-9]+_ASAP7_75t_(L|R|SL) ' "$netlist")
 other_flops=$(grep -cE '^ *(ASYNC_)?DFF[A-Z]*x[0-9]+_ASAP7_75t_(L|R|SL) ' "$netlist")
-echo "scan flops $scan_flops, other flops $other_flops"
+echo "scan flops $scan_flops, $falling_flops of them on the falling edge, other flops $other_flops"
 [ "$scan_flops" -gt 0 ] || fail "no scan flops in $netlist"
 
 # Cell models
@@ -40,7 +41,7 @@ done
 iverilog -g2012 -o "$work/scan.vvp" -s cdec_scan_tb $models "$netlist" tb/cdec_scan_tb.sv \
   > "$work/compile.log" 2>&1 \
   || fail "iverilog stopped at $(grep -m 1 -E 'error|assert' "$work/compile.log")"
-timeout 3600 vvp -n "$work/scan.vvp" +scan_flops="$scan_flops" > "$work/sim.log" 2>&1 \
+timeout 3600 vvp -n "$work/scan.vvp" +scan_flops="$scan_flops" +falling_flops="$falling_flops" > "$work/sim.log" 2>&1 \
   || fail "vvp stopped, see $work/sim.log"
 
 cat "$work/sim.log"

@@ -70,12 +70,16 @@ module cdec_scan_tb;
   // pattern's first bit, and the number of shifts to it is the chain's
   // length. Each chain gets its own pattern (its number in bits 15:8) to
   // catch crossed chains. Inverting stages are allowed, so the pattern may
-  // come out inverted as a whole.
+  // come out inverted as a whole. A falling-edge flop passes its bit on in
+  // the same cycle, so it adds no shift when a rising-edge flop follows it,
+  // as every one does on chain 23. The shifts of all chains then add up to
+  // the scan flops less the falling-edge ones.
   logic [PATTERN_BITS-1:0] pattern [CHAINS];
   int length [CHAINS];
   logic inverted [CHAINS];
   int mismatches [CHAINS];
   int scan_flops;
+  int falling_flops;
   int shift_limit;
   int errors = 0;
   int flops_on_chains = 0;
@@ -87,6 +91,10 @@ module cdec_scan_tb;
       $display("error: +scan_flops not given");
       $finish;
     end
+    if (!$value$plusargs("falling_flops=%d", falling_flops)) begin
+      $display("error: +falling_flops not given");
+      $finish;
+    end
     shift_limit = scan_flops + PATTERN_BITS;
     for (int k = 0; k < CHAINS; k++) begin
       pattern[k] = PATTERN ^ (PATTERN_BITS'(k) << 8);
@@ -94,6 +102,11 @@ module cdec_scan_tb;
       mismatches[k] = 0;
     end
 
+    // Chain 23 starts on a falling-edge flop, which takes each bit at the
+    // falling edge before the rising edge that shifts it, so the first bit
+    // is driven just after a rising edge, like every other.
+    @(posedge clk);
+    #1;
     complete = 0;
     for (int shift = 0; shift < shift_limit && complete < CHAINS; shift++) begin
       for (int k = 0; k < CHAINS; k++)
@@ -129,20 +142,22 @@ module cdec_scan_tb;
       end else begin
         flops_on_chains += length[k];
         if (inverted[k])
-          $display("chain %0d: %0d flops, inverting", k, length[k]);
+          $display("chain %0d: %0d shifts, inverting", k, length[k]);
         else
-          $display("chain %0d: %0d flops", k, length[k]);
+          $display("chain %0d: %0d shifts", k, length[k]);
         if (k < CHAINS - 1 && length[k] > MAIN_CHAIN_LIMIT) begin
           errors++;
           $display("error: chain %0d holds more than %0d flops", k, MAIN_CHAIN_LIMIT);
         end
       end
     end
-    if (errors == 0 && flops_on_chains != scan_flops) begin
+    if (errors == 0 && flops_on_chains != scan_flops - falling_flops) begin
       errors++;
-      $display("error: %0d flops on the chains, %0d scan flops in the netlist", flops_on_chains, scan_flops);
+      $display("error: %0d shifts on the chains, %0d scan flops in the netlist, %0d of them on the falling edge",
+               flops_on_chains, scan_flops, falling_flops);
     end
-    $display("result: %0d errors, %0d of %0d scan flops on %0d chains", errors, flops_on_chains, scan_flops, CHAINS);
+    $display("result: %0d errors, %0d shifts for %0d scan flops (%0d on the falling edge) on %0d chains",
+             errors, flops_on_chains, scan_flops, falling_flops, CHAINS);
     $finish;
   end
 

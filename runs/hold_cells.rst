@@ -1,0 +1,46 @@
+Hold delay cells
+================
+
+``scripts/hold_cells.tcl`` counts the hold delay cells of a layout by clock
+domain and by the kind of endpoint that each chain of them serves, and fails
+above a limit for the whole block (2,000 for release 1.2, in
+``flow/signoff.sh``). A chain's domain is the clock that both launches into
+it and captures from it, since hold is checked within one clock. A chain
+serves an input port when it starts at a port or its buffer, an output port
+when it ends at one through buffers and inverters, a scan link when every
+end is a scan input, and is mixed when scan inputs and other pins share it.
+
+Release 1.1
+-----------
+
+The routed and ECO'd layout of the clean build of b1b4622 (run
+``clean-b1b4622``, ``7_eco.odb``):
+
+========== ============ =====
+Domain     Kind         Cells
+========== ============ =====
+clk        scan link    1,581
+clk        mixed          293
+clk        functional     729
+clk        input port     231
+clk        output port      0
+clk        all          2,834
+ring_clk   scan link        0
+ring_clk   mixed          948
+ring_clk   functional     699
+ring_clk   input port     214
+ring_clk   output port    603
+ring_clk   all          2,464
+========== ============ =====
+
+Of the 5,298 cells, 5,252 are ``HB4xp67``, 18 ``HB1xp67``, 27 ``BUFx2``
+and one ``BUFx4`` (SLVT). The count was 5,115 after the clock tree, 5,283
+after global route and 5,298 after the ECO. The check ends
+``FAIL hold_cells: 5298 hold cells, more than 2000`` on this layout, and
+``FAIL hold_cells: cannot read database`` on a path with no database.
+
+In the ring domain every register path carries 300 ps of hold uncertainty,
+so each of the 151 registers' outputs had a chain of about twelve cells
+toward the next register, its own feedback and the next scan input (the
+mixed and functional rows). In ``clk`` the scan links alone took 1,874
+cells, since the chains were stitched before the tree existed.
