@@ -104,7 +104,10 @@ module cdec_scan_tb;
 
     // Chain 23 starts on a falling-edge flop, which takes each bit at the
     // falling edge before the rising edge that shifts it, so the first bit
-    // is driven just after a rising edge, like every other.
+    // is driven just after a rising edge, like every other. The scan inputs
+    // stay unknown until then, so that no known bit runs ahead of the
+    // pattern.
+    scan_in = 'x;
     @(posedge clk);
     #1;
     complete = 0;
