@@ -55,10 +55,15 @@ Clocks and resets
 Pin             Frequency  Use
 =============== ========== ============================================================
 ``clk``         800 MHz    everything but the ring node; 100 MHz in scan shift
-``ring_clk``    100 MHz    the ring node, asynchronous to ``clk``
+``ring_clk``    100 MHz    the ring node, asynchronous to ``clk``, 50% duty cycle
 ``rst_n``       async      main reset, low for at least three ``clk`` cycles
 ``ring_rst_n``  async      ring reset, low for at least three ``ring_clk`` cycles
 =============== ========== ============================================================
+
+The ring node takes its next state on the falling edge of ``ring_clk`` and
+copies it on the rising edge, so ``ring_clk`` must keep a 50% duty cycle
+within its 300 ps of uncertainty. The ring ports still sample and change
+on the rising edge.
 
 Both reset pins pass a two-stage synchronizer inside, so the top can drive
 them from any clock or none. Each clock must run while its reset is low,
@@ -191,7 +196,10 @@ and chain 23 (``scan_in[23]`` to ``scan_out[23]``) the ``ring_clk``
 registers, so no chain crosses clocks and no lockup latch is needed. The
 flow balances the ``clk`` chains, with at most 1,000 flops on any of them. In
 shift both clocks run at 100 MHz with ``scan_en`` high, and ``scan_en`` also
-opens every clock gate through its test enable.
+opens every clock gate through its test enable. Chain 23 alternates the ring
+node's falling-edge flops with their rising-edge copies, and a bit passes
+each pair in one cycle, so its 296 flops shift in 151 cycles. Its
+``scan_in[23]`` is sampled on the falling edge.
 
 The sign-off modes hold ``scan_en`` constant, low in ``func`` and high in
 ``shift``, so its edges are not timed there. The top must switch it with both

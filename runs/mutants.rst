@@ -622,3 +622,40 @@ limit was not seen to fail on its own, because the bench fails first
 (``+fault_reload_wait``), and the two stray-rise faults stop the run at the
 probe, so it was not tried whether the bench's other checks would have seen
 them. Survivors 4, 13, 16 and 28 rest on readings, not on a proof.
+
+Ring node pairs (release 1.2)
+-----------------------------
+
+The ring node's registers became falling and rising edge pairs (design
+review R32), which moved the control draw. We ran the check again on the RTL
+of b0c3fd1 (``build/signoff/mut``, ``-j 4``, patience 3).
+
+=========================== ======================= ===============================
+Draw                        Gated macro clocks      Ring node pairs
+=========================== ======================= ===============================
+all (bar 26 of 30)          25 of 30                25 of 30
+control (bar 14 of 20)      20 of 20                19 of 20
+survivors of all            4 13 16 28 29           4 13 16 28 29
+survivors of control        none                    106
+=========================== ======================= ===============================
+
+Survivor 106 holds ``skid_valid_fall`` at 0 after its reset branch, so the
+skid register never holds a packet. A packet reaches the skid only when a
+packet for another node arrives while the output register is full, or when a
+second request for this node arrives while the first is held. The bench
+sends its requests one at a time, and its pass-through test sends a request
+and two packets for other nodes back to back, which by our reading each find
+the output register free, since the request's answer comes several cycles
+later. No bench run fills the skid, while the check's own search shows the
+difference at an output after 12 cycles. The bench is locked, so no test was
+added, and the survivor is a listed miss of the bench.
+
+The verdicts in ``mutants/mutants.csv`` are "survived" for 4, 13, 16, 28 and
+29. For 16 the equivalence proof ended with a difference (SATISFIABLE) at
+once. For 4, 13, 28 and 29 both the proof and the search for a difference
+at the outputs left empty logs: each runs under a CPU limit
+(``prlimit --cpu=20`` for the proof, 15 for the search) and ended there
+without a result. A run with patience 12 in signoff/cdec.toml
+(``build/signoff/mut12``) gave every proof the same 20 s of CPU and the same
+verdicts, so patience does not reach these limits, and it was set back to 3.
+Whether those four survivors are equivalent therefore stays undecided.
