@@ -377,7 +377,16 @@ foreach net [$block getNets] {
 puts $report "non-default rule lifted for the route on [llength $lifted] nets"
 set drc_report $::env(REPORTS_DIR)/${output}_drc.rpt
 file delete $drc_report
-detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1
+# A route that stops with an error drops the round's changes like one that
+# leaves markers. The router once stopped on a scan input that it found no
+# access point for beside a moved cell.
+if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1} message]} {
+  puts $report "eco: route stopped ([string trim $message]), changes dropped, database passed through"
+  close $report
+  file copy -force $::env(RESULTS_DIR)/$input.odb $::env(RESULTS_DIR)/$output.odb
+  eco_pass_def $input $output
+  exit
+}
 foreach entry $lifted {
   lassign $entry net rule
   $net setNonDefaultRule $rule
