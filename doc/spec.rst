@@ -508,9 +508,10 @@ high. Scan is full scan with ASAP7's ``SDFH`` flops, and ``SDFL`` for the
 ring node's falling-edge registers, swapped in by the flow. Chains stay
 within one clock domain (chains 0 to 22 for ``clk`` with at most 1,000 flops
 each, chain 23 for ``ring_clk``), so no lockup latches are needed, and no
-chain ends on a synchronizer's first stage. The ``clk`` chains are stitched
-by location after global placement and ordered again once the clock tree is
-built: the registers are listed leaf by leaf in the tree's depth-first order
+chain ends on a synchronizer's first stage. Each scan input reaches its
+first flop through a buffer of its own, since the flow's port buffers go in
+before the chains exist. The ``clk`` chains are stitched by location after
+global placement and ordered again once the clock tree is built: the registers are listed leaf by leaf in the tree's depth-first order
 and cut into 23 chains of equal length, so that a link crosses leaf buffers
 only where a leaf ends and needs no delay cells for skew. Chain 23 runs each
 falling-edge register into its rising-edge copy and that into the next
@@ -569,16 +570,21 @@ capacitance                  20%        of each pin's limit
 fan-out                      24         ``scan_en`` as a buffer tree, no region on one branch
 ============================ ========== ==========================================
 
-The ring domain's 300 ps of hold uncertainty sets most of the hold repair.
-At placement its 364 endpoints (ring ports, the ring node and the ring reset
-synchronizer) miss hold at FF by 92.7 ns in all, 255 ps on average. An
-``HB4xp67`` delay cell gives about 48 ps at FF with its neighbour as load, so
-the ring domain needs about 92,700 / 48 = 1,930 delay cells. The flow put
-1,910 there (global route of the signed layout), so it adds what the paths
-need and no more. The other 3,883 delay cells hold the 15 ps margin on about
-2,900 ``clk`` endpoints and the 20 ps port margin, most of them on scan links
-from one flop's output to the next flop's scan input, which have no logic
-between them.
+The ring domain's 300 ps of hold uncertainty sets much of the hold repair.
+With the ring node's registers in pairs (Clocks, resets and modes) it falls
+only on the ring outputs, which leave rising-edge registers, and on the
+links between the rising-edge synchronizer flops. At placement 62 ring
+endpoints miss hold at FF by 14.6 ns in all, 235 to 275 ps each, where 364
+endpoints missed by 92.7 ns with a single edge. An ``HB4xp67`` delay cell
+gives about 48 ps at FF with its neighbour as load, so they need about 300
+delay cells, and the clock tree stage put 445 there, 388 of them on the
+outputs, since it repairs to the 15 ps margin on the tree's own skew. The
+other delay cells hold the 15 ps margin on ``clk`` endpoints and the 20 ps
+port margin. Scan links from one flop's output to the next flop's scan
+input have no logic between them, so they need delay cells whenever the
+two flops sit on different leaf buffers. With the chains ordered on the
+tree, the clock tree stage put 94 delay cells on ``clk`` scan links, where
+the 1.1 layout had 1,874.
 
 Clock tree
 ----------

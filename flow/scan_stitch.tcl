@@ -97,7 +97,18 @@ proc driven_net {inst pin} {
 
 proc stitch {chain flops} {
   set block [ord::get_db_block]
-  [[lindex $flops 0] findITerm SI] connect [[$block findBTerm "scan_in\[$chain\]"] getNet]
+
+  # The scan input reaches its first flop through a buffer of its own beside
+  # the pin, since the flow's port buffers go in before the chains exist.
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_in_buffer_$chain"]
+  [$buffer findITerm A] connect [$port getNet]
+  set head [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm Y] connect $head
+  [[lindex $flops 0] findITerm SI] connect $head
+  set pin [$port getBBox]
+  $buffer setLocation [$pin xMin] [$pin yMin]
+  $buffer setPlacementStatus PLACED
   for {set index 1} {$index < [llength $flops]} {incr index} {
     [[lindex $flops $index] findITerm SI] connect [driven_net [lindex $flops [expr {$index - 1}]] QN]
   }

@@ -49,6 +49,11 @@ eco2-07797da  2026-12-21 07797da ECO round 2   +16.1    -   +7.8     -        0 
 route-b1b4622 2026-12-21 b1b4622 detail route  -        -   -        -        0      -     -
 eco1-b1b4622  2026-12-21 b1b4622 ECO round 1   +15.6    -   +2.5     -        0      -     -
 eco2-b1b4622  2026-12-21 b1b4622 ECO round 2   +16.1    -   +7.8     -        0      -     -
+place-b0c3fd1 2026-12-21 b0c3fd1 placement     +26.6    0   -275.2   -        -      5,877 45,748
+cts-b0c3fd1   2026-12-21 b0c3fd1 clock tree    +20.2    0   +13.8    -        -      6,258 48,522
+grt-b0c3fd1   2026-12-21 b0c3fd1 global route  +26.4    0   -0.0     0        -      6,282 48,747
+route-b0c3fd1 2026-12-21 b0c3fd1 detail route  -        -   -        -        0      6,282 48,747
+eco1-b0c3fd1  2026-12-21 b0c3fd1 ECO round 1   stopped  -   -        -        -      -     -
 ============= ========== ======= ============= ======== === ======== ======== ====== ===== ======
 
 Commit 4f70fb5 carries the RTL of the second plan review (commit 6bffc3c)
@@ -173,3 +178,12 @@ cells grey, SRAMs blue, from place-20cb24e), and the routed one is
 eco2-b1b4622 it is the same file byte for byte; drawn by
 ``scripts/layout_picture.py``). ``ir_map.png`` is the VSS
 drop on the placed database before and after the grid change.
+
+The runs of b0c3fd1 are the clean build of release 1.2 (``release_1.2.rst``):
+the ring node's register pairs and the scan chains ordered on the clock
+tree. route-b0c3fd1 reached 0 markers in 7 passes and 6,445 s (16,555,
+2,215, 1,574, 28, 1, 1, 0). eco1-b0c3fd1 stopped in the third pass of its
+incremental route on DRT-1231 (no access point for a scan input), which
+commit 47c0424 turns into a dropped round. The sign-off of the finish
+database (``pre_final-b0c3fd1``) ended SIGNOFF FAIL on the port buffer of
+``scan_in[23]`` and the stale views, with setup +26.6 ps and hold +7.1 ps.

@@ -12,20 +12,40 @@ at 800 MHz, about 50,000 standard cells and 14 SRAM macros.
 
 ## Targets and measured results
 
-Release 1.1 gates the clock of every SRAM macro to its accesses (commit
-ea49a36), builds the `clk` tree to targets that the specification now
-sets, repairs hold after routing to a margin, and hands off SDC files that
-stand alone. Its layout comes from a clean checkout of b1b4622 built from
-nothing with `make signoff` (`clean-b1b4622`, runs/release_1.1.rst), which
-repeated the second release build (`release-b1b4622`: the ECO of commit
-07797da in two rounds on the first build's finish database) figure for
-figure. Figures below are from the clean build's run unless the row says
-otherwise. SRAM paths rest on typical-only views and are estimates. Every
-1.1 target is met. The block is **not signed off**: mutants and record
-stay open in signoff/pending.
+Release 1.2 removes most of the hold delay cells at their causes. Every
+register of the ring node is now a pair whose falling edge takes the next
+state (design review R32, commit b0c3fd1), so the 300 ps hold uncertainty of
+`ring_clk` no longer needs delay cells inside the node, and the `clk` scan
+chains are ordered on the built clock tree before hold repair (R33).
+`scripts/hold_cells.tcl` counts the delay cells by domain and endpoint kind
+and fails above 2,000 (runs/hold_cells.rst).
+
+A clean build of b0c3fd1 (`clean-b0c3fd1`, runs/release_1.2.rst) ran from
+the RTL through the finish stage. Its ECO stopped in the first round on a
+router error, which commit 47c0424 turns into a dropped round. Figures of
+1.2 below are the sign-off of that build's finish database
+(`pre_final-b0c3fd1`, `signoff run -D final=6_final`), which ended
+**SIGNOFF FAIL**: 25 passed; failed electrical (no buffer behind
+`scan_in[23]`) and rebuilt (views of 1.1); open mutants and record. The
+scan input buffer is fixed in the flow after 47c0424 and checked at the clock
+tree stage, not through routing. Release 1.2 is therefore **not done**: the
+clean-checkout `make signoff` with the ECO fix and the scan input buffers
+has not run. The rows after the 1.2 rows are release 1.1's, from its clean
+build (`clean-b1b4622`, runs/release_1.1.rst), the last complete release.
+SRAM paths rest on typical-only views and are estimates.
 
 | Target | Required | Measured | Commit, run | State |
 |---|---|---|---|---|
+| Hold delay cells (1.2) | at most 2,000 for the block | 1,682 (1.1: 5,298): `clk` 1,237, `ring_clk` 445 | b0c3fd1, clean-b0c3fd1 (`6_final`) | met on the finish database |
+| Power on the workload (1.2) | no higher than 31.25 mW | 31.32 mW; clock tree +0.07 mW from 162 leaf-balancing buffers (1.1: 64) | b0c3fd1, pre_final-b0c3fd1 | open: missed by 0.07 mW, one attempt |
+| Scan (1.2) | every flop on a chain, longest at most 215 | 4,991 flops on 24 chains; `clk` chains 205 flops; chain 23 holds 296 flops that shift in 151 cycles | b0c3fd1, clean-b0c3fd1 (sim_scan_shift at the clock tree) | open: chain 23 is above 215 as a flop count |
+| Hold at every corner and mode (1.2) | at least +5 ps | +7.1 ps FF, +21.7 ps TT, +37.2 ps SS, both modes | b0c3fd1, pre_final-b0c3fd1 | met |
+| Setup at SS, 800 MHz (1.2) | no violation | +26.6 ps (func), +194.1 ps (shift) | b0c3fd1, pre_final-b0c3fd1 | met |
+| Clock tree (1.2) | the specification's targets (Clock tree) | register skew 69.3 ps SS, 55.8 ps FF; insertion 392.7 ps; `ring_clk` skew 4.7 ps; SRAM pins 3.1 ps before to 35.7 ps after the register mean; gates at most 12.9 um from their pins | b0c3fd1, pre_final-b0c3fd1 (check_clocks on `6_final`) | met |
+| Port buffers (1.2) | a buffer at every input | `scan_in[23]` drives its first flop directly; electrical 12 of 13 | b0c3fd1, pre_final-b0c3fd1 | open: fixed in the flow, not yet built |
+| IR drop, clock slew, DRC, LVS, layers (1.2) | as 1.1 | IR 0.84%, clock slew 29.5 ps, drc, lvs, routing and grid pass, router 0 markers | b0c3fd1, pre_final-b0c3fd1 | met |
+| Function (1.2) | bench, coverage, equiv, rtl, gate simulation, mutants | bench 16 of 16, coverage 98.7% lines, equiv, rtl and gatesim pass, mutants 25 of 30 (bar 26) | b0c3fd1, pre_final-b0c3fd1 | open: mutants pending |
+| Size (1.2) | about 50,000 standard cells as placed | 48,747 cells after route (`LOOKAHEAD` 2), 46,154 at synthesis | b0c3fd1, pre_final-b0c3fd1 | estimate, see below |
 | Setup at SS, 800 MHz, both modes | no violation | +16.1 ps worst (func, SS), shift +473 ps | b1b4622, clean-b1b4622 | met |
 | Hold at every corner, both modes | no violation | +7.8 ps FF, +17.3 ps TT, +26.6 ps SS | b1b4622, clean-b1b4622 | met |
 | Hold margin (1.1) | at least +5 ps at every corner | +7.8 ps at FF (1.0: +2.6 ps) | b1b4622, clean-b1b4622 | met |
@@ -47,9 +67,11 @@ stay open in signoff/pending.
 
 `LOOKAHEAD` is 2. At depth 4 the block placed at 48,182 cells before the clock
 tree and hold repair, and each position of look-ahead costs about 375 cells,
-so depth 2 comes nearest to the planned 50,000 placed cells; the specification
-records the counts. The cell count is an estimate of the plan and no cell was
-added to reach it.
+so depth 2 came nearest to the planned 50,000 placed cells at 1.1 (51,581);
+the specification records the counts. With 3,600 fewer delay cells the 1.2
+layout places at 48,747 cells, below the planned 50,000 with `LOOKAHEAD` at
+2. The cell count is an estimate of the plan and no cell was added to reach
+it.
 
 The 52% utilization sized the outline at RTL freeze (commit 20cb24e). The
 second review of the plan (design review R18 to R23, commit 6bffc3c), the
@@ -58,7 +80,33 @@ each for a failing test, check or target. The outline was kept, as the
 die-area goal requires, and the floorplan check judges the frozen outline
 and prints the utilization (specification, Floorplan).
 
-Open items, each with its reason:
+Open items of 1.2, each with its reason:
+
+* The ECO stage of the 1.2 clean build stopped on a router error (DRT-1231,
+  no access point for a scan input beside a moved cell). Commit 47c0424
+  drops such a round and passes its input on. The release build with that
+  stage and the sign-off of its `7_eco` are recorded below only if they
+  finished.
+* Port buffers: `scan_in[23]` drives chain 23's first flop with no buffer
+  between, since the flow's port buffers go in before the chains are
+  stitched and the falling-edge head of chain 23 needs no hold repair that
+  would have put a cell there. The stitch now puts a buffer behind every
+  scan input; checked at the clock tree stage (sim_scan_shift 24 of 24
+  chains), not yet routed.
+* Power: 31.32 mW against the 1.2 target of 31.25 mW. The delay cells
+  carried only 0.043 mW, the ring pairs add 0.019 mW, and the clock tree's
+  leaf balancing delayed 160 leaves on this placement (64 at 1.1) with
+  `BUFx12` buffers worth 0.09 mW. One attempt so far.
+* Scan: chain 23 holds 296 flops, above the 215 of the 1.2 target as a flop
+  count. Every ring register is a pair and chain 23 is the only chain of
+  `ring_clk`, so its flop count cannot fall without taking flops off the
+  chains. It shifts in 151 cycles, and the longest chain in shift cycles is
+  a `clk` chain of 205.
+* Mutants: the control draw moved with the ring change to 19 of 20 (bar
+  14). Survivor 106 holds the ring skid empty, and the locked bench never
+  fills the skid (runs/mutants.rst). It is a listed miss of the bench.
+
+Open items carried from 1.1, each with its reason:
 
 * Mutants: 25 of 30 on the gated RTL against a bar of 26 (1.0: 24 of 30),
   after three attempts (the store probes, the `irregular_cdfs` case, and
@@ -199,6 +247,8 @@ Verilator, Icarus Verilog, KLayout and Python 3. Nothing else is fetched.
 | `python3 model/selftest.py` | reference model and encoder round trips |
 
 `build/` holds every result and is never committed. A fresh clone of commit
-cd709ed, run through `.ci/run` with an empty HOME, gave 6 passed, 0 failed in
-about 28 minutes; the commits after it change the ECO stage, views and
-documents, none of which CI runs.
+0dac6d7, run through `.ci/run` with an empty HOME, gave 6 passed, 0 failed
+in 21 minutes (the flow through placement 1,160 s, the function checks
+1,272 s beside it); the commits after it change the ECO stage, the scan stitch, records
+and documents, and CI runs the scan stitch, so it has not seen the scan
+input buffers.
