@@ -44,3 +44,40 @@ so each of the 151 registers' outputs had a chain of about twelve cells
 toward the next register, its own feedback and the next scan input (the
 mixed and functional rows). In ``clk`` the scan links alone took 1,874
 cells, since the chains were stitched before the tree existed.
+
+Release 1.2
+-----------
+
+The ring node's register pairs and the scan chains ordered on the clock tree
+(commit b0c3fd1), in the clean build of that commit, by stage:
+
+============ ===== ====== ========
+Stage        clk   ring   total
+============ ===== ====== ========
+clock tree   1,113   445   1,558
+finish       1,237   445   1,682
+============ ===== ====== ========
+
+The finish database, by kind (``PASS hold_cells: 1682 hold cells, at most
+2000``):
+
+========== ============ =====
+Domain     Kind         Cells
+========== ============ =====
+clk        scan link      102
+clk        mixed           17
+clk        functional     893
+clk        input port     225
+clk        output port      0
+ring_clk   scan link       17
+ring_clk   mixed           36
+ring_clk   functional       4
+ring_clk   input port       0
+ring_clk   output port    388
+========== ============ =====
+
+The ring domain's cells are now on its 50 outputs, about eight each, and on
+the links of the six rising-edge synchronizer flops at the end of chain 23.
+The scan links of ``clk`` went from 1,874 cells to 119. The functional
+``clk`` paths took 893 cells against 729, since the tree of this placement
+has more skew (69.3 ps at SS against 55.9 ps).
