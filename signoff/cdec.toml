@@ -61,7 +61,7 @@ model = ["models/fakeram7_256x32.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "full scan: the flow swaps every flop for SDFH after the floorplan and stitches 24 chains after global placement"
+reason = "full scan: the flow swaps every flop for SDFH, or SDFL on the falling edge, after the floorplan, stitches 24 chains after global placement and orders the clk chains again on the clock tree"
 
 # resets
 [[crossing]]
