@@ -247,8 +247,6 @@ Verilator, Icarus Verilog, KLayout and Python 3. Nothing else is fetched.
 | `python3 model/selftest.py` | reference model and encoder round trips |
 
 `build/` holds every result and is never committed. A fresh clone of commit
-0dac6d7, run through `.ci/run` with an empty HOME, gave 6 passed, 0 failed
-in 21 minutes (the flow through placement 1,160 s, the function checks
-1,272 s beside it); the commits after it change the ECO stage, the scan stitch, records
-and documents, and CI runs the scan stitch, so it has not seen the scan
-input buffers.
+19baf2f, run through `.ci/run` with an empty HOME, gave 6 passed, 0 failed
+in 20 minutes; the commits after it change only records, documents and the
+text of a reason in signoff/cdec.toml.
