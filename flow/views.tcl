@@ -255,6 +255,12 @@ if {$corner eq "fast"} {
         utl::error FLW 966 "cannot read an arc of $pin in cdec_$other.lib"
       }
       set port [port_group $pin]
+      # The ring node samples its inputs on the falling edge of ring_clk,
+      # so those arcs go in a row of their own.
+      if {[regexp {^(setup|hold)_falling$} $type -> check]} {
+        set clock "$clock fall"
+        set type ${check}_rising
+      }
       if {$type in {setup_rising hold_rising}} {
         regexp {rise_constraint\(scalar\)\s*\{\s*values\("([^"]+)"\)} $body -> rise
         regexp {fall_constraint\(scalar\)\s*\{\s*values\("([^"]+)"\)} $body -> fall
@@ -271,10 +277,10 @@ if {$corner eq "fast"} {
   set rows {}
   dict for {key values} $figures {
     lassign [split $key ,] port clock type
-    dict set rows "$port $clock" $type [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+    dict set rows [list $port $clock] $type [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
   }
-  set rule "================ ========= ========= ========= ================== =================="
-  set layout "%-16s %-9s %9s %9s %18s %18s"
+  set rule "================ ============= ========= ========= ================== =================="
+  set layout "%-16s %-13s %9s %9s %18s %18s"
   set lines [list "Port figures $origin, in ps" "" $rule \
     [format $layout Ports Clock Setup Hold "Clock to output" "Clock tree"] $rule]
   foreach key [lsort -dictionary [dict keys $rows]] {
