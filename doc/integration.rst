@@ -156,34 +156,39 @@ clock-to-output at 5 fF, and the range of the clock tree delay from each clock
 pin to the registers.
 
 The figures below, in ps, come from the routed database ``7_eco.odb`` of
-release 1.1 (the second release build, ECO of commit 07797da), on the flow's
-own extraction. The macro views are typical
-only, so figures on paths through the SRAMs are estimates.
+the 1.2 build (the clean build of b0c3fd1, whose ECO passed the finish
+database on), on the flow's own extraction. Rows marked ``fall`` are timed
+against the falling edge of ``ring_clk``, on which the ring node samples its
+inputs. The macro views are typical only, so figures on paths through the
+SRAMs are estimates.
 
 .. The rows below are copied from build/views/cdec_ports.rst.
 
-================ ========= ========= ========= ================== ==================
-Ports            Clock         Setup      Hold    Clock to output         Clock tree
-================ ========= ========= ========= ================== ==================
-``cdf_in_*``     clk             322       125         262 to 444
-``cdf_out_*``    clk             245        93         231 to 428
-``clk``          clk                                                      150 to 333
-``cmd_*``        clk              79       127         272 to 467
-``cmd_res_*``    clk              83       101         251 to 483
-``coef_*``       clk             112       148         228 to 449
-``ring_clk``     ring_clk                                                  52 to 105
-``ring_in_*``    ring_clk       2022      -289        615 to 1274
-``ring_out_*``   ring_clk       1605      -280        523 to 1321
-``ring_rst_n``   ring_clk        -31
-``rst_n``        clk            -152
-``scan_en``      clk             305       143
-``scan_en``      ring_clk        233         0
-``scan_in*``     clk              12       179
-``scan_in*``     ring_clk        723      -288
-``scan_out*``    clk                                   231 to 508
-``scan_out*``    ring_clk                              447 to 936
-``tile_*``       clk             156       125         247 to 412
-================ ========= ========= ========= ================== ==================
+================ ============= ========= ========= ================== ==================
+Ports            Clock             Setup      Hold    Clock to output         Clock tree
+================ ============= ========= ========= ================== ==================
+``cdf_in_*``     clk                 300       127         270 to 446
+``cdf_out_*``    clk                 236       106         238 to 440
+``clk``          clk                                                          152 to 344
+``cmd_*``        clk                 174       119         260 to 450
+``cmd_res_*``    clk                 100        98         243 to 484
+``coef_*``       clk                 138       150         229 to 459
+``ring_clk``     ring_clk                                                      54 to 108
+``ring_in_*``    ring_clk                                  466 to 913
+``ring_in_*``    ring_clk fall       364        87
+``ring_out_*``   ring_clk                                  425 to 909
+``ring_out_*``   ring_clk fall       254        21
+``ring_rst_n``   ring_clk            -32
+``rst_n``        clk                -148
+``scan_en``      clk                 320       153
+``scan_en``      ring_clk            215       -26
+``scan_en``      ring_clk fall       193       -19
+``scan_in*``     clk                  47       191
+``scan_in*``     ring_clk fall       -28       110
+``scan_out*``    clk                                       239 to 490
+``scan_out*``    ring_clk                                  428 to 889
+``tile_*``       clk                 176       152         254 to 436
+================ ============= ========= ========= ================== ==================
 
 Command bits 30 to 24 are not read by the block, so they have no arcs. The
 reset pins have setup arcs only, since they are asynchronous.
