@@ -23,7 +23,49 @@ input of ``u_cdf_manager.eob_word[109]``) and the stage ended without a
 database. Commit 47c0424 makes a round whose route stops with an error drop
 its changes and pass its input on, as a round that leaves markers already
 did. The clone was brought to 47c0424, which changes only the ECO stage,
-and ``make views`` ran again from the ECO on.
+and ``make views`` ran again from the ECO on. The ECO stopped at the same
+point after 2,563 s, dropped its round and passed the finish database on::
+
+   before: setup WNS 26.6 ps, hold WNS 4.7 ps, slew violations 0, capacitance violations 0
+   SRAM clock pin u_cdf_manager.u_store.bank\[2\].half\[0\].ram.u_macro/clk: 35.7 ps after the register mean at SS
+   (two SRAM clock gates moved one level up)
+   buffer added at port scan_in[23]
+   nets rerouted: 167
+   eco: route stopped (DRT-1231), changes dropped, database passed through
+
+The dropped round held the ECO's own repair of the ``scan_in[23]`` port
+buffer and a hold repair from 4.7 ps on its extraction to its 10 ps margin.
+The views stage then stopped on the ring inputs' falling-edge arcs in the
+Liberty models, which its port figure table did not expect. The fix
+(2a3a267, ``flow/views.tcl`` alone) was cherry-picked into the clone, and
+``make views`` built the views in 602 s. They are committed in d1c094f, and
+the clone's ``views/`` holds the same files, uncommitted there, for the
+sign-off run's comparison.
+
+Sign-off
+~~~~~~~~
+
+``make signoff`` in the clone (``flow/signoff.sh``, ``build/signoff_results``,
+21:38 to 22:19)::
+
+   signoff          FAIL 2062 s  SIGNOFF FAIL cdec (not signed off): 26 passed; failed: electrical; open: mutants, record; not applicable: lock, frozen, antenna, levels, faults
+   check_cells      PASS    4 s  PASS check_cells
+   check_vt         PASS    4 s  PASS check_vt
+   check_clocks     PASS   98 s  PASS check_clocks
+   check_clocks_fault PASS   95 s  PASS check_clocks fails on a 10 ps skew target
+   check_m7         PASS   30 s  PASS check_m7
+   hold_cells       PASS    6 s  PASS hold_cells: 1682 hold cells, at most 2000
+   memory_list      PASS    5 s  PASS memory_list
+   check_floorplan  PASS    7 s  PASS scan: 24 chains, 4991 flops, longest 296; 0 faults
+   sim_reset_x      PASS    0 s  PASS sim_reset_x
+   sim_store_probes PASS  125 s  PASS sim_store_probes
+   sim_scan_shift   PASS   21 s  PASS sim_scan_shift
+   1 of 12 checks failed
+
+The sign-off run's figures equal those of the finish database's run below
+at every digit, since ``7_eco`` is that database. ``sim_scan_shift`` on the
+routed netlist shifted 4,846 times for 4,991 scan flops, 145 of them on the
+falling edge.
 
 Sign-off of the finish database
 -------------------------------

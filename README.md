@@ -20,32 +20,32 @@ chains are ordered on the built clock tree before hold repair (R33).
 `scripts/hold_cells.tcl` counts the delay cells by domain and endpoint kind
 and fails above 2,000 (runs/hold_cells.rst).
 
-A clean build of b0c3fd1 (`clean-b0c3fd1`, runs/release_1.2.rst) ran from
-the RTL through the finish stage. Its ECO stopped in the first round on a
-router error, which commit 47c0424 turns into a dropped round. Figures of
-1.2 below are the sign-off of that build's finish database
-(`pre_final-b0c3fd1`, `signoff run -D final=6_final`), which ended
-**SIGNOFF FAIL**: 25 passed; failed electrical (no buffer behind
-`scan_in[23]`) and rebuilt (views of 1.1); open mutants and record. The
-scan input buffer is fixed in the flow after 47c0424 and checked at the clock
-tree stage, not through routing. Release 1.2 is therefore **not done**: the
-clean-checkout `make signoff` with the ECO fix and the scan input buffers
-has not run. The rows after the 1.2 rows are release 1.1's, from its clean
-build (`clean-b1b4622`, runs/release_1.1.rst), the last complete release.
-SRAM paths rest on typical-only views and are estimates.
+A fresh clone of b0c3fd1 (`clean-b0c3fd1`, runs/release_1.2.rst) was
+built from the RTL with `make views`. Its ECO stopped in the first round on
+a router error, which commit 47c0424 turns into a dropped round, so the ECO
+passed the finish database on as `7_eco`, and the views stage needed the
+port figure fix of 2a3a267. With both in the clone and the views committed
+in d1c094f, `make signoff` ended **SIGNOFF FAIL**: 26 passed; failed
+electrical (no buffer behind `scan_in[23]`); open mutants and record. The
+scan input buffer is fixed in the flow (19baf2f) and checked at the clock
+tree stage, not through routing, so release 1.2 is **not done**: its
+clean-checkout `make signoff` has yet to run. The rows after the 1.2 rows
+are release 1.1's, from its clean build (`clean-b1b4622`,
+runs/release_1.1.rst), the last complete release. SRAM paths rest on
+typical-only views and are estimates.
 
 | Target | Required | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Hold delay cells (1.2) | at most 2,000 for the block | 1,682 (1.1: 5,298): `clk` 1,237, `ring_clk` 445 | b0c3fd1, clean-b0c3fd1 (`6_final`) | met on the finish database |
-| Power on the workload (1.2) | no higher than 31.25 mW | 31.32 mW; clock tree +0.07 mW from 162 leaf-balancing buffers (1.1: 64) | b0c3fd1, pre_final-b0c3fd1 | open: missed by 0.07 mW, one attempt |
+| Hold delay cells (1.2) | at most 2,000 for the block | 1,682 (1.1: 5,298): `clk` 1,237, `ring_clk` 445 | b0c3fd1, clean-b0c3fd1 (hold_cells) | met |
+| Power on the workload (1.2) | no higher than 31.25 mW | 31.32 mW; clock tree +0.07 mW from 162 leaf-balancing buffers (1.1: 64) | b0c3fd1, clean-b0c3fd1 | open: missed by 0.07 mW, one attempt |
 | Scan (1.2) | every flop on a chain, longest at most 215 | 4,991 flops on 24 chains; `clk` chains 205 flops; chain 23 holds 296 flops that shift in 151 cycles | b0c3fd1, clean-b0c3fd1 (sim_scan_shift at the clock tree) | open: chain 23 is above 215 as a flop count |
-| Hold at every corner and mode (1.2) | at least +5 ps | +7.1 ps FF, +21.7 ps TT, +37.2 ps SS, both modes | b0c3fd1, pre_final-b0c3fd1 | met |
-| Setup at SS, 800 MHz (1.2) | no violation | +26.6 ps (func), +194.1 ps (shift) | b0c3fd1, pre_final-b0c3fd1 | met |
-| Clock tree (1.2) | the specification's targets (Clock tree) | register skew 69.3 ps SS, 55.8 ps FF; insertion 392.7 ps; `ring_clk` skew 4.7 ps; SRAM pins 3.1 ps before to 35.7 ps after the register mean; gates at most 12.9 um from their pins | b0c3fd1, pre_final-b0c3fd1 (check_clocks on `6_final`) | met |
-| Port buffers (1.2) | a buffer at every input | `scan_in[23]` drives its first flop directly; electrical 12 of 13 | b0c3fd1, pre_final-b0c3fd1 | open: fixed in the flow, not yet built |
-| IR drop, clock slew, DRC, LVS, layers (1.2) | as 1.1 | IR 0.84%, clock slew 29.5 ps, drc, lvs, routing and grid pass, router 0 markers | b0c3fd1, pre_final-b0c3fd1 | met |
-| Function (1.2) | bench, coverage, equiv, rtl, gate simulation, mutants | bench 16 of 16, coverage 98.7% lines, equiv, rtl and gatesim pass, mutants 25 of 30 (bar 26) | b0c3fd1, pre_final-b0c3fd1 | open: mutants pending |
-| Size (1.2) | about 50,000 standard cells as placed | 48,747 cells after route (`LOOKAHEAD` 2), 46,154 at synthesis | b0c3fd1, pre_final-b0c3fd1 | estimate, see below |
+| Hold at every corner and mode (1.2) | at least +5 ps | +7.1 ps FF, +21.7 ps TT, +37.2 ps SS, both modes | b0c3fd1, clean-b0c3fd1 | met |
+| Setup at SS, 800 MHz (1.2) | no violation | +26.6 ps (func), +194.1 ps (shift) | b0c3fd1, clean-b0c3fd1 | met |
+| Clock tree (1.2) | the specification's targets (Clock tree) | register skew 69.3 ps SS, 55.8 ps FF; insertion 392.7 ps; `ring_clk` skew 4.7 ps; SRAM pins 3.1 ps before to 35.7 ps after the register mean; gates at most 12.9 um from their pins | b0c3fd1, clean-b0c3fd1 (check_clocks) | met |
+| Port buffers (1.2) | a buffer at every input | `scan_in[23]` drives its first flop directly; electrical 12 of 13 | b0c3fd1, clean-b0c3fd1 | open: fixed in the flow, not yet built |
+| IR drop, clock slew, DRC, LVS, layers (1.2) | as 1.1 | IR 0.84%, clock slew 29.5 ps, drc, lvs, routing and grid pass, router 0 markers | b0c3fd1, clean-b0c3fd1 | met |
+| Function (1.2) | bench, coverage, equiv, rtl, gate simulation, mutants | bench 16 of 16, coverage 98.7% lines, equiv, rtl and gatesim pass, mutants 25 of 30 (bar 26) | b0c3fd1, clean-b0c3fd1 | open: mutants pending |
+| Size (1.2) | about 50,000 standard cells as placed | 48,747 cells after route (`LOOKAHEAD` 2), 46,154 at synthesis | b0c3fd1, clean-b0c3fd1 | estimate, see below |
 | Setup at SS, 800 MHz, both modes | no violation | +16.1 ps worst (func, SS), shift +473 ps | b1b4622, clean-b1b4622 | met |
 | Hold at every corner, both modes | no violation | +7.8 ps FF, +17.3 ps TT, +26.6 ps SS | b1b4622, clean-b1b4622 | met |
 | Hold margin (1.1) | at least +5 ps at every corner | +7.8 ps at FF (1.0: +2.6 ps) | b1b4622, clean-b1b4622 | met |
@@ -84,9 +84,9 @@ Open items of 1.2, each with its reason:
 
 * The ECO stage of the 1.2 clean build stopped on a router error (DRT-1231,
   no access point for a scan input beside a moved cell). Commit 47c0424
-  drops such a round and passes its input on. The release build with that
-  stage and the sign-off of its `7_eco` are recorded below only if they
-  finished.
+  drops such a round and passes its input on, so the layout is the finish
+  stage's. The dropped round held the ECO's own buffer at `scan_in[23]`.
+  Why the router found no access point was not looked into.
 * Port buffers: `scan_in[23]` drives chain 23's first flop with no buffer
   between, since the flow's port buffers go in before the chains are
   stitched and the falling-edge head of chain 23 needs no hold repair that
@@ -149,6 +149,20 @@ the gate one level up; the ECO times its three corners on one extraction,
 not on sign-off's SPEF, in a clean build; and the ECO's first round is
 timed before its moved clock gates have wires, which its second round
 exists to correct.
+
+## Release 1.2 (not done)
+
+The 1.2 layout is the clean build of b0c3fd1 with the ECO fix of 47c0424
+and the views fix of 2a3a267 (runs/release_1.2.rst). `make signoff` ended
+**SIGNOFF FAIL** (26 passed; failed: electrical; open: mutants, record),
+with the own checks 11 of 11, among them `hold_cells` at 1,682 cells and
+`sim_scan_shift` on the routed netlist. The hold delay cells fell from
+5,298 to 1,682, the placed cells from 51,581 to 48,747 and the cell area
+from 6,533.88 to 6,281.76 um2, and the detailed route took 6,445 s against
+7,011 s. Setup is +26.6 ps, hold +7.1 ps at FF, and every clock-tree target
+is met. Power is 31.32 mW, 0.07 mW over the 1.2 target. What remains for
+the release: a clean-checkout build of the scan input buffers, the power
+target, and a decision on chain 23's flop count, each listed above.
 
 ## Release 1.1
 
