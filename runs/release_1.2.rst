@@ -67,6 +67,20 @@ at every digit, since ``7_eco`` is that database. ``sim_scan_shift`` on the
 routed netlist shifted 4,846 times for 4,991 scan flops, 145 of them on the
 falling edge.
 
+``signoff run signoff/cdec.toml --release -j 3`` on the same build
+(``build/signoff_release``, started beside the sign-off run, 21:39 to
+22:37)::
+
+   FAIL  electrical   12 of 13 items passed, 1518 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[23]
+   FAIL  mutants      1 of 2 items passed, 3315 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL cdec (not signed off): 26 passed; failed: mutants, electrical, record; not applicable: lock, frozen, antenna, levels, faults
+
+Every other check passed under the release bars, drc, gatesim and rtl
+among them.
+
 Sign-off of the finish database
 -------------------------------
 

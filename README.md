@@ -156,7 +156,9 @@ The 1.2 layout is the clean build of b0c3fd1 with the ECO fix of 47c0424
 and the views fix of 2a3a267 (runs/release_1.2.rst). `make signoff` ended
 **SIGNOFF FAIL** (26 passed; failed: electrical; open: mutants, record),
 with the own checks 11 of 11, among them `hold_cells` at 1,682 cells and
-`sim_scan_shift` on the routed netlist. The hold delay cells fell from
+`sim_scan_shift` on the routed netlist. `signoff run --release` on the same
+build ended **SIGNOFF FAIL** (26 passed; failed: mutants at 83.3% against
+85%, electrical, and record). The hold delay cells fell from
 5,298 to 1,682, the placed cells from 51,581 to 48,747 and the cell area
 from 6,533.88 to 6,281.76 um2, and the detailed route took 6,445 s against
 7,011 s. Setup is +26.6 ps, hold +7.1 ps at FF, and every clock-tree target
