@@ -1,15 +1,16 @@
-# Scan chains 0 to 22 ordered on the clock tree
+# Scan chains 0 to 21 ordered on the clock tree
 #
 # The chains were stitched by location before the tree existed, so neighbours
 # on a chain often sat on different leaf buffers, and their skew made hold
 # repair put delay cells on the link. Here the clk registers are listed leaf
 # by leaf in the tree's depth-first order, so that consecutive leaves are
-# siblings, and cut again into 23 chains of equal length. A link then
-# crosses leaves only where a leaf ends. Chain 23 (ring_clk) stays as it is.
+# siblings, and cut again into 22 chains of equal length. A link then
+# crosses leaves only where a leaf ends. Chains 22 and 23 (ring_clk) stay as
+# they are.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set main_chains 23
+set main_chains 22
 
 proc center {inst} {
   set box [$inst getBBox]
@@ -88,7 +89,7 @@ foreach leaf $leaves {
   }
 }
 
-# The flops must be exactly those on chains 0 to 22 now.
+# The flops must be exactly those on chains 0 to 21 now.
 set on_chains {}
 for {set chain 0} {$chain < $main_chains} {incr chain} {
   set buffer [$block findInst "scan_out_buffer_$chain"]
@@ -126,35 +127,36 @@ proc chain_head {chain} {
   utl::error FLW 971 "no first flop found behind scan_in\[$chain\]"
 }
 
-# Only chain 23's flops may be left over, and they keep their links.
-set ring_head [lindex [chain_head 23] 1]
+# Only the ring chains' flops may be left over, and they keep their links.
 set ring_flops 0
-set iterm $ring_head
-while {$iterm ne ""} {
-  set flop [$iterm getInst]
-  dict unset on_chains [$flop getName]
-  incr ring_flops
-  set iterm ""
-  set net [[$flop findITerm QN] getNet]
-  for {set depth 0} {$depth < 8 && $net ne "NULL" && $iterm eq ""} {incr depth} {
-    set next "NULL"
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal]} continue
-      set inst [$load getInst]
-      if {[string match SDF* [[$inst getMaster] getName]] && [[$load getMTerm] getName] eq "SI"} {
-        set iterm $load
-        break
+foreach ring_chain {22 23} {
+  set iterm [lindex [chain_head $ring_chain] 1]
+  while {$iterm ne ""} {
+    set flop [$iterm getInst]
+    dict unset on_chains [$flop getName]
+    incr ring_flops
+    set iterm ""
+    set net [[$flop findITerm QN] getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL" && $iterm eq ""} {incr depth} {
+      set next "NULL"
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        if {[string match SDF* [[$inst getMaster] getName]] && [[$load getMTerm] getName] eq "SI"} {
+          set iterm $load
+          break
+        }
+        set outputs [output_nets $inst]
+        if {[llength $outputs] == 1 && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+          set next [lindex $outputs 0]
+        }
       }
-      set outputs [output_nets $inst]
-      if {[llength $outputs] == 1 && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-        set next [lindex $outputs 0]
-      }
+      set net $next
     }
-    set net $next
   }
 }
 if {[dict size $on_chains]} {
-  utl::error FLW 972 "[dict size $on_chains] scan flops are on neither the clk tree nor chain 23, first [lindex [dict keys $on_chains] 0]"
+  utl::error FLW 972 "[dict size $on_chains] scan flops are on neither the clk tree nor chains 22 and 23, first [lindex [dict keys $on_chains] 0]"
 }
 
 # heads, and the nets into the scan output buffers
@@ -290,5 +292,5 @@ for {set chain 0} {$chain < $main_chains} {incr chain} {
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
-utl::info FLW 974 [format "clk scan chains ordered on %d leaves: %d flops, %d per chain, %d links across leaves, %d old link buffers removed; chain 23 keeps %d flops" \
+utl::info FLW 974 [format "clk scan chains ordered on %d leaves: %d flops, %d per chain, %d links across leaves, %d old link buffers removed; chains 22 and 23 keep %d flops" \
   [llength $leaves] [llength $ordered] $length $crossings $removed $ring_flops]

@@ -1,7 +1,7 @@
 # Scan chains, stitched by location after global placement
 #
-# Chains 0 to 22 hold the clk registers, at most 1,000 each, and chain 23 the
-# ring_clk registers, so no chain needs a lockup latch. The scan flops have
+# Chains 0 to 21 hold the clk registers, at most 1,000 each, and chains 22
+# and 23 the ring_clk registers, so no chain needs a lockup latch. The scan flops have
 # only QN, so each link inverts. No chain ends on a synchronizer's first
 # stage, because the scan output would then carry a metastable value. The clk
 # chains are ordered again on the clock tree (scan_order.tcl).
@@ -160,7 +160,7 @@ foreach flop $ring {
   dict set ring_names [$flop getName] 1
 }
 
-set main_chains 23
+set main_chains 22
 set longest 1000
 set length [expr {([llength $main] + $main_chains - 1) / $main_chains}]
 if {$length > $longest} {
@@ -174,10 +174,11 @@ for {set chain 0} {$chain < $main_chains} {incr chain} {
   set chains($chain) $flops
 }
 
-# Chain 23 links each falling-edge register (SDFL) to the rising-edge
+# The ring chains link each falling-edge register (SDFL) to the rising-edge
 # register that copies it, and that one to the next pair, so that every link
-# runs between opposite edges of ring_clk. The rising-edge registers with no
-# partner, the synchronizers, close the chain.
+# runs between opposite edges of ring_clk. The pairs are split between chains
+# 22 and 23 so that both are about as long, and the rising-edge registers
+# with no partner, the synchronizers, close chain 23.
 proc partner_of {flop} {
   set net [[$flop findITerm QN] getNet]
   for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
@@ -228,12 +229,15 @@ foreach flop $rising {
     lappend unpaired $flop
   }
 }
-set chains(23) [concat $ring_order [by_location $unpaired $band]]
-utl::info FLW 955 "scan chain 23: [llength $falling] register pairs, [llength $unpaired] rising-edge registers at its end"
+set ring_flops [concat $ring_order [by_location $unpaired $band]]
+set first_pairs [expr {([llength $ring_flops] + 3) / 4}]
+set chains(22) [lrange $ring_flops 0 [expr {2 * $first_pairs - 1}]]
+set chains(23) [lrange $ring_flops [expr {2 * $first_pairs}] end]
+utl::info FLW 955 "scan chains 22 and 23: [llength $falling] register pairs, $first_pairs of them on chain 22, [llength $unpaired] rising-edge registers at the end of chain 23"
 
 for {set chain 0} {$chain <= 23} {incr chain} {
   set flops $chains($chain)
-  set other [expr {$chain == 23 ? $main_names : $ring_names}]
+  set other [expr {$chain >= $main_chains ? $main_names : $ring_names}]
   # the nearest flop that is no first stage takes the end
   set end [expr {[llength $flops] - 1}]
   set candidate $end

@@ -126,7 +126,7 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND} || $name in {clk ring_clk}} {
     continue
   }
-  set clock [expr {[string match ring_* $name] || $name in {scan_in[23] scan_out[23]} ? "ring_clk" : "clk"}]
+  set clock [expr {[string match ring_* $name] || $name in {scan_in[22] scan_out[22] scan_in[23] scan_out[23]} ? "ring_clk" : "clk"}]
   set net [$bterm getNet]
   if {[$bterm getIoType] eq "INPUT" && ($net eq "NULL" || [llength [$net getITerms]] == 0)} {
     lappend unread $name

@@ -81,7 +81,7 @@ foreach clock {clk ring_clk} {
 }
 
 proc port_domain {name} {
-  if {[string match ring_* $name] || $name in {{scan_in[23]} {scan_out[23]}}} {
+  if {[string match ring_* $name] || $name in {{scan_in[22]} {scan_out[22]} {scan_in[23]} {scan_out[23]}}} {
     return ring_clk
   }
   return clk

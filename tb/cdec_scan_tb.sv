@@ -72,8 +72,8 @@ module cdec_scan_tb;
   // catch crossed chains. Inverting stages are allowed, so the pattern may
   // come out inverted as a whole. A falling-edge flop passes its bit on in
   // the same cycle, so it adds no shift when a rising-edge flop follows it,
-  // as every one does on chain 23. The shifts of all chains then add up to
-  // the scan flops less the falling-edge ones.
+  // as every one does on chains 22 and 23. The shifts of all chains then add
+  // up to the scan flops less the falling-edge ones.
   logic [PATTERN_BITS-1:0] pattern [CHAINS];
   int length [CHAINS];
   logic inverted [CHAINS];
@@ -102,9 +102,9 @@ module cdec_scan_tb;
       mismatches[k] = 0;
     end
 
-    // Chain 23 starts on a falling-edge flop, which takes each bit at the
-    // falling edge before the rising edge that shifts it, so the first bit
-    // is driven just after a rising edge, like every other. The scan inputs
+    // Chains 22 and 23 start on a falling-edge flop, which takes each bit at
+    // the falling edge before the rising edge that shifts it, so the first
+    // bit is driven just after a rising edge, like every other. The scan inputs
     // stay unknown until then, so that no known bit runs ahead of the
     // pattern.
     scan_in = 'x;
@@ -148,7 +148,7 @@ module cdec_scan_tb;
           $display("chain %0d: %0d shifts, inverting", k, length[k]);
         else
           $display("chain %0d: %0d shifts", k, length[k]);
-        if (k < CHAINS - 1 && length[k] > MAIN_CHAIN_LIMIT) begin
+        if (k < CHAINS - 2 && length[k] > MAIN_CHAIN_LIMIT) begin
           errors++;
           $display("error: chain %0d holds more than %0d flops", k, MAIN_CHAIN_LIMIT);
         end
