@@ -385,8 +385,8 @@ for {set chain 0} {$chain < 24} {incr chain} {
   set port [$block findBTerm "scan_in\[$chain\]"]
   set loads [scan_loads [$port getNet]]
   set length 0
-  set domain [expr {$chain == 23 ? $ring : $main}]
-  set other [expr {$chain == 23 ? $main : $ring}]
+  set domain [expr {$chain >= 22 ? $ring : $main}]
+  set other [expr {$chain >= 22 ? $main : $ring}]
   set last ""
   while {1} {
     set flops [lsearch -all -inline -index 0 $loads flop]
