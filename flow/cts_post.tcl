@@ -291,18 +291,26 @@ sta::worst_slack_cmd max
 # leaf balancing
 # The tree builder balances gated branches against free ones coarsely and
 # leaves its early leaves as they are. A leaf whose earliest register is
-# clocked more than 50 ps ahead of the latest register of clk at SS gets a
-# buffer ahead of its registers, in up to four rounds, as long as its own
-# latest register stays within the latest arrival.
+# clocked more than 50 ps ahead of the reference at SS gets a buffer ahead
+# of its registers, in up to four rounds, as long as its own latest register
+# stays within the latest arrival. The reference is the latest register of
+# clk, but at most 35 ps after the mean: the SRAM gates above load a few
+# level-5 nets, and the registers below them alone set the latest arrival.
+# Balancing every leaf to those few put BUFx12 on 22 to 248 leaves across
+# three placements of one netlist, and the buffers cost clock power in
+# proportion. At 1.1 the latest register was 35 ps after the mean.
 set balance_window 50
 set balance_step 25
+set balance_above_mean 35
 set delay_buffers 0
+lassign [leaf_spans] spans latest mean
+set reference [expr {min($latest, $mean + $balance_above_mean)}]
 for {set round 1} {$round <= 4} {incr round} {
   lassign [leaf_spans] spans latest mean
   set added 0
   dict for {key span} $spans {
     lassign $span net early late
-    if {$early >= $latest - $balance_window || $late + $balance_step > $latest} continue
+    if {$early >= $reference - $balance_window || $late + $balance_step > $latest} continue
     set driver [driver_of $net]
     incr delay_buffers
     insert_buffer -net $net -buffer_cell BUFx12_ASAP7_75t_L \
@@ -311,7 +319,7 @@ for {set round 1} {$round <= 4} {incr round} {
     [sta::sta_to_db_net [$driver net]] setSigType CLOCK
     incr added
   }
-  utl::info FLW 959 [format "leaf balancing round %d: latest register %.1f ps at SS, mean %.1f ps, %d leaves delayed" $round $latest $mean $added]
+  utl::info FLW 959 [format "leaf balancing round %d: latest register %.1f ps at SS, mean %.1f ps, reference %.1f ps, %d leaves delayed" $round $latest $mean $reference $added]
   if {!$added} break
   estimate_parasitics -placement
   sta::worst_slack_cmd max
