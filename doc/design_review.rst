@@ -294,3 +294,13 @@ layout (``scripts/hold_cells.tcl``). R32 changed the RTL and R33 the flow.
      - After the tree is built the flow orders the chains leaf by leaf in the
        tree's depth-first order and repairs hold only afterwards.
      - ``sim_scan_shift`` on the routed netlist, ``hold_cells``
+   * - R34
+     - With every ring register a pair (R32), chain 23 holds all 296 ring
+       flops, above the 215 flops per chain that the scan target allows,
+       while the 23 ``clk`` chains hold 205.
+     - minor
+     - The ring pairs are split between chains 22 and 23, and the ``clk``
+       flops are cut into 22 chains of at most 214. The ports of chain 22
+       move to ``ring_clk`` in both modes.
+     - ``sim_scan_shift`` and the floorplan check's chain walk on the routed
+       netlist

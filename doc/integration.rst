@@ -196,15 +196,18 @@ reset pins have setup arcs only, since they are asynchronous.
 Scan
 ----
 
-Scan is full scan with 24 chains. Chains 0 to 22 hold the ``clk`` registers
-and chain 23 (``scan_in[23]`` to ``scan_out[23]``) the ``ring_clk``
-registers, so no chain crosses clocks and no lockup latch is needed. The
-flow balances the ``clk`` chains, with at most 1,000 flops on any of them. In
-shift both clocks run at 100 MHz with ``scan_en`` high, and ``scan_en`` also
-opens every clock gate through its test enable. Chain 23 alternates the ring
-node's falling-edge flops with their rising-edge copies, and a bit passes
-each pair in one cycle, so its 296 flops shift in 151 cycles. Its
-``scan_in[23]`` is sampled on the falling edge.
+Scan is full scan with 24 chains. Chains 0 to 21 hold the ``clk`` registers
+and chains 22 and 23 (``scan_in[22]`` to ``scan_out[22]`` and
+``scan_in[23]`` to ``scan_out[23]``) the ``ring_clk`` registers, so no chain
+crosses clocks and no lockup latch is needed. The flow balances the ``clk``
+chains, with at most 1,000 flops on any of them by the specification and at
+most 214 as built. In shift both clocks run at 100 MHz with ``scan_en``
+high, and ``scan_en`` also opens every clock gate through its test enable.
+The ring chains alternate the ring node's falling-edge flops with their
+rising-edge copies, and a bit passes each pair in one cycle, so each ring
+chain shifts in about half as many cycles as it holds flops. Their scan
+inputs, ``scan_in[22]`` and ``scan_in[23]``, are sampled on the falling
+edge.
 
 The sign-off modes hold ``scan_en`` constant, low in ``func`` and high in
 ``shift``, so its edges are not timed there. The top must switch it with both

@@ -51,8 +51,8 @@ comes straight from one. Each ready input drives the advance of a two-entry
 output buffer. The ready outputs are registered and stay low while the logic
 behind them is in reset.
 
-Scan chains 0 to 22 hold ``clk`` registers and chain 23 the ``ring_clk``
-registers. In the RTL the scan outputs are tied low and the chains are stitched
+Scan chains 0 to 21 hold ``clk`` registers and chains 22 and 23 the
+``ring_clk`` registers. In the RTL the scan outputs are tied low and the chains are stitched
 by the flow.
 
 Commands

@@ -506,19 +506,23 @@ There are two modes. ``func`` runs ``clk`` at 1.25 ns and ``ring_clk`` at
 10 ns with ``scan_en`` low. ``shift`` runs both at 10 ns with ``scan_en``
 high. Scan is full scan with ASAP7's ``SDFH`` flops, and ``SDFL`` for the
 ring node's falling-edge registers, swapped in by the flow. Chains stay
-within one clock domain (chains 0 to 22 for ``clk`` with at most 1,000 flops
-each, chain 23 for ``ring_clk``), so no lockup latches are needed, and no
-chain ends on a synchronizer's first stage. Each scan input reaches its
-first flop through a buffer of its own, since the flow's port buffers go in
-before the chains exist. The ``clk`` chains are stitched by location after
-global placement and ordered again once the clock tree is built: the registers are listed leaf by leaf in the tree's depth-first order
-and cut into 23 chains of equal length, so that a link crosses leaf buffers
-only where a leaf ends and needs no delay cells for skew. Chain 23 runs each
-falling-edge register into its rising-edge copy and that into the next
+within one clock domain (chains 0 to 21 for ``clk`` with at most 1,000 flops
+each, chains 22 and 23 for ``ring_clk``), so no lockup latches are needed,
+and no chain ends on a synchronizer's first stage. Each scan input reaches
+its first flop through a buffer of its own, since the flow's port buffers go
+in before the chains exist. The ``clk`` chains are stitched by location
+after global placement and ordered again once the clock tree is built: the
+registers are listed leaf by leaf in the tree's depth-first order and cut
+into 22 chains of equal length, so that a link crosses leaf buffers only
+where a leaf ends and needs no delay cells for skew. The ring chains run
+each falling-edge register into its rising-edge copy and that into the next
 pair, so that every link but those between the six synchronizer flops at
-its end crosses edges. A falling-edge flop passes its bit on in the same
-cycle, so chain 23 shifts its 296 flops in 151 cycles, and the longest
-chain in shift cycles is a ``clk`` chain. Clock gates are
+the end of chain 23 crosses edges. The pairs are split between the two ring
+chains so that each holds about half of the 296 ring flops. No chain holds
+more than 215 flops (4,695 ``clk`` flops on 22 chains of at most 214). A
+falling-edge flop passes its bit on in the same cycle, so a ring chain
+shifts in about half as many cycles as it has flops, and the longest chain
+in shift cycles is a ``clk`` chain. Clock gates are
 ``ICGx1`` cells behind ``cdec_clock_gate`` with the test enable on
 ``scan_en`` (the SRAM gates become ``ICGx8DC`` in the flow, see Clock tree). The flow's constraints leave ``scan_en`` free, so that shift
 paths get hold repair, and the sign-off modes hold it by case analysis.
@@ -613,10 +617,15 @@ the channels between the store macros, far from the leaves that they feed,
 and those leaves came 40 to 80 ps after the mean. A leaf clocked more than
 30 ps after the mean moves to the parent net whose driver is nearest to its
 own buffer. Then a leaf whose earliest register is clocked more than 50 ps
-ahead of the latest ``clk`` register gets a buffer ahead of its registers,
-in up to four rounds, as long as its own latest register stays within that
-arrival. The gated branches of the bitstream queue and the CDF save buffer
-are the early ones.
+ahead of a reference gets a ``BUFx12`` ahead of its registers, in up to four
+rounds, as long as its own latest register stays within the latest ``clk``
+arrival. The reference is the latest ``clk`` register, but at most 35 ps
+after the register mean, and is set before the first round. The SRAM gates
+load a few level-5 nets, and the registers below them alone can set the
+latest arrival: balancing every leaf to them put ``BUFx12`` on 22, 162 and
+248 leaves on three placements of one netlist, each costing clock power.
+The gated branches of the bitstream queue and the CDF save buffer are the
+early ones.
 
 Routing lengthens some gates' wires to their macros. On the first routed
 tree of the gated RTL one register-file write clock came 46.5 ps after the
