@@ -30,8 +30,8 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # Port budgets count from the register nearest the mean clock arrival at TT.
-set main_clock [list -clock clk -reference_pin [get_pins {u_cdf_manager.eob_word[42]$_DFFE_PP_/CLK}]]
-set ring_clock [list -clock ring_clk -reference_pin [get_pins {u_ring_node.ring_out_data[6]$_DFF_P_/CLK}]]
+set main_clock [list -clock clk -reference_pin [get_pins {u_recon.load_number[2]$_SDFFE_PN0P_/CLK}]]
+set ring_clock [list -clock ring_clk -reference_pin [get_pins {u_ring_node.ring_out_data_fall[12]$_DFF_N_/CLK}]]
 
 # tile data
 set_input_delay {*}$main_clock -max 500 [get_ports {tile_valid tile_data[*]}]
@@ -63,10 +63,10 @@ set_input_delay {*}$ring_clock -min 0 [get_ports {ring_in_valid ring_in_data[*] 
 set_output_delay {*}$ring_clock -max 4000 [get_ports {ring_in_ready ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring_clock -min 0 [get_ports {ring_in_ready ring_out_valid ring_out_data[*]}]
 
-# scan ports, chains 0 to 22 on clk and chain 23 on ring_clk
+# scan ports, chains 0 to 21 on clk and chains 22 and 23 on ring_clk
 set main_scan_in {}
 set main_scan_out {}
-for {set chain 0} {$chain < 23} {incr chain} {
+for {set chain 0} {$chain < 22} {incr chain} {
   lappend main_scan_in scan_in\[$chain\]
   lappend main_scan_out scan_out\[$chain\]
 }
@@ -74,10 +74,10 @@ set_input_delay {*}$main_clock -max 500 [get_ports [concat scan_en $main_scan_in
 set_input_delay {*}$main_clock -min 0 [get_ports [concat scan_en $main_scan_in]]
 set_output_delay {*}$main_clock -max 500 [get_ports $main_scan_out]
 set_output_delay {*}$main_clock -min 0 [get_ports $main_scan_out]
-set_input_delay {*}$ring_clock -max 4000 [get_ports {scan_in[23]}]
-set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[23]}]
-set_output_delay {*}$ring_clock -max 4000 [get_ports {scan_out[23]}]
-set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[23]}]
+set_input_delay {*}$ring_clock -max 4000 [get_ports {scan_in[22] scan_in[23]}]
+set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[22] scan_in[23]}]
+set_output_delay {*}$ring_clock -max 4000 [get_ports {scan_out[22] scan_out[23]}]
+set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[22] scan_out[23]}]
 
 # reset pins
 set_input_delay {*}$main_clock 0 [get_ports rst_n]
