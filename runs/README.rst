@@ -54,6 +54,12 @@ cts-b0c3fd1   2026-12-21 b0c3fd1 clock tree    +20.2    0   +13.8    -        - 
 grt-b0c3fd1   2026-12-21 b0c3fd1 global route  +26.4    0   -0.0     0        -      6,282 48,747
 route-b0c3fd1 2026-12-21 b0c3fd1 detail route  -        -   -        -        0      6,282 48,747
 eco1-b0c3fd1  2026-12-21 b0c3fd1 ECO round 1   stopped  -   -        -        -      -     -
+place-eab538d 2026-12-21 eab538d placement     +28.8    0   -275.3   -        -      5,879 45,770
+cts-d540578   2026-12-21 d540578 clock tree    +20.8    0   +1.4     -        -      6,261 48,602
+grt-d540578   2026-12-22 d540578 global route  +23.6    0   +1.4     0        -      6,281 48,809
+route-d540578 2026-12-22 d540578 detail route  -        -   -        -        0      6,281 48,809
+eco1-d540578  2026-12-22 d540578 ECO round 1   +23.0    -   +7.3     -        0      -     -
+eco2-d540578  2026-12-22 d540578 ECO round 2   +23.1    -   -1.9     -        0      -     -
 ============= ========== ======= ============= ======== === ======== ======== ====== ===== ======
 
 Commit 4f70fb5 carries the RTL of the second plan review (commit 6bffc3c)
@@ -174,9 +180,9 @@ Records
 
 The placed layout at the frozen outline is ``cdec_placed.png`` (standard
 cells grey, SRAMs blue, from place-20cb24e), and the routed one is
-``cdec_routed.png`` (M2 to M7 of ``7_eco`` from eco2-07797da; drawn from
-eco2-b1b4622 it is the same file byte for byte; drawn by
-``scripts/layout_picture.py``). ``ir_map.png`` is the VSS
+``cdec_routed.png`` (M2 to M7 of ``7_eco`` from eco2-d540578, drawn by
+``scripts/layout_picture.py``; the 1.1 picture came from eco2-07797da and
+eco2-b1b4622). ``ir_map.png`` is the VSS
 drop on the placed database before and after the grid change.
 
 The runs of b0c3fd1 are the clean build of release 1.2 (``release_1.2.rst``):
@@ -187,3 +193,14 @@ incremental route on DRT-1231 (no access point for a scan input), which
 commit 47c0424 turns into a dropped round. The sign-off of the finish
 database (``pre_final-b0c3fd1``) ended SIGNOFF FAIL on the port buffer of
 ``scan_in[23]`` and the stale views, with setup +26.6 ps and hold +7.1 ps.
+
+The runs of eab538d and d540578 are the second clean build of release 1.2
+(``release_1.2.rst``, Second clean build): the scan input buffers, the ring
+registers on chains 22 and 23, and the leaf-balancing reference. The clone
+was brought from eab538d to d540578 after placement; d540578 changes only
+the clock tree stage's script. route-d540578 reached 0 markers in 7 passes
+and 5,740 s (16,477, 2,393, 1,666, 42, 12, 3, 0). The ECO's figures are its
+own, on its extraction; eco2-d540578 moved one SRAM clock gate after its
+hold repair. Its sign-off run (``clean-d540578``) ended SIGNOFF OPEN with
+setup +25.4 ps and hold +9.3 ps at FF.
+

@@ -81,3 +81,30 @@ the links of the six rising-edge synchronizer flops at the end of chain 23.
 The scan links of ``clk`` went from 1,874 cells to 119. The functional
 ``clk`` paths took 893 cells against 729, since the tree of this placement
 has more skew (69.3 ps at SS against 55.9 ps).
+
+Second clean build
+~~~~~~~~~~~~~~~~~~
+
+The clean build of d540578 (ring registers on chains 22 and 23, the
+balancing reference; ``clean-d540578``), on ``7_eco`` after two ECO rounds
+(``PASS hold_cells: 1745 hold cells, at most 2000``; 1,718 ``HB4xp67``,
+14 ``HB1xp67`` and 13 ``BUFx2`` in 1,434 chains):
+
+========== ============ =====
+Domain     Kind         Cells
+========== ============ =====
+clk        scan link       93
+clk        mixed           21
+clk        functional     986
+clk        input port     198
+clk        output port      0
+ring_clk   scan link       18
+ring_clk   mixed           36
+ring_clk   functional       4
+ring_clk   input port       0
+ring_clk   output port    389
+========== ============ =====
+
+The functional ``clk`` paths took 986 cells, 93 more than in the first
+build: on this tree the earliest register is 80.8 ps ahead of the latest at
+SS, against 69.3 ps.

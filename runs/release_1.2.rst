@@ -7,8 +7,161 @@ commit b0c3fd1), and the ``clk`` scan chains are ordered on the built clock
 tree before hold repair (R33). ``scripts/hold_cells.tcl`` counts the delay
 cells by domain and endpoint kind (runs/hold_cells.rst).
 
-Clean build
------------
+Second clean build (d540578)
+----------------------------
+
+The first clean build (below) missed three items that the flow could
+reach: ``scan_in[23]`` had no port buffer, chain 23 held 296 flops against
+the 215 of the scan target, and power was 0.07 mW over its target, with 162
+leaf-balancing ``BUFx12``. Three commits answer them:
+
+* 19baf2f: the stitch puts a ``BUFx2`` of its own behind every scan input.
+* fa5005b and eab538d: the ring pairs are split between chains 22 and 23
+  (148 flops each) and the ``clk`` flops cut into 22 chains of at most 214
+  (design review R34). The ports of chain 22 move to ``ring_clk``.
+* d540578: leaf balancing takes as its reference the latest ``clk``
+  register but at most 35 ps after the register mean, set once before the
+  first round. On the two-chain placement the old rule delayed 248 leaves
+  and the new one 125; at the clock tree stage, on placement estimates and
+  the flow's default activity at SS, the clock network took 3.60 mW with
+  the old rule, 3.33 mW with the new one, and 3.13 mW with no balancing.
+
+A fresh clone of eab538d, with ``build/`` a link to an empty folder, ran
+``make views`` at eight threads from 23:03 UTC on 2026-12-21 on the same
+machine. After placement it was brought to d540578, which changes only
+``flow/cts_post.tcl``, and ``make views`` went on from the clock tree
+stage, the first whose inputs changed. Stage times (yosys to placement from
+the log files' times, the rest from the build log)::
+
+   yosys and synth 193 s, floorplan 72 s, place 387 s, place-check and report 105 s
+   cts 292 s, grt 830 s, route 5,740 s, finish 263 s
+   eco 4,718 s (two rounds), views 523 s
+
+The router passes went 16,477, 2,393, 1,666, 42, 12, 3, 0. The ECO ran two
+rounds, both routed to 0 markers::
+
+   round 1 (on 6_final.spef)
+     before: setup WNS 29.2 ps, hold WNS 5.3 ps
+     SRAM clock pins of u_cdf_manager.file[1] 53.0 and 53.8 ps after the register mean at SS
+     both gates moved from clknet_5_24__leaf_clk_regs to clknet_4_12_0_clk_regs
+     14 hold buffers, 520 nets rerouted
+     after: setup WNS 23.0 ps, hold WNS 7.3 ps
+   round 2 (on round 1's extraction)
+     SRAM clock pin u_cdf_manager.u_store.bank[2].half[0] 40.7 ps after the register mean
+     its gate moved from clknet_5_25__leaf_clk_regs to clknet_4_12_0_clk_regs
+     73 nets rerouted
+     after: setup WNS 23.1 ps, hold WNS -1.9 ps
+
+The second round moved a gate and timed nothing after it: its hold of
+-1.9 ps is on its own extraction with the moved gate's wires. Sign-off's
+extraction found +9.3 ps at FF (below). The views were committed in
+d21ba0c and copied into the clone's ``views/`` for the sign-off run.
+
+Sign-off
+~~~~~~~~
+
+``make signoff`` in the clone (``flow/signoff.sh``, 03:20 to 04:01 UTC on
+2026-12-22)::
+
+   signoff          PASS 1985 s  SIGNOFF OPEN cdec (not signed off): 27 passed; open: mutants, record; not applicable: lock, frozen, antenna, levels, faults
+   check_cells      PASS    4 s  PASS check_cells
+   check_vt         PASS    2 s  PASS check_vt
+   check_clocks     FAIL   88 s  FAIL check_clocks: 2 targets missed
+   check_clocks_fault PASS  100 s  PASS check_clocks fails on a 10 ps skew target
+   check_m7         PASS   30 s  PASS check_m7
+   hold_cells       PASS    7 s  PASS hold_cells: 1745 hold cells, at most 2000
+   memory_list      PASS    3 s  PASS memory_list
+   check_floorplan  PASS    8 s  PASS scan: 24 chains, 4991 flops, longest 214; 0 faults
+   sim_reset_x      PASS    0 s  PASS sim_reset_x
+   sim_store_probes PASS  129 s  PASS sim_store_probes
+   sim_scan_shift   PASS   25 s  PASS sim_scan_shift
+   1 of 12 checks failed
+
+``sim_scan_shift`` on the routed netlist shifted 4,846 times for 4,991 scan
+flops, 145 of them on the falling edge: 214 shifts on chains 0 to 20, 201
+on chain 21, 74 and 77 on the ring chains 22 and 23. The longest class
+swap at the store probes was 80 cycles.
+
+``check_clocks`` on ``7_eco`` with the run's extraction::
+
+   clk       register  FF       4695   185.2 ps   202.2 ps   242.5 ps   57.3 ps
+   clk       register  SS       4695   321.0 ps   345.0 ps   401.8 ps   80.8 ps
+   clk       sram      SS         16   342.0 ps   359.2 ps   380.0 ps   38.0 ps
+   ring_clk  register  SS        296   124.4 ps   127.4 ps   129.4 ps    5.0 ps
+   FAIL clk register skew at SS                           80.8 ps (target 80)
+        latest u_cdf_manager.reload_landing\[0\]$_DFF_P_/CLK, earliest u_registers.counter\[0\]\[16\]$_SDFFCE_PN0P_/CLK
+   PASS clk register skew at FF                           57.3 ps (target 60)
+   PASS ring_clk register skew at SS                       5.0 ps (target 40)
+   FAIL clk insertion at SS (latest register)            401.8 ps (target 400)
+
+Two clock-tree targets are missed by 0.8 ps and 1.8 ps. The ECO moved three
+SRAM clock gates onto the one level-4 net ``clknet_4_12_0_clk_regs``, which
+slows every register below it, and the latest register is one of those
+(``u_cdf_manager.reload_landing[0]``). The earliest register is 321.0 ps,
+against a mean of 345.0 ps: the balancing reference of d540578 leaves more
+early leaves than the old rule, which delayed every leaf 50 ps ahead of
+the latest register. Neither was tried in a further build.
+
+``signoff run signoff/cdec.toml --release -j 3`` on the same build
+(``build/signoff_release``, started beside the sign-off run, 03:20 to
+04:22)::
+
+   FAIL  mutants      1 of 2 items passed, 3393 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL cdec (not signed off): 27 passed; failed: mutants, record; not applicable: lock, frozen, antenna, levels, faults
+
+Every other check passed under the release bars, electrical, drc, gatesim
+and slack among them.
+
+A third ECO round
+~~~~~~~~~~~~~~~~~
+
+``flow/eco.tcl`` was run once more by hand on the release build's
+``7_eco``, with the second round's extraction, as a round 3 would run
+(output ``7_eco_3``, not the release layout)::
+
+   before: setup WNS 23.1 ps, hold WNS -1.9 ps
+   11 hold buffers, 337 nets rerouted, router 0 markers
+   after: setup WNS 23.9 ps, hold WNS 8.0 ps
+
+It was not signed off and is not committed to the flow.
+
+Figures of the second build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the sign-off run's ``report.json``: setup +25.4 ps at SS (func) and
++192.3 ps (shift); hold +9.3 ps at FF, +19.8 ps at TT, +33.4 ps at SS in
+both modes; power 31.30 mW on the workload (clock 3.27, sequential 2.86,
+combinational 1.83, leakage 1.87, macros 23.35 mW); IR drop 0.84%; clock
+slew 29.0 ps; 48,824 placed cells and 6,282.67 um2 of cells; 4,991
+registers; router 0 markers; mutants 83.3% (25 of 30) and control draw 95%.
+
+Hold delay cells of ``7_eco`` by kind (``PASS hold_cells: 1745 hold cells,
+at most 2000``)::
+
+   domain     kind            cells
+   clk        scan link          93
+   clk        mixed              21
+   clk        functional        986
+   clk        input port        198
+   ring_clk   scan link          18
+   ring_clk   mixed              36
+   ring_clk   functional          4
+   ring_clk   output port       389
+
+The power target (no higher than 31.25 mW) is missed by 0.05 mW in the
+second attempt (31.32 mW in the first). The clock network took 3.27 mW
+against 3.29 mW and 3.22 mW at 1.1; the ring node's 145 added flops cost
+about 0.02 mW, so the clock network would have to come below the 1.1
+figure. At the clock tree stage no balancing took 0.20 mW less clock
+power at SS than d540578's rule on the same placement, with the same
+register spread on placement estimates (41.6 ps against 43.5 ps at SS in
+``check_clocks`` with estimated wires); that is the next attempt, not
+yet built.
+
+First clean build (b0c3fd1)
+---------------------------
 
 A fresh clone of b0c3fd1, with ``build/`` a link to an empty folder, ran
 ``make views`` at eight threads from 16:50 UTC on 2026-12-21 on the machine
@@ -113,32 +266,40 @@ and 55.8 ps at FF (60), insertion 392.7 ps (400), ``ring_clk`` skew 4.7 ps
 Effect
 ------
 
-Before is the 1.1 clean build (``clean-b1b4622``, ``7_eco``), after the
-finish database of the 1.2 clean build (``clean-b0c3fd1``, ``6_final``),
-which the sign-off above judged.
+Before is the 1.1 clean build (``clean-b1b4622``, ``7_eco``). The first
+1.2 column is the finish database of the first clean build
+(``clean-b0c3fd1``, ``6_final``, which its sign-off judged), the second the
+``7_eco`` of the second clean build (``clean-d540578``); its router and wire
+figures are the route stage's.
 
-================================ =============== ===============
-Figure                           1.1             1.2
-================================ =============== ===============
-hold delay cells                 5,298           1,682
-of them ``clk``                  2,834           1,237
-of them ``ring_clk``             2,464           445
-placed standard cells            51,581          48,747
-cells at synthesis               45,617          46,154
-cell area                        6,533.88 um2    6,281.76 um2
-registers                        4,846           4,991
-first-pass router markers        16,114          16,555
-detailed route passes            8               7
-detailed route time              7,011 s         6,445 s
-routed wire length               422,825 um      408,014 um
-vias                             566,619         546,386
-global route wire length         518,297 um      496,917 um
-setup WNS at SS (func)           +16.1 ps        +26.6 ps
-hold WNS at FF                   +7.8 ps         +7.1 ps
-power on the workload            31.25 mW        31.32 mW
-================================ =============== ===============
+================================ =============== =============== ===============
+Figure                           1.1             1.2 first       1.2 second
+================================ =============== =============== ===============
+hold delay cells                 5,298           1,682           1,745
+of them ``clk``                  2,834           1,237           1,298
+of them ``ring_clk``             2,464           445             447
+placed standard cells            51,581          48,747          48,824
+cells at synthesis               45,617          46,154          46,168
+cell area                        6,533.88 um2    6,281.76 um2    6,282.67 um2
+registers                        4,846           4,991           4,991
+longest scan chain (flops)       205             296             214
+leaf-balancing buffers           64              162             125
+first-pass router markers        16,114          16,555          16,477
+detailed route passes            8               7               7
+detailed route time              7,011 s         6,445 s         5,740 s
+routed wire length               422,825 um      408,014 um      408,818 um
+vias                             566,619         546,386         546,285
+global route wire length         518,297 um      496,917 um      497,943 um
+setup WNS at SS (func)           +16.1 ps        +26.6 ps        +25.4 ps
+hold WNS at FF                   +7.8 ps         +7.1 ps         +9.3 ps
+``clk`` register skew at SS      55.9 ps         69.3 ps         80.8 ps
+``clk`` insertion at SS          383.9 ps        392.7 ps        401.8 ps
+power on the workload            31.25 mW        31.32 mW        31.30 mW
+clock network power              3.22 mW         3.29 mW         3.27 mW
+================================ =============== =============== ===============
 
-Hold delay cells by domain and kind::
+Hold delay cells by domain and kind (1.1 and the first 1.2 build; the second
+build's are above)::
 
    domain     kind          1.1    1.2
    clk        scan link    1581    102
@@ -165,8 +326,8 @@ Power by part (``scripts/power_table.py``)::
    combinational_power_mw 1.83  1.83  -0.00
    leakage_power_mw       1.87  1.87  -0.00
 
-The power target of 1.2 (no higher than 31.25 mW) is missed by 0.07 mW.
-The delay cells carried little power on the workload: 0.043 mW in 1.1
+In the first build the power target of 1.2 (no higher than 31.25 mW) is
+missed by 0.07 mW. The delay cells carried little power on the workload: 0.043 mW in 1.1
 against 0.015 mW now. The ring node's 145 added flops cost 0.019 mW at
 100 MHz. The clock tree's leaf balancing delayed 160 leaves on this
 placement, against 64 in 1.1, and its 162 ``BUFx12`` delay buffers take
@@ -176,5 +337,5 @@ buffer, or fewer leaves, is the next attempt.
 The first-pass router markers did not fall (16,555 against 16,114), though
 the route took 566 s less and 3.5% less wire. Their types were not read.
 
-The layout picture ``cdec_routed.png`` is the finish database of the clean
-build.
+The layout picture ``cdec_routed.png`` is ``7_eco`` of the second clean
+build (M2 to M7, ``scripts/layout_picture.py``).

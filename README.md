@@ -20,32 +20,35 @@ chains are ordered on the built clock tree before hold repair (R33).
 `scripts/hold_cells.tcl` counts the delay cells by domain and endpoint kind
 and fails above 2,000 (runs/hold_cells.rst).
 
-A fresh clone of b0c3fd1 (`clean-b0c3fd1`, runs/release_1.2.rst) was
-built from the RTL with `make views`. Its ECO stopped in the first round on
-a router error, which commit 47c0424 turns into a dropped round, so the ECO
-passed the finish database on as `7_eco`, and the views stage needed the
-port figure fix of 2a3a267. With both in the clone and the views committed
-in d1c094f, `make signoff` ended **SIGNOFF FAIL**: 26 passed; failed
-electrical (no buffer behind `scan_in[23]`); open mutants and record. The
-scan input buffer is fixed in the flow (19baf2f) and checked at the clock
-tree stage, not through routing, so release 1.2 is **not done**: its
-clean-checkout `make signoff` has yet to run. The rows after the 1.2 rows
-are release 1.1's, from its clean build (`clean-b1b4622`,
-runs/release_1.1.rst), the last complete release. SRAM paths rest on
-typical-only views and are estimates.
+The release build is a fresh clone of eab538d with `build/` empty,
+brought to d540578 after placement, which d540578 does not change
+(`clean-d540578`, runs/release_1.2.rst, Second clean build). It carries the
+scan input
+buffers (19baf2f), the ring registers on two scan chains (fa5005b, R34) and
+a leaf-balancing reference that no longer follows a few late registers
+(d540578). Its `make signoff` ended **SIGNOFF OPEN** (27 passed; open:
+mutants, record), with the own checks 11 of 12: `check_clocks` misses the
+`clk` register skew at SS by 0.8 ps and the insertion by 1.8 ps.
+`signoff run --release` on the same build ended **SIGNOFF FAIL** (27 passed; failed: mutants at 83.3% against 85%, and record). Release 1.2
+is **not signed off**, and two of its targets are open: power (0.05 mW
+over) and the two clock-tree targets. The rows marked 1.2 are this build's;
+the first clean build (b0c3fd1, `clean-b0c3fd1`) is in runs/release_1.2.rst.
+The rows after the 1.2 rows are release 1.1's, from its clean build
+(`clean-b1b4622`, runs/release_1.1.rst). SRAM paths rest on typical-only
+views and are estimates.
 
 | Target | Required | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Hold delay cells (1.2) | at most 2,000 for the block | 1,682 (1.1: 5,298): `clk` 1,237, `ring_clk` 445 | b0c3fd1, clean-b0c3fd1 (hold_cells) | met |
-| Power on the workload (1.2) | no higher than 31.25 mW | 31.32 mW; clock tree +0.07 mW from 162 leaf-balancing buffers (1.1: 64) | b0c3fd1, clean-b0c3fd1 | open: missed by 0.07 mW, one attempt |
-| Scan (1.2) | every flop on a chain, longest at most 215 | 4,991 flops on 24 chains; `clk` chains 205 flops; chain 23 holds 296 flops that shift in 151 cycles | b0c3fd1, clean-b0c3fd1 (sim_scan_shift at the clock tree) | open: chain 23 is above 215 as a flop count |
-| Hold at every corner and mode (1.2) | at least +5 ps | +7.1 ps FF, +21.7 ps TT, +37.2 ps SS, both modes | b0c3fd1, clean-b0c3fd1 | met |
-| Setup at SS, 800 MHz (1.2) | no violation | +26.6 ps (func), +194.1 ps (shift) | b0c3fd1, clean-b0c3fd1 | met |
-| Clock tree (1.2) | the specification's targets (Clock tree) | register skew 69.3 ps SS, 55.8 ps FF; insertion 392.7 ps; `ring_clk` skew 4.7 ps; SRAM pins 3.1 ps before to 35.7 ps after the register mean; gates at most 12.9 um from their pins | b0c3fd1, clean-b0c3fd1 (check_clocks) | met |
-| Port buffers (1.2) | a buffer at every input | `scan_in[23]` drives its first flop directly; electrical 12 of 13 | b0c3fd1, clean-b0c3fd1 | open: fixed in the flow, not yet built |
-| IR drop, clock slew, DRC, LVS, layers (1.2) | as 1.1 | IR 0.84%, clock slew 29.5 ps, drc, lvs, routing and grid pass, router 0 markers | b0c3fd1, clean-b0c3fd1 | met |
-| Function (1.2) | bench, coverage, equiv, rtl, gate simulation, mutants | bench 16 of 16, coverage 98.7% lines, equiv, rtl and gatesim pass, mutants 25 of 30 (bar 26) | b0c3fd1, clean-b0c3fd1 | open: mutants pending |
-| Size (1.2) | about 50,000 standard cells as placed | 48,747 cells after route (`LOOKAHEAD` 2), 46,154 at synthesis | b0c3fd1, clean-b0c3fd1 | estimate, see below |
+| Hold delay cells (1.2) | at most 2,000 for the block | 1,745 (1.1: 5,298): `clk` 1,298, `ring_clk` 447 | d540578, clean-d540578 (hold_cells) | met |
+| Power on the workload (1.2) | no higher than 31.25 mW | 31.30 mW (first build 31.32): clock 3.27, sequential 2.86, combinational 1.83, leakage 1.87, macros 23.35 mW | d540578, clean-d540578 | open: 0.05 mW over after two attempts |
+| Scan (1.2) | every flop on a chain, longest at most 215 | 4,991 flops on 24 chains, longest 214 (`clk`); ring chains 148 flops each; sim_scan_shift on the routed netlist | d540578, clean-d540578 (check_floorplan, sim_scan_shift) | met |
+| Hold at every corner and mode (1.2) | at least +5 ps | +9.3 ps FF, +19.8 ps TT, +33.4 ps SS, both modes | d540578, clean-d540578 | met |
+| Setup at SS, 800 MHz (1.2) | no violation | +25.4 ps (func), +192.3 ps (shift) | d540578, clean-d540578 | met |
+| Clock tree (1.2) | the specification's targets (Clock tree) | register skew 80.8 ps SS (target 80), 57.3 ps FF (60); insertion 401.8 ps (400); `ring_clk` skew 5.0 ps; SRAM pins 3.0 ps before to 35.0 ps after the register mean (40); gates at most 13.2 um from their pins | d540578, clean-d540578 (check_clocks) | open: skew at SS 0.8 ps and insertion 1.8 ps over |
+| Port buffers (1.2) | a buffer at every input | electrical 13 of 13 | d540578, clean-d540578 | met |
+| IR drop, clock slew, DRC, LVS, layers (1.2) | as 1.1 | IR 0.84%, clock slew 29.0 ps, drc, lvs, routing and grid pass, router 0 markers | d540578, clean-d540578 | met |
+| Function (1.2) | bench, coverage, equiv, rtl, gate simulation, mutants | bench, coverage 98.7% lines, equiv, rtl and gatesim pass, mutants 25 of 30 (bar 26), control draw 95% | d540578, clean-d540578 | open: mutants pending |
+| Size (1.2) | about 50,000 standard cells as placed | 48,824 cells after route (`LOOKAHEAD` 2), 6,282.67 um2 of cells | d540578, clean-d540578 | estimate, see below |
 | Setup at SS, 800 MHz, both modes | no violation | +16.1 ps worst (func, SS), shift +473 ps | b1b4622, clean-b1b4622 | met |
 | Hold at every corner, both modes | no violation | +7.8 ps FF, +17.3 ps TT, +26.6 ps SS | b1b4622, clean-b1b4622 | met |
 | Hold margin (1.1) | at least +5 ps at every corner | +7.8 ps at FF (1.0: +2.6 ps) | b1b4622, clean-b1b4622 | met |
@@ -68,8 +71,8 @@ typical-only views and are estimates.
 `LOOKAHEAD` is 2. At depth 4 the block placed at 48,182 cells before the clock
 tree and hold repair, and each position of look-ahead costs about 375 cells,
 so depth 2 came nearest to the planned 50,000 placed cells at 1.1 (51,581);
-the specification records the counts. With 3,600 fewer delay cells the 1.2
-layout places at 48,747 cells, below the planned 50,000 with `LOOKAHEAD` at
+the specification records the counts. With 3,550 fewer delay cells the 1.2
+layout places at 48,824 cells, below the planned 50,000 with `LOOKAHEAD` at
 2. The cell count is an estimate of the plan and no cell was added to reach
 it.
 
@@ -82,26 +85,32 @@ and prints the utilization (specification, Floorplan).
 
 Open items of 1.2, each with its reason:
 
-* The ECO stage of the 1.2 clean build stopped on a router error (DRT-1231,
-  no access point for a scan input beside a moved cell). Commit 47c0424
-  drops such a round and passes its input on, so the layout is the finish
-  stage's. The dropped round held the ECO's own buffer at `scan_in[23]`.
-  Why the router found no access point was not looked into.
-* Port buffers: `scan_in[23]` drives chain 23's first flop with no buffer
-  between, since the flow's port buffers go in before the chains are
-  stitched and the falling-edge head of chain 23 needs no hold repair that
-  would have put a cell there. The stitch now puts a buffer behind every
-  scan input; checked at the clock tree stage (sim_scan_shift 24 of 24
-  chains), not yet routed.
-* Power: 31.32 mW against the 1.2 target of 31.25 mW. The delay cells
-  carried only 0.043 mW, the ring pairs add 0.019 mW, and the clock tree's
-  leaf balancing delayed 160 leaves on this placement (64 at 1.1) with
-  `BUFx12` buffers worth 0.09 mW. One attempt so far.
-* Scan: chain 23 holds 296 flops, above the 215 of the 1.2 target as a flop
-  count. Every ring register is a pair and chain 23 is the only chain of
-  `ring_clk`, so its flop count cannot fall without taking flops off the
-  chains. It shifts in 151 cycles, and the longest chain in shift cycles is
-  a `clk` chain of 205.
+* Clock tree: register skew at SS 80.8 ps (target 80) and insertion
+  401.8 ps (target 400) on the release layout. The ECO moved three SRAM
+  clock gates onto one level-4 net, which slows the registers below it
+  (the latest, `u_cdf_manager.reload_landing[0]`, is one of them), and the
+  balancing reference of d540578 leaves the earliest register at 321.0 ps.
+  No further build was made.
+* Power: 31.30 mW against the 1.2 target of 31.25 mW, after two attempts
+  (31.32 mW with 162 leaf-balancing `BUFx12`, 31.30 mW with 125). The ring
+  node's 145 added flops cost about 0.02 mW, so the clock network must come
+  below its 1.1 figure (3.27 mW now, 3.22 mW at 1.1). At the clock tree
+  stage, no leaf balancing took 0.20 mW less clock power at SS on the same
+  placement with the same register spread on placement estimates; that
+  third attempt is not built.
+* The ECO's second round moves SRAM clock gates after its hold repair, so
+  its own extraction ended at -1.9 ps hold; sign-off's extraction found
+  +9.3 ps at FF, and the slack check passed. A third round that repairs
+  after the move is not part of this release: run by hand on the release
+  build with round 2's extraction, it added 11 hold buffers, rerouted 337
+  nets to 0 markers and ended at +8.0 ps hold and +23.9 ps setup on its own
+  extraction; that layout was not signed off.
+* The ECO of the first 1.2 clean build stopped on a router error
+  (DRT-1231, no access point for the scan input of
+  `u_cdf_manager.eob_word[109]`) after its hold repair had added three
+  buffers and legalization had moved four cells by at most 1.1 um; commit
+  47c0424 drops such a round. Whether the flop was one of the moved cells
+  was not looked into. The second build's ECO rounds routed to 0 markers.
 * Mutants: the control draw moved with the ring change to 19 of 20 (bar
   14). Survivor 106 holds the ring skid empty, and the locked bench never
   fills the skid (runs/mutants.rst). It is a listed miss of the bench.
@@ -150,21 +159,21 @@ not on sign-off's SPEF, in a clean build; and the ECO's first round is
 timed before its moved clock gates have wires, which its second round
 exists to correct.
 
-## Release 1.2 (not done)
+## Release 1.2
 
-The 1.2 layout is the clean build of b0c3fd1 with the ECO fix of 47c0424
-and the views fix of 2a3a267 (runs/release_1.2.rst). `make signoff` ended
-**SIGNOFF FAIL** (26 passed; failed: electrical; open: mutants, record),
-with the own checks 11 of 11, among them `hold_cells` at 1,682 cells and
-`sim_scan_shift` on the routed netlist. `signoff run --release` on the same
-build ended **SIGNOFF FAIL** (26 passed; failed: mutants at 83.3% against
-85%, electrical, and record). The hold delay cells fell from
-5,298 to 1,682, the placed cells from 51,581 to 48,747 and the cell area
-from 6,533.88 to 6,281.76 um2, and the detailed route took 6,445 s against
-7,011 s. Setup is +26.6 ps, hold +7.1 ps at FF, and every clock-tree target
-is met. Power is 31.32 mW, 0.07 mW over the 1.2 target. What remains for
-the release: a clean-checkout build of the scan input buffers, the power
-target, and a decision on chain 23's flop count, each listed above.
+The 1.2 layout is the clean build of d540578 (runs/release_1.2.rst, Second
+clean build), whose views are committed in d21ba0c. `make signoff` ended
+**SIGNOFF OPEN** (27 passed; open: mutants, record), the own checks 11 of
+12 with `check_clocks` failing on two targets, and `signoff run --release`
+ended **SIGNOFF FAIL** (27 passed; failed: mutants at 83.3% against 85%, and record), since the release bars let no pending row hold a miss. Against 1.1 the hold delay cells fell from 5,298 to
+1,745, the placed cells from 51,581 to 48,824 and the cell area from
+6,533.88 to 6,282.67 um2, and the detailed route took 5,740 s against
+7,011 s. Setup is +25.4 ps, hold +9.3 ps at FF, the scan chains hold at
+most 214 flops and every input has its buffer. Open: power (0.05 mW over),
+the `clk` register skew at SS and the insertion (0.8 ps and 1.8 ps over),
+mutants and record, each with its reason above. The first clean build
+(b0c3fd1) ended SIGNOFF FAIL on the buffer of `scan_in[23]`, with power
+31.32 mW and chain 23 at 296 flops.
 
 ## Release 1.1
 
@@ -263,6 +272,6 @@ Verilator, Icarus Verilog, KLayout and Python 3. Nothing else is fetched.
 | `python3 model/selftest.py` | reference model and encoder round trips |
 
 `build/` holds every result and is never committed. A fresh clone of commit
-19baf2f, run through `.ci/run` with an empty HOME, gave 6 passed, 0 failed
-in 20 minutes; the commits after it change only records, documents and the
-text of a reason in signoff/cdec.toml.
+1ba96f6, run through `.ci/run` with an empty HOME, gave 6 passed, 0 failed
+in 19 minutes (the floorplan check found 24 chains, longest 214); the
+commits after it change only the views, records and documents.
