@@ -104,7 +104,10 @@ Open items of 1.2, each with its reason:
   after the move is not part of this release: run by hand on the release
   build with round 2's extraction, it added 11 hold buffers, rerouted 337
   nets to 0 markers and ended at +8.0 ps hold and +23.9 ps setup on its own
-  extraction; that layout was not signed off.
+  extraction; that layout was not signed off. Commit 0ed6669, after the
+  release commit, puts the third round into `flow/eco.sh`; its control flow
+  was tried with a stand-in for the flow's make (one and three
+  rounds), and it has not run in a build.
 * The ECO of the first 1.2 clean build stopped on a router error
   (DRT-1231, no access point for the scan input of
   `u_cdf_manager.eob_word[109]`) after its hold repair had added three
