@@ -597,6 +597,13 @@ Clock tree
 
 The ``clk`` tree is built from ``BUFx12`` cells with the clock gates
 balanced against the free branches, and its wires are estimated on M5.
+After the tree is built, every buffer that drives registers (a leaf) is
+resized to ``BUFx6f``. A leaf drives about ten flops over about 10 um. On
+the workload of the 1.2 release build the leaf ``BUFx12`` took 1.3 mW of
+the 3.27 mW clock network in internal power alone, and the smaller cell
+halves that. Its smaller input also unloads the level-5 nets: on the
+release placement the register mean at SS came 5 ps earlier on estimates.
+
 Every SRAM clock pin is driven by its own clock gate, which opens only in
 the cycles that access the macro (``ce``, or ``ren`` and ``wen`` of a
 register file). The macros' Liberty charges 1.345 pJ on each edge of the
@@ -605,11 +612,17 @@ clock pin, enabled or not, so an ungated macro costs about 2.15 mW at
 An ``ICGx1`` would drive the pin's 25 fF with about 95 ps of slew at TT,
 and ``ICGx8DC`` gives about 30 ps and 18 ps less delay at SS than
 ``ICGx5``. Each gate takes the place of a register leaf buffer: it sits
-within 2 um of the leaf buffer nearest to its macro's clock pin, and its
-clock pin is on the net that feeds that buffer, so the macro is clocked
-with the registers around it. The parent net gets only a short stub, and
-the long wire to the macro is on the gated side, which toggles only with an
-access.
+within 2 um of a leaf buffer near its macro's clock pin, and its clock pin
+is on the net that feeds that buffer, so the macro is clocked with the
+registers around it. The parent net gets only a short stub, and the long
+wire to the macro is on the gated side, which toggles only with an access.
+Of the leaf buffers up to 8 um further from the pin than the nearest one,
+and within 20 um of it, the gate takes the one whose input is clocked first
+at SS. An early parent is a short net near the trunk, where the gate's load
+delays few registers. On the nearest leaf alone, the two gates of one
+register file loaded a level-5 net that spans 111 um; its leaves came
+50 ps after the mean and set the latest register of the routed tree
+(399.7 ps against a mean of 342.6 ps on the first 1.2 build).
 
 After the tree is built the flow moves leaves by their registers' arrival
 at SS on placement estimates. A flop that the tree builder left more than
@@ -618,16 +631,20 @@ same root (the clock port or its clock gate). Some level-5 buffers stand in
 the channels between the store macros, far from the leaves that they feed,
 and those leaves came 40 to 80 ps after the mean. A leaf clocked more than
 30 ps after the mean moves to the parent net whose driver is nearest to its
-own buffer. Then a leaf whose earliest register is clocked more than 50 ps
-ahead of a reference gets a ``BUFx12`` ahead of its registers, in up to four
-rounds, as long as its own latest register stays within the latest ``clk``
-arrival. The reference is the latest ``clk`` register, but at most 35 ps
-after the register mean, and is set before the first round. The SRAM gates
-load a few level-5 nets, and the registers below them alone can set the
-latest arrival: balancing every leaf to them put ``BUFx12`` on 22, 162 and
-248 leaves on three placements of one netlist, each costing clock power.
-The gated branches of the bitstream queue and the CDF save buffer are the
-early ones.
+own buffer. This step runs before the SRAM gates are placed and again after
+them. An SRAM pin more than 30 ps after the register mean on these
+estimates has its gate moved one level up the tree, with the other SRAM
+gates on its parent net: routing moved the SRAM pins 0 to 22 ps later
+against the mean than the estimates on the 1.2 release build.
+
+No leaf is delayed to balance the tree. Up to release 1.2 a leaf whose
+earliest register came more than 50 ps ahead of a reference got a
+``BUFx12`` ahead of its registers. On the 1.2 release placement that put
+125 buffers in the tree and left the earliest register where it was
+(321.0 ps routed, against a mean of 345.0 ps): the earliest leaves hang on
+short parents near the trunk and were never more than 50 ps early, while
+the latest registers were those below the SRAM gates' loads, which the
+steps above now keep off long nets.
 
 Routing lengthens some gates' wires to their macros. On the first routed
 tree of the gated RTL one register-file write clock came 46.5 ps after the

@@ -113,6 +113,28 @@ foreach entry $leaf_nets {
 }
 utl::info FLW 957 "$moved far clock sinks moved to a nearer leaf"
 
+# leaf buffers at a smaller size
+# The tree builder drives every register leaf with BUFx12, whose internal
+# power was 1.63 mW of the 3.27 mW clock network on the workload of the 1.2
+# release build. A leaf drives about ten flops over 10 um, which BUFx6f
+# drives with little more delay, and the steps below time the tree with it.
+# Each leaf driver of registers, in every clock tree, takes the smaller cell.
+set leaf_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set resized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "BUFx12_ASAP7_75t_L"} continue
+  foreach pin [$net getITerms] {
+    if {[string match SDF* [[[$pin getInst] getMaster] getName]]} {
+      [$driver getInst] swapMaster $leaf_master
+      incr resized
+      break
+    }
+  }
+}
+utl::info FLW 979 "$resized register leaf buffers resized to BUFx6f"
+
 # register arrivals at SS
 # The steps below move leaves by their registers' arrival. Only the clock is
 # defined here, so that the port budgets are set once the tree is final.
@@ -179,66 +201,103 @@ proc driver_of {net} {
 # The tree builder puts some level-5 buffers in the channels between the
 # store macros, far from the leaves they feed, and those leaves come 40 to
 # 80 ps after the mean. A leaf clocked more than 30 ps after the mean moves
-# to the parent net whose driver is nearest to its own buffer.
-set parents {}
-foreach net $leaves {
-  set driver [[$net getFirstOutput] getInst]
-  foreach pin [$driver getITerms] {
-    if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
-      set parent [$pin getNet]
-      set parent_driver [$parent getFirstOutput]
-      if {$parent_driver ne "NULL"} {
-        dict set parents [$parent getName] [list $parent [center [$parent_driver getInst]]]
+# to the parent net whose driver is nearest to its own buffer. The step runs
+# again once the SRAM gates load their parent nets.
+proc parent_nets {leaves} {
+  set parents {}
+  foreach net $leaves {
+    set driver [[$net getFirstOutput] getInst]
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        set parent [$pin getNet]
+        set parent_driver [$parent getFirstOutput]
+        if {$parent_driver ne "NULL"} {
+          dict set parents [$parent getName] [list $parent [center [$parent_driver getInst]]]
+        }
       }
     }
   }
+  return $parents
 }
-lassign [leaf_spans] spans latest mean
-set moved 0
-dict for {key span} $spans {
-  lassign $span net early late
-  if {$early <= $mean + 30} continue
-  set leaf [sta::sta_to_db_net $net]
-  set buffer [[$leaf getFirstOutput] getInst]
-  if {![string match BUF* [[$buffer getMaster] getName]]} continue
-  lassign [center $buffer] x y
-  set input ""
-  foreach pin [$buffer getITerms] {
-    if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
-      set input $pin
-    }
-  }
-  if {$input eq "" || ![dict exists $parents [[$input getNet] getName]]} continue
-  set best ""
-  set best_distance 0
-  dict for {name entry} $parents {
-    lassign $entry parent xy
-    lassign $xy parent_x parent_y
-    set distance [expr {abs($parent_x - $x) + abs($parent_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $parent
-      set best_distance $distance
-    }
-  }
-  if {$best eq [$input getNet]} continue
-  utl::info FLW 965 [format "%s (%.1f ps) from %s to %s, %.1f um from its driver" [$leaf getName] $early \
-    [[$input getNet] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
-  $input disconnect
-  $input connect $best
-  incr moved
-}
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-lassign [leaf_spans] spans latest2 mean2
-utl::info FLW 966 [format "%d late leaves moved, latest register %.1f to %.1f ps at SS, mean %.1f ps" $moved $latest $latest2 $mean2]
 
-# Each SRAM clock gate takes the place of a leaf buffer. It moves beside the
-# register leaf buffer nearest to its macro's clock pin, and its clock pin
-# joins the net that feeds that buffer. The parent net so gets a short stub,
-# and the long wire to the macro is on the gated side, which toggles only
-# with an access.
+proc move_late_leaves {parents limit} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [leaf_spans] spans latest mean
+  set moved 0
+  dict for {key span} $spans {
+    lassign $span net early late
+    if {$early <= $mean + $limit} continue
+    set leaf [sta::sta_to_db_net $net]
+    set buffer [[$leaf getFirstOutput] getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    lassign [center $buffer] x y
+    set input ""
+    foreach pin [$buffer getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        set input $pin
+      }
+    }
+    if {$input eq "" || ![dict exists $parents [[$input getNet] getName]]} continue
+    set best ""
+    set best_distance 0
+    dict for {name entry} $parents {
+      lassign $entry parent xy
+      lassign $xy parent_x parent_y
+      set distance [expr {abs($parent_x - $x) + abs($parent_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $parent
+        set best_distance $distance
+      }
+    }
+    if {$best eq [$input getNet]} continue
+    utl::info FLW 965 [format "%s (%.1f ps) from %s to %s, %.1f um from its driver" [$leaf getName] $early \
+      [[$input getNet] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+    $input disconnect
+    $input connect $best
+    incr moved
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  lassign [leaf_spans] spans latest2 mean2
+  utl::info FLW 966 [format "%d late leaves moved, latest register %.1f to %.1f ps at SS, mean %.1f ps" $moved $latest $latest2 $mean2]
+}
+
+set parents [parent_nets $leaves]
+move_late_leaves $parents 30
+
+# SRAM clock gates on early parent nets
+# Each SRAM clock gate takes the place of a leaf buffer: it stands beside a
+# register leaf buffer near its macro's clock pin, and its clock pin joins
+# the net that feeds that buffer. The parent net so gets a short stub, and
+# the long wire to the macro is on the gated side, which toggles only with
+# an access. Of the leaf buffers up to 8 um further than the nearest one,
+# and no further than 20 um from the pin, the gate takes the one whose input
+# is clocked first at SS. On the nearest leaf alone, the two register-file
+# gates of one macro loaded a level-5 net that spans 111 um, its leaves came
+# 50 ps after the mean, and they set the latest register of the routed tree
+# (399.7 ps against a mean of 342.6 ps). An early parent is a short one near
+# the trunk, where the gate's load delays little, and the SRAM pin, which
+# otherwise comes after the mean, moves toward it.
+proc iterm_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc leaf_input {net} {
+  set driver [[$net getFirstOutput] getInst]
+  foreach pin [$driver getITerms] {
+    if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+set gate_window [expr {8 * $dbu}]
+set gate_reach [expr {20 * $dbu}]
+set ::sram_gates {}
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name
+  lappend ::sram_gates $inst_name
   set gate [$block findInst $inst_name]
   set iterm [$gate findITerm $pin_name]
   set macro_pin ""
@@ -251,28 +310,35 @@ foreach entry $::sram_clock_pins {
   if {!$found} {
     utl::error FLW 963 "no shape for the clock pin of [[$macro_pin getInst] getName]"
   }
-  set best ""
-  set best_distance 0
+  set candidates {}
   foreach net $leaves {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
+    if {$driver eq "NULL" || [leaf_input $net] eq ""} continue
     set driver_box [[$driver getInst] getBBox]
     set distance [expr {abs(([$driver_box xMin] + [$driver_box xMax]) / 2 - $x) + abs(([$driver_box yMin] + [$driver_box yMax]) / 2 - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
+    lappend candidates [list $net $distance]
+  }
+  set candidates [lsort -integer -index 1 $candidates]
+  set nearest [lindex $candidates 0 1]
+  set best ""
+  set best_time ""
+  foreach candidate $candidates {
+    lassign $candidate net distance
+    if {$distance > $nearest + $gate_window || ($distance > $gate_reach && $best ne "")} break
+    set input [leaf_input $net]
+    set time [slow_arrival [iterm_pin $input]]
+    if {$time eq ""} continue
+    if {$best eq "" || $time < $best_time} {
       set best $net
+      set best_time $time
       set best_distance $distance
     }
   }
+  if {$best eq ""} {
+    utl::error FLW 980 "no clocked leaf buffer near the clock pin of [[$macro_pin getInst] getName]"
+  }
   set driver [[$best getFirstOutput] getInst]
-  set parent ""
-  foreach driver_pin [$driver getITerms] {
-    if {[$driver_pin isInputSignal] && [$driver_pin getNet] ne "NULL"} {
-      set parent [$driver_pin getNet]
-    }
-  }
-  if {$parent eq ""} {
-    utl::error FLW 955 "leaf driver [$driver getName] has no input net"
-  }
+  set parent [[leaf_input $best] getNet]
   # up to 2 um from the leaf buffer, toward the macro pin
   lassign [$driver getLocation] driver_x driver_y
   set step [expr {2 * $dbu}]
@@ -281,49 +347,85 @@ foreach entry $::sram_clock_pins {
   $gate setLocation $gate_x $gate_y
   $gate setPlacementStatus PLACED
   $iterm connect $parent
-  utl::info FLW 954 [format "%s/%s on %s, beside leaf driver %s, %.1f um from the macro pin" \
-    $inst_name $pin_name [$parent getName] [$driver getName] [expr {double($best_distance) / $dbu}]]
+  utl::info FLW 954 [format "%s/%s on %s, beside leaf driver %s, %.1f um from the macro pin, leaf input %.1f ps at SS" \
+    $inst_name $pin_name [$parent getName] [$driver getName] [expr {double($best_distance) / $dbu}] $best_time]
 }
 
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
-# leaf balancing
-# The tree builder balances gated branches against free ones coarsely and
-# leaves its early leaves as they are. A leaf whose earliest register is
-# clocked more than 50 ps ahead of the reference at SS gets a buffer ahead
-# of its registers, in up to four rounds, as long as its own latest register
-# stays within the latest arrival. The reference is the latest register of
-# clk, but at most 35 ps after the mean: the SRAM gates above load a few
-# level-5 nets, and the registers below them alone set the latest arrival.
-# Balancing every leaf to those few put BUFx12 on 22 to 248 leaves across
-# three placements of one netlist, and the buffers cost clock power in
-# proportion. At 1.1 the latest register was 35 ps after the mean.
-set balance_window 50
-set balance_step 25
-set balance_above_mean 35
-set delay_buffers 0
-lassign [leaf_spans] spans latest mean
-set reference [expr {min($latest, $mean + $balance_above_mean)}]
-for {set round 1} {$round <= 4} {incr round} {
-  lassign [leaf_spans] spans latest mean
-  set added 0
-  dict for {key span} $spans {
-    lassign $span net early late
-    if {$early >= $reference - $balance_window || $late + $balance_step > $latest} continue
-    set driver [driver_of $net]
-    incr delay_buffers
-    insert_buffer -net $net -buffer_cell BUFx12_ASAP7_75t_L \
-      -buffer_name clock_delay_$delay_buffers -net_name clock_delay_net_$delay_buffers
-    # The leaf keeps its net, and the driver gets a new one up to the buffer.
-    [sta::sta_to_db_net [$driver net]] setSigType CLOCK
-    incr added
+# late SRAM gates one level up
+# Routing moved the SRAM pins 0 to 22 ps later against the register mean
+# than these estimates on the 1.2 release build, and the specification
+# allows 40 ps. A gate whose macro pin is more than 30 ps after the mean
+# here takes its clock from the net above its leaf buffer's parent, about
+# one buffer earlier, as the ECO does after routing at 35 ps. The other SRAM
+# gates on the same parent go up with it. Each gate so raised loads a
+# level-4 net and delays the registers below it: at 20 ps, 13 of the 16
+# gates went up and the register spread grew from 61.4 to 68.9 ps.
+proc sram_pin_offsets {mean} {
+  set offsets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+      set time [slow_arrival [iterm_pin $iterm]]
+      if {$time eq ""} continue
+      set gate [[[$iterm getNet] getFirstOutput] getInst]
+      lappend offsets [list $gate "[$inst getName]/[[$iterm getMTerm] getName]" [expr {$time - $mean}]]
+    }
   }
-  utl::info FLW 959 [format "leaf balancing round %d: latest register %.1f ps at SS, mean %.1f ps, reference %.1f ps, %d leaves delayed" $round $latest $mean $reference $added]
-  if {!$added} break
-  estimate_parasitics -placement
-  sta::worst_slack_cmd max
+  return $offsets
 }
+lassign [leaf_spans] spans latest mean
+set raised_parents {}
+foreach entry [sram_pin_offsets $mean] {
+  lassign $entry gate pin offset
+  utl::info FLW 981 [format "%s %.1f ps from the register mean at SS" $pin $offset]
+  if {$offset <= 30} continue
+  set net [[$gate findITerm CLK] getNet]
+  dict set raised_parents [$net getName] $net
+}
+dict for {name net} $raised_parents {
+  set driver [[$net getFirstOutput] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} continue
+  set above ""
+  foreach pin [$driver getITerms] {
+    if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+      set above [$pin getNet]
+    }
+  }
+  if {$above eq ""} continue
+  foreach iterm [$net getITerms] {
+    set gate [$iterm getInst]
+    if {[lsearch -exact $::sram_gates [$gate getName]] < 0 || [[$iterm getMTerm] getName] ne "CLK"} continue
+    $iterm disconnect
+    $iterm connect $above
+    utl::info FLW 982 "[$gate getName] from $name to [$above getName]"
+  }
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+move_late_leaves $parents 30
+
+# No leaf balancing
+# Earlier trees delayed early leaves with BUFx12 toward the latest register.
+# On the placement of the 1.2 release that took 125 buffers and 0.07 mW of
+# clock power on the workload, and left the earliest register where it was
+# (321.0 ps routed): the earliest leaves hang on short parents near the
+# trunk, and the latest register was set by the SRAM gates' loads, which
+# the steps above now keep off long parent nets.
+lassign [leaf_spans] spans latest mean
+set earliest $latest
+dict for {key span} $spans {
+  set earliest [expr {min($earliest, [lindex $span 1])}]
+}
+set offsets {}
+foreach entry [sram_pin_offsets $mean] {
+  lappend offsets [lindex $entry 2]
+}
+utl::info FLW 959 [format "clock tree at SS: registers %.1f to %.1f ps, mean %.1f ps, spread %.1f ps; SRAM pins %.1f to %.1f ps from the mean" \
+  $earliest $latest $mean [expr {$latest - $earliest}] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 
 # scan chains on the finished tree, ahead of hold repair
 source $::env(CDEC_ROOT)/flow/scan_order.tcl
