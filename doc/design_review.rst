@@ -14,6 +14,8 @@ and R27 the floorplan check. R28 to R31 come from the power and hand-off
 review of release 1.0. R28 changed the RTL, R29 and R30 the flow, and R31
 the views. R32 and R33 come from the count of hold delay cells in the 1.1
 layout (``scripts/hold_cells.tcl``). R32 changed the RTL and R33 the flow.
+R34 comes from the scan target of 1.2 and R35 from the clock-tree and
+power figures of the 1.2 release layout; both changed the flow.
 
 .. list-table::
    :header-rows: 1
@@ -304,3 +306,17 @@ layout (``scripts/hold_cells.tcl``). R32 changed the RTL and R33 the flow.
        move to ``ring_clk`` in both modes.
      - ``sim_scan_shift`` and the floorplan check's chain walk on the routed
        netlist
+   * - R35
+     - The 1.2 release layout missed the ``clk`` register skew at SS by
+       0.8 ps and the insertion by 1.8 ps, and the power target by 0.05 mW.
+       Its latest registers hang below a level-5 net of 111 um that two
+       register-file clock gates load, and its 125 leaf-balancing ``BUFx12``
+       left the earliest register where it was. The leaf ``BUFx12`` took
+       1.3 mW of internal power.
+     - moderate
+     - Leaf drivers are resized to ``BUFx6f`` after the tree. Each SRAM gate
+       takes the leaf near its pin whose input is clocked first, a pin still
+       30 ps after the mean moves its gate one level up, late leaves move
+       again after the gates, and no leaf is delayed (specification, Clock
+       tree).
+     - ``check_clocks`` and the power check on the routed layout
