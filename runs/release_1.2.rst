@@ -7,6 +7,86 @@ commit b0c3fd1), and the ``clk`` scan chains are ordered on the built clock
 tree before hold repair (R33). ``scripts/hold_cells.tcl`` counts the delay
 cells by domain and endpoint kind (runs/hold_cells.rst).
 
+Third clean build (afb05b2)
+---------------------------
+
+The second clean build (below) missed the ``clk`` register skew at SS by
+0.8 ps, the insertion by 1.8 ps and the power target by 0.05 mW. Reading
+its tree on the routed extraction showed where: the latest registers
+(up to 401.8 ps) hang on leaf buffers whose parent, a level-5 net, spans
+111 to 119 um; the two register-file clock gates of
+``u_cdf_manager.file[1]`` loaded one of them, and the leaf buffers' input
+came 62 ps after that of the earliest leaves. The earliest leaves hang on
+parents of 11 to 28 um near the trunk, and the 125 balancing ``BUFx12`` had
+not moved them. The flow's own estimate at the clock tree stage had shown
+the same latest register (399.0 ps against 399.7 ps routed before the ECO).
+In the power report the 610 tree ``BUFx12`` took 2.97 mW of the 3.27 mW
+clock network, 1.63 mW of it internal power; the 125 balancing buffers
+took 0.046 mW. Resizing the 491 register leaf buffers of that layout to
+``BUFx6f`` in a scratch session on sign-off's typical extraction and
+activity lowered the total by 0.65 mW (``BUFx4f``: 0.86 mW).
+
+Commit afb05b2 changes ``flow/cts_post.tcl`` alone (design review R35,
+specification, Clock tree):
+
+* every register leaf driver becomes ``BUFx6f`` after the tree;
+* each SRAM gate takes, of the leaf buffers up to 8 um further from its
+  pin than the nearest one and within 20 um, the one whose input is
+  clocked first at SS;
+* a pin still more than 30 ps after the register mean moves its gate one
+  level up, with the other SRAM gates on its parent;
+* the late-leaf move runs again after the gates;
+* no leaf balancing.
+
+Four variants were judged at the clock tree stage on the release placement
+(the flow's estimates at SS; clock power at SS on the flow's default
+activity with ``power_cmp``)::
+
+   variant                                  registers (ps)       spread  SRAM from mean   clock power
+   d540578 (125 balancing BUFx12)           latest 399.0         -       -                3.33 mW
+   early-parent gates, no balancing         319.2 to 380.3       61.1    +12.9 to +36.6   3.10 mW
+   and BUFx6f leaves                        315.0 to 376.3       61.4    +17.4 to +41.1   2.50 mW
+   and gates raised above 20 ps (13 of 16)  315.0 to 383.9       68.9    -20.6 to +30.5   -
+   and gates raised above 30 ps (7 of 16)   315.0 to 380.5       65.6    -10.3 to +32.6   -
+
+The last is afb05b2. Hold repair at the tree put 534 delay cells (467 in
+the second build).
+
+A fresh clone of 981fc47 (the second build's flow and the third ECO round
+of 0ed6669), with ``build/`` a link to an empty folder, ran placement at
+eight threads from 04:50 UTC on 2026-12-22; its placed database equals the
+second build's byte for byte. It was brought to afb05b2 after placement,
+and ``make views`` went on from the clock tree stage. Stage times from the
+build log::
+
+   yosys 251 s, synth 23 s, floorplan 107 s, place 576 s, place-check and report 147 s
+   cts 457 s, grt 801 s, route 6,286 s, finish 333 s
+
+Global route ended with no overflow, setup +26.8 ps at SS and hold +1.0 ps
+at FF on its own parasitics. The router passes went 16,282, 2,325, 1,631,
+37, 20, 4, 0.
+
+``check_clocks`` on the finish stage's ``6_final`` with its own extraction,
+before the ECO::
+
+   clk       register  FF       4695   172.6 ps   192.6 ps   231.8 ps   59.2 ps
+   clk       register  SS       4695   301.1 ps   331.0 ps   377.7 ps   76.5 ps
+   clk       sram      SS         16   323.3 ps   342.8 ps   366.6 ps   43.2 ps
+   ring_clk  register  SS        296   119.9 ps   122.9 ps   125.0 ps    5.0 ps
+
+The ECO stage (``flow/eco.sh``, three rounds since 0ed6669) ran on that
+database. Its first round moved the two register-file clock gates of
+``u_cdf_manager.file[1]`` from ``clknet_5_18`` to ``clknet_4_9_0``,
+rerouted 252 nets and ended at +17.0 ps setup and -1.0 ps hold on its own
+extraction (+25.8 ps and +4.7 ps before). The second round rerouted 180 nets
+and ended at +16.2 ps setup and +9.9 ps hold. The third round was in its
+detailed route (494 markers after the first pass) when the machine was
+replaced; the build folder went with it.
+
+This build therefore made no views and no sign-off run: the figures above
+are the flow's and ``check_clocks``' on a layout before its ECO, and none of
+them enters the README's table.
+
 Second clean build (d540578)
 ----------------------------
 

@@ -90,14 +90,21 @@ Open items of 1.2, each with its reason:
   clock gates onto one level-4 net, which slows the registers below it
   (the latest, `u_cdf_manager.reload_landing[0]`, is one of them), and the
   balancing reference of d540578 leaves the earliest register at 321.0 ps.
-  No further build was made.
+  Commit afb05b2 (design review R35) changes the tree after CTS: `BUFx6f`
+  register leaf drivers, SRAM gates on early parents, no leaf balancing.
+  Its first build (runs/release_1.2.rst, Third clean build) measured, on
+  the routed layout before its ECO, register skew 76.5 ps at SS and
+  59.2 ps at FF and insertion 377.7 ps; its ECO did not finish, so no
+  view or sign-off of afb05b2 exists and the 1.2 rows stay those of
+  d540578.
 * Power: 31.30 mW against the 1.2 target of 31.25 mW, after two attempts
   (31.32 mW with 162 leaf-balancing `BUFx12`, 31.30 mW with 125). The ring
   node's 145 added flops cost about 0.02 mW, so the clock network must come
   below its 1.1 figure (3.27 mW now, 3.22 mW at 1.1). At the clock tree
   stage, no leaf balancing took 0.20 mW less clock power at SS on the same
-  placement with the same register spread on placement estimates; that
-  third attempt is not built.
+  placement with the same register spread on placement estimates, and
+  `BUFx6f` leaves a further 0.60 mW; that third attempt (afb05b2) has no
+  signed-off build yet.
 * The ECO's second round moves SRAM clock gates after its hold repair, so
   its own extraction ended at -1.9 ps hold; sign-off's extraction found
   +9.3 ps at FF, and the slack check passed. A third round that repairs
