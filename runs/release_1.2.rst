@@ -83,7 +83,29 @@ and ended at +16.2 ps setup and +9.9 ps hold. The third round was in its
 detailed route (494 markers after the first pass) when the machine was
 replaced; the build folder went with it.
 
-This build therefore made no views and no sign-off run: the figures above
+A second fresh clone, of 15b43fb (the flow of afb05b2), with ``build/`` a
+link to an empty folder on the new machine, ran ``make views`` from
+14:01 UTC on 2026-12-22. Its clock tree and global route stage reports equal
+the first build's (534 hold buffers at the tree, +20.7 ps setup and +1.3 ps
+hold after it; +26.8 ps and +1.0 ps after global route) and its router went
+through the same passes (2,325 markers after the second); route took
+6,862 s and finish 235 s on this machine. Its ECO's first round made the
+same gate move with the same figures (252 nets rerouted, +17.0 ps setup,
+-1.0 ps hold). ``check_clocks`` on that round's database ``7_eco_1`` with
+its own extraction ``7_eco_1_after.spef``::
+
+   clk       register  FF       4695   172.6 ps   192.8 ps   231.7 ps   59.2 ps
+   clk       register  SS       4695   301.1 ps   331.4 ps   377.6 ps   76.6 ps
+   clk       sram      SS         16   323.4 ps   338.7 ps   360.7 ps   37.3 ps
+   ring_clk  register  SS        296   119.9 ps   122.8 ps   125.0 ps    5.0 ps
+   PASS check_clocks
+
+so the gate move of the ECO leaves every clock-tree target met on that
+extraction, with 0.8 ps of margin on the FF register skew. The ECO's later
+rounds, the views and the sign-off run of this build had not run when this
+record was written.
+
+The first build therefore made no views and no sign-off run: the figures above
 are the flow's and ``check_clocks``' on a layout before its ECO, and none of
 them enters the README's table.
 

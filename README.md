@@ -94,9 +94,11 @@ Open items of 1.2, each with its reason:
   register leaf drivers, SRAM gates on early parents, no leaf balancing.
   Its first build (runs/release_1.2.rst, Third clean build) measured, on
   the routed layout before its ECO, register skew 76.5 ps at SS and
-  59.2 ps at FF and insertion 377.7 ps; its ECO did not finish, so no
-  view or sign-off of afb05b2 exists and the 1.2 rows stay those of
-  d540578.
+  59.2 ps at FF and insertion 377.7 ps; its ECO did not finish. A second
+  clean build of the same flow reproduced those stages and, after the
+  ECO's first round, `check_clocks` passed on that round's extraction
+  (76.6 ps SS, 59.2 ps FF, 377.6 ps). No view or sign-off of afb05b2
+  exists yet, so the 1.2 rows stay those of d540578.
 * Power: 31.30 mW against the 1.2 target of 31.25 mW, after two attempts
   (31.32 mW with 162 leaf-balancing `BUFx12`, 31.30 mW with 125). The ring
   node's 145 added flops cost about 0.02 mW, so the clock network must come
