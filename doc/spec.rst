@@ -415,8 +415,8 @@ look-ahead (5,516 cells at 2, 6,268 at 4 and 6,867 at 6 at synthesis), and at
 depth 4 the block placed at 48,182 standard cells before the clock tree and
 hold repair, which add several thousand more. Depth 2 therefore comes nearest
 to the planned 50,000 placed cells. The routed layout placed 51,581 cells at
-release 1.1 and 48,824 at release 1.2, whose hold delay cells fell from
-5,298 to 1,745; no cell was added to reach the planned count. In this design the depth sets only how
+release 1.1 and 48,547 at release 1.2, whose hold delay cells fell from
+5,298 to 1,603; no cell was added to reach the planned count. In this design the depth sets only how
 early neighbor sums are fetched: each queue entry takes its sums from the
 three-line window when it enters and receives every later level by
 forwarding, so the workload decodes with no forwarding stall at any depth

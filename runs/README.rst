@@ -60,6 +60,13 @@ grt-d540578   2026-12-22 d540578 global route  +23.6    0   +1.4     0        - 
 route-d540578 2026-12-22 d540578 detail route  -        -   -        -        0      6,281 48,809
 eco1-d540578  2026-12-22 d540578 ECO round 1   +23.0    -   +7.3     -        0      -     -
 eco2-d540578  2026-12-22 d540578 ECO round 2   +23.1    -   -1.9     -        0      -     -
+place-afb05b2 2026-12-22 afb05b2 placement     +28.8    0   -275.3   -        -      5,879 45,770
+cts-afb05b2   2026-12-22 afb05b2 clock tree    +20.7    0   +1.3     -        -      6,176 48,352
+grt-afb05b2   2026-12-22 afb05b2 global route  +26.8    0   +1.0     0        -      6,193 48,534
+route-afb05b2 2026-12-22 afb05b2 detail route  -        -   -        -        0      6,193 48,534
+eco1-afb05b2  2026-12-22 afb05b2 ECO round 1   +17.0    -   -1.0     -        0      -     -
+eco2-afb05b2  2026-12-22 afb05b2 ECO round 2   +16.2    -   +9.9     -        0      -     -
+eco3-afb05b2  2026-12-22 afb05b2 ECO round 3   +15.3    -   +10.0    -        0      -     -
 ============= ========== ======= ============= ======== === ======== ======== ====== ===== ======
 
 Commit 4f70fb5 carries the RTL of the second plan review (commit 6bffc3c)
@@ -180,9 +187,9 @@ Records
 
 The placed layout at the frozen outline is ``cdec_placed.png`` (standard
 cells grey, SRAMs blue, from place-20cb24e), and the routed one is
-``cdec_routed.png`` (M2 to M7 of ``7_eco`` from eco2-d540578, drawn by
-``scripts/layout_picture.py``; the 1.1 picture came from eco2-07797da and
-eco2-b1b4622). ``ir_map.png`` is the VSS
+``cdec_routed.png`` (M2 to M7 of ``7_eco`` from eco3-afb05b2, drawn by
+``scripts/layout_picture.py``; the earlier 1.2 picture came from
+eco2-d540578, the 1.1 picture from eco2-07797da and eco2-b1b4622). ``ir_map.png`` is the VSS
 drop on the placed database before and after the grid change.
 
 The runs of b0c3fd1 are the clean build of release 1.2 (``release_1.2.rst``):
@@ -203,4 +210,17 @@ and 5,740 s (16,477, 2,393, 1,666, 42, 12, 3, 0). The ECO's figures are its
 own, on its extraction; eco2-d540578 moved one SRAM clock gate after its
 hold repair. Its sign-off run (``clean-d540578``) ended SIGNOFF OPEN with
 setup +25.4 ps and hold +9.3 ps at FF.
+
+The runs of afb05b2 are the third clean build of release 1.2
+(``release_1.2.rst``, Third clean build), the release layout: ``BUFx6f``
+register leaf drivers, SRAM clock gates on early parents and no leaf
+balancing, after the tree builder (design review R35). The clone was of
+68988e5, which carries the afb05b2 flow unchanged, with ``build/`` empty on
+a new machine. Its placement equals place-eab538d. route-afb05b2 reached 0
+markers in 7 passes and 2,309 s on this machine (16,282, 2,325, 1,631, 37,
+20, 4, 0). The three ECO rounds' figures are their own, on their own
+extractions; their incremental routes ended at 0 markers (959, 26, 8, 0;
+970, 20, 10, 1, 1, 0; 494, 29, 12, 2, 0). Its sign-off run
+(``clean-afb05b2``, at 0cf77fd with the build's views committed) ended
+SIGNOFF OPEN with setup +15.3 ps at SS and hold +10.1 ps at FF.
 

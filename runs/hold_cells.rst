@@ -108,3 +108,30 @@ ring_clk   output port    389
 The functional ``clk`` paths took 986 cells, 93 more than in the first
 build: on this tree the earliest register is 80.8 ps ahead of the latest at
 SS, against 69.3 ps.
+
+Third clean build
+~~~~~~~~~~~~~~~~~
+
+The clean build of the afb05b2 flow (``BUFx6f`` register leaf drivers, SRAM
+gates on early parents, no leaf balancing; ``clean-afb05b2``), on ``7_eco``
+after three ECO rounds (``PASS hold_cells: 1603 hold cells, at most 2000``;
+1,582 ``HB4xp67``, 9 ``HB1xp67`` and 12 ``BUFx2`` in 1,292 chains):
+
+========== ============ =====
+Domain     Kind         Cells
+========== ============ =====
+clk        scan link       71
+clk        mixed           17
+clk        functional     862
+clk        input port     206
+clk        output port      0
+ring_clk   scan link       18
+ring_clk   mixed           36
+ring_clk   functional       4
+ring_clk   input port       0
+ring_clk   output port    389
+========== ============ =====
+
+The functional ``clk`` paths took 862 cells, 124 fewer than in the second
+build, with the register skew at SS at 77.1 ps on sign-off's extraction
+against 80.8 ps. The ring domain's 447 cells are the second build's.

@@ -7,6 +7,11 @@ commit b0c3fd1), and the ``clk`` scan chains are ordered on the built clock
 tree before hold repair (R33). ``scripts/hold_cells.tcl`` counts the delay
 cells by domain and endpoint kind (runs/hold_cells.rst).
 
+The release layout is the clean build of the afb05b2 flow (Third clean
+build, Release build below): its ``make signoff`` ended SIGNOFF OPEN with
+mutants and record open, and every target of 1.2 met. The clean builds of
+b0c3fd1 and d540578 follow it.
+
 Third clean build (afb05b2)
 ---------------------------
 
@@ -101,13 +106,85 @@ its own extraction ``7_eco_1_after.spef``::
    PASS check_clocks
 
 so the gate move of the ECO leaves every clock-tree target met on that
-extraction, with 0.8 ps of margin on the FF register skew. The ECO's later
-rounds, the views and the sign-off run of this build had not run when this
-record was written.
+extraction, with 0.8 ps of margin on the FF register skew. That build too
+was cut off in its ECO's second round when the machine was replaced.
 
-The first build therefore made no views and no sign-off run: the figures above
-are the flow's and ``check_clocks``' on a layout before its ECO, and none of
-them enters the README's table.
+Neither of those two builds made views or a sign-off run.
+
+Release build
+~~~~~~~~~~~~~
+
+A third fresh clone, of 68988e5 (the afb05b2 flow; the commits after it
+change records only), with ``build/`` a link to an empty folder on a new
+machine, ran ``make views`` from 17:59 UTC on 2026-12-22. Stage times from
+the build log, on this machine::
+
+   yosys 102 s, synth 10 s, floorplan 44 s, place 225 s, place-check 70 s
+   cts 173 s, grt 334 s, route 2,309 s, finish 161 s, eco 3,124 s, views 211 s
+
+Its placement, tree and global route reports equal the two earlier builds'
+(placement +28.8 ps setup; 534 hold buffers at the tree, +20.7 ps setup and
++1.3 ps hold after it; +26.8 ps and +1.0 ps after global route, no
+overflow), and the router went through the same passes (16,282, 2,325,
+1,631, 37, 20, 4, 0). The ECO (``flow/eco.sh``) ran three rounds, each
+timed on the previous round's extraction::
+
+   round 1  6_final.spef          +25.8 / +4.7 ps  -> +17.0 / -1.0 ps   file[1] gates to clknet_4_9_0, 252 nets rerouted
+   round 2  7_eco_1_after.spef    +17.0 / -1.0 ps  -> +16.2 / +9.9 ps   180 nets rerouted
+   round 3  7_eco_2_after.spef    +16.2 / +9.9 ps  -> +15.3 / +10.0 ps  99 nets rerouted
+
+(setup at SS / hold at FF, the stage's own figures). The rounds put 8, 3
+and 2 hold buffers, and each incremental route ended at 0 markers.
+
+The build's views were committed in 0cf77fd and the clone brought to it;
+``make signoff`` then ran sign-off and the own checks (``clean-afb05b2``)::
+
+   PASS  rebuilt      12 of 12 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  power        4 of 4 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   OPEN  mutants      1 of 2 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+   OPEN  record       0 of 1 items passed
+   SIGNOFF OPEN cdec (not signed off): 27 passed; open: mutants, record; not applicable: lock, frozen, antenna, levels, faults
+
+and every other check passed (placement, size, structure, grid, design,
+equiv, parasitics, corners, crossings, constrained, exceptions, sdc, ir,
+coverage, routing, macros, bench, gatesim, rtl, goals). The lock check has
+nothing to compare in a clone and is not applicable there; in the working
+tree ``signoff run --only lock`` passed 3 of 3. The own checks of
+``flow/signoff.sh`` passed 12 of 12: check_cells, check_vt, check_clocks,
+check_clocks_fault, check_m7, hold_cells (1,603 cells), memory_list,
+check_floorplan (24 chains, 4,991 flops, longest 214), sim_reset_x,
+sim_store_probes (longest class swap 80 cycles) and sim_scan_shift.
+
+Sign-off's figures: setup +15.3 ps at SS (func; shift +192.5 ps), hold
++10.1 ps at FF, +19.4 ps at TT and +30.6 ps at SS in both modes; power
+30.60 mW on the workload; IR drop 0.83%; clock slew 45.2 ps (limit 60; the
+``BUFx6f`` leaves drive the registers with a slower edge than the
+``BUFx12`` of the second build, 29.0 ps); 48,547 placed cells and
+6,194.58 um2 of cells; 406,327 um of wire.
+
+``check_clocks`` in the same run, on sign-off's extraction::
+
+   clk       register  FF       4695   173.7 ps   194.1 ps   233.2 ps   59.5 ps
+   clk       register  SS       4695   303.6 ps   334.1 ps   380.7 ps   77.1 ps
+   clk       sram      SS         16   326.3 ps   341.8 ps   364.3 ps   38.0 ps
+   ring_clk  register  SS        296   119.9 ps   122.8 ps   125.0 ps    5.0 ps
+   PASS clk register skew at SS                           77.1 ps (target 80)
+   PASS clk register skew at FF                           59.5 ps (target 60)
+   PASS ring_clk register skew at SS                       5.0 ps (target 40)
+   PASS clk insertion at SS (latest register)            380.7 ps (target 400)
+
+The SRAM pins lie from 7.8 ps before to 30.1 ps after the register mean
+(target 40) and the gates at most 14.6 um from their pins (25). Every
+clock-tree target is met; the FF register skew has 0.5 ps of margin.
+
+``signoff run signoff/cdec.toml --release -j 3`` on the same build had not
+ended when this was written.
 
 Second clean build (d540578)
 ----------------------------
@@ -371,34 +448,37 @@ Effect
 Before is the 1.1 clean build (``clean-b1b4622``, ``7_eco``). The first
 1.2 column is the finish database of the first clean build
 (``clean-b0c3fd1``, ``6_final``, which its sign-off judged), the second the
-``7_eco`` of the second clean build (``clean-d540578``); its router and wire
-figures are the route stage's.
+``7_eco`` of the second clean build (``clean-d540578``), and the release
+column the ``7_eco`` of the third clean build of the afb05b2 flow
+(``clean-afb05b2``); their router and wire figures are the route stage's.
+The release build's route time is from a faster machine: the two earlier
+builds of the same flow routed the same passes in 6,286 s and 6,862 s.
 
-================================ =============== =============== ===============
-Figure                           1.1             1.2 first       1.2 second
-================================ =============== =============== ===============
-hold delay cells                 5,298           1,682           1,745
-of them ``clk``                  2,834           1,237           1,298
-of them ``ring_clk``             2,464           445             447
-placed standard cells            51,581          48,747          48,824
-cells at synthesis               45,617          46,154          46,168
-cell area                        6,533.88 um2    6,281.76 um2    6,282.67 um2
-registers                        4,846           4,991           4,991
-longest scan chain (flops)       205             296             214
-leaf-balancing buffers           64              162             125
-first-pass router markers        16,114          16,555          16,477
-detailed route passes            8               7               7
-detailed route time              7,011 s         6,445 s         5,740 s
-routed wire length               422,825 um      408,014 um      408,818 um
-vias                             566,619         546,386         546,285
-global route wire length         518,297 um      496,917 um      497,943 um
-setup WNS at SS (func)           +16.1 ps        +26.6 ps        +25.4 ps
-hold WNS at FF                   +7.8 ps         +7.1 ps         +9.3 ps
-``clk`` register skew at SS      55.9 ps         69.3 ps         80.8 ps
-``clk`` insertion at SS          383.9 ps        392.7 ps        401.8 ps
-power on the workload            31.25 mW        31.32 mW        31.30 mW
-clock network power              3.22 mW         3.29 mW         3.27 mW
-================================ =============== =============== ===============
+================================ =============== =============== =============== ===============
+Figure                           1.1             1.2 first       1.2 second      1.2 release
+================================ =============== =============== =============== ===============
+hold delay cells                 5,298           1,682           1,745           1,603
+of them ``clk``                  2,834           1,237           1,298           1,156
+of them ``ring_clk``             2,464           445             447             447
+placed standard cells            51,581          48,747          48,824          48,547
+cells at synthesis               45,617          46,154          46,168          46,154
+cell area                        6,533.88 um2    6,281.76 um2    6,282.67 um2    6,194.58 um2
+registers                        4,846           4,991           4,991           4,991
+longest scan chain (flops)       205             296             214             214
+leaf-balancing buffers           64              162             125             0
+first-pass router markers        16,114          16,555          16,477          16,282
+detailed route passes            8               7               7               7
+detailed route time              7,011 s         6,445 s         5,740 s         2,309 s
+routed wire length               422,825 um      408,014 um      408,818 um      406,223 um
+vias                             566,619         546,386         546,285         543,537
+global route wire length         518,297 um      496,917 um      497,943 um      494,628 um
+setup WNS at SS (func)           +16.1 ps        +26.6 ps        +25.4 ps        +15.3 ps
+hold WNS at FF                   +7.8 ps         +7.1 ps         +9.3 ps         +10.1 ps
+``clk`` register skew at SS      55.9 ps         69.3 ps         80.8 ps         77.1 ps
+``clk`` insertion at SS          383.9 ps        392.7 ps        401.8 ps        380.7 ps
+power on the workload            31.25 mW        31.32 mW        31.30 mW        30.60 mW
+clock network power              3.22 mW         3.29 mW         3.27 mW         2.56 mW
+================================ =============== =============== =============== ===============
 
 Hold delay cells by domain and kind (1.1 and the first 1.2 build; the second
 build's are above)::
@@ -436,8 +516,26 @@ placement, against 64 in 1.1, and its 162 ``BUFx12`` delay buffers take
 0.093 mW against 0.004 mW, which is the increase. Balancing with a smaller
 buffer, or fewer leaves, is the next attempt.
 
+The second build balanced 125 leaves and reached 31.30 mW. The release
+build (afb05b2: ``BUFx6f`` register leaf drivers, no leaf balancing) is the
+third attempt. Its power by part, from sign-off's ``report.json`` of
+``clean-afb05b2`` against the 1.1 figures above (the 1.1 run's folder is not
+on this machine, so ``scripts/power_table.py`` was not run on the pair)::
+
+   Figure (mW)            1.1   1.2   Change
+   power_mw               31.25 30.60 -0.65
+   macro_power_mw         23.36 23.35 -0.01
+   clock_power_mw         3.22  2.56  -0.66
+   sequential_power_mw    2.84  2.86  +0.02
+   combinational_power_mw 1.83  1.83  -0.00
+   leakage_power_mw       1.87  1.87  -0.00
+
+The clock network takes 0.66 mW less than at 1.1, which meets the target
+of 1.2 (no higher than 31.25 mW) by 0.65 mW.
+
 The first-pass router markers did not fall (16,555 against 16,114), though
 the route took 566 s less and 3.5% less wire. Their types were not read.
 
-The layout picture ``cdec_routed.png`` is ``7_eco`` of the second clean
-build (M2 to M7, ``scripts/layout_picture.py``).
+The layout picture ``cdec_routed.png`` is ``7_eco`` of the release build
+(M2 to M7, ``scripts/layout_picture.py``), which replaced that of the second
+clean build.

@@ -20,35 +20,33 @@ chains are ordered on the built clock tree before hold repair (R33).
 `scripts/hold_cells.tcl` counts the delay cells by domain and endpoint kind
 and fails above 2,000 (runs/hold_cells.rst).
 
-The release build is a fresh clone of eab538d with `build/` empty,
-brought to d540578 after placement, which d540578 does not change
-(`clean-d540578`, runs/release_1.2.rst, Second clean build). It carries the
-scan input
-buffers (19baf2f), the ring registers on two scan chains (fa5005b, R34) and
-a leaf-balancing reference that no longer follows a few late registers
-(d540578). Its `make signoff` ended **SIGNOFF OPEN** (27 passed; open:
-mutants, record), with the own checks 11 of 12: `check_clocks` misses the
-`clk` register skew at SS by 0.8 ps and the insertion by 1.8 ps.
-`signoff run --release` on the same build ended **SIGNOFF FAIL** (27 passed; failed: mutants at 83.3% against 85%, and record). Release 1.2
-is **not signed off**, and two of its targets are open: power (0.05 mW
-over) and the two clock-tree targets. The rows marked 1.2 are this build's;
-the first clean build (b0c3fd1, `clean-b0c3fd1`) is in runs/release_1.2.rst.
-The rows after the 1.2 rows are release 1.1's, from its clean build
-(`clean-b1b4622`, runs/release_1.1.rst). SRAM paths rest on typical-only
-views and are estimates.
+The release build is a fresh clone of 68988e5, which carries the clock-tree
+flow of afb05b2 (design review R35: `BUFx6f` register leaf drivers, SRAM
+clock gates on early parents, no leaf balancing), run with `build/` empty
+on a new machine (`clean-afb05b2`, runs/release_1.2.rst, Release build).
+Its views are committed in 0cf77fd. Its `make signoff` ended **SIGNOFF
+OPEN** (27 passed; open: mutants, record), with the own checks 12 of 12.
+`signoff run --release` on the same build had not ended when this was written. Every target of 1.2 is met on this layout: hold delay
+cells, power, scan, hold and every clock-tree target. Release 1.2 is **not
+signed off**: mutants (25 of 30 against a bar of 26, carried from 1.1) and
+record stay open in signoff/pending. The rows marked 1.2 are this build's;
+the two earlier clean builds (b0c3fd1 and d540578) are in
+runs/release_1.2.rst. The rows after the 1.2 rows are release 1.1's, from
+its clean build (`clean-b1b4622`, runs/release_1.1.rst). SRAM paths rest on
+typical-only views and are estimates.
 
 | Target | Required | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Hold delay cells (1.2) | at most 2,000 for the block | 1,745 (1.1: 5,298): `clk` 1,298, `ring_clk` 447 | d540578, clean-d540578 (hold_cells) | met |
-| Power on the workload (1.2) | no higher than 31.25 mW | 31.30 mW (first build 31.32): clock 3.27, sequential 2.86, combinational 1.83, leakage 1.87, macros 23.35 mW | d540578, clean-d540578 | open: 0.05 mW over after two attempts |
-| Scan (1.2) | every flop on a chain, longest at most 215 | 4,991 flops on 24 chains, longest 214 (`clk`); ring chains 148 flops each; sim_scan_shift on the routed netlist | d540578, clean-d540578 (check_floorplan, sim_scan_shift) | met |
-| Hold at every corner and mode (1.2) | at least +5 ps | +9.3 ps FF, +19.8 ps TT, +33.4 ps SS, both modes | d540578, clean-d540578 | met |
-| Setup at SS, 800 MHz (1.2) | no violation | +25.4 ps (func), +192.3 ps (shift) | d540578, clean-d540578 | met |
-| Clock tree (1.2) | the specification's targets (Clock tree) | register skew 80.8 ps SS (target 80), 57.3 ps FF (60); insertion 401.8 ps (400); `ring_clk` skew 5.0 ps; SRAM pins 3.0 ps before to 35.0 ps after the register mean (40); gates at most 13.2 um from their pins | d540578, clean-d540578 (check_clocks) | open: skew at SS 0.8 ps and insertion 1.8 ps over |
-| Port buffers (1.2) | a buffer at every input | electrical 13 of 13 | d540578, clean-d540578 | met |
-| IR drop, clock slew, DRC, LVS, layers (1.2) | as 1.1 | IR 0.84%, clock slew 29.0 ps, drc, lvs, routing and grid pass, router 0 markers | d540578, clean-d540578 | met |
-| Function (1.2) | bench, coverage, equiv, rtl, gate simulation, mutants | bench, coverage 98.7% lines, equiv, rtl and gatesim pass, mutants 25 of 30 (bar 26), control draw 95% | d540578, clean-d540578 | open: mutants pending |
-| Size (1.2) | about 50,000 standard cells as placed | 48,824 cells after route (`LOOKAHEAD` 2), 6,282.67 um2 of cells | d540578, clean-d540578 | estimate, see below |
+| Hold delay cells (1.2) | at most 2,000 for the block | 1,603 (1.1: 5,298): `clk` 1,156, `ring_clk` 447 | afb05b2, clean-afb05b2 (hold_cells) | met |
+| Power on the workload (1.2) | no higher than 31.25 mW | 30.60 mW: clock 2.56, sequential 2.86, combinational 1.83, leakage 1.87, macros 23.35 mW | afb05b2, clean-afb05b2 | met (third attempt; 31.32 and 31.30 mW before) |
+| Scan (1.2) | every flop on a chain, longest at most 215 | 4,991 flops on 24 chains, longest 214 (`clk`); ring chains 148 flops each; sim_scan_shift on the routed netlist | afb05b2, clean-afb05b2 (check_floorplan, sim_scan_shift) | met |
+| Hold at every corner and mode (1.2) | at least +5 ps | +10.1 ps FF, +19.4 ps TT, +30.6 ps SS, both modes | afb05b2, clean-afb05b2 | met |
+| Setup at SS, 800 MHz (1.2) | no violation | +15.3 ps (func), +192.5 ps (shift) | afb05b2, clean-afb05b2 | met |
+| Clock tree (1.2) | the specification's targets (Clock tree) | register skew 77.1 ps SS (target 80), 59.5 ps FF (60); insertion 380.7 ps (400); `ring_clk` skew 5.0 ps; SRAM pins 7.8 ps before to 30.1 ps after the register mean (40); gates at most 14.6 um from their pins | afb05b2, clean-afb05b2 (check_clocks) | met (0.5 ps margin on the FF skew) |
+| Port buffers (1.2) | a buffer at every input | electrical 13 of 13 | afb05b2, clean-afb05b2 | met |
+| IR drop, clock slew, DRC, LVS, layers (1.2) | as 1.1 | IR 0.83%, clock slew 45.2 ps (60), drc, lvs, routing and grid pass, router 0 markers | afb05b2, clean-afb05b2 | met |
+| Function (1.2) | bench, coverage, equiv, rtl, gate simulation, mutants | bench 16 of 16, coverage 98.7% lines, equiv, rtl and gatesim pass, mutants 25 of 30 (bar 26), control draw 19 of 20 (95%) | afb05b2, clean-afb05b2 | open: mutants pending |
+| Size (1.2) | about 50,000 standard cells as placed | 48,547 cells after route (`LOOKAHEAD` 2), 6,194.58 um2 of cells, 46,154 at synthesis | afb05b2, clean-afb05b2 | estimate, see below |
 | Setup at SS, 800 MHz, both modes | no violation | +16.1 ps worst (func, SS), shift +473 ps | b1b4622, clean-b1b4622 | met |
 | Hold at every corner, both modes | no violation | +7.8 ps FF, +17.3 ps TT, +26.6 ps SS | b1b4622, clean-b1b4622 | met |
 | Hold margin (1.1) | at least +5 ps at every corner | +7.8 ps at FF (1.0: +2.6 ps) | b1b4622, clean-b1b4622 | met |
@@ -71,8 +69,8 @@ views and are estimates.
 `LOOKAHEAD` is 2. At depth 4 the block placed at 48,182 cells before the clock
 tree and hold repair, and each position of look-ahead costs about 375 cells,
 so depth 2 came nearest to the planned 50,000 placed cells at 1.1 (51,581);
-the specification records the counts. With 3,550 fewer delay cells the 1.2
-layout places at 48,824 cells, below the planned 50,000 with `LOOKAHEAD` at
+the specification records the counts. With 3,695 fewer delay cells the 1.2
+layout places at 48,547 cells, below the planned 50,000 with `LOOKAHEAD` at
 2. The cell count is an estimate of the plan and no cell was added to reach
 it.
 
@@ -85,47 +83,27 @@ and prints the utilization (specification, Floorplan).
 
 Open items of 1.2, each with its reason:
 
-* Clock tree: register skew at SS 80.8 ps (target 80) and insertion
-  401.8 ps (target 400) on the release layout. The ECO moved three SRAM
-  clock gates onto one level-4 net, which slows the registers below it
-  (the latest, `u_cdf_manager.reload_landing[0]`, is one of them), and the
-  balancing reference of d540578 leaves the earliest register at 321.0 ps.
-  Commit afb05b2 (design review R35) changes the tree after CTS: `BUFx6f`
-  register leaf drivers, SRAM gates on early parents, no leaf balancing.
-  Its first build (runs/release_1.2.rst, Third clean build) measured, on
-  the routed layout before its ECO, register skew 76.5 ps at SS and
-  59.2 ps at FF and insertion 377.7 ps; its ECO did not finish. A second
-  clean build of the same flow reproduced those stages and, after the
-  ECO's first round, `check_clocks` passed on that round's extraction
-  (76.6 ps SS, 59.2 ps FF, 377.6 ps). No view or sign-off of afb05b2
-  exists yet, so the 1.2 rows stay those of d540578.
-* Power: 31.30 mW against the 1.2 target of 31.25 mW, after two attempts
-  (31.32 mW with 162 leaf-balancing `BUFx12`, 31.30 mW with 125). The ring
-  node's 145 added flops cost about 0.02 mW, so the clock network must come
-  below its 1.1 figure (3.27 mW now, 3.22 mW at 1.1). At the clock tree
-  stage, no leaf balancing took 0.20 mW less clock power at SS on the same
-  placement with the same register spread on placement estimates, and
-  `BUFx6f` leaves a further 0.60 mW; that third attempt (afb05b2) has no
-  signed-off build yet.
-* The ECO's second round moves SRAM clock gates after its hold repair, so
-  its own extraction ended at -1.9 ps hold; sign-off's extraction found
-  +9.3 ps at FF, and the slack check passed. A third round that repairs
-  after the move is not part of this release: run by hand on the release
-  build with round 2's extraction, it added 11 hold buffers, rerouted 337
-  nets to 0 markers and ended at +8.0 ps hold and +23.9 ps setup on its own
-  extraction; that layout was not signed off. Commit 0ed6669, after the
-  release commit, puts the third round into `flow/eco.sh`; its control flow
-  was tried with a stand-in for the flow's make (one and three
-  rounds), and it has not run in a build.
+* Mutants: the control draw moved with the ring change to 19 of 20 (bar
+  14). Survivor 106 holds the ring skid empty, and the locked bench never
+  fills the skid (runs/mutants.rst). It is a listed miss of the bench.
 * The ECO of the first 1.2 clean build stopped on a router error
   (DRT-1231, no access point for the scan input of
   `u_cdf_manager.eob_word[109]`) after its hold repair had added three
   buffers and legalization had moved four cells by at most 1.1 um; commit
   47c0424 drops such a round. Whether the flop was one of the moved cells
-  was not looked into. The second build's ECO rounds routed to 0 markers.
-* Mutants: the control draw moved with the ring change to 19 of 20 (bar
-  14). Survivor 106 holds the ring skid empty, and the locked bench never
-  fills the skid (runs/mutants.rst). It is a listed miss of the bench.
+  was not looked into. The ECO rounds of the later builds routed to 0
+  markers.
+
+Closed in the release build, after two clean builds that missed them
+(runs/release_1.2.rst): the `clk` register skew at SS and the insertion
+(80.8 ps and 401.8 ps in the second build, 77.1 ps and 380.7 ps now), and
+power (31.32 and 31.30 mW, now 30.60 mW). The clock network takes 2.56 mW
+against 3.22 mW at 1.1, mostly from the `BUFx6f` register leaf drivers. The
+FF register skew is met with 0.5 ps of margin (59.5 ps against 60), and
+the clock slew rose to 45.2 ps (29.0 ps in the second build, limit 60). The
+ECO ran its three rounds in the release build, the first moving the two
+clock gates of `u_cdf_manager.file[1]` one level up (+15.3 ps setup and
++10.0 ps hold after the third, on its own extraction).
 
 Open items carried from 1.1, each with its reason:
 
@@ -173,19 +151,19 @@ exists to correct.
 
 ## Release 1.2
 
-The 1.2 layout is the clean build of d540578 (runs/release_1.2.rst, Second
-clean build), whose views are committed in d21ba0c. `make signoff` ended
-**SIGNOFF OPEN** (27 passed; open: mutants, record), the own checks 11 of
-12 with `check_clocks` failing on two targets, and `signoff run --release`
-ended **SIGNOFF FAIL** (27 passed; failed: mutants at 83.3% against 85%, and record), since the release bars let no pending row hold a miss. Against 1.1 the hold delay cells fell from 5,298 to
-1,745, the placed cells from 51,581 to 48,824 and the cell area from
-6,533.88 to 6,282.67 um2, and the detailed route took 5,740 s against
-7,011 s. Setup is +25.4 ps, hold +9.3 ps at FF, the scan chains hold at
-most 214 flops and every input has its buffer. Open: power (0.05 mW over),
-the `clk` register skew at SS and the insertion (0.8 ps and 1.8 ps over),
-mutants and record, each with its reason above. The first clean build
-(b0c3fd1) ended SIGNOFF FAIL on the buffer of `scan_in[23]`, with power
-31.32 mW and chain 23 at 296 flops.
+The 1.2 layout is the clean build of the afb05b2 flow (runs/release_1.2.rst,
+Release build), whose views are committed in 0cf77fd. `make signoff` ended
+**SIGNOFF OPEN** (27 passed; open: mutants, record), the own checks 12 of
+12; `signoff run --release` on the same build had not ended when this was written. Against 1.1 the hold delay cells fell from
+5,298 to 1,603, the placed cells from 51,581 to 48,547, the cell area from
+6,533.88 to 6,194.58 um2 and the power on the workload from 31.25 to
+30.60 mW. Setup is +15.3 ps, hold +10.1 ps at FF, the scan chains hold at
+most 214 flops, every input has its buffer and every clock-tree target is
+met. Open: mutants and record, each with its reason above. The first clean
+build (b0c3fd1) ended SIGNOFF FAIL on the buffer of `scan_in[23]`, with
+power 31.32 mW and chain 23 at 296 flops; the second (d540578) ended SIGNOFF
+OPEN with power 31.30 mW and the `clk` register skew at SS and the
+insertion 0.8 ps and 1.8 ps over their targets.
 
 ## Release 1.1
 
