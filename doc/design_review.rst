@@ -307,7 +307,7 @@ power figures of the 1.2 release layout; both changed the flow.
      - ``sim_scan_shift`` and the floorplan check's chain walk on the routed
        netlist
    * - R35
-     - The 1.2 release layout missed the ``clk`` register skew at SS by
+     - The second 1.2 clean build missed the ``clk`` register skew at SS by
        0.8 ps and the insertion by 1.8 ps, and the power target by 0.05 mW.
        Its latest registers hang below a level-5 net of 111 um that two
        register-file clock gates load, and its 125 leaf-balancing ``BUFx12``

@@ -183,8 +183,18 @@ The SRAM pins lie from 7.8 ps before to 30.1 ps after the register mean
 (target 40) and the gates at most 14.6 um from their pins (25). Every
 clock-tree target is met; the FF register skew has 0.5 ps of margin.
 
-``signoff run signoff/cdec.toml --release -j 3`` on the same build had not
-ended when this was written.
+``signoff run signoff/cdec.toml --release -j 3`` on the same build
+(``build/signoff_release``, started beside ``make signoff``) passed the same
+27 checks and ended::
+
+   FAIL  mutants      1 of 2 items passed, 1633 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+   ERROR record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL cdec (not signed off): 27 passed; failed: mutants, record; not applicable: lock, frozen, antenna, levels, faults
+
+since the release bars let no pending row hold a miss. The survivors in
+its ``mutants.csv`` are 4, 13, 16, 28 and 29 of all and 106 of control,
+the survivors that runs/mutants.rst reads.
 
 Second clean build (d540578)
 ----------------------------

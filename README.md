@@ -26,7 +26,9 @@ clock gates on early parents, no leaf balancing), run with `build/` empty
 on a new machine (`clean-afb05b2`, runs/release_1.2.rst, Release build).
 Its views are committed in 0cf77fd. Its `make signoff` ended **SIGNOFF
 OPEN** (27 passed; open: mutants, record), with the own checks 12 of 12.
-`signoff run --release` on the same build had not ended when this was written. Every target of 1.2 is met on this layout: hold delay
+`signoff run --release` on the same build ended **SIGNOFF FAIL** (27
+passed; failed: mutants at 83.3% against 85%, and record), since the
+release bars let no pending row hold a miss. Every target of 1.2 is met on this layout: hold delay
 cells, power, scan, hold and every clock-tree target. Release 1.2 is **not
 signed off**: mutants (25 of 30 against a bar of 26, carried from 1.1) and
 record stay open in signoff/pending. The rows marked 1.2 are this build's;
@@ -154,7 +156,9 @@ exists to correct.
 The 1.2 layout is the clean build of the afb05b2 flow (runs/release_1.2.rst,
 Release build), whose views are committed in 0cf77fd. `make signoff` ended
 **SIGNOFF OPEN** (27 passed; open: mutants, record), the own checks 12 of
-12; `signoff run --release` on the same build had not ended when this was written. Against 1.1 the hold delay cells fell from
+12, and `signoff run --release` ended **SIGNOFF FAIL** (27 passed;
+failed: mutants at 83.3% against 85%, and record), since the release bars
+let no pending row hold a miss. Against 1.1 the hold delay cells fell from
 5,298 to 1,603, the placed cells from 51,581 to 48,547, the cell area from
 6,533.88 to 6,194.58 um2 and the power on the workload from 31.25 to
 30.60 mW. Setup is +15.3 ps, hold +10.1 ps at FF, the scan chains hold at
