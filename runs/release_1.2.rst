@@ -136,7 +136,9 @@ timed on the previous round's extraction::
 (setup at SS / hold at FF, the stage's own figures). The rounds put 8, 3
 and 2 hold buffers, and each incremental route ended at 0 markers.
 
-The build's views were committed in 0cf77fd and the clone brought to it;
+The build's views were committed in 0cf77fd (whose message names 15b43fb,
+the clone of the cut-off second build of the same flow; the views are this
+build's) and the clone brought to it;
 ``make signoff`` then ran sign-off and the own checks (``clean-afb05b2``)::
 
    PASS  rebuilt      12 of 12 items passed
