@@ -266,6 +266,6 @@ Verilator, Icarus Verilog, KLayout and Python 3. Nothing else is fetched.
 | `python3 model/selftest.py` | reference model and encoder round trips |
 
 `build/` holds every result and is never committed. A fresh clone of commit
-1ba96f6, run through `.ci/run` with an empty HOME, gave 6 passed, 0 failed
-in 19 minutes (the floorplan check found 24 chains, longest 214); the
-commits after it change only the views, records and documents.
+da8d5c5, run through `.ci/run` with an empty HOME, gave 6 passed, 0 failed
+in 11 minutes on the release build's machine (flow through placement 484 s,
+the function checks 534 s).
