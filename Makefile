@@ -57,12 +57,12 @@ floorplan: synth
 	  $(ORFS) DONT_USE_CELLS='$(DONT_USE)' clean_floorplan do-floorplan
 
 # placement and scan stitching
-PLACE_SCRIPTS := flow/scan_stitch.tcl flow/place_repair.tcl flow/place_connect.tcl
+PLACE_SCRIPTS := flow/scan_stitch.tcl flow/spare_chains.tcl flow/place_repair.tcl flow/place_connect.tcl
 
 place: floorplan
 	@$(STAGE) place floorplan flow/config.mk@placement $(PLACE_SCRIPTS) -- \
 	  $(ORFS) DONT_USE_CELLS='$(DONT_USE)' clean_place do-place
-	@$(STAGE) place-check place flow/check_place.tcl $(SDC) -- $(call orfs_run,flow/check_place.tcl,3_place.odb,place_check.txt)
+	@$(STAGE) place-check place flow/check_place.tcl flow/spare_chains.tcl $(SDC) -- $(call orfs_run,flow/check_place.tcl,3_place.odb,place_check.txt)
 	@cat build/flow/place_check.txt
 	@$(MAKE) --no-print-directory report-place
 
@@ -72,7 +72,7 @@ report-place:
 	@sed -n '1,/^worst paths/p' build/flow/place_timing.txt
 
 # clock tree, with SRAM clocks on register leaves and repair at SS and FF
-CTS_SCRIPTS := flow/parasitics.tcl flow/cts_pre.tcl flow/cts_post.tcl flow/scan_order.tcl flow/delay_cells.tcl flow/delay_padding.tcl
+CTS_SCRIPTS := flow/parasitics.tcl flow/cts_pre.tcl flow/spares.tcl flow/spare_chains.tcl flow/cts_post.tcl flow/scan_order.tcl flow/delay_cells.tcl flow/delay_padding.tcl
 
 cts: place
 	@$(STAGE) cts place 'flow/config.mk@clock tree' $(CTS_SCRIPTS) $(SDC) -- \

@@ -696,6 +696,72 @@ therefore reads the first round's fresh extraction and repairs again to the
 same margins. A round whose route leaves markers after eight passes drops its
 changes and passes its input database on.
 
+Spare cells
+-----------
+
+The block carries spare cells in its base layers, so that a logic fix found
+after tape-out can be made in the metal layers alone, on all four copies at
+once. A fix of this kind is a few gates and perhaps a register: a missed
+term in an enable, an inverted condition, a status bit that sticks. The
+spares are therefore the cells that such fixes are built from, a few of
+each, spread so that one of every kind stands near any cell of the design.
+
+Each group holds one cell of each kind below and a tie cell
+(``TIELOx1``) that holds all their inputs low. Outputs are left open, and
+the two scan flops have their clock, data, scan input and scan enable on the
+tie as well, so they never toggle and the tree builder never sees them.
+
+====== ============== ==========================================================
+Kind   Cell           Use
+====== ============== ==========================================================
+nand2  ``NAND2x1``    any two-input function with the inverters
+nor2   ``NOR2x1``
+and2   ``AND2x2``     enables and qualifiers without an extra inverter
+or2    ``OR2x2``      sticky bits and extra set terms
+ao21   ``AO21x1``     a term added to a sum of products, a hold-or-load mux leg
+oa21   ``OA21x2``     a term added to a product of sums
+xor2   ``XOR2x1``     an inverted condition, a parity or compare bit
+inv    ``INVx1``      polarity fixes
+inv4   ``INVx4``      polarity fixes on a net with a long wire or many loads
+buf    ``BUFx2``      a short delay on a new path, hold fixes
+buf6   ``BUFx6f``     re-driving a net that gained loads
+sdfh   ``SDFHx1``     an added register on a rising edge, with its scan input
+sdfl   ``SDFLx1``     an added register in the ring node's falling-edge stage
+====== ============== ==========================================================
+
+Groups stand on a 20 um lattice over the core. A lattice square that holds
+at least 40 placed cells gets a group at the centroid of those cells, on the
+free sites nearest to it, so the groups follow the logic: the control and
+the ring node in the west and south-west, the CDF manager and the symbol
+core in the middle, reconstruction along the east edge. Sites under a
+placement blockage are not free, which keeps spares out of the pin channels
+between the store macros, where the 128-bit read path is routed, and out of
+the strip kept for the ring domain's hold delay cells. They go in after
+detailed placement and before the clock tree, on legal sites, and are FIRM,
+so no later legalization moves them. Being placed before the tree, they
+never sit between a leaf buffer and its registers after the tree is built.
+
+The logic spares and tie cells are ``dont_touch``, so timing repair
+neither resizes nor removes them. The spare flops are not, because a
+``dont_touch`` flop stops the tree builder. A 20 um lattice puts every
+point of a filled square within 20 um (Manhattan) of its own group, and a
+cell at the edge of a thin square within about 30 um of the group next
+door. The plan's bound is therefore that every functional standard cell
+has a free spare of every kind within 30 um, measured between cell centres
+on the routed layout. At 30 um a spare gate and its wires to the fix add
+about 60 um of M2 and M3, some 15 ps at SS, which a fix on a path with any
+slack can take.
+
+The release 1.3 placement holds 50 groups of 14 cells, 700 cells of
+91.9 um2, which is 1.4% of the placed cells and 1.5% of the cell area. The
+spares are counted apart from the planned size of about 50,000 cells, and
+no figure of the size target includes them. Every script that collects
+scan flops or judges registers (chain stitching, chain ordering on the
+tree, the placement check's unclocked-register check, the scan shift
+simulation's flop count) leaves cells named ``spare_*`` out, and fails
+when a spare flop is found on a chain. Only the metal-only ECO stage may
+put one there.
+
 Floorplan
 ---------
 

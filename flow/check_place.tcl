@@ -26,8 +26,34 @@ check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay \
 set stream [open $setup_file]
 set setup_log [string trim [read $stream]]
 close $stream
-if {$setup_log ne ""} {
-  lappend problems "check_setup: [lindex [split $setup_log \n] 0]"
+
+# Spare flops have their clock tied low, so check_setup lists their clock
+# pins as unclocked. Those pins are dropped from its report, and a warning
+# left with no pin goes with them.
+set kept {}
+set header ""
+set items {}
+foreach line [concat [split $setup_log \n] [list ""]] {
+  if {[string match { *} $line]} {
+    if {!([string match *unclocked* $header] && [regexp {^\s*spare_g[0-9]+_sdf[hl]/CLK$} $line])} {
+      lappend items $line
+    }
+    continue
+  }
+  if {$header ne "" && ([llength $items] || ![string match *unclocked* $header])} {
+    lappend kept $header {*}$items
+  }
+  set header $line
+  set items {}
+}
+if {[llength $kept]} {
+  lappend problems "check_setup: [lindex $kept 0] [string trim [lindex $kept 1]]"
+}
+
+source $::env(CDEC_ROOT)/flow/spare_chains.tcl
+set on_chains [spares_on_chains]
+if {[llength $on_chains]} {
+  lappend problems "spare flops on a scan chain: [lrange $on_chains 0 4]"
 }
 
 # check_setup passes an output whose delay was removed, so each output is

@@ -408,6 +408,73 @@ estimate_parasitics -placement
 sta::worst_slack_cmd max
 move_late_leaves $parents 30
 
+# early gated branches one buffer later
+# The tree builder hangs every register clock gate on the top levels of the
+# tree and balances its branch against the free leaves only coarsely. On the
+# 1.2 release build the prefetch gate's branch held the earliest registers,
+# 30 ps before the routed mean at SS, and with the held-symbol gate's branch
+# at the other end it set the register skew (59.5 ps at FF against 60). A
+# branch whose earliest register comes more than 20 ps before the mean here
+# gets a BUFx12 in front of its gate, about one buffer later. A late branch
+# is left to the ECO, which sees the routed wires: the held-symbol branch
+# came 18 ps later against the mean routed than on these estimates.
+proc branch_span {gate} {
+  set early ""
+  set late ""
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[string match SDF* $master_name] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set time [slow_arrival [iterm_pin $iterm]]
+        if {$time eq ""} continue
+        set early [expr {$early eq "" ? $time : min($early, $time)}]
+        set late [expr {$late eq "" ? $time : max($late, $time)}]
+      } elseif {[regexp {^(BUF|INV)} $master_name]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return [list $early $late]
+}
+
+lassign [leaf_spans] spans latest mean
+set branch_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set delayed 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || [lsearch -exact $::sram_gates [$gate getName]] >= 0} continue
+  set clock_pin [$gate findITerm CLK]
+  set parent [$clock_pin getNet]
+  if {$parent eq "NULL" || [$parent getSigType] ne "CLOCK"} continue
+  lassign [branch_span $gate] early late
+  if {$early eq ""} continue
+  utl::info FLW 985 [format "%s: registers %.1f to %.1f ps at SS, mean %.1f ps" [$gate getName] $early $late $mean]
+  if {$early < $mean - 20} {
+    set buffer [odb::dbInst_create $block $branch_buffer "clkbuf_branch_$delayed"]
+    set net [odb::dbNet_create $block "clknet_branch_$delayed"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $clock_pin disconnect
+    $clock_pin connect $net
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 986 "[$gate getName] behind [$buffer getName] on [$parent getName]"
+    incr delayed
+  }
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+utl::info FLW 984 "$delayed gated branches behind a buffer"
+
 # No leaf balancing
 # Earlier trees delayed early leaves with BUFx12 toward the latest register.
 # On the placement of the 1.2 release that took 125 buffers and 0.07 mW of

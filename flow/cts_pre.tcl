@@ -41,3 +41,6 @@ if {[llength $::sram_clock_pins] != 16} {
   utl::error FLW 951 "expected 16 SRAM clock gates, found [llength $::sram_clock_pins]"
 }
 utl::info FLW 952 "[llength $::sram_clock_pins] SRAM clock gates taken off [$clock_net getName]"
+
+# spare cells, ahead of the tree
+source $::env(CDEC_ROOT)/flow/spares.tcl

@@ -12,6 +12,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set main_chains 22
 
+source $::env(CDEC_ROOT)/flow/spare_chains.tcl
+set on_chains [spares_on_chains]
+if {[llength $on_chains]} {
+  utl::error FLW 995 "spare flops on a scan chain: [lrange $on_chains 0 4]"
+}
+
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -98,7 +104,7 @@ for {set chain 0} {$chain < $main_chains} {incr chain} {
   }
 }
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   dict set on_chains [$inst getName] 1
 }
 foreach flop $ordered {
@@ -197,7 +203,7 @@ proc first_stage {flop} {
 }
 set ::ring_names {}
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     dict set ::ring_names [$inst getName] 1
   }
 }

@@ -139,11 +139,17 @@ proc stitch {chain flops} {
   $buffer setPlacementStatus PLACED
 }
 
+source $::env(CDEC_ROOT)/flow/spare_chains.tcl
+set on_chains [spares_on_chains]
+if {[llength $on_chains]} {
+  utl::error FLW 994 "spare flops on a scan chain: [lrange $on_chains 0 4]"
+}
+
 set main [clock_domain clk]
 set ring [clock_domain ring_clk]
 set all_scan 0
 foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr all_scan
   }
 }

@@ -14,8 +14,16 @@ fail() {
 mkdir -p "$work" || fail "cannot create $work"
 
 # Flop counts
-scan_flops=$(grep -cE '^ *SDF[HL]x[0-9]+_ASAP7_75t_(L|R|SL) ' "$netlist")
-falling_flops=$(grep -cE '^ *SDFLx[0-9]+_ASAP7_75t_(L|R|SL) ' "$netlist")
+# Spare flops (spare_g*) are left out, except those that a metal-only ECO
+# put on a chain, which SCAN_SPARES lists one name a line.
+used_spares=${SCAN_SPARES:-/dev/null}
+[ -r "$used_spares" ] || fail "cannot read the list of used spares '$used_spares'"
+awk '/^ *SDF[HL]x[0-9]+_ASAP7_75t_(L|R|SL) / { print $1, $2 }' "$netlist" > "$work/scan_flops.txt" \
+  || fail "cannot list the scan flops of $netlist"
+awk 'NR == FNR { used[$1] = 1; next } $2 !~ /^spare_g[0-9]+_/ || ($2 in used)' "$used_spares" "$work/scan_flops.txt" \
+  > "$work/chain_flops.txt" || fail "cannot filter the spare flops"
+scan_flops=$(wc -l < "$work/chain_flops.txt")
+falling_flops=$(grep -c '^SDFL' "$work/chain_flops.txt")
 other_flops=$(grep -cE '^ *(ASYNC_)?DFF[A-Z]*x[0-9]+_ASAP7_75t_(L|R|SL) ' "$netlist")
 echo "scan flops $scan_flops, $falling_flops of them on the falling edge, other flops $other_flops"
 [ "$scan_flops" -gt 0 ] || fail "no scan flops in $netlist"
