@@ -637,6 +637,19 @@ estimates has its gate moved one level up the tree, with the other SRAM
 gates on its parent net: routing moved the SRAM pins 0 to 22 ps later
 against the mean than the estimates on the 1.2 release build.
 
+The register clock gates hang on the top levels of the tree, and the tree
+builder balances their branches against the free leaves only coarsely. On
+the 1.2 release build two gated branches set the register skew: the
+prefetch gate's registers came 26 to 30 ps before the routed mean at SS and
+the held-symbol gate's 41 to 46 ps after it, for 59.5 ps of spread at FF.
+A gated branch whose earliest register comes more than 20 ps before the
+mean on the estimates therefore gets a ``BUFx12`` in front of its gate,
+which is about one buffer later. On the 1.3 placement that took four
+branches of the CDF manager and brought the estimated spread at SS from
+65.6 to 55.5 ps. A late branch is left to the ECO, because the held-symbol
+branch came 18 ps later against the mean routed than estimated, which
+placement estimates can't show.
+
 No leaf is delayed to balance the tree. Up to release 1.2 a leaf whose
 earliest register came more than 50 ps ahead of a reference got a
 ``BUFx12`` ahead of its registers. On the 1.2 release placement that put
@@ -651,7 +664,9 @@ tree of the gated RTL one register-file write clock came 46.5 ps after the
 register mean at SS. ``make eco`` therefore reads the routed extraction and
 moves a gate one level up the tree, from the net that feeds its leaf buffer
 to the net above that buffer, when its macro pin is more than 35 ps after
-the mean. That is about one buffer earlier.
+the mean. That is about one buffer earlier. In the same way a register
+clock gate whose earliest register is more than 30 ps after the routed
+mean takes its clock from the net above its parent's buffer.
 
 The targets below are judged on the routed layout with the sign-off
 extraction by ``scripts/check_clocks.tcl``.
@@ -729,31 +744,34 @@ sdfh   ``SDFHx1``     an added register on a rising edge, with its scan input
 sdfl   ``SDFLx1``     an added register in the ring node's falling-edge stage
 ====== ============== ==========================================================
 
-Groups stand on a 20 um lattice over the core. A lattice square that holds
-at least 40 placed cells gets a group at the centroid of those cells, on the
-free sites nearest to it, so the groups follow the logic: the control and
+Groups stand on a 20 um lattice over the core. Every lattice square that
+holds placed cells gets a group at the centroid of those cells, on the free
+sites nearest to it, so the groups follow the logic: the control and
 the ring node in the west and south-west, the CDF manager and the symbol
 core in the middle, reconstruction along the east edge. Sites under a
 placement blockage are not free, which keeps spares out of the pin channels
 between the store macros, where the 128-bit read path is routed, and out of
 the strip kept for the ring domain's hold delay cells. They go in after
 detailed placement and before the clock tree, on legal sites, and are FIRM,
-so no later legalization moves them. Being placed before the tree, they
-never sit between a leaf buffer and its registers after the tree is built.
+so no later legalization moves them.
 
 The logic spares and tie cells are ``dont_touch``, so timing repair
 neither resizes nor removes them. The spare flops are not, because a
-``dont_touch`` flop stops the tree builder. A 20 um lattice puts every
-point of a filled square within 20 um (Manhattan) of its own group, and a
-cell at the edge of a thin square within about 30 um of the group next
-door. The plan's bound is therefore that every functional standard cell
-has a free spare of every kind within 30 um, measured between cell centres
-on the routed layout. At 30 um a spare gate and its wires to the fix add
-about 60 um of M2 and M3, some 15 ps at SS, which a fix on a path with any
-slack can take.
+``dont_touch`` flop stops the tree builder.
 
-The release 1.3 placement holds 50 groups of 14 cells, 700 cells of
-91.9 um2, which is 1.4% of the placed cells and 1.5% of the cell area. The
+The plan's bound is that every functional standard cell has a free spare
+of every kind within 30 um, measured between cell centres on the routed
+layout. A 20 um lattice puts every point of a filled square within 20 um
+(Manhattan) of its own group's centroid, and the group's cells spread a few
+um around it. A first plan gave groups only to squares with at least 40
+cells, and about 100 cells in thinly filled squares north of the level maps
+were then up to 38 um from a spare. At 30 um a spare gate and its wires to
+the fix add about 60 um of M2 and M3, some 15 ps at SS, which a fix on a
+path with any slack can take.
+
+The release 1.3 placement holds 66 groups, 858 spares and 66 tie cells of
+121 um2 together, which is 1.9% of the cells and of the cell area after the
+clock tree. The worst distance on that placement is 26.0 um (``sdfl``). The
 spares are counted apart from the planned size of about 50,000 cells, and
 no figure of the size target includes them. Every script that collects
 scan flops or judges registers (chain stitching, chain ordering on the

@@ -191,13 +191,84 @@ proc eco_pass_def {input output} {
   }
 }
 
+# Late register clock branches
+# A register clock gate's branch can route much later than the placement
+# estimates showed. The held-symbol gate's branch came 41 to 46 ps after the
+# register mean at SS on the routed 1.2 release build, 18 ps later against
+# the mean than estimated, and set the register skew. A gate whose earliest
+# register is more than 30 ps after the mean takes its clock from the net
+# above its parent's buffer, about one buffer earlier.
+proc eco_branch_span {gate} {
+  set early ""
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if {[string match SDF* $master_name] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set time [eco_slow_arrival [get_pins "[$inst getName]/CLK"]]
+        if {$time ne "" && ($early eq "" || $time < $early)} {
+          set early $time
+        }
+      } elseif {[regexp {^(BUF|INV)} $master_name]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $early
+}
+
+proc eco_late_branches {limit} {
+  set sum 0.0
+  set count 0
+  foreach pin [sta::all_registers -clock_pins] {
+    if {![string match SDF* [get_property [$pin instance] ref_name]]} continue
+    set time [eco_slow_arrival $pin]
+    if {$time eq ""} continue
+    set sum [expr {$sum + $time}]
+    incr count
+  }
+  set mean [expr {$sum / $count}]
+  set late {}
+  foreach gate [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set sram 0
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        set sram 1
+      }
+    }
+    if {$sram} continue
+    set early [eco_branch_span $gate]
+    if {$early eq "" || $early - $mean <= $limit} continue
+    set parent [[$gate findITerm CLK] getNet]
+    set driver [$parent getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    lappend late [list $gate [expr {$early - $mean}]]
+  }
+  return $late
+}
+
+set late_branches [eco_late_branches 30]
+foreach entry $late_branches {
+  lassign $entry gate offset
+  puts $report [format "register clock gate %s: earliest register %.1f ps after the register mean at SS" [$gate getName] $offset]
+}
+
 set late_gates [eco_late_sram_gates 35]
 foreach entry $late_gates {
   lassign $entry gate pin offset
   puts $report [format "SRAM clock pin %s: %.1f ps after the register mean at SS" $pin $offset]
 }
 
-if {$setup >= 0 && $hold >= $hold_margin && !$slews && !$caps && ![llength $late_gates]} {
+if {$setup >= 0 && $hold >= $hold_margin && !$slews && !$caps && ![llength $late_gates] && ![llength $late_branches]} {
   puts $report "eco: nothing to fix, database passed through"
   close $report
   orfs_write_db $::env(RESULTS_DIR)/$output.odb
@@ -216,6 +287,27 @@ proc instance_states {} {
 }
 set before [instance_states]
 
+# pins of every signal net
+# Some repairs change a net's pins and leave every cell where it was: a removed
+# buffer joins its two nets, and a pin swap trades two inputs' nets. Such a
+# net keeps old wires to pins that it no longer has, so it is routed again.
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+set pins_before [net_pins]
+
 # repairs
 source $::env(CDEC_ROOT)/flow/delay_cells.tcl
 set_dont_use $::env(DONT_USE_CELLS)
@@ -229,6 +321,25 @@ foreach entry [eco_raise_gates $late_gates] {
   lassign $entry gate from to
   lappend clock_nets $from $to
   puts $report "SRAM clock gate [$gate getName] from [$from getName] to [$to getName]"
+}
+
+# late register clock branches one level up
+foreach entry $late_branches {
+  set gate [lindex $entry 0]
+  set clock_pin [$gate findITerm CLK]
+  set from [$clock_pin getNet]
+  set driver [[$from getFirstOutput] getInst]
+  set to ""
+  foreach pin [$driver getITerms] {
+    if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+      set to [$pin getNet]
+    }
+  }
+  if {$to eq ""} continue
+  $clock_pin disconnect
+  $clock_pin connect $to
+  lappend clock_nets $from $to
+  puts $report "register clock gate [$gate getName] from [$from getName] to [$to getName]"
 }
 
 repair_design
@@ -295,6 +406,34 @@ foreach inst [$block getInsts] {
 foreach net $clock_nets {
   dict set touched [$net getName] $net
 }
+set reconnected 0
+dict for {name pins} [net_pins] {
+  if {[dict exists $touched $name]} continue
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+  dict set touched $name [$block findNet $name]
+  incr reconnected
+}
+puts $report "nets reconnected without a changed cell: $reconnected"
+
+# The router can take up an untouched net's wire to mend a marker beside it,
+# and then stop (DRT-1231) at a pin of that net, which has no guides. The
+# round is then run once more with the nets that the router named in this
+# list, so that they lose their wires and keep their guides like the rest.
+set named_file [expr {[info exists ::env(ECO_REROUTE_FILE)] ? $::env(ECO_REROUTE_FILE) : ""}]
+if {$named_file ne ""} {
+  set named 0
+  set stream [open $named_file]
+  foreach name [split [string trim [read $stream]] \n] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 971 "net $name, named by the stopped route, is not in the database"
+    }
+    dict set touched $name $net
+    incr named
+  }
+  close $stream
+  puts $report "nets named by the stopped route: $named"
+}
 
 # Wires of other nets can pass over a new or resized cell's pins, and the
 # router can't move a net that has no guides: the first ECO with new cells
@@ -357,9 +496,6 @@ foreach net [$block getNets] {
     $net clearGuides
   }
 }
-# Should the route not close in eight passes, the stage gives up its changes
-# and passes the finish stage's database through, so that no unroutable
-# database goes on to the views and sign-off.
 # The tree's root nets carry a non-default rule of double spacing. The router
 # judges the wires that it keeps by that rule, without the allowance near pins
 # that the full route gave them: 46 of the 55 nets in the markers of the ECOs
@@ -377,15 +513,50 @@ foreach net [$block getNets] {
 puts $report "non-default rule lifted for the route on [llength $lifted] nets"
 set drc_report $::env(REPORTS_DIR)/${output}_drc.rpt
 file delete $drc_report
-# A route that stops with an error drops the round's changes like one that
-# leaves markers. The router once stopped on a scan input that it found no
-# access point for beside a moved cell.
-if {[catch {detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1} message]} {
-  puts $report "eco: route stopped ([string trim $message]), changes dropped, database passed through"
+
+# A route that stops or leaves markers fails the round, since passing the
+# input on would drop the round's repairs unseen. The router's error lines go
+# into the report, and the untouched nets whose pins they name go into
+# ${output}_reroute.txt, from which flow/eco.sh runs the round once more.
+set reroute_file $::env(OBJECTS_DIR)/${output}_reroute.txt
+file delete $reroute_file
+utl::teeStringBegin
+set stopped [catch {detailed_route -output_drc $drc_report -droute_end_iter 8 -verbose 1} message]
+set route_log [utl::teeStringEnd]
+if {$stopped} {
+  set errors [regexp -all -inline -line {^\[ERROR .*$} $route_log]
+  if {![llength $errors]} {
+    set errors [list [string trim $message]]
+  }
+  set reroute {}
+  foreach line $errors {
+    puts $report "FAIL route stopped: $line"
+    foreach word [regexp -all -inline {\S+} $line] {
+      set word [string trimright $word ".,:;)"]
+      set net "NULL"
+      set port [$block findBTerm $word]
+      set split [string last / $word]
+      if {$port ne "NULL"} {
+        set net [$port getNet]
+      } elseif {$split > 0} {
+        set inst [$block findInst [string range $word 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm [string range $word [expr {$split + 1}] end]]
+        if {$iterm eq "NULL"} continue
+        set net [$iterm getNet]
+      }
+      if {$net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]]} continue
+      dict set reroute [$net getName] 1
+    }
+  }
+  if {[dict size $reroute]} {
+    set stream [open $reroute_file w]
+    puts $stream [join [dict keys $reroute] \n]
+    close $stream
+    puts $report "untouched nets named by the router: [join [dict keys $reroute] { }]"
+  }
   close $report
-  file copy -force $::env(RESULTS_DIR)/$input.odb $::env(RESULTS_DIR)/$output.odb
-  eco_pass_def $input $output
-  exit
+  exit 1
 }
 foreach entry $lifted {
   lassign $entry net rule
@@ -400,21 +571,27 @@ foreach {net guides} $kept_guides {
   }
 }
 set markers 0
+set first_markers {}
 if {[file exists $drc_report]} {
   set drc [open $drc_report]
-  foreach line [split [read $drc] \n] {
-    if {[string match "*violation type*" $line]} {
-      incr markers
+  set lines [split [read $drc] \n]
+  close $drc
+  for {set i 0} {$i < [llength $lines]} {incr i} {
+    set line [lindex $lines $i]
+    if {![string match "*violation type*" $line]} continue
+    incr markers
+    if {$markers <= 5} {
+      lappend first_markers [join [lrange $lines $i [expr {$i + 2}]] " "]
     }
   }
-  close $drc
 }
 if {$markers} {
-  puts $report "eco: $markers router markers after 8 passes, changes dropped, database passed through"
+  puts $report "FAIL router markers left after 8 passes: $markers ($drc_report)"
+  foreach line $first_markers {
+    puts $report "  [regsub -all {\s+} $line { }]"
+  }
   close $report
-  file copy -force $::env(RESULTS_DIR)/$input.odb $::env(RESULTS_DIR)/$output.odb
-  eco_pass_def $input $output
-  exit
+  exit 1
 }
 
 # fill and supplies

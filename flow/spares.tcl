@@ -1,8 +1,7 @@
 # Spare cells on free sites of the placed block
 #
 # Groups stand on a 20 um lattice, at the centroid of the logic in each
-# lattice square that holds at least 40 placed cells, on the free sites
-# nearest to it. Sites under a blockage are not free, so no spare lands in
+# lattice square that holds placed cells, on the free sites nearest to it. Sites under a blockage are not free, so no spare lands in
 # a store channel or in the ring domain's strip for hold cells. The cells are
 # FIRM, so that no later legalization moves them, and the plan is written to
 # spares_plan.txt for the checks after each stage.
@@ -158,7 +157,6 @@ foreach inst [$block getInsts] {
 }
 set sites {}
 foreach key [lsort -dictionary [array names cells]] {
-  if {[llength $cells($key)] < 40} continue
   set sum_x 0
   set sum_y 0
   foreach point $cells($key) {
@@ -183,7 +181,7 @@ foreach site $sites {
   lassign $site row column x y
   set prefix [format spare_g%02d $group]
   set tie [odb::dbInst_create $block $tie_master ${prefix}_tie]
-  set tie_net [odb::dbNet_create $block ${prefix}_tie]
+  set tie_net [odb::dbNet_create $block ${prefix}_low]
   [$tie findITerm L] connect $tie_net
   set near [rows_near $y]
   place_spare $tie $x $y $near

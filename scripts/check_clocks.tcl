@@ -8,6 +8,8 @@ proc fail {reason} {
   exit 1
 }
 
+source [file join [file dirname [info script]] .. flow spare_chains.tcl]
+
 proc input_file {variable kind} {
   set path [expr {[info exists ::env($variable)] ? $::env($variable) : ""}]
   if {$path eq "" || ![file readable $path]} {
@@ -141,18 +143,26 @@ foreach inst [$block getInsts] {
   } elseif {[string match ICG* $master_name]} {
     lappend sinks [list gate "[$inst getName]/CLK"]
   } elseif {[$master isSequential]} {
+    # A free spare flop has its clock on its group's tie net.
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {[string match spare_* [$inst getName]] && ($clock_net eq "NULL" || [string match spare_*_low [$clock_net getName]])} continue
     lappend sinks [list register "[$inst getName]/CLK"]
   }
 }
 
 set times {}
+set unclocked {}
 foreach sink $sinks {
   lassign $sink kind name
   set pin [get_pins -quiet $name]
   if {$pin eq ""} {
     fail "no pin $name"
   }
-  dict for {clock corners} [arrivals $pin] {
+  set found [arrivals $pin]
+  if {![dict size $found]} {
+    lappend unclocked $name
+  }
+  dict for {clock corners} $found {
     dict for {corner time} $corners {
       dict lappend times [list $clock $kind $corner] [list $time $name]
     }
@@ -244,6 +254,25 @@ foreach entry $sram_gates {
   set box [$gate getBBox]
   set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)) / double($dbu)}]
   judge "gate of $name, distance" $distance [dict get $targets sram_gate_distance_um] um
+}
+
+if {[llength $unclocked]} {
+  puts "FAIL [llength $unclocked] clock sinks without a clock arrival, first [lindex $unclocked 0]"
+  incr failed
+}
+
+# A spare flop on a chain must also be on a clock, as the metal-only ECO
+# stage leaves it.
+set on_chains {}
+foreach name [spares_on_chains] {
+  set clock_net [[[$block findInst $name] findITerm CLK] getNet]
+  if {$clock_net eq "NULL" || [string match spare_*_low [$clock_net getName]]} {
+    lappend on_chains $name
+  }
+}
+if {[llength $on_chains]} {
+  puts "FAIL spare flops on a scan chain without a clock: [lrange $on_chains 0 4]"
+  incr failed
 }
 
 if {$failed} {

@@ -20,7 +20,7 @@ used_spares=${SCAN_SPARES:-/dev/null}
 [ -r "$used_spares" ] || fail "cannot read the list of used spares '$used_spares'"
 awk '/^ *SDF[HL]x[0-9]+_ASAP7_75t_(L|R|SL) / { print $1, $2 }' "$netlist" > "$work/scan_flops.txt" \
   || fail "cannot list the scan flops of $netlist"
-awk 'NR == FNR { used[$1] = 1; next } $2 !~ /^spare_g[0-9]+_/ || ($2 in used)' "$used_spares" "$work/scan_flops.txt" \
+awk 'FILENAME == ARGV[1] { used[$1] = 1; next } $2 !~ /^spare_g[0-9]+_/ || ($2 in used)' "$used_spares" "$work/scan_flops.txt" \
   > "$work/chain_flops.txt" || fail "cannot filter the spare flops"
 scan_flops=$(wc -l < "$work/chain_flops.txt")
 falling_flops=$(grep -c '^SDFL' "$work/chain_flops.txt")
