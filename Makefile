@@ -77,6 +77,7 @@ CTS_SCRIPTS := flow/parasitics.tcl flow/cts_pre.tcl flow/spares.tcl flow/spare_c
 cts: place
 	@$(STAGE) cts place 'flow/config.mk@clock tree' $(CTS_SCRIPTS) $(SDC) -- \
 	  $(ORFS) DONT_USE_CELLS='$(DONT_USE)' clean_cts do-cts
+	@$(MAKE) --no-print-directory check-spares-cts
 	@$(MAKE) --no-print-directory report-cts
 
 report-cts:
@@ -88,6 +89,7 @@ report-cts:
 grt: cts
 	@$(STAGE) grt cts flow/config.mk@routing flow/grt_pre.tcl flow/delay_cells.tcl flow/delay_padding.tcl $(SDC) -- \
 	  $(ORFS) DONT_USE_CELLS='$(DONT_USE)' clean_route do-grt
+	@$(MAKE) --no-print-directory check-spares-grt
 	@$(MAKE) --no-print-directory report-grt
 
 report-grt:
@@ -99,11 +101,13 @@ report-grt:
 route: grt
 	@$(STAGE) route grt flow/config.mk@routing -- \
 	  $(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@$(MAKE) --no-print-directory check-spares-route
 
 # final database, netlist and GDS
 finish: route
 	@$(STAGE) finish route flow/config.mk@finishing -- \
 	  $(ORFS) DONT_USE_CELLS='$(DONT_USE)' clean_finish do-finish do-gds
+	@$(MAKE) --no-print-directory check-spares-finish
 
 # ECO on the final database at SS, TT and FF. It reads the sign-off run's
 # SPEF when there is one, and passes the database through when nothing is
@@ -114,6 +118,7 @@ eco: finish
 	@$(STAGE) eco finish flow/eco.sh flow/eco.tcl flow/delay_cells.tcl flow/delay_padding.tcl flow/eco_gds.mk $(wildcard $(ECO_SPEF)/*.spef) -- \
 	  env DONT_USE_CELLS='$(DONT_USE)' bash flow/eco.sh $(ECO_SPEF)
 	@cat build/flow/eco.txt
+	@$(MAKE) --no-print-directory check-spares-eco
 
 # hand-off views under build/views from the final database, each Liberty in a
 # session of one corner; CDEC_FINAL=6_final takes the finish stage's instead.
@@ -198,3 +203,7 @@ clean-flow:
 	rm -rf build/flow/results build/flow/logs build/flow/reports build/flow/objects build/flow/stamps
 
 FORCE:
+
+include flow/spares_check.mk
+include flow/metal_eco.mk
+include eco/eco.mk

@@ -43,6 +43,13 @@ check check_floorplan make --no-print-directory check-floorplan
 check sim_reset_x scripts/sim_reset_x.sh design.json
 check sim_store_probes scripts/sim_store_probes.sh design.json
 check sim_scan_shift scripts/sim_scan_shift.sh "${netlist:-missing.v}"
+check check_spares make --no-print-directory check-spares-eco
+check spare_distance make --no-print-directory spare-distance
+check spares_faults make --no-print-directory spares-faults
+
+# metal-only ECO qualification on the release database, with its own
+# sign-off configuration and checks (eco/README.rst)
+check eco_qualify make --no-print-directory eco-qualify
 
 echo "$failed of $(wc -l < "$out/summary.txt") checks failed" | tee -a "$out/summary.txt"
 [ "$failed" -eq 0 ]

@@ -1,0 +1,38 @@
+# Qualification change of the metal-only ECO stage
+
+ECO_BUILD := build/eco
+ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
+
+.PHONY: eco-qualify eco-rtl eco-synth eco-metal
+
+# patched RTL copy
+# The copy is laid anew on every run because it is cheap, and the synthesis
+# stamp then follows its content.
+eco-rtl:
+	@rm -rf $(ECO_BUILD)/rtl
+	@mkdir -p $(ECO_BUILD)
+	@cp -r rtl $(ECO_BUILD)/rtl
+	@patch --quiet --no-backup-if-mismatch -p1 -d $(ECO_BUILD) < eco/qualify.patch
+
+# synthesis of the copy with the release's settings, for equiv
+eco-synth: tech eco-rtl
+	@$(STAGE) eco-synth tech flow/config.mk@common flow/config.mk@synthesis $(ECO_RTL) -- \
+	  $(ORFS) WORK_HOME=$(abspath $(ECO_BUILD)/flow) DONT_USE_CELLS='$(DONT_USE_SYNTH)' VERILOG_FILES='$(ECO_RTL)' \
+	  VERILOG_INCLUDE_DIRS='$(INCLUDE_DIRS)' clean_synth do-yosys-canonicalize do-yosys
+
+# metal revision of the release database
+# The stage times the database before the edits on the release sign-off
+# run's parasitics when that run has been made. The stamp is dropped when the
+# revision is gone, since the stage would otherwise call it up to date.
+ECO_METAL_SPEF = $(if $(wildcard $(ECO_SPEF)/SS.spef),$(ECO_SPEF))
+
+eco-metal: eco
+	@[ -s $(ECO_BUILD)/metal/cdec.gds ] || rm -f build/flow/stamps/eco-metal.sha
+	@$(STAGE) eco-metal eco eco/qualify.edits flow/metal_eco.mk flow/metal_eco.sh flow/metal_eco.tcl \
+	  $(wildcard $(ECO_METAL_SPEF)/SS.spef $(ECO_METAL_SPEF)/FF.spef) -- \
+	  $(MAKE) --no-print-directory metal-eco METAL_START=$(RESULTS)/7_eco.odb METAL_EDITS=eco/qualify.edits \
+	  METAL_OUT=$(ECO_BUILD)/metal METAL_SPEF_DIR=$(ECO_METAL_SPEF)
+
+# sign-off run and own checks of the metal revision
+eco-qualify: eco-synth eco-metal
+	env SPARE_BOUND_UM='$(SPARE_BOUND_UM)' bash eco/qualify.sh
