@@ -214,6 +214,21 @@ The sign-off modes hold ``scan_en`` constant, low in ``func`` and high in
 clocks stopped, or meet its arcs in the timing models, which time it against
 both clocks.
 
+Spare cells and metal-only fixes
+--------------------------------
+
+The base layers carry 66 groups of spare cells (simple gates, an and-or, an
+or-and, an exclusive-or, inverters and buffers of two strengths, and a scan
+flop of each edge), named ``spare_g*``, with their inputs tied low and their
+outputs open. Every functional cell has a spare of every kind within 30 um
+(specification, Spare cells). A logic fix found after tape-out is made in the
+metal layers alone with ``make metal-eco``, which maps an edit list onto the
+nearest free spares and reroutes only the touched nets, so the four copies on
+the chip take new metal masks and keep their base layers. An added flop
+joins a clock leaf and a scan chain, so a metal revision can make a chain one
+flop longer than the figures above. The views of a metal revision are rebuilt
+and handed over like a release.
+
 Power
 -----
 

@@ -708,8 +708,11 @@ A round that moves an SRAM clock gate is timed before the gate's new clock
 wires exist, and the registers under the net that takes the gate come later
 than it saw. When the first round changes the database, a second round
 therefore reads the first round's fresh extraction and repairs again to the
-same margins. A round whose route leaves markers after eight passes drops its
-changes and passes its input database on.
+same margins. A round whose route stops or leaves markers after eight
+passes fails the stage, since passing its input on would drop its repairs
+unseen. Where the router stops at a pin of a net that the round did not
+reroute (DRT-1231), the round runs once more with that net rerouted too
+(runs/eco_route_stop.rst).
 
 Spare cells
 -----------

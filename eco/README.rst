@@ -70,6 +70,8 @@ Folder        Step                           Output
 ``flow``      synthesis of the copy          ``1_2_yosys.v``, the netlist for ``equiv``
 ``metal``     ``make metal-eco`` on the      ``cdec.odb``, ``cdec.def``, ``cdec.gds``,
               release database               ``cdec.v`` and the stage's report
+``views``     ``flow/views.sh`` on the       the hand-off views of the revision
+              metal revision
 ``signoff``   ``signoff run`` of             ``report.json``, the parasitics and the
               ``cdec_eco.toml``              final netlist
 ``checks``    own checks                     one file a check and ``summary.txt``

@@ -3,7 +3,7 @@
 ECO_BUILD := build/eco
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
 
-.PHONY: eco-qualify eco-rtl eco-synth eco-metal
+.PHONY: eco-qualify eco-rtl eco-synth eco-metal eco-views
 
 # patched RTL copy
 # The copy is laid anew on every run because it is cheap, and the synthesis
@@ -33,6 +33,13 @@ eco-metal: eco
 	  $(MAKE) --no-print-directory metal-eco METAL_START=$(RESULTS)/7_eco.odb METAL_EDITS=eco/qualify.edits \
 	  METAL_OUT=$(ECO_BUILD)/metal METAL_SPEF_DIR=$(ECO_METAL_SPEF)
 
+# hand-off views of the metal revision
+eco-views: eco-metal
+	@[ -s $(ECO_BUILD)/views/cdec.gds ] || rm -f build/flow/stamps/eco-views.sha
+	@$(STAGE) eco-views eco-metal flow/views.sh flow/views.tcl flow/handoff_sdc.tcl scripts/check_m7.tcl \
+	  scripts/memory_list.tcl constraints/cdec_func.sdc constraints/cdec_shift.sdc -- \
+	  env CDEC_FINAL_ODB=$(ECO_BUILD)/metal/cdec.odb NUM_CORES=4 bash flow/views.sh $(ECO_BUILD)/views
+
 # sign-off run and own checks of the metal revision
-eco-qualify: eco-synth eco-metal
+eco-qualify: eco-synth eco-views
 	env SPARE_BOUND_UM='$(SPARE_BOUND_UM)' bash eco/qualify.sh
