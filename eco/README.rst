@@ -66,7 +66,7 @@ folder under ``build/eco``:
 ============= ============================== ==========================================
 Folder        Step                           Output
 ============= ============================== ==========================================
-``rtl``       copy of ``rtl/`` with the patch the patched RTL that ``design.json`` names
+``rtl``       patched copy of ``rtl/``        the RTL that ``design.json`` names
 ``flow``      synthesis of the copy          ``1_2_yosys.v``, the netlist for ``equiv``
 ``metal``     ``make metal-eco`` on the      ``cdec.odb``, ``cdec.def``, ``cdec.gds``,
               release database               ``cdec.v`` and the stage's report

@@ -1,5 +1,5 @@
 Clock tree to targets, with gated SRAM clocks
-============================================
+=============================================
 
 Commit ea49a36 puts a clock gate in front of every SRAM clock pin. The 1.0
 hook hung each SRAM pin on a leaf buffer of its own, and the 1.0 tree had no
