@@ -79,8 +79,9 @@ Folder        Step                           Output
 
 Synthesis of the copy uses the release's settings and its stamp follows the
 patched files. The metal stage starts from
-``build/flow/results/asap7/cdec/base/7_eco.odb`` and reads the release
-sign-off run's parasitics when they exist.
+``build/flow/results/asap7/cdec/base/7_eco.odb`` and times the edits on
+global-route estimates, so it can run before the release's sign-off run.
+The slack before and after is taken from the two sign-off runs.
 
 Sign-off configuration
 ----------------------

@@ -21,17 +21,16 @@ eco-synth: tech eco-rtl
 	  VERILOG_INCLUDE_DIRS='$(INCLUDE_DIRS)' clean_synth do-yosys-canonicalize do-yosys
 
 # metal revision of the release database
-# The stage times the database before the edits on the release sign-off
-# run's parasitics when that run has been made. The stamp is dropped when the
-# revision is gone, since the stage would otherwise call it up to date.
-ECO_METAL_SPEF = $(if $(wildcard $(ECO_SPEF)/SS.spef),$(ECO_SPEF))
-
+# The stage times the edits on global-route estimates, and the slack before
+# and after is the two sign-off runs', so that the revision does not depend
+# on the release's sign-off run and can be built ahead of it. The stamp is
+# dropped when the revision is gone, since the stage would otherwise call it
+# up to date.
 eco-metal: eco
 	@[ -s $(ECO_BUILD)/metal/cdec.gds ] || rm -f build/flow/stamps/eco-metal.sha
-	@$(STAGE) eco-metal eco eco/qualify.edits flow/metal_eco.mk flow/metal_eco.sh flow/metal_eco.tcl \
-	  $(wildcard $(ECO_METAL_SPEF)/SS.spef $(ECO_METAL_SPEF)/FF.spef) -- \
+	@$(STAGE) eco-metal eco eco/qualify.edits flow/metal_eco.mk flow/metal_eco.sh flow/metal_eco.tcl -- \
 	  $(MAKE) --no-print-directory metal-eco METAL_START=$(RESULTS)/7_eco.odb METAL_EDITS=eco/qualify.edits \
-	  METAL_OUT=$(ECO_BUILD)/metal METAL_SPEF_DIR=$(ECO_METAL_SPEF)
+	  METAL_OUT=$(ECO_BUILD)/metal
 
 # hand-off views of the metal revision
 eco-views: eco-metal

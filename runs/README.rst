@@ -184,12 +184,26 @@ Records
   (second build, with the two-round ECO), its ``--release`` run, the power by
   part and by macro before and after the SRAM clock gates, and the first
   build, whose ECO could not route.
+* ``release_1.2.rst``: the three clean builds of release 1.2 and their
+  sign-off runs.
+* ``history.rst``: the targets and results of releases 1.0 to 1.2 as the
+  README gave them.
+* ``worst_paths.rst``: the worst setup paths at SS and hold paths at FF of
+  the release layouts, with what limits each.
+* ``eco_route_stop.rst``: the ECO round that stopped on DRT-1231, and why a
+  stopped round now fails the stage.
+* ``metal_eco_stage.rst``: the metal-only ECO stage on its development
+  fixture, and the router stop that it reroutes around.
+* ``eco_qualification.rst``: the qualification change of the metal-only ECO
+  stage and its runs.
+* ``release_1.3.rst``: the release build with spare cells, its sign-off run
+  and the qualification on its database.
 
-The placed layout at the frozen outline is ``cdec_placed.png`` (standard
-cells grey, SRAMs blue, from place-20cb24e), and the routed one is
-``cdec_routed.png`` (M2 to M7 of ``7_eco`` from eco3-afb05b2, drawn by
-``scripts/layout_picture.py``; the earlier 1.2 picture came from
-eco2-d540578, the 1.1 picture from eco2-07797da and eco2-b1b4622). ``ir_map.png`` is the VSS
+The placed layout is ``cdec_placed.png`` (``3_place`` of place-afb05b2)
+and the routed one is ``cdec_routed.png`` (``7_eco`` of the release build).
+Both are drawn by ``scripts/layout_picture.py`` from the layout's database:
+macros, cells by kind, placement blockages and spare groups, with no wires.
+The pictures of earlier releases drew M2 to M7. ``ir_map.png`` is the VSS
 drop on the placed database before and after the grid change.
 
 The runs of b0c3fd1 are the clean build of release 1.2 (``release_1.2.rst``):
