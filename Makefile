@@ -115,7 +115,7 @@ finish: route
 ECO_SPEF ?= build/signoff_results/signoff/parasitics
 
 eco: finish
-	@$(STAGE) eco finish flow/eco.sh flow/eco.tcl flow/delay_cells.tcl flow/delay_padding.tcl flow/eco_gds.mk $(wildcard $(ECO_SPEF)/*.spef) -- \
+	@$(STAGE) eco finish flow/eco.sh flow/eco.tcl flow/delay_cells.tcl flow/delay_padding.tcl flow/eco_gds.mk -- \
 	  env DONT_USE_CELLS='$(DONT_USE)' bash flow/eco.sh $(ECO_SPEF)
 	@cat build/flow/eco.txt
 	@$(MAKE) --no-print-directory check-spares-eco
