@@ -320,3 +320,102 @@ power figures of the 1.2 release layout; both changed the flow.
        again after the gates, and no leaf is delayed (specification, Clock
        tree).
      - ``check_clocks`` and the power check on the routed layout
+   * - R36
+     - The README had grown to about 270 lines, with the tables and text of
+       releases 1.0, 1.1 and 1.2 interleaved, so the current targets and
+       their figures could not be read off one table.
+     - minor
+     - The README is cut to the short form of the hand-off: the design, one
+       layout picture, one table of the current release's targets against
+       its results with the commit and run of each figure, the open items,
+       and how to build and test. The earlier releases are in
+       runs/history.rst.
+     - README and runs/history.rst
+   * - R37
+     - The release record gives the setup and hold slack of every corner
+       but no path, so the logic that sets +15.3 ps at SS or +10.1 ps at FF
+       cannot be found from it.
+     - minor
+     - ``scripts/worst_paths.tcl`` reports the worst paths behind the slack
+       figures, and runs/worst_paths.rst records them for the release.
+     - ``scripts/worst_paths.tcl`` on the release layout
+   * - R38
+     - The layout picture draws M2 to M7 solid, and the long upper-metal
+       wires cover it, so macros, pin channels and placement can hardly be
+       told apart.
+     - minor
+     - ``scripts/layout_picture.py`` draws the placement from the layout's
+       DEF with no wires: die and core outline, macros with their names,
+       cells coloured by kind, placement blockages, and spare cells with a
+       ring around each group.
+     - ``runs/cdec_routed.png`` from the release layout
+   * - R39
+     - The ``clk`` register skew at FF was 59.5 ps on the 1.2 release
+       layout against its 60 ps target, so any later change of the tree or
+       its wires, a metal revision included, can miss it.
+     - moderate
+     - The clock tree must leave 3 ps of margin under the register skew
+       targets at SS and FF (77 ps and 57 ps).
+     - ``check_clocks`` on the release layout and on the metal revision
+   * - R40
+     - The ECO of the first 1.2 clean build stopped on DRT-1231 (no access
+       point for the scan input of ``u_cdf_manager.eob_word[109]``) and
+       dropped its round, and the cause was never read. A metal-only fix,
+       which routes to spare pins among untouched wires, can meet the same
+       stop.
+     - moderate
+     - The cause is found and fixed in ``flow/eco.tcl`` and in the
+       metal-only ECO stage, and runs/eco_route_stop.rst records it.
+     - runs/eco_route_stop.rst
+   * - R41
+     - The layout has no spare cells. A logic fix found after tape-out
+       needs new base layers for all four copies of the block.
+     - serious
+     - Spare cells stand in groups in the base layers (specification,
+       Spare cells), and the metal-only ECO stage (``flow/metal_eco.tcl``)
+       wires a fix to them.
+     - the spare cells of the release layout and the metal revision
+   * - R42
+     - Spare flops are ``SDFH`` and ``SDFL`` cells like the functional
+       flops. The chain stitching and the ordering on the tree would put
+       them on chains, the placement check's unclocked-register check would
+       flag their tied clock pins, and the scan-shift simulation would count
+       them in the chains' flops.
+     - serious
+     - The stitching, the ordering, the placement check and the scan-shift
+       simulation leave ``spare_*`` out, and each fails when a spare flop is
+       on a chain.
+     - fault tests with a spare flop on a chain
+   * - R43
+     - A spare's pins can be covered by wires of nets that the fix does not
+       touch, so a route that keeps every other net can find no access to
+       them.
+     - moderate
+     - The metal-only ECO stage reroutes the fewest blocking neighbour nets
+       and lists them.
+     - the metal revision's ECO stage
+   * - R44
+     - A round of the release ECO whose route stopped dropped its changes
+       and passed its input on with a line in the log, so a hold or port
+       buffer repair could go missing from the release layout unseen.
+     - moderate
+     - A round whose route stops fails the stage.
+     - the ECO stage of the release build
+   * - R45
+     - A metal revision qualified on a working database cannot be rebuilt
+       from the repository, so the layout that signs off may not be the one
+       that the committed files give.
+     - moderate
+     - A make target copies the release RTL, applies the patch of eco/,
+       synthesizes the copy, runs the metal-only ECO stage on the release
+       database and signs off the result.
+     - the make target from a clean checkout
+   * - R46
+     - A metal revision changes wiring across the layout, and judged by the
+       ECO stage's own checks alone it could break a target elsewhere
+       unseen.
+     - moderate
+     - The metal revision has its own sign-off configuration with the
+       locked limits and a ``[frozen]`` table, and the own checks run on it
+       as on the release.
+     - sign-off of the metal revision

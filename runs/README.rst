@@ -67,6 +67,13 @@ route-afb05b2 2026-12-22 afb05b2 detail route  -        -   -        -        0 
 eco1-afb05b2  2026-12-22 afb05b2 ECO round 1   +17.0    -   -1.0     -        0      -     -
 eco2-afb05b2  2026-12-22 afb05b2 ECO round 2   +16.2    -   +9.9     -        0      -     -
 eco3-afb05b2  2026-12-22 afb05b2 ECO round 3   +15.3    -   +10.0    -        0      -     -
+place-98d7d48 2026-12-22 98d7d48 placement     +28.8    0   -275.3   -        -      5,879 45,770
+cts-98d7d48   2026-12-22 98d7d48 clock tree    +20.3    0   +1.3     -        -      6,285 49,149
+grt-98d7d48   2026-12-22 98d7d48 global route  +48.4    0   +1.3     0        -      6,303 49,331
+route-98d7d48 2026-12-23 98d7d48 detail route  -        -   -        -        0      6,303 49,331
+eco1-98d7d48  2026-12-23 98d7d48 ECO round 1   +27.5    -   +9.5     -        0      -     -
+eco2-98d7d48  2026-12-23 98d7d48 ECO round 2   +27.5    -   +9.8     -        0      -     -
+eco3-98d7d48  2026-12-23 98d7d48 ECO round 3   +27.5    -   +10.1    -        0      -     -
 ============= ========== ======= ============= ======== === ======== ======== ====== ===== ======
 
 Commit 4f70fb5 carries the RTL of the second plan review (commit 6bffc3c)
@@ -237,4 +244,16 @@ extractions; their incremental routes ended at 0 markers (959, 26, 8, 0;
 970, 20, 10, 1, 1, 0; 494, 29, 12, 2, 0). Its sign-off run
 (``clean-afb05b2``, at 0cf77fd with the build's views committed) ended
 SIGNOFF OPEN with setup +15.3 ps at SS and hold +10.1 ps at FF.
+
+The runs of 98d7d48 are the release 1.3 build (``release_1.3.rst``): 66
+spare groups placed before the clock tree, and four early gated clock
+branches behind a buffer. Its cell counts and areas from the clock tree on
+include the 924 spare and tie cells (121 um2). Its build folder took the
+synthesis and floorplan of the afb05b2 build, whose inputs are unchanged, and
+ran every stage from placement on. Its placement equals place-afb05b2.
+route-98d7d48 reached 0 markers in 8 passes and 2,645 s (16,218, 2,459,
+1,595, 60, 12, 10, 10, 0). The three ECO rounds' figures are their own, on
+their own extractions, and their routes ended at 0 markers (877, 5, 4, 0;
+698, 10, 7, 0; 402, 7, 4, 0). No register clock branch came more than 30 ps
+after the mean on the routed extraction, so the ECO moved none.
 

@@ -1,0 +1,154 @@
+Release 1.3
+===========
+
+Release 1.3 puts spare cells into the base layers and adds a metal-only ECO
+stage that wires fixes to them (specification, Spare cells). It also moves
+the two gated clock branches that set the register skew of release 1.2, so
+that the tree keeps a margin under its skew targets, and makes the release
+ECO fail a round whose route stops instead of dropping it. The released
+function is unchanged, and the sign-off bench and test cases are the locked
+ones.
+
+Build
+-----
+
+The layout is the build of the 98d7d48 flow (runs 98d7d48 in the runs
+table). Its build folder took the synthesis and floorplan of the afb05b2
+release build, whose inputs are unchanged and whose stage stamps matched,
+and ran placement, the clock tree, global and detailed route, finish and
+the three-round ECO from the committed scripts. A build from a fresh clone
+was not run for 1.3. Stage times on this machine::
+
+   place 216 s, cts 160 s, grt 358 s, route 2,645 s, finish 178 s, eco 3,115 s, views 233 s
+
+The placement equals place-afb05b2 (+28.8 ps setup before the tree). The
+clock tree stage placed 66 spare groups (``FLW-0993``) and put four early
+gated branches of the CDF manager behind a ``BUFx12`` (``FLW-0986``). On the
+stage's estimates the register spread at SS went from 65.6 to 55.5 ps::
+
+   [INFO FLW-0986] u_cdf_manager.u_prefetch_gate.u_icg behind clkbuf_branch_0 on clknet_leaf_0_clk
+   [INFO FLW-0986] u_cdf_manager.u_reload_gate.u_icg behind clkbuf_branch_1 on clknet_leaf_6_clk
+   [INFO FLW-0986] u_cdf_manager.u_save_gate.u_icg behind clkbuf_branch_2 on clknet_leaf_3_clk
+   [INFO FLW-0986] u_cdf_manager.u_stage_gate.u_icg behind clkbuf_branch_3 on clknet_leaf_0_clk
+   [INFO FLW-0959] clock tree at SS: registers 325.0 to 380.5 ps, mean 348.8 ps, spread 55.5 ps; SRAM pins -14.4 to 28.5 ps from the mean
+
+Global route had no overflow, and the detailed route reached 0 markers in
+eight passes. The ECO ran three rounds, each on the previous round's
+extraction, and each route ended at 0 markers. No register clock branch was
+more than 30 ps after the routed mean, so the ECO moved no gate::
+
+   round 1  6_final.spef        +27.6 / -0.0 ps  -> +27.5 / +9.5 ps   201 nets rerouted
+   round 2  7_eco_1_after.spef  +27.5 / +9.5 ps  -> +27.5 / +9.8 ps   123 nets rerouted
+   round 3  7_eco_2_after.spef  +27.5 / +9.8 ps  -> +27.5 / +10.1 ps  53 nets rerouted
+
+(setup at SS / hold at FF, the stage's own figures). The spare presence
+check passed after the tree, global route, route, finish and ECO stages
+(924 of 924 spares at their planned master, place and orientation, FIRM, on
+their ties).
+
+Two ways of placing groups were tried at the clock tree stage and judged by
+``scripts/spare_distance.tcl``. With groups only in lattice squares of at
+least 40 cells (50 groups), about 100 cells north of the level maps were up
+to 38.4 um from a spare, over the 30 um bound. With a group in every
+filled square (66 groups) the worst distance was 26.0 um, and that plan was
+kept. In that plan eight groups stand at the ends of the store's pin
+channels, just outside their blockages, where the store's pin buffers are.
+Routing and hold closed there, but a later plan could keep a margin around
+the channel ends.
+
+Sign-off
+--------
+
+``make signoff`` on this build ran the sign-off command and the own checks
+(``build/signoff_results``, run ``rel13-98d7d48``). Every check passed apart
+from these::
+
+   FAIL  lock         2 of 3 items passed
+           fail files: 1 of 122 locked files are missing or changed: tests/cases/README.rst
+   OPEN  mutants      1 of 2 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught
+   OPEN  record       0 of 1 items passed
+
+The lock failed on a paragraph about the ECO stage's bad inputs that had been
+added to the locked test-case notes. The file went back to its locked text
+(de580c5) and ``signoff run --only lock`` then passed 3 of 3.
+The full run was not repeated. With the lock passing, the run's verdict is
+SIGNOFF OPEN on mutants and record, as at 1.2.
+
+The own checks of ``flow/signoff.sh`` passed: check_cells, check_vt,
+check_clocks and its fault test, check_m7, hold_cells (1,437 cells),
+memory_list, check_floorplan (24 chains, 4,991 flops, longest 214),
+sim_reset_x, sim_store_probes, sim_scan_shift, check_spares and
+spare_distance (worst 26.5 um, ``sdfl``, bound 30 um). The spares' fault
+tests and the qualification of the metal-only ECO stage did not run in that
+``make signoff`` (Qualification below).
+
+Sign-off's figures:
+
+================================= =============== ===============
+Figure                            1.2             1.3
+================================= =============== ===============
+setup at SS, func                 +15.3 ps        +27.5 ps
+setup at SS, shift                +192.5 ps       +192.8 ps
+hold at FF, both modes            +10.1 ps        +10.9 ps
+hold at TT, both modes            +19.4 ps        +20.9 ps
+hold at SS, both modes            +30.6 ps        +32.8 ps
+power on the workload             30.60 mW        30.61 mW
+of which clock network            2.56 mW         2.58 mW
+of which leakage                  1.87 mW         1.87 mW
+IR drop (VSS)                     0.83%           0.83%
+clock slew                        45.2 ps         35.8 ps
+hold delay cells                  1,603           1,437
+placed cells                      48,547          49,340
+cell area                         6,194.58 um2    6,303.78 um2
+wire                              406,327 um      404,397 um
+================================= =============== ===============
+
+The 1.3 cell figures include the 924 spare and tie cells (121 um2). Without
+them the block has 48,416 cells and 6,182 um2. The spares never switch, so
+their share of the power is leakage alone, which was not split out.
+
+``check_clocks`` in the same run, on sign-off's extraction::
+
+   clk       register  FF       4695   179.4 ps   194.9 ps   224.2 ps   44.8 ps
+   clk       register  SS       4695   313.5 ps   335.1 ps   373.4 ps   59.9 ps
+   clk       sram      SS         16   322.5 ps   342.7 ps   365.4 ps   42.9 ps
+   ring_clk  register  SS        296   120.5 ps   123.5 ps   126.2 ps    5.7 ps
+   PASS clk register skew at SS                           59.9 ps (target 80)
+   PASS clk register skew at FF                           44.8 ps (target 60)
+   PASS ring_clk register skew at SS                       5.7 ps (target 40)
+   PASS clk insertion at SS (latest register)            373.4 ps (target 400)
+
+The register skew has 20.1 ps of margin at SS and 15.2 ps at FF, against
+the 3 ps that release 1.3 asks for. The SRAM pins lie from 12.7 ps before to
+30.2 ps after the register mean (target 40), and the gates are at most
+14.6 um from their pins (25). The held-symbol branch, which set the latest
+register at 1.2 (380.7 ps), no longer does: the latest register is now in
+the CDF manager's write-back address (373.4 ps).
+
+``signoff run signoff/cdec.toml --release -j 3`` (``build/signoff_release``)
+was started beside a second ``make signoff``. That second run found the
+first run's SPEF among the ECO stage's inputs and ran the ECO again, which
+removed ``7_eco.odb`` and ``7_eco.gds`` while the release run was reading
+them. The release run's drc and lvs then failed on a missing GDS, and it
+ended SIGNOFF FAIL on mutants, drc, lvs and record with every other check
+passed. The ECO rerun was stopped, the database restored from the sign-off
+run's export of it and the GDS from the views (a byte copy), and the ECO
+stage no longer takes the sign-off SPEF as an input (Makefile). drc and lvs
+were run again on the restored layout (below).
+
+Qualification of the metal-only ECO stage
+-----------------------------------------
+
+The qualification (``make eco-qualify``, eco/README.rst) applies the
+sticky ``bad_access`` flag of eco/ to the release database. Its synthesis
+ran (103 s, 4,847 flops). Its first metal stage on this database mapped the
+six edits onto spares of groups 10 and 11, 2.3 to 14.5 um from their cells,
+and the added flop 8.2 um from its leaf buffer, and routed 20 nets. The
+route then stopped in its third pass::
+
+   [ERROR DRT-1231] Pin u_registers.counter\[0\]\[187\]$_SDFFCE_PN0P_/SI does not have access point
+   [ERROR FLW-0932] the route stopped (DRT-1231); 21 more nets in the way are listed in .../metal_eco_blockers.txt
+
+The stage's second attempt, which routes those nets too, could not start
+because the ECO rerun above had removed its input database.
