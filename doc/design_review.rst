@@ -356,7 +356,8 @@ power figures of the 1.2 release layout; both changed the flow.
      - moderate
      - The clock tree must leave 3 ps of margin under the register skew
        targets at SS and FF (77 ps and 57 ps).
-     - ``check_clocks`` on the release layout and on the metal revision
+     - ``check_clocks`` in rel13-98d7d48 (59.9 ps at SS, 44.8 ps at FF); on a
+       metal revision not yet run
    * - R40
      - The ECO of the first 1.2 clean build stopped on DRT-1231 (no access
        point for the scan input of ``u_cdf_manager.eob_word[109]``) and
@@ -366,7 +367,8 @@ power figures of the 1.2 release layout; both changed the flow.
      - moderate
      - The cause is found and fixed in ``flow/eco.tcl`` and in the
        metal-only ECO stage, and runs/eco_route_stop.rst records it.
-     - runs/eco_route_stop.rst
+     - runs/eco_route_stop.rst; the cause is only partly known (the router
+       stops at a pin of a net without guides), and the fix reroutes that net
    * - R41
      - The layout has no spare cells. A logic fix found after tape-out
        needs new base layers for all four copies of the block.
@@ -374,7 +376,8 @@ power figures of the 1.2 release layout; both changed the flow.
      - Spare cells stand in groups in the base layers (specification,
        Spare cells), and the metal-only ECO stage (``flow/metal_eco.tcl``)
        wires a fix to them.
-     - the spare cells of the release layout and the metal revision
+     - ``check_spares`` after every stage and ``spare_distance`` (26.5 um) in
+       rel13-98d7d48; the metal revision is open (runs/release_1.3.rst)
    * - R42
      - Spare flops are ``SDFH`` and ``SDFL`` cells like the functional
        flops. The chain stitching and the ordering on the tree would put
@@ -385,7 +388,7 @@ power figures of the 1.2 release layout; both changed the flow.
      - The stitching, the ordering, the placement check and the scan-shift
        simulation leave ``spare_*`` out, and each fails when a spare flop is
        on a chain.
-     - fault tests with a spare flop on a chain
+     - ``make spares-faults`` (``spare-scan-fault``) on the release 1.3 build
    * - R43
      - A spare's pins can be covered by wires of nets that the fix does not
        touch, so a route that keeps every other net can find no access to
@@ -393,14 +396,16 @@ power figures of the 1.2 release layout; both changed the flow.
      - moderate
      - The metal-only ECO stage reroutes the fewest blocking neighbour nets
        and lists them.
-     - the metal revision's ECO stage
+     - the stage's fixture run (runs/metal_eco_stage.rst); on the release
+       database its route stopped on DRT-1231 and is open
    * - R44
      - A round of the release ECO whose route stopped dropped its changes
        and passed its input on with a line in the log, so a hold or port
        buffer repair could go missing from the release layout unseen.
      - moderate
      - A round whose route stops fails the stage.
-     - the ECO stage of the release build
+     - tested with the router replaced by a stand-in (runs/eco_route_stop.rst);
+       the release 1.3 ECO's routes all closed, so the path did not run there
    * - R45
      - A metal revision qualified on a working database cannot be rebuilt
        from the repository, so the layout that signs off may not be the one
@@ -409,7 +414,7 @@ power figures of the 1.2 release layout; both changed the flow.
      - A make target copies the release RTL, applies the patch of eco/,
        synthesizes the copy, runs the metal-only ECO stage on the release
        database and signs off the result.
-     - the make target from a clean checkout
+     - ``make eco-qualify``; not yet completed on the release database
    * - R46
      - A metal revision changes wiring across the layout, and judged by the
        ECO stage's own checks alone it could break a target elsewhere
@@ -418,4 +423,5 @@ power figures of the 1.2 release layout; both changed the flow.
      - The metal revision has its own sign-off configuration with the
        locked limits and a ``[frozen]`` table, and the own checks run on it
        as on the release.
-     - sign-off of the metal revision
+     - eco/cdec_eco.toml; judged so far only on a development fixture
+       (runs/eco_qualification.rst)
