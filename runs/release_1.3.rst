@@ -81,7 +81,14 @@ memory_list, check_floorplan (24 chains, 4,991 flops, longest 214),
 sim_reset_x, sim_store_probes, sim_scan_shift, check_spares and
 spare_distance (worst 26.5 um, ``sdfl``, bound 30 um). The spares' fault
 tests and the qualification of the metal-only ECO stage did not run in that
-``make signoff`` (Qualification below).
+``make signoff`` (Qualification below). ``make spares-faults`` ran on its
+own on the release database and passed. The presence check failed on a copy
+with a spare each missing, resized, moved, unfixed, off its tie, driving a
+net, without ``dont_touch`` and on a chain. The distance check failed at a
+5 um bound and on a copy with one ``xor2`` left (278.0 um). Chain stitching,
+chain ordering, the placement check, the floorplan check, check_clocks and
+the scan shift simulation each failed on a copy with a spare flop on a
+chain and passed on the clean copy.
 
 Sign-off's figures:
 
