@@ -141,8 +141,16 @@ them. The release run's drc and lvs then failed on a missing GDS, and it
 ended SIGNOFF FAIL on mutants, drc, lvs and record with every other check
 passed. The ECO rerun was stopped, the database restored from the sign-off
 run's export of it and the GDS from the views (a byte copy), and the ECO
-stage no longer takes the sign-off SPEF as an input (Makefile). drc and lvs
-were run again on the restored layout (below).
+stage no longer takes the sign-off SPEF as an input (Makefile). The spare
+presence check passed on the restored database. ``signoff run --only
+drc,lvs -j 3`` on the restored layout (``build/signoff_release_drc``) then
+passed both::
+
+   PASS  lvs          7 of 7 items passed, 72 s
+   PASS  drc          3 of 3 items passed, 526 s
+
+so the release bars fail on mutants and record alone, as at 1.2. The release
+run was not repeated whole.
 
 Qualification of the metal-only ECO stage
 -----------------------------------------
