@@ -166,4 +166,20 @@ route then stopped in its third pass::
    [ERROR FLW-0932] the route stopped (DRT-1231); 21 more nets in the way are listed in .../metal_eco_blockers.txt
 
 The stage's second attempt, which routes those nets too, could not start
-because the ECO rerun above had removed its input database.
+because the ECO rerun above had removed its input database. On the restored
+database ``make eco-metal`` ran again. Its first attempt stopped at the same
+pin, and the second, with the 21 nets in the way rerouted too, reached 0
+markers (125, 16, 7, 0)::
+
+   nets rerouted: 40, 24 of them only because their wires lay in the way
+   route: 0 markers, 6 spares used, no instance moved, added or removed
+   time: 1663 s in the database session
+   metal_eco: PASS
+   attempts: 2, stage time: 3275 s with the GDS
+
+The stage's own timing, on global-route estimates with the flow's
+constraints, moved by at most 0.1 ps at SS and raised hold at FF from 8.0 to
+15.1 ps (the edit moved a scan link). Its SS setup figure on these
+estimates is -12.2 ps before and -12.3 ps after the edits, against +27.5 ps
+on the sign-off extraction of the same database, so the estimate is not a
+sign-off figure.
