@@ -183,3 +183,44 @@ constraints, moved by at most 0.1 ps at SS and raised hold at FF from 8.0 to
 estimates is -12.2 ps before and -12.3 ps after the edits, against +27.5 ps
 on the sign-off extraction of the same database, so the estimate is not a
 sign-off figure.
+
+``make eco-qualify`` then built the revision's views (``build/eco/views``,
+every hand-off SDC check passing) and ran its sign-off configuration
+(``eco/cdec_eco.toml``, ``build/eco/signoff``, run ``eco-qualify-98d7d48``)
+and the own checks on the revision::
+
+   PASS  frozen       6 of 6 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   FAIL  rtl          4 of 6 items passed
+           fail registers: 864 of 4809 registers' next states differ from the RTL: u_base_range.block_multisize[0], ...
+           fail macros: 604 of 1122 macro inputs differ from the RTL: u_cdf_manager.u_store.bank[3].half[1].ram.u_macro/addr_in[0], ...
+   SIGNOFF FAIL cdec-eco (not signed off): 21 passed; failed: rtl; not applicable: antenna; not run: bench, coverage, mutants, gatesim, power, ir, rebuilt, levels, goals, faults, record
+
+Every judged check passed apart from rtl: lock, design, size, structure,
+crossings, frozen (base layers, placement, pins, pin order, outline and
+ports, with 0 cells added, removed, moved or resized and 39 nets
+rerouted), placement, macros, grid, routing, corners, parasitics, slack,
+clocks, electrical, sdc, constrained, exceptions, drc and lvs. The own
+checks passed 10 of 10: check_cells, check_vt, check_clocks (59.9 ps at SS,
+44.8 ps at FF, as on the release), check_m7, hold_cells (1,437),
+check_spares with the six used spares, spare_distance (worst within 30 um
+with 852 free spares), sim_scan_shift (4,992 flops, the added one on its
+chain), and the stage's two fault targets (``FLW-0997``, no free ``xor2``
+within 30 um, the nearest 30.2 um away; ``FLW-0945``, a ``move`` edit).
+
+Sign-off's slack is the same before and after the edits: setup +27.5 ps at
+SS (func) and +192.8 ps (shift), hold +10.9 ps at FF, +20.9 ps at TT and
++32.8 ps at SS. The new paths are not the worst ones.
+
+The rtl failure is not understood. equiv proves the revision's netlist
+equal to the synthesised patched RTL register by register, and the same
+check on a hand-edited 1.2 netlist with the same edits passed rtl
+(runs/eco_qualification.rst). The failing points are spread over the whole
+design (the base-range control and the store addresses among them), which
+points to a difference in how the random runs start or drive the revision
+rather than to the edits' logic, but that was not read in the check's
+points.txt. The qualification therefore stays open on rtl.
+

@@ -44,7 +44,7 @@ runs/history.rst.
 | Macros | listed shapes only, 10 to 14 | 14 of four listed shapes (macros, memory_list) |
 | Size | about 50,000 standard cells as placed, spares apart | 48,416 functional cells after route, 46,154 at synthesis (estimate) |
 | Spare cells | a free spare of every kind within 30 um of every cell (specification, Spare cells) | 66 groups, 924 cells, 121 um2; worst 26.5 um (spare_distance, check_spares) |
-| Metal-only ECO stage | the eco/ change on the release database, `[frozen]` base layers, pins, outline and ports, every judged check passing | open: the stage's route stopped on DRT-1231 (runs/release_1.3.rst) |
+| Metal-only ECO stage | the eco/ change on the release database, `[frozen]` base layers, pins, outline and ports, every judged check passing | open: stage PASS (6 spares, 40 nets, 0 markers, two attempts), frozen, equiv, slack, drc, lvs and 10 of 10 own checks pass; rtl fails (eco-qualify-98d7d48) |
 | Throughput | `cycles_per_symbol` at most 2.0 | 2.000, no forwarding stall (bench) |
 | Class swap | at most 136 cycles | 41 to 80 (bench, sim_store_probes) |
 | Function | bench, coverage, equivalence, RTL against layout, gate and reset simulation | bench, 98.7% lines, equiv, rtl, gatesim and sim_reset_x pass |
@@ -64,12 +64,12 @@ Release 1.3 added spare cells with their distance bound met, and brought the
 `clk` register skew well under its targets by moving the gated branches
 that set it. These items are open:
 
-* Metal-only ECO stage: its qualification on the release database did not
-  finish. The stage's route stopped on DRT-1231 at a scan input beside the
-  edits, and its second attempt, which reroutes the nets in the way, lost its
-  input database to an ECO rerun (runs/release_1.3.rst). The stage and its
-  two fault targets were run only on a development fixture
-  (runs/metal_eco_stage.rst).
+* Metal-only ECO qualification: on the release database the stage closed
+  in two attempts (the first stopped on DRT-1231), and the revision passed
+  frozen, equiv, slack, drc, lvs, every other judged check and the own
+  checks, but the rtl check found 864 registers that differ from the
+  patched RTL in its random runs, which is not understood
+  (runs/release_1.3.rst).
 * Mutants: 25 of 30 against a bar of 26 after three attempts
   (runs/mutants.rst). Survivor 29 is caught only by the store probes, which
   the sign-off bench cannot carry because a bench may not reach inside the
