@@ -356,8 +356,8 @@ power figures of the 1.2 release layout; both changed the flow.
      - moderate
      - The clock tree must leave 3 ps of margin under the register skew
        targets at SS and FF (77 ps and 57 ps).
-     - ``check_clocks`` in rel13-98d7d48 (59.9 ps at SS, 44.8 ps at FF); on a
-       metal revision not yet run
+     - ``check_clocks`` in rel13-98d7d48 and eco-qualify-98d7d48 (59.9 ps at
+       SS, 44.8 ps at FF)
    * - R40
      - The ECO of the first 1.2 clean build stopped on DRT-1231 (no access
        point for the scan input of ``u_cdf_manager.eob_word[109]``) and
@@ -396,8 +396,8 @@ power figures of the 1.2 release layout; both changed the flow.
      - moderate
      - The metal-only ECO stage reroutes the fewest blocking neighbour nets
        and lists them.
-     - the stage's fixture run (runs/metal_eco_stage.rst); on the release
-       database its route stopped on DRT-1231 and is open
+     - eco-qualify-98d7d48: 24 nets in the way rerouted, the second attempt
+       closed at 0 markers after the first stopped on DRT-1231
    * - R44
      - A round of the release ECO whose route stopped dropped its changes
        and passed its input on with a line in the log, so a hold or port
@@ -414,7 +414,8 @@ power figures of the 1.2 release layout; both changed the flow.
      - A make target copies the release RTL, applies the patch of eco/,
        synthesizes the copy, runs the metal-only ECO stage on the release
        database and signs off the result.
-     - ``make eco-qualify``; not yet completed on the release database
+     - ``make eco-qualify`` (eco-qualify-98d7d48), run in the release build
+       folder, not from a fresh clone
    * - R46
      - A metal revision changes wiring across the layout, and judged by the
        ECO stage's own checks alone it could break a target elsewhere
@@ -423,5 +424,5 @@ power figures of the 1.2 release layout; both changed the flow.
      - The metal revision has its own sign-off configuration with the
        locked limits and a ``[frozen]`` table, and the own checks run on it
        as on the release.
-     - eco/cdec_eco.toml; judged so far only on a development fixture
-       (runs/eco_qualification.rst)
+     - eco/cdec_eco.toml in eco-qualify-98d7d48: every judged check passes
+       but rtl, which is open (runs/release_1.3.rst)
