@@ -426,3 +426,15 @@ power figures of the 1.2 release layout; both changed the flow.
        as on the release.
      - eco/cdec_eco.toml in eco-qualify-98d7d48: every judged check passes
        but rtl, which is open (runs/release_1.3.rst)
+   * - R47
+     - The rtl check of the sign-off tool can fail on a metal revision that
+       equiv proves against the synthesised changed RTL, and its report then
+       points at registers far from the change, so a correct fix can look
+       broken and a broken one can hide among the false points.
+     - moderate
+     - Copies of the revision's netlist find what the verdict turns on (the
+       added scan flop's SI pin), the row stays in the pending list as a
+       tool item, and an own lockstep simulation of the patched RTL and the
+       revision's netlist stands in.
+     - netlist copies in runs/eco_qualification.rst (The rtl check on the
+       metal revision); ``eco/lockstep.sh`` in the qualification run

@@ -140,6 +140,57 @@ run failed routing, lvs, parasitics and slack, as it must on a database
 whose other nets have no wires (48,965 open nets, hold not yet repaired), so
 those verdicts and the routed own checks say nothing about the stage.
 
+The rtl check on the metal revision
+-----------------------------------
+
+On the routed release database (run ``eco-qualify-98d7d48``,
+runs/release_1.3.rst) the revision passed equiv and failed rtl::
+
+   fail registers: 864 of 4809 registers' next states differ from the RTL: u_base_range.block_multisize[0], ...
+   fail macros: 604 of 1122 macro inputs differ from the RTL: u_cdf_manager.u_store.bank[3].half[1].ram.u_macro/addr_in[0], ...
+   note: 243 registers of the RTL have no partner: u_cmd_queue.slot[2][14], u_cmd_queue.slot[1][14], u_cmd_queue.slot[0][14], u_registers.counter[7][30], ...
+   note: every difference comes through those registers: ...
+
+The release run of the same check pairs every register. Here the check
+reads the RTL a second time in another form (its ``read_slang-optimised``
+folder, which the release run does not have), whose memory words are named
+apart from the netlist's, so the differences are those of the unpaired
+registers and say nothing of where the first reading failed.
+
+We took the revision's netlist (``build/eco/metal/cdec.v``), changed it by
+a text edit, read each copy into a database of the netlist alone and ran
+``signoff run --only rtl`` on a copy of ``eco/cdec_eco.toml`` that names
+it, at two cores, 2.5 to 5 minutes a run:
+
+=================================================================== ================================
+Netlist                                                             rtl
+=================================================================== ================================
+synthesised patched RTL (the equiv reference)                        PASS, 7 of 7 items
+release netlist, no edit                                             FAIL, 1 register, ``err_seen[4]``
+revision, added flop renamed ``u_registers.err_seen[4]$_SDFF_PN0_``  FAIL, 863 registers, as above
+revision, the six new nets renamed                                   FAIL, 863 registers
+revision, ``error_flags[4]`` D back on its old net                   FAIL, 1 register, ``error_flags[4]``
+revision, a plain ``DFFHQNx1`` in place of the spare ``SDFHx1``       PASS, 7 of 7 items
+revision, spare flop's SE and SI on the spare tie                    PASS, 7 of 7 items, renamed or not
+revision, SE on the spare tie, SI on its chain net                   FAIL, 863 registers
+revision, SI on another chain net (``counter[0][100]``)              FAIL, 863 registers
+revision, added flop before ``error_flags[4]`` on the chain           FAIL, 863 registers
+revision, scan link out put back on its old net                      FAIL, 863 registers
+=================================================================== ================================
+
+The second and fifth rows show the check finding a real difference at the
+one register it concerns, as it should. The verdict on the revision turns
+on the added flop's SI pin. With SE tied low, SI cannot reach the flop, yet
+the check passes with SI on the tie and fails with SI on any chain net.
+equiv proves the same revision against the synthesised patched RTL (5,008
+registers, every output and macro input), and rtl passes that synthesis,
+so the revision is equal to the patched RTL and the failure is the check's.
+The added flop must stay on its chain, so rtl of the metal revision stands
+as a ``tool:`` row of ``signoff/pending`` (``cdec-eco:rtl``), and
+``eco/lockstep.sh`` stands in for it: the locked bench's stimulus drives
+the patched RTL and the revision's netlist side by side, and every output
+must agree while ``ERROR[4]`` is set.
+
 Not run yet
 -----------
 

@@ -63,6 +63,35 @@ database the first round reported what the release build's own round 1 did
 (8 hold buffers, 234 nets beside changed cells, 252 nets rerouted), and
 ``nets reconnected without a changed cell: 0``.
 
+Pin access of the stopped pins
+------------------------------
+
+Three stops are known, all on scan pins of ``SDFHx1`` cells whose nets the
+route was not given: ``eob_word[109]/SI`` in the first 1.2 build's ECO,
+``scaled_held[76]/SE`` in the metal stage's fixture (runs/metal_eco_stage.rst)
+and ``counter[0][187]/SI`` in the qualification's first attempt
+(runs/release_1.3.rst). ``scripts/pin_access_probe.tcl`` clears every
+net's guides, as both ECO stages do before their routes, runs the router's
+pin access step alone on a database, and prints each named pin's access
+points. On the release 1.3 database (four threads, 4 minutes)::
+
+   u_registers.counter\[0\]\[187\]$_SDFFCE_PN0P_/SI SDFHx1_ASAP7_75t_L R0 at 48438 18360, pin 48899 18466 49028 18567
+     access point at 495 117 in the cell's frame, on M2
+   u_cdf_manager.eob_word\[109\]$_DFFE_PP_/SI SDFHx1_ASAP7_75t_L R0 at 80028 73980, pin 80489 74086 80618 74187
+     access point at 513 117 in the cell's frame, on M1
+   PASS pin_access_probe: 2 pins with an access point
+
+Both pins keep an access point inside their shapes when no net has guides,
+so the stop does not come from the pin access step or from the missing
+guides as such. It comes from the router's worker that takes up a net it
+was not given, which fits the reading of runs/metal_eco_stage.rst (a
+window whose edge leaves the pin without a usable access point). Which
+condition in the worker raises it was not found, since the router's source
+is not on this machine. The fix stays where the cause lies in our stages:
+the nets that a worker would take up are given to the router with their
+guides, before the first attempt for wires over the used spares' pins, and
+after a stop for the named pin's net and its neighbours.
+
 What was run
 ------------
 
