@@ -101,7 +101,7 @@ Checks                                    Judged on the metal revision
 ========================================= =====================================================
 lock, design                              yes
 size, equiv, rtl, structure, crossings,   yes, equiv against the synthesised patched copy and
-frozen                                    rtl against the patched RTL
+frozen                                    rtl against the patched RTL (rtl is a tool row)
 placement, macros, grid, routing, antenna yes
 drc, lvs                                  yes
 corners, parasitics, slack, clocks,       yes, in both modes as for the release
@@ -124,7 +124,35 @@ The qualification passes when all of these hold:
 * The own checks pass on the metal revision: ``check_cells``, ``check_vt``,
   ``check_clocks``, ``check_m7``, ``hold_cells``, ``check_spares`` (the used
   spares in their planned places and driving loads, the others still free),
-  ``spare_distance`` at the specification's bound, and ``sim_scan_shift``
-  with the new flop counted on its chain.
+  ``spare_distance`` at the specification's bound, ``sim_scan_shift``
+  with the new flop counted on its chain, and ``eco_lockstep``.
 * The stage stops on its two bad inputs, ``make metal-eco-fault-kind`` and
   ``make metal-eco-fault-move``.
+
+rtl and the lockstep simulation
+-------------------------------
+
+The sign-off tool's rtl check fails the metal revision though equiv proves
+it against the synthesised patched copy. Its verdict turns on the added
+flop's SI pin, even with SE tied low (runs/eco_qualification.rst), so it is
+a tool row of ``signoff/pending`` (``cdec-eco:rtl``). ``lockstep.sh`` stands
+in for it. It builds the patched RTL and the revision's netlist, with the
+kit's cell models, into one simulation under the locked bench, and runs the
+bench's ``registers`` and ``errors`` tests on both at once. The RTL drives
+the bench, and every output but ``scan_out`` is compared 0.1 ns after each
+edge of ``clk`` and ``ring_clk``, where an unknown RTL bit matches either
+value. It passes with no mismatch, at least one rise of ``error_flags[4]``
+and at least 90,000 ``clk`` cycles compared (about 13 minutes).
+
+Note that the netlist's flops start at 0 in this simulation. A flop without
+reset (``u_cdf_manager.stage_bank_plane``) would otherwise carry an unknown
+through the gates that the RTL's ``if`` resolves, so the netlist's start-up
+unknowns are not judged here. The bench never clears bit 4 and never makes a
+refusal in the cycle of a clearing write, so those cases are not exercised.
+``make eco-lockstep-fault`` moves the set term's ``A2`` onto the tie net and
+requires the simulation to fail on output mismatches.
+
+The locked bench does not compile in Icarus as written (a conditional
+operator on strings and a ``case`` on a string), so ``lockstep.sh`` runs a
+copy with those two constructs rewritten. The stimulus and checks are
+unchanged.

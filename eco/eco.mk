@@ -42,3 +42,22 @@ eco-views: eco-metal
 # sign-off run and own checks of the metal revision
 eco-qualify: eco-synth eco-views
 	env SPARE_BOUND_UM='$(SPARE_BOUND_UM)' bash eco/qualify.sh
+
+.PHONY: eco-lockstep eco-lockstep-fault
+
+# lockstep simulation of the patched RTL and the metal revision
+eco-lockstep: eco-rtl eco-metal
+	sh eco/lockstep.sh $(ECO_BUILD)/rtl $(ECO_BUILD)/metal/cdec.v $(ECO_BUILD)/lockstep
+
+# The simulation must fail on a revision whose ERROR[4] set term never fires,
+# here with A2 of the set term's AO21 moved from not-reset to the tie net.
+LOCKSTEP_FAULT := $(ECO_BUILD)/lockstep_fault
+eco-lockstep-fault: eco-rtl eco-metal
+	@mkdir -p $(LOCKSTEP_FAULT)
+	@sed '/ spare_g10_ao21 (/{n;s/\.A2(net9866)/.A2(spare_g10_low)/}' $(ECO_BUILD)/metal/cdec.v > $(LOCKSTEP_FAULT)/cdec.v
+	@! cmp -s $(ECO_BUILD)/metal/cdec.v $(LOCKSTEP_FAULT)/cdec.v || { echo "$@: no spare_g10_ao21 with A2 on net9866" >&2; exit 1; }
+	@if sh eco/lockstep.sh $(ECO_BUILD)/rtl $(LOCKSTEP_FAULT)/cdec.v $(LOCKSTEP_FAULT)/work > $(LOCKSTEP_FAULT)/lockstep.txt 2>&1; then \
+	  echo "$@: the lockstep simulation passed the damaged netlist" >&2; exit 1; fi
+	@grep -E '^(lockstep|FAIL)' $(LOCKSTEP_FAULT)/lockstep.txt
+	@grep -q '^FAIL eco_lockstep: [0-9]* output mismatches' $(LOCKSTEP_FAULT)/lockstep.txt \
+	  || { echo "$@: the lockstep simulation failed for another reason" >&2; exit 1; }

@@ -44,6 +44,11 @@ check check_spares scripts/check_spares.tcl "$final" build/flow/spares_plan.txt 
 check spare_distance scripts/spare_distance.tcl "$final" "${SPARE_BOUND_UM:-}"
 check sim_scan_shift env SCAN_SPARES="$out/used_flops.txt" scripts/sim_scan_shift.sh "$netlist"
 
+# The sign-off rtl check can't judge the revision (its tool row in
+# signoff/pending), so the patched RTL and the revision's netlist run the
+# bench's ring tests side by side.
+check eco_lockstep sh eco/lockstep.sh build/eco/rtl build/eco/metal/cdec.v build/eco/lockstep
+
 # stage faults
 check metal_eco_fault_kind make --no-print-directory metal-eco-fault-kind
 check metal_eco_fault_move make --no-print-directory metal-eco-fault-move
