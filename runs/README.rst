@@ -74,6 +74,13 @@ route-98d7d48 2026-12-23 98d7d48 detail route  -        -   -        -        0 
 eco1-98d7d48  2026-12-23 98d7d48 ECO round 1   +27.5    -   +9.5     -        0      -     -
 eco2-98d7d48  2026-12-23 98d7d48 ECO round 2   +27.5    -   +9.8     -        0      -     -
 eco3-98d7d48  2026-12-23 98d7d48 ECO round 3   +27.5    -   +10.1    -        0      -     -
+place-9a6b647 2026-12-23 9a6b647 placement     +28.8    0   -275.3   -        -      5,879 45,770
+cts-9a6b647   2026-12-23 9a6b647 clock tree    +20.3    0   +1.3     -        -      6,285 49,149
+grt-9a6b647   2026-12-23 9a6b647 global route  +48.4    0   +1.3     0        -      6,303 49,331
+route-9a6b647 2026-12-23 9a6b647 detail route  -        -   -        -        0      6,303 49,331
+eco1-9a6b647  2026-12-23 9a6b647 ECO round 1   +27.5    -   +9.5     -        0      -     -
+eco2-9a6b647  2026-12-23 9a6b647 ECO round 2   +27.5    -   +9.8     -        0      -     -
+eco3-9a6b647  2026-12-23 9a6b647 ECO round 3   +27.5    -   +10.1    -        0      -     -
 ============= ========== ======= ============= ======== === ======== ======== ====== ===== ======
 
 Commit 4f70fb5 carries the RTL of the second plan review (commit 6bffc3c)
@@ -257,3 +264,8 @@ their own extractions, and their routes ended at 0 markers (877, 5, 4, 0;
 698, 10, 7, 0; 402, 7, 4, 0). No register clock branch came more than 30 ps
 after the mean on the routed extraction, so the ECO moved none.
 
+The runs of 9a6b647 are the release 1.3 build from a fresh clone into an
+empty build folder (``clean13-9a6b647``). Its flow is that of 98d7d48, and
+every figure repeated that build's: the same synthesised netlist, the same
+route passes (16,218 to 0 in 8 passes, 2,704 s), the same ECO rounds and
+views equal byte for byte.

@@ -12,14 +12,19 @@ ones.
 Build
 -----
 
-The layout is the build of the 98d7d48 flow (runs 98d7d48 in the runs
-table). Its build folder took the synthesis and floorplan of the afb05b2
-release build, whose inputs are unchanged and whose stage stamps matched,
-and ran placement, the clock tree, global and detailed route, finish and
-the three-round ECO from the committed scripts. A build from a fresh clone
-was not run for 1.3. Stage times on this machine::
+The release layout is a build from a fresh clone of 9a6b647, whose flow
+is that of 98d7d48, into an empty build folder (run ``clean13-9a6b647``),
+at eight threads. It took 2 h 12 min to the views. Stage times::
 
-   place 216 s, cts 160 s, grt 358 s, route 2,645 s, finish 178 s, eco 3,115 s, views 233 s
+   yosys 141 s, floorplan 59 s, place 272 s, cts 183 s, grt 453 s, route 2,704 s, finish 167 s, eco 3,286 s, views 282 s
+
+The first build of the same flow (runs 98d7d48 in the runs table) had taken
+its synthesis and floorplan from the afb05b2 release build. The clean build
+repeated it exactly: the same synthesised netlist, the same detailed route
+(404,341 um of wire, 545,290 vias), the same three ECO rounds (201, 123 and
+53 nets rerouted) and hand-off views equal byte for byte to those committed
+in b940940. The figures below are therefore those of both builds, and the
+sign-off runs are the clean build's.
 
 The placement equals place-afb05b2 (+28.8 ps setup before the tree). The
 clock tree stage placed 66 spare groups (``FLW-0993``) and put four early
@@ -59,36 +64,34 @@ the channel ends.
 Sign-off
 --------
 
-``make signoff`` on this build ran the sign-off command and the own checks
-(``build/signoff_results``, run ``rel13-98d7d48``). Every check passed apart
-from these::
+``make signoff`` in the clean clone, at 8f10beb (the same flow, with the
+pending list's tool rows and the lockstep check of the qualification), ran
+the sign-off command and the own checks (``build/signoff_results``, run
+``clean13-9a6b647``)::
 
-   FAIL  lock         2 of 3 items passed
-           fail files: 1 of 122 locked files are missing or changed: tests/cases/README.rst
-   OPEN  mutants      1 of 2 items passed
-           fail all: 83.333 % (at least 85), 25 of 30 caught
-   OPEN  record       0 of 1 items passed
+   signoff          PASS 1139 s  SIGNOFF OPEN cdec (not signed off): 27 passed; open: mutants, record; not applicable: lock, frozen, antenna, levels, faults
 
-The lock failed on a paragraph about the ECO stage's bad inputs that had been
-added to the locked test-case notes. The file went back to its locked text
-(de580c5) and ``signoff run --only lock`` then passed 3 of 3.
-The full run was not repeated. With the lock passing, the run's verdict is
-SIGNOFF OPEN on mutants and record, as at 1.2.
+mutants (25 of 30 caught, 83.3% against 85%) and record are open as at 1.2.
+The clone lay outside the folder that holds the locked copy, so that run
+found nothing to compare for lock. ``signoff run --only lock`` in the same
+clone, with the locked copy in reach, passed 3 of 3
+(``build/signoff_lock``).
 
 The own checks of ``flow/signoff.sh`` passed: check_cells, check_vt,
 check_clocks and its fault test, check_m7, hold_cells (1,437 cells),
 memory_list, check_floorplan (24 chains, 4,991 flops, longest 214),
-sim_reset_x, sim_store_probes, sim_scan_shift, check_spares and
-spare_distance (worst 26.5 um, ``sdfl``, bound 30 um). The spares' fault
-tests and the qualification of the metal-only ECO stage did not run in that
-``make signoff`` (Qualification below). ``make spares-faults`` ran on its
-own on the release database and passed. The presence check failed on a copy
-with a spare each missing, resized, moved, unfixed, off its tie, driving a
-net, without ``dont_touch`` and on a chain. The distance check failed at a
-5 um bound and on a copy with one ``xor2`` left (278.0 um). Chain stitching,
-chain ordering, the placement check, the floorplan check, check_clocks and
-the scan shift simulation each failed on a copy with a spare flop on a
-chain and passed on the clean copy.
+sim_reset_x, sim_store_probes, sim_scan_shift, check_spares,
+spare_distance (worst 26.54 um, ``sdfl``, bound 30 um) and spares_faults.
+The presence check fails on a copy with a spare each missing, resized,
+moved, unfixed, off its tie, driving a net, without ``dont_touch`` and on a
+chain. The distance check fails at a 5 um bound and on a copy with one
+``xor2`` left (278.0 um). Chain stitching, chain ordering, the placement
+check, the floorplan check, check_clocks and the scan shift simulation each
+fail on a copy with a spare flop on a chain and pass on the clean copy.
+
+The first build of the flow (run ``rel13-98d7d48``) had given the same
+figures. Its ``make signoff`` failed lock on a paragraph added to the locked
+test-case notes, which went back to its locked text (de580c5).
 
 Sign-off's figures:
 
@@ -134,23 +137,22 @@ register at 1.2 (380.7 ps), no longer does: the latest register is now in
 the CDF manager's write-back address (373.4 ps).
 
 ``signoff run signoff/cdec.toml --release -j 3`` (``build/signoff_release``)
-was started beside a second ``make signoff``. That second run found the
-first run's SPEF among the ECO stage's inputs and ran the ECO again, which
-removed ``7_eco.odb`` and ``7_eco.gds`` while the release run was reading
-them. The release run's drc and lvs then failed on a missing GDS, and it
-ended SIGNOFF FAIL on mutants, drc, lvs and record with every other check
-passed. The ECO rerun was stopped, the database restored from the sign-off
-run's export of it and the GDS from the views (a byte copy), and the ECO
-stage no longer takes the sign-off SPEF as an input (Makefile). The spare
-presence check passed on the restored database. ``signoff run --only
-drc,lvs -j 3`` on the restored layout (``build/signoff_release_drc``) then
-passed both::
+ran beside ``make signoff`` in the same clone and ended::
 
-   PASS  lvs          7 of 7 items passed, 72 s
-   PASS  drc          3 of 3 items passed, 526 s
+   PASS  lvs          7 of 7 items passed, 197 s
+   PASS  drc          3 of 3 items passed, 1887 s
+   FAIL  mutants      1 of 2 items passed, 2019 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+   SIGNOFF FAIL cdec (not signed off): 27 passed; failed: mutants, record; not applicable: lock, frozen, antenna, levels, faults
 
-so the release bars fail on mutants and record alone, as at 1.2. The release
-run was not repeated whole.
+The release bars let no pending row hold a miss, so mutants and record fail
+there, as at 1.2. Every other check passed, lock aside as above.
+
+In the first build's folder a second ``make signoff`` had found the first
+run's SPEF among the ECO stage's inputs and run the ECO again, removing
+``7_eco.odb`` under a release run. The ECO stage no longer takes the
+sign-off SPEF as an input (Makefile), and the clean clone's two runs side
+by side left the database alone.
 
 Qualification of the metal-only ECO stage
 -----------------------------------------

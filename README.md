@@ -11,19 +11,21 @@ main clock at 800 MHz, about 48,500 standard cells and 14 SRAM macros.
 ![Placement of the release 1.3 layout](runs/cdec_routed.png)
 
 The picture is the placement of the release 1.3 layout (`7_eco` of run
-rel13-98d7d48): the CDF store below the north edge, the working CDFs in the
+clean13-9a6b647): the CDF store below the north edge, the working CDFs in the
 middle, the level maps and deferred bits along the south-east edge, and the
 66 spare-cell groups in red.
 
 ## Targets and results
 
-Every figure comes from the release 1.3 build of the 98d7d48 flow and its
-`make signoff` run (rel13-98d7d48, runs/release_1.3.rst), each with the
-check that gave it. The views in views/ are this build's (b940940). SRAM
-paths rest on typical-only views and are estimates. Earlier releases are in
+Every figure comes from the release 1.3 build from a fresh clone of
+9a6b647 into an empty build folder and its `make signoff` run at 8f10beb
+(run clean13-9a6b647, runs/release_1.3.rst), each with the check that gave
+it. The build repeated the earlier build of the same flow exactly, and the
+views in views/ (b940940) equal its views byte for byte. SRAM paths rest on
+typical-only views and are estimates. Earlier releases are in
 runs/history.rst.
 
-| Target | Required | Release 1.3 (98d7d48, rel13-98d7d48) |
+| Target | Required | Release 1.3 (9a6b647, clean13-9a6b647) |
 |---|---|---|
 | Setup at SS, 800 MHz | no violation | +27.5 ps func, +192.8 ps shift (slack) |
 | Hold at SS, TT and FF, both modes | at least +5 ps | +10.9 ps FF, +20.9 ps TT, +32.8 ps SS (slack) |
@@ -53,9 +55,10 @@ runs/history.rst.
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, memory list, M7 tracks | rebuilt (rebuilt) |
 
 **The block is not signed off.** `make signoff` on the release 1.3 build
-ended with the lock check failed on an edited locked file, which went back
-to its locked text (`signoff run --only lock` then passed), and mutants and
-record open. Only a SIGNOFF PASS of `make signoff` with every own check
+ended SIGNOFF OPEN, with mutants and record open and every other check
+passing (lock in its own run, since the clone lay outside the folder that
+holds the locked copy). `signoff run --release` ended SIGNOFF FAIL on the
+same two items. Only a SIGNOFF PASS of `make signoff` with every own check
 passing signs the block off.
 
 ## Closed and open
@@ -77,11 +80,11 @@ that set it. These items are open:
   the RTL, not proved). Control survivor 106 needs a full ring skid, which
   the locked bench never makes.
 * Record: runs/signoff.csv is written only by a passing run.
-* DRT-1231: why the router finds no access point at such a pin is not
-  known. The release ECO and the metal stage reroute the named net and its
-  neighbours and try again (runs/eco_route_stop.rst).
-* The release 1.3 layout was built from the committed flow in a folder that
-  kept the 1.2 build's synthesis and floorplan, not from a fresh clone.
+* DRT-1231: the pins on which a route stopped have access points, two of
+  them probed with every guide cleared, so the stop comes from the router's worker that
+  takes up a net it was not given, in a way that was not found without the
+  router's source. The release ECO and the metal stage give such nets to
+  the router with their guides and try again (runs/eco_route_stop.rst).
 
 Known weaknesses: only the probe check sees the store latency and each
 swap's length, on the RTL with clock gates that have no delay. A ring reset
@@ -111,7 +114,7 @@ is fetched. `build/` holds every result and is never committed.
 | `$PYTHON_EXE scripts/layout_picture.py LAYOUT PNG LEF...` | the layout picture from a DEF or database, for example `7_eco.def` with `build/flow/platform/asap7/lef/*.lef` |
 | `python3 model/gen_cases.py`, `python3 model/selftest.py` | testbench cases in tests/cases, and the reference model's round trips |
 
-A fresh clone of commit 414bb8b, run through `.ci/run` with an empty HOME,
+A fresh clone of commit 8f10beb, run through `.ci/run` with an empty HOME,
 gave 6 passed, 0 failed in about 10 minutes on the release build's machine.
 
 The views are described in the integration notes (Hand-off views). Every
