@@ -81,6 +81,13 @@ route-9a6b647 2026-12-23 9a6b647 detail route  -        -   -        -        0 
 eco1-9a6b647  2026-12-23 9a6b647 ECO round 1   +27.5    -   +9.5     -        0      -     -
 eco2-9a6b647  2026-12-23 9a6b647 ECO round 2   +27.5    -   +9.8     -        0      -     -
 eco3-9a6b647  2026-12-23 9a6b647 ECO round 3   +27.5    -   +10.1    -        0      -     -
+place-c4b073f 2026-12-23 c4b073f placement     +28.8    0   -275.3   -        -      5,879 45,770
+cts-c4b073f   2026-12-23 c4b073f clock tree    +20.3    0   +1.3     -        -      6,285 49,149
+grt-c4b073f   2026-12-23 c4b073f global route  +48.4    0   +1.3     0        -      6,303 49,331
+route-c4b073f 2026-12-23 c4b073f detail route  -        -   -        -        0      6,303 49,331
+eco1-c4b073f  2026-12-23 c4b073f ECO round 1   +27.5    -   +9.5     -        0      -     -
+eco2-c4b073f  2026-12-23 c4b073f ECO round 2   +27.5    -   +9.8     -        0      -     -
+eco3-c4b073f  2026-12-23 c4b073f ECO round 3   +27.5    -   +10.1    -        0      -     -
 ============= ========== ======= ============= ======== === ======== ======== ====== ===== ======
 
 Commit 4f70fb5 carries the RTL of the second plan review (commit 6bffc3c)
@@ -269,3 +276,9 @@ empty build folder (``clean13-9a6b647``). Its flow is that of 98d7d48, and
 every figure repeated that build's: the same synthesised netlist, the same
 route passes (16,218 to 0 in 8 passes, 2,704 s), the same ECO rounds and
 views equal byte for byte.
+
+The runs of c4b073f are the release 1.3 build from a fresh clone on a
+machine of the same kind, into an empty build folder, by one ``make
+signoff`` (``clean14-c4b073f``). Its flow is that of 98d7d48, and every
+figure repeated the two earlier builds': the same route passes (16,218 to 0
+in 8 passes, 2,231 s), the same ECO rounds, and views equal byte for byte.

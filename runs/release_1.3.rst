@@ -12,19 +12,22 @@ ones.
 Build
 -----
 
-The release layout is a build from a fresh clone of 9a6b647, whose flow
-is that of 98d7d48, into an empty build folder (run ``clean13-9a6b647``),
-at eight threads. It took 2 h 12 min to the views. Stage times::
+The release layout is a build from a fresh clone of c4b073f, whose flow
+is that of 98d7d48, into an empty build folder (run ``clean14-c4b073f``),
+at eight threads, by one ``make signoff``. It took 1 h 45 min to the views.
+Stage times::
 
-   yosys 141 s, floorplan 59 s, place 272 s, cts 183 s, grt 453 s, route 2,704 s, finish 167 s, eco 3,286 s, views 282 s
+   yosys 106 s, floorplan 43 s, place 220 s, cts 148 s, grt 298 s, route 2,231 s, finish 132 s, eco 2,801 s, views 209 s
 
-The first build of the same flow (runs 98d7d48 in the runs table) had taken
-its synthesis and floorplan from the afb05b2 release build. The clean build
-repeated it exactly: the same synthesised netlist, the same detailed route
-(404,341 um of wire, 545,290 vias), the same three ECO rounds (201, 123 and
-53 nets rerouted) and hand-off views equal byte for byte to those committed
-in b940940. The figures below are therefore those of both builds, and the
-sign-off runs are the clean build's.
+Two earlier builds of the same flow gave the same layout: the first build
+(runs 98d7d48 in the runs table), which had taken its synthesis and
+floorplan from the afb05b2 release build, and a build from a fresh clone of
+9a6b647 on another machine of the same kind (run ``clean13-9a6b647``,
+2 h 12 min to the views). All three have the same synthesised netlist, the
+same detailed route (404,341 um of wire, 545,290 vias, 16,218 markers after
+the first pass and 0 after the eighth), the same three ECO rounds (201, 123
+and 53 nets rerouted) and hand-off views equal byte for byte to those
+committed in b940940. The figures below are those of clean14-c4b073f.
 
 The placement equals place-afb05b2 (+28.8 ps setup before the tree). The
 clock tree stage placed 66 spare groups (``FLW-0993``) and put four early
@@ -64,18 +67,15 @@ the channel ends.
 Sign-off
 --------
 
-``make signoff`` in the clean clone, at 8f10beb (the same flow, with the
-pending list's tool rows and the lockstep check of the qualification), ran
-the sign-off command and the own checks (``build/signoff_results``, run
-``clean13-9a6b647``)::
+The same ``make signoff`` then ran the sign-off command and the own checks
+(``build/signoff_results``, run ``clean14-c4b073f``)::
 
-   signoff          PASS 1139 s  SIGNOFF OPEN cdec (not signed off): 27 passed; open: mutants, record; not applicable: lock, frozen, antenna, levels, faults
+   signoff          PASS  895 s  SIGNOFF OPEN cdec (not signed off): 28 passed; open: mutants, record; not applicable: frozen, antenna, levels, faults
 
 mutants (25 of 30 caught, 83.3% against 85%) and record are open as at 1.2.
-The clone lay outside the folder that holds the locked copy, so that run
-found nothing to compare for lock. ``signoff run --only lock`` in the same
-clone, with the locked copy in reach, passed 3 of 3
-(``build/signoff_lock``).
+lock passed in the same run. In the clean13-9a6b647 run the clone had lain
+outside the folder that holds the locked copy, so lock had nothing to
+compare there and passed in a run of its own.
 
 The own checks of ``flow/signoff.sh`` passed: check_cells, check_vt,
 check_clocks and its fault test, check_m7, hold_cells (1,437 cells),
@@ -137,16 +137,17 @@ register at 1.2 (380.7 ps), no longer does: the latest register is now in
 the CDF manager's write-back address (373.4 ps).
 
 ``signoff run signoff/cdec.toml --release -j 3`` (``build/signoff_release``)
-ran beside ``make signoff`` in the same clone and ended::
+ran beside the sign-off and qualification steps of the same ``make
+signoff``, in the same clone (run ``clean14-c4b073f``), and ended::
 
-   PASS  lvs          7 of 7 items passed, 197 s
-   PASS  drc          3 of 3 items passed, 1887 s
-   FAIL  mutants      1 of 2 items passed, 2019 s
+   PASS  lvs          7 of 7 items passed, 153 s
+   PASS  drc          3 of 3 items passed, 1557 s
+   FAIL  mutants      1 of 2 items passed, 1684 s
            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
-   SIGNOFF FAIL cdec (not signed off): 27 passed; failed: mutants, record; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF FAIL cdec (not signed off): 28 passed; failed: mutants, record; not applicable: frozen, antenna, levels, faults
 
 The release bars let no pending row hold a miss, so mutants and record fail
-there, as at 1.2. Every other check passed, lock aside as above.
+there, as at 1.2. Every other check passed, lock included.
 
 In the first build's folder a second ``make signoff`` had found the first
 run's SPEF among the ECO stage's inputs and run the ECO again, removing

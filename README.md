@@ -11,21 +11,23 @@ main clock at 800 MHz, about 48,500 standard cells and 14 SRAM macros.
 ![Placement of the release 1.3 layout](runs/cdec_routed.png)
 
 The picture is the placement of the release 1.3 layout (`7_eco` of run
-clean13-9a6b647): the CDF store below the north edge, the working CDFs in the
+clean13-9a6b647, which run clean14-c4b073f repeats exactly): the CDF store below the north edge, the working CDFs in the
 middle, the level maps and deferred bits along the south-east edge, and the
 66 spare-cell groups in red.
 
 ## Targets and results
 
-Every figure comes from the release 1.3 build from a fresh clone of
-9a6b647 into an empty build folder and its `make signoff` run at 8f10beb
-(run clean13-9a6b647, runs/release_1.3.rst), each with the check that gave
-it. The build repeated the earlier build of the same flow exactly, and the
-views in views/ (b940940) equal its views byte for byte. SRAM paths rest on
+Every figure comes from one `make signoff` in a fresh clone of c4b073f
+with an empty build folder (run clean14-c4b073f, runs/release_1.3.rst),
+which built the release 1.3 layout, signed it off and qualified the
+metal-only ECO stage on it, each figure with the check that gave it. The
+build repeated the two earlier builds of the same flow (98d7d48,
+clean13-9a6b647) exactly, and the views in views/ (b940940) equal its views
+byte for byte. SRAM paths rest on
 typical-only views and are estimates. Earlier releases are in
 runs/history.rst.
 
-| Target | Required | Release 1.3 (9a6b647, clean13-9a6b647) |
+| Target | Required | Release 1.3 (c4b073f, clean14-c4b073f) |
 |---|---|---|
 | Setup at SS, 800 MHz | no violation | +27.5 ps func, +192.8 ps shift (slack) |
 | Hold at SS, TT and FF, both modes | at least +5 ps | +10.9 ps FF, +20.9 ps TT, +32.8 ps SS (slack) |
@@ -56,9 +58,8 @@ runs/history.rst.
 
 **The block is not signed off.** `make signoff` on the release 1.3 build
 ended SIGNOFF OPEN, with mutants and record open and every other check
-passing (lock in its own run, since the clone lay outside the folder that
-holds the locked copy). `signoff run --release` ended SIGNOFF FAIL on the
-same two items. Only a SIGNOFF PASS of `make signoff` with every own check
+passing, lock included (28 passed). `signoff run --release` on the same
+build ended SIGNOFF FAIL on the same two items. Only a SIGNOFF PASS of `make signoff` with every own check
 passing signs the block off.
 
 ## Closed and open
