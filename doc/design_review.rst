@@ -377,7 +377,9 @@ power figures of the 1.2 release layout; both changed the flow.
        Spare cells), and the metal-only ECO stage (``flow/metal_eco.tcl``)
        wires a fix to them.
      - ``check_spares`` after every stage and ``spare_distance`` (26.5 um) in
-       rel13-98d7d48; the metal revision is open (runs/release_1.3.rst)
+       rel13-98d7d48 and clean14-c4b073f; the metal revision of the
+       qualification passes every judged check but rtl, a tool item
+       (runs/release_1.3.rst)
    * - R42
      - Spare flops are ``SDFH`` and ``SDFL`` cells like the functional
        flops. The chain stitching and the ordering on the tree would put
@@ -414,8 +416,8 @@ power figures of the 1.2 release layout; both changed the flow.
      - A make target copies the release RTL, applies the patch of eco/,
        synthesizes the copy, runs the metal-only ECO stage on the release
        database and signs off the result.
-     - ``make eco-qualify`` (eco-qualify-98d7d48), run in the release build
-       folder, not from a fresh clone
+     - ``make eco-qualify`` inside ``make signoff`` in a fresh clone of
+       c4b073f with an empty build folder (clean14-c4b073f)
    * - R46
      - A metal revision changes wiring across the layout, and judged by the
        ECO stage's own checks alone it could break a target elsewhere
@@ -424,8 +426,9 @@ power figures of the 1.2 release layout; both changed the flow.
      - The metal revision has its own sign-off configuration with the
        locked limits and a ``[frozen]`` table, and the own checks run on it
        as on the release.
-     - eco/cdec_eco.toml in eco-qualify-98d7d48: every judged check passes
-       but rtl, which is open (runs/release_1.3.rst)
+     - eco/cdec_eco.toml in clean14-c4b073f: every judged check passes but
+       rtl, a tool item with the lockstep simulation in its place, and the
+       own checks pass 11 of 11 (runs/release_1.3.rst)
    * - R47
      - The rtl check of the sign-off tool can fail on a metal revision that
        equiv proves against the synthesised changed RTL, and its report then

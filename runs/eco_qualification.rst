@@ -191,11 +191,14 @@ as a ``tool:`` row of ``signoff/pending`` (``cdec-eco:rtl``), and
 the patched RTL and the revision's netlist side by side, and every output
 must agree while ``ERROR[4]`` is set.
 
-Not run yet
------------
+The clean-clone qualification
+-----------------------------
 
-``make eco-qualify`` has not run on the routed 1.3 database, which was not
-finished. Open are the stage's detailed route next to existing wiring, the
-layout, deck and timing checks of the sign-off tool on the metal revision,
-and ``check_cells``, ``check_vt``, ``check_clocks``, ``check_m7`` and
-``hold_cells`` on it.
+``make signoff`` in a fresh clone of c4b073f with an empty build folder
+(run ``clean14-c4b073f``, runs/release_1.3.rst) built the release database
+and ran the qualification on it. The stage closed in two attempts as before
+(40 nets rerouted, 0 markers, 6 spares), and the revision passed every
+judged check of its sign-off configuration but rtl, which the installed
+sign-off command (1.6d) failed again in the same way (864 registers, 604
+macro inputs), and 11 of 11 own checks, the lockstep simulation and the
+two stage fault targets among them. rtl stays a ``tool:`` row.

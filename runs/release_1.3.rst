@@ -158,72 +158,96 @@ by side left the database alone.
 Qualification of the metal-only ECO stage
 -----------------------------------------
 
-The qualification (``make eco-qualify``, eco/README.rst) applies the
-sticky ``bad_access`` flag of eco/ to the release database. Its synthesis
-ran (103 s, 4,847 flops). Its first metal stage on this database mapped the
-six edits onto spares of groups 10 and 11, 2.3 to 14.5 um from their cells,
-and the added flop 8.2 um from its leaf buffer, and routed 20 nets. The
-route then stopped in its third pass::
+The same ``make signoff`` in the fresh clone of c4b073f then ran the
+qualification (``make eco-qualify``, eco/README.rst; run
+``clean14-c4b073f``), which applies the sticky ``bad_access`` flag of eco/
+to the release database it had just built. Its steps took::
+
+   eco-synth 92 s (4,847 flops), eco-metal 3,034 s, eco-views 204 s, sign-off and own checks 1,334 s; 4,664 s in all
+
+The metal stage mapped the six edits onto spares of groups 10 and 11, 2.3 to
+14.5 um from their cells, and the added flop 8.2 um from its leaf buffer.
+Its first attempt stopped in the third pass of the route::
 
    [ERROR DRT-1231] Pin u_registers.counter\[0\]\[187\]$_SDFFCE_PN0P_/SI does not have access point
    [ERROR FLW-0932] the route stopped (DRT-1231); 21 more nets in the way are listed in .../metal_eco_blockers.txt
 
-The stage's second attempt, which routes those nets too, could not start
-because the ECO rerun above had removed its input database. On the restored
-database ``make eco-metal`` ran again. Its first attempt stopped at the same
-pin, and the second, with the 21 nets in the way rerouted too, reached 0
-markers (125, 16, 7, 0)::
+The second attempt, with those nets rerouted too, closed::
 
    nets rerouted: 40, 24 of them only because their wires lay in the way
    route: 0 markers, 6 spares used, no instance moved, added or removed
-   time: 1663 s in the database session
+   time: 1483 s in the database session
    metal_eco: PASS
-   attempts: 2, stage time: 3275 s with the GDS
+   attempts: 2, stage time: 3034 s with the GDS
 
-The stage's own timing, on global-route estimates with the flow's
-constraints, moved by at most 0.1 ps at SS and raised hold at FF from 8.0 to
-15.1 ps (the edit moved a scan link). Its SS setup figure on these
-estimates is -12.2 ps before and -12.3 ps after the edits, against +27.5 ps
-on the sign-off extraction of the same database, so the estimate is not a
-sign-off figure.
+The stop and the rerouted nets are those of the two earlier runs of the
+stage on the same database (eco-qualify-98d7d48 and the clean13-9a6b647
+clone); why the router's worker finds no access point on a pin that keeps
+one is in runs/eco_route_stop.rst. The stage's own timing, on global-route
+estimates with the flow's constraints, moved by at most 0.1 ps at SS and
+raised hold at FF from 8.0 to 15.1 ps (the edit moved a scan link). These
+estimates are not sign-off figures (-12.2 ps at SS against +27.5 ps on the
+sign-off extraction of the same database).
 
-``make eco-qualify`` then built the revision's views (``build/eco/views``,
-every hand-off SDC check passing) and ran its sign-off configuration
-(``eco/cdec_eco.toml``, ``build/eco/signoff``, run ``eco-qualify-98d7d48``)
-and the own checks on the revision::
+``eco/qualify.sh`` then ran the revision's sign-off configuration
+(``eco/cdec_eco.toml``, ``build/eco/signoff``) on every check that does not
+rest on the locked bench, and the own checks (``build/eco/checks``)::
 
-   PASS  frozen       6 of 6 items passed
-   PASS  equiv        6 of 6 items passed
-   PASS  slack        36 of 36 items passed
-   PASS  drc          3 of 3 items passed
-   PASS  lvs          7 of 7 items passed
-   FAIL  rtl          4 of 6 items passed
-           fail registers: 864 of 4809 registers' next states differ from the RTL: u_base_range.block_multisize[0], ...
-           fail macros: 604 of 1122 macro inputs differ from the RTL: u_cdf_manager.u_store.bank[3].half[1].ram.u_macro/addr_in[0], ...
-   SIGNOFF FAIL cdec-eco (not signed off): 21 passed; failed: rtl; not applicable: antenna; not run: bench, coverage, mutants, gatesim, power, ir, rebuilt, levels, goals, faults, record
+   signoff              PASS  645 s  SIGNOFF PARTIAL cdec-eco (not signed off): 21 passed; open: rtl; not applicable: antenna; not run: bench, coverage, mutants, gatesim, power, ir, rebuilt, levels, goals, faults, record
+   check_cells          PASS    1 s  PASS check_cells
+   check_vt             PASS    2 s  PASS check_vt
+   check_clocks         PASS   43 s  PASS check_clocks
+   check_m7             PASS   14 s  PASS check_m7
+   hold_cells           PASS    2 s  PASS hold_cells: 1437 hold cells, at most 2000
+   check_spares         PASS    2 s  check_spares: PASS (0 failed) on build/eco/metal/cdec.odb
+   spare_distance       PASS    6 s  spare_distance: PASS (0 failed) on build/eco/metal/cdec.odb, 48288 functional cells, 852 free spares, bound 30 um
+   sim_scan_shift       PASS   12 s  PASS sim_scan_shift
+   eco_lockstep         PASS  590 s  PASS eco_lockstep
+   metal_eco_fault_kind PASS   10 s  [ERROR FLW-0997] metal_eco_bad_kind.edits line 7: no free xor2 spare within 30 um of (51.2, 41.8) for parity_5, the nearest free one is 30.2 um away
+   metal_eco_fault_move PASS    1 s  [ERROR FLW-0945] metal_eco_bad_move.edits line 4: 'move' is not a metal-only edit and would change the base layers. Only gate, flop and pin edits, which use free spares and move pins between nets, are allowed
+   0 of 12 checks failed
 
-Every judged check passed apart from rtl: lock, design, size, structure,
+Every judged check passed but rtl: lock, design, size, structure,
 crossings, frozen (base layers, placement, pins, pin order, outline and
-ports, with 0 cells added, removed, moved or resized and 39 nets
-rerouted), placement, macros, grid, routing, corners, parasitics, slack,
-clocks, electrical, sdc, constrained, exceptions, drc and lvs. The own
-checks passed 10 of 10: check_cells, check_vt, check_clocks (59.9 ps at SS,
-44.8 ps at FF, as on the release), check_m7, hold_cells (1,437),
-check_spares with the six used spares, spare_distance (worst within 30 um
-with 852 free spares), sim_scan_shift (4,992 flops, the added one on its
-chain), and the stage's two fault targets (``FLW-0997``, no free ``xor2``
-within 30 um, the nearest 30.2 um away; ``FLW-0945``, a ``move`` edit).
+ports; 0 cells added, removed, moved or resized, 39 nets rerouted),
+placement, macros, grid, routing, corners, parasitics, slack, clocks,
+electrical, sdc, constrained, exceptions, equiv (against the synthesised
+patched RTL), drc and lvs. antenna has nothing to judge on this kit. The
+bench, coverage, mutants, gatesim, power, ir, rebuilt, levels, goals,
+faults and record were not run, because the locked bench checks the
+released function, which the revision changes on purpose (``ERROR`` bit 4),
+and power and the goals rest on its workload.
 
-Sign-off's slack is the same before and after the edits: setup +27.5 ps at
-SS (func) and +192.8 ps (shift), hold +10.9 ps at FF, +20.9 ps at TT and
-+32.8 ps at SS. The new paths are not the worst ones.
+rtl was tried again with the installed sign-off command (1.6d) and failed
+as in the earlier runs::
 
-The rtl failure is not understood. equiv proves the revision's netlist
-equal to the synthesised patched RTL register by register, and the same
-check on a hand-edited 1.2 netlist with the same edits passed rtl
-(runs/eco_qualification.rst). The failing points are spread over the whole
-design (the base-range control and the store addresses among them), which
-points to a difference in how the random runs start or drive the revision
-rather than to the edits' logic, but that was not read in the check's
-points.txt. The qualification therefore stays open on rtl.
+   fail registers: 864 of 4809 registers' next states differ from the RTL: u_base_range.block_multisize[0], ...
+   fail macros: 604 of 1122 macro inputs differ from the RTL: u_cdf_manager.u_store.bank[3].half[1].ram.u_macro/addr_in[0], ...
+   note: 243 registers of the RTL have no partner: u_cmd_queue.slot[2][14], ...
+   note: 199 registers of the final netlist have no partner: spare_g11_sdfh, u_cdf_manager.read_addr_seen[0][10], ...
 
+Copies of the revision's netlist show that the verdict turns on the added
+flop's SI pin, which must stay on its chain, while equiv proves the revision
+against the synthesised patched RTL and rtl passes that synthesis
+(runs/eco_qualification.rst, The rtl check on the metal revision). The item
+is therefore held by the ``tool:`` rows ``cdec-eco:rtl:registers`` and
+``cdec-eco:rtl:macros`` of ``signoff/pending``, and the run ends SIGNOFF
+PARTIAL with rtl open. ``eco/lockstep.sh`` stands in: the locked bench's
+ring tests drove the patched RTL and the revision's netlist side by side
+and every output agreed::
+
+   lockstep: 0 mismatches, 1 rises of ERROR[4], 98678 clk cycles compared
+
+Its fault target (``make eco-lockstep-fault``, a revision whose set term
+never fires), run in the same clone after ``make signoff``, saw the
+simulation fail as it must, with 288 mismatches on the damaged copy. The simulation starts
+every netlist flop at 0 and never clears bit 4 or refuses an access in the
+same cycle as a write, so it does not cover those cases.
+
+On the revision, check_clocks gave the release's figures (4,696 registers:
+59.9 ps of skew at SS, 44.8 ps at FF, insertion 373.4 ps), the distance
+bound held with 852 free spares (worst 26.54 um, ``sdfl``), and the scan
+shift simulation moved 4,992 flops, the added one on its chain. Sign-off's
+slack is the same before and after the edits: setup +27.5 ps at SS (func)
+and +192.8 ps (shift), hold +10.9 ps at FF, +20.9 ps at TT and +32.8 ps at
+SS. The new paths are not the worst ones.

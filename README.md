@@ -48,7 +48,7 @@ runs/history.rst.
 | Macros | listed shapes only, 10 to 14 | 14 of four listed shapes (macros, memory_list) |
 | Size | about 50,000 standard cells as placed, spares apart | 48,416 functional cells after route, 46,154 at synthesis (estimate) |
 | Spare cells | a free spare of every kind within 30 um of every cell (specification, Spare cells) | 66 groups, 924 cells, 121 um2; worst 26.5 um (spare_distance, check_spares) |
-| Metal-only ECO stage | the eco/ change on the release database, `[frozen]` base layers, pins, outline and ports, every judged check passing | open: stage PASS (6 spares, 40 nets, 0 markers, two attempts), frozen, equiv, slack, drc, lvs and 10 of 10 own checks pass; rtl fails (eco-qualify-98d7d48) |
+| Metal-only ECO stage | the eco/ change on the release database, `[frozen]` base layers, pins, outline and ports, every judged check passing | open on rtl alone, a tool item: stage PASS (6 spares, 40 nets, 0 markers, second attempt after DRT-1231); frozen, equiv, slack, drc, lvs and every other judged check pass; rtl open as a tool item, the lockstep simulation stands in (0 mismatches); own checks 11 of 11, with both bad inputs failing the stage (eco-qualify in clean14-c4b073f) |
 | Throughput | `cycles_per_symbol` at most 2.0 | 2.000, no forwarding stall (bench) |
 | Class swap | at most 136 cycles | 41 to 80 (bench, sim_store_probes) |
 | Function | bench, coverage, equivalence, RTL against layout, gate and reset simulation | bench, 98.7% lines, equiv, rtl, gatesim and sim_reset_x pass |
@@ -68,12 +68,17 @@ Release 1.3 added spare cells with their distance bound met, and brought the
 `clk` register skew well under its targets by moving the gated branches
 that set it. These items are open:
 
-* Metal-only ECO qualification: on the release database the stage closed
-  in two attempts (the first stopped on DRT-1231), and the revision passed
-  frozen, equiv, slack, drc, lvs, every other judged check and the own
-  checks, but the rtl check found 864 registers that differ from the
-  patched RTL in its random runs, which is not understood
-  (runs/release_1.3.rst).
+* rtl of the metal revision (tool item): the qualification from a clean
+  checkout passed the stage, frozen, equiv, slack, drc, lvs, every other
+  judged check and the own checks, but the sign-off command's rtl check
+  fails the revision (864 registers in its random runs). Netlist copies show
+  that its verdict turns on the added scan flop's SI pin, which must stay on
+  its chain, while equiv proves the revision against the synthesised
+  patched RTL. It stays a `tool:` row of signoff/pending, and a lockstep
+  simulation of the patched RTL and the revision under the bench's ring
+  tests stands in; that simulation starts every flop at 0 and does not
+  clear bit 4 or refuse an access in a write's cycle
+  (runs/eco_qualification.rst).
 * Mutants: 25 of 30 against a bar of 26 after three attempts
   (runs/mutants.rst). Survivor 29 is caught only by the store probes, which
   the sign-off bench cannot carry because a bench may not reach inside the
@@ -115,7 +120,7 @@ is fetched. `build/` holds every result and is never committed.
 | `$PYTHON_EXE scripts/layout_picture.py LAYOUT PNG LEF...` | the layout picture from a DEF or database, for example `7_eco.def` with `build/flow/platform/asap7/lef/*.lef` |
 | `python3 model/gen_cases.py`, `python3 model/selftest.py` | testbench cases in tests/cases, and the reference model's round trips |
 
-A fresh clone of commit 8f10beb, run through `.ci/run` with an empty HOME,
+A fresh clone of commit c4b073f, run through `.ci/run` with an empty HOME,
 gave 6 passed, 0 failed in about 10 minutes on the release build's machine.
 
 The views are described in the integration notes (Hand-off views). Every
