@@ -120,8 +120,8 @@ is fetched. `build/` holds every result and is never committed.
 | `$PYTHON_EXE scripts/layout_picture.py LAYOUT PNG LEF...` | the layout picture from a DEF or database, for example `7_eco.def` with `build/flow/platform/asap7/lef/*.lef` |
 | `python3 model/gen_cases.py`, `python3 model/selftest.py` | testbench cases in tests/cases, and the reference model's round trips |
 
-A fresh clone of commit c4b073f, run through `.ci/run` with an empty HOME,
-gave 6 passed, 0 failed in about 10 minutes on the release build's machine.
+A fresh clone of commit 33cd4da, run through `.ci/run` with an empty HOME,
+gave 6 passed, 0 failed in about 8 minutes on the release build's machine.
 
 The views are described in the integration notes (Hand-off views). Every
 sign-off run checks that the files in views/ equal the ones just built, so
