@@ -266,8 +266,12 @@ while {[llength $old_nets]} {
   incr removed
 }
 
-# stitch
+# stitch, at most 215 flops a chain (specification, Clocks, resets and modes)
+set chain_limit 215
 set length [expr {([llength $ordered] + $main_chains - 1) / $main_chains}]
+if {$length > $chain_limit} {
+  utl::error FLW 983 "[llength $ordered] clk flops need chains of $length, more than $chain_limit"
+}
 set crossings 0
 for {set chain 0} {$chain < $main_chains} {incr chain} {
   set flops [lrange $ordered [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]

@@ -1,7 +1,8 @@
 # Scan chains, stitched by location after global placement
 #
-# Chains 0 to 21 hold the clk registers, at most 1,000 each, and chains 22
-# and 23 the ring_clk registers, so no chain needs a lockup latch. The scan flops have
+# Chains 0 to 21 hold the clk registers and chains 22 and 23 the ring_clk
+# registers, so no chain needs a lockup latch. No chain holds more than 215
+# flops (specification, Clocks, resets and modes). The scan flops have
 # only QN, so each link inverts. No chain ends on a synchronizer's first
 # stage, because the scan output would then carry a metastable value. The clk
 # chains are ordered again on the clock tree (scan_order.tcl).
@@ -167,11 +168,8 @@ foreach flop $ring {
 }
 
 set main_chains 22
-set longest 1000
+set chain_limit 215
 set length [expr {([llength $main] + $main_chains - 1) / $main_chains}]
-if {$length > $longest} {
-  utl::error FLW 951 "[llength $main] clk flops need chains of $length, more than $longest"
-}
 
 set band [expr {10 * $dbu}]
 set ordered [by_location $main $band]
@@ -240,6 +238,12 @@ set first_pairs [expr {([llength $ring_flops] + 3) / 4}]
 set chains(22) [lrange $ring_flops 0 [expr {2 * $first_pairs - 1}]]
 set chains(23) [lrange $ring_flops [expr {2 * $first_pairs}] end]
 utl::info FLW 955 "scan chains 22 and 23: [llength $falling] register pairs, $first_pairs of them on chain 22, [llength $unpaired] rising-edge registers at the end of chain 23"
+
+for {set chain 0} {$chain <= 23} {incr chain} {
+  if {[llength $chains($chain)] > $chain_limit} {
+    utl::error FLW 951 "scan chain $chain would hold [llength $chains($chain)] flops, more than $chain_limit"
+  }
+}
 
 for {set chain 0} {$chain <= 23} {incr chain} {
   set flops $chains($chain)

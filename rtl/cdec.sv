@@ -64,6 +64,10 @@ module cdec
   cmd_t       q_cmd;
   logic [2:0] queue_occupancy;
 
+  // A block command accepted at the port, for the in-flight count
+  logic       block_accept;
+  assign block_accept = cmd_valid && cmd_ready && (cmd_data[47:45] == OP_BLOCK);
+
   cdec_cmd_queue u_cmd_queue (
     .clk       (clk),
     .rst       (rst),
@@ -531,6 +535,7 @@ module cdec
     .sg_lm_addr              (sg_lm_addr),
     .sg_lm_wdata             (sg_lm_wdata),
     .ev_block_done           (ev_block_done),
+    .block_accept            (block_accept),
     .tile_open               (tile_open),
     .idle                    (decoder_idle),
     .block_in_flight         (block_in_flight),

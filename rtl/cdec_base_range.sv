@@ -103,6 +103,7 @@ module cdec_base_range
   input  logic [63:0]          sg_lm_wdata,
   // status and events
   input  logic                 ev_block_done,
+  input  logic                 block_accept,
   output logic                 tile_open,
   output logic                 idle,
   output logic                 block_in_flight,
@@ -635,15 +636,23 @@ module cdec_base_range
   // ---------------------------------------------------------------------------
   // status and events
 
+  // Blocks in flight: a block counts from the cycle after its command is
+  // accepted at the port (block_accept) to its last coefficient beat
+  // (ev_block_done), or until its command is dropped at the head of the queue.
+  // The queue holds four commands, and the two level maps and the two-entry
+  // coefficient buffer bound the blocks past it, so four bits suffice.
   logic [3:0] in_flight;
+  logic       block_drop;
   logic       window_open;
+
+  assign block_drop = pop && (head.opcode == OP_BLOCK) && !head_block;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       in_flight <= '0;
       window_open <= 1'b0;
     end else begin
-      in_flight <= in_flight + 4'(stage_load) - 4'(ev_block_done);
+      in_flight <= in_flight + 4'(block_accept) - 4'(block_drop) - 4'(ev_block_done);
       if (slot_start) begin
         window_open <= 1'b1;
       end else if (state != WINDOW) begin

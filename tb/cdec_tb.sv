@@ -174,6 +174,7 @@ module cdec_tb;
   logic [63:0] save_beats [IMAGE_LIMIT];
   logic [31:0] info [16];
   int block_first_beat [COMMAND_LIMIT];
+  bit command_decodes [COMMAND_LIMIT];
   int word_allowance [COMMAND_LIMIT + 1];
   int load_allowance [COMMAND_LIMIT + 1];
   int block_count = 0;
@@ -198,6 +199,12 @@ module cdec_tb;
   bit commands_after_load = 1'b0;
   int hold_percent = 0;
   int coef_hold = 0;
+
+  // Blocks in flight by the port trace: a block counts from the cycle its
+  // command is accepted to the cycle its last coefficient beat is taken.
+  int flight_blocks = 0;
+  int flight_done = 0;
+  longint flight_cycles = 0;
   int command_total = 0;
   int tile_total = 0;
   int load_total = 0;
@@ -306,6 +313,7 @@ module cdec_tb;
     load_allowance[0] = IMAGE_BEATS;
     for (int i = 0; i < command_total; i++) begin
       word = command_words[i];
+      command_decodes[i] = 1'b0;
       word_allowance[i + 1] = word_allowance[i];
       load_allowance[i + 1] = load_allowance[i];
       case (word[47:45])
@@ -319,6 +327,7 @@ module cdec_tb;
               current_class = next_class;
             end
             block_first_beat[block_count] = beats;
+            command_decodes[i] = 1'b1;
             block_count++;
             beats += coded_beats(int'(word[44:40]));
           end
@@ -404,6 +413,9 @@ module cdec_tb;
     bad_blocks = 0;
     last_bad_block = -1;
     case_start_cycle = cycle;
+    flight_blocks = 0;
+    flight_done = 0;
+    flight_cycles = 0;
 `ifdef CDEC_STORE_PROBES
     swaps_measured = 0;
     swap_longest = 0;
@@ -425,11 +437,14 @@ module cdec_tb;
   always @(posedge clk) begin : main_domain
     bit moved;
     int block;
+    int block_end;
     moved = 1'b0;
     cycle++;
 
     // commands
     if (cmd_valid && cmd_ready) begin
+      if (command_count < COMMAND_LIMIT && command_decodes[command_count])
+        flight_blocks++;
       command_count++;
       moved = 1'b1;
     end
@@ -493,6 +508,9 @@ module cdec_tb;
         cdf_in_valid <= 1'b0;
     end
 
+    if (flight_blocks > 0)
+      flight_cycles++;
+
     // coefficients
     if (monitor_on && rst_n && rst_n_last) begin
       if (coef_waiting && (!coef_valid || coef_data != coef_waiting_data))
@@ -520,6 +538,12 @@ module cdec_tb;
                            coef_count, block, coef_count - block_first_beat[block], coef_data, coef_beats[coef_count]));
           else
             error_count++;
+        end
+        block_end = flight_done + 1 < block_count ? block_first_beat[flight_done + 1] : coef_total;
+        if (flight_done < block_count && coef_count + 1 == block_end) begin
+          flight_done++;
+          if (flight_blocks > 0)
+            flight_blocks--;
         end
         coef_count++;
       end
@@ -585,6 +609,7 @@ module cdec_tb;
 
     // ports held in main reset
     if (!rst_n) begin
+      flight_blocks = 0;
       if (main_reset_edges >= RESET_GRACE) begin
         main_reset_checked++;
         if (cmd_ready || tile_ready || cdf_in_ready || coef_valid || cdf_out_valid || cmd_res_valid)
@@ -1232,6 +1257,10 @@ module cdec_tb;
     $display("FIGURE class_swap_cycles %0d", longest_swap());
     $display("FIGURE fwd_stalls %0d", perf[2]);
     $display("FIGURE cycles_per_block %s", ratio(perf[6], perf[5]));
+    // Each block may leave out one end of its interval.
+    check(longint'(perf[6]) <= flight_cycles && longint'(perf[6]) + longint'(block_count) >= flight_cycles,
+          $sformatf("workload: PERF_ACTIVE %0d, but blocks were in flight %0d cycles from the acceptance of their commands to their last beats",
+                    perf[6], flight_cycles));
     $display("workload: PERF_BR_CYCLES %0d PERF_BR_SYMBOLS %0d PERF_DATA_WAIT %0d PERF_SWAPS %0d PERF_ACTIVE %0d PERF_BLOCKS %0d",
              perf[0], perf[1], perf[7], perf[4], perf[6], perf[5]);
   endtask
