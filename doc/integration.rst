@@ -15,10 +15,13 @@ Split with the block-syntax decoder
 AV1 codes the mode info and the coefficients of a tile in one arithmetic-coded
 stream. In this SoC the block-syntax decoder and Soure-CDEC each own a
 decoder, so the tile data that reaches ``cdec`` is the tile's coefficient
-substream only: for each coded transform block, in command order, the syntax
-from the end-of-block symbol to the last Golomb bit. The block-syntax decoder
-keeps the all-zero flags, the transform types and the above and left level
-contexts, and sends a block command only for a block with coefficients.
+substream only. It holds, for each coded transform block in command order,
+the end of block, levels, signs and Golomb remainders, coded with the scan
+orders and context offsets of the Soure-CDEC specification (section
+Coefficient substream). These are not AV1's, so the producer of the substream
+must code with them. The block-syntax decoder keeps the all-zero flags, the
+transform types and the above and left level contexts, and sends a block
+command only for a block with coefficients.
 
 Those contexts need each decoded block's capped level sum and DC sign, which
 only ``cdec`` knows. It returns both on ``cmd_res``, and the block-syntax

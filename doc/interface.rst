@@ -85,9 +85,10 @@ only for a block with coefficients.
 Malformed commands are dropped and set an error flag (see ``ERROR``): a
 reserved opcode, a block command or tile end with no tile open, a tile start
 with a tile open or a length of 0, a block command with a ``tx_size`` above
-18 or a DC-sign context of 3. A block command whose quantizer context differs
-from the tile's is decoded and sets ``qctx_mismatch``. A command that breaks
-the sequence and also has bad fields sets ``bad_sequence`` alone. A dropped
+18 or a DC-sign context of 3. A dropped command sets one flag, the first that
+applies of ``bad_opcode``, ``bad_sequence`` and ``bad_block``. A block command
+whose quantizer context differs from the tile's is decoded and sets
+``qctx_mismatch``, and only a decoded block sets that flag. A dropped
 tile start takes no tile word and no load image, and the tile DMA sends no
 words for it.
 
@@ -130,6 +131,9 @@ specification) in raster order, four levels a beat, ``cw * ch / 4`` beats.
 row segment, as a two's-complement number. Positions at or beyond the end of
 block are sent as 0. A dropped command sends nothing.
 
+While ``coef_ready`` is high, a block sends a beat every cycle, and one cycle
+more for each level of the beat that holds a Golomb value.
+
 CDF load and save
 -----------------
 
@@ -163,8 +167,9 @@ Bits         Field
 A request whose hop count is 0 is for this node, which takes it and later
 sends a response with the same address. A request with a nonzero hop count is
 passed on with the count less one. Responses are passed on unchanged. The node
-holds one request of its own at a time; while it does, a second request for
-this node waits at ``ring_in`` and other packets wait behind it. Where a
+holds one request of its own at a time. While it does, the node takes a second
+request for this node into its skid register and holds it there until the
+first is answered, and every packet behind it waits at ``ring_in``. Where a
 packet that is passed on, the node's own response and a new arrival are ready
 for ``ring_out`` together, the packet that the node already holds goes first,
 then the response, then the new arrival.
@@ -186,16 +191,15 @@ Address Name                  Type Contents
 0x00    ``ID``                RO   0x43444543
 0x01    ``CONTROL``           RW   [0] count_enable (reset 1); [1] count_clear, reads 0,
                                    a write of 1 clears every counter
-0x02    ``STATUS``            RO   [0] live region loaded, [1] tile open, [2] save draining,
-                                   [3] idle (no command, result or beat in flight),
-                                   [4] load in progress, [10:8] command queue occupancy
+0x02    ``STATUS``            RO   state flags and queue occupancy, see below
 0x03    ``ERROR``             W1C  sticky flags, see below
 0x10    ``PERF_BR_CYCLES``    RO   base-range window cycles
 0x11    ``PERF_BR_SYMBOLS``   RO   context-coded base and range symbols, ``coeff_base_eob``
                                    included
 0x12    ``PERF_FWD_STALLS``   RO   forwarding stall cycles inside the window
 0x13    ``PERF_SWAP_MAX``     RO   longest class swap, cycles
-0x14    ``PERF_SWAPS``        RO   class swaps
+0x14    ``PERF_SWAPS``        RO   every reload of the working set, which is each class
+                                   change and the first block of every tile
 0x15    ``PERF_BLOCKS``       RO   blocks whose last coefficient beat was sent
 0x16    ``PERF_ACTIVE``       RO   cycles with at least one block in flight
 0x17    ``PERF_DATA_WAIT``    RO   cycles of the window spent waiting for tile data or a free
@@ -203,10 +207,36 @@ Address Name                  Type Contents
 0x18    ``PERF_SYMBOLS``      RO   every symbol and bypass bit decoded
 ======= ===================== ==== ==========================================================
 
+Bits that no field names read as 0, and writes to them are ignored.
+
+``STATUS`` bits:
+
+====== ======================================================================
+Bits   Field
+====== ======================================================================
+[0]    live region loaded
+[1]    tile open
+[2]    save draining, set while the snapshot is read out and cleared when its
+       last beat enters the output buffer of ``cdf_out``, so up to two beats
+       can still wait at the port
+[3]    idle: no command queued or executing, no result or coefficient beat to
+       send, and no load or save running ([2] and [4] clear)
+[4]    load in progress, from the first image beat written into the store to
+       the last
+[10:8] commands accepted and not yet started or dropped, 0 to 4. The command
+       at the head counts while it waits, for example a tile start for its
+       CDF load, or a block for its class swap or a free level map.
+====== ======================================================================
+
+``STATUS`` is sampled through registers, so a change shows two cycles after
+the cycle that causes it. The exception is a tile start or tile end taken on
+``cmd``, which clears idle only three cycles later.
+
 ``ERROR`` bits: [0] ``bad_opcode``, [1] ``bad_sequence`` (command outside or
 inside a tile as listed under Commands), [2] ``bad_block`` (tx_size or
 DC-sign context out of range), [3] ``qctx_mismatch``, [4]
-reserved (reads 0), [5] ``golomb_length``. A write of 1 to a bit clears it;
+reserved (reads 0), [5] ``golomb_length``. A tile start of length 0 sets
+``bad_sequence``. A write of 1 to a bit clears it;
 a flag raised in the same cycle wins.
 
 The base-range window of a block runs from the cycle in which its first
@@ -217,9 +247,13 @@ count in ``PERF_DATA_WAIT`` and not in ``PERF_BR_CYCLES``.
 
 A class swap counts from the cycle the first write-back or reload request is
 made to the cycle the last reload word is written into the register files.
+The write-back at a tile end with the save flag reloads nothing, so it is
+neither counted in ``PERF_SWAPS`` nor timed in ``PERF_SWAP_MAX``.
 
 A block is in flight from the cycle its command is accepted to the cycle its
-last coefficient beat is taken.
+last coefficient beat is taken. The cycle of the last beat counts. Whether
+the cycle of acceptance counts is free, and so is whether a block command
+that is later dropped counts until it is dropped.
 
 Resets
 ------

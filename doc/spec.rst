@@ -5,10 +5,10 @@ Soure-CDEC decodes the transform coefficients of AV1 tiles. One copy sits in
 each of the four tile decoders of the 8K decoder SoC. For every transform block
 the block-syntax decoder sends a command, and the block decodes the end of
 block, levels, signs and Golomb remainders from the tile's arithmetic-coded
-coefficient substream, then sends signed levels to the inverse transform, four
-per cycle. The block is hardened on ASAP7 as one flat level, ``cdec``, with its
-main clock ``clk`` at 800 MHz and a register ring on its own 100 MHz clock
-``ring_clk``.
+coefficient substream, then sends signed levels to the inverse transform, up
+to four per cycle. The block is hardened on ASAP7 as one flat level,
+``cdec``, with its main clock ``clk`` at 800 MHz and a register ring on its
+own 100 MHz clock ``ring_clk``.
 
 Ports, packet formats and registers are in the interface specification
 (Soure-CDEC interface, doc/interface.rst in this repository). This document
@@ -40,6 +40,12 @@ substream: one arithmetic-coded stream per tile, holding, for each block
 command of the tile in command order, the syntax elements below and nothing
 else. The block-syntax decoder keeps the all-zero flags, the transform types
 and the above and left level contexts.
+
+The substream is coded with the scan orders and context offsets given here,
+which are not AV1's, so its producer must code with them. For example, AV1's
+``Default_Scan_4x4`` starts 0, 1, 4, 8, 5, 2 (zig-zag), while the
+two-dimensional scan here starts 0, 4, 1, 8, 5, 2, and the two-dimensional
+context offsets of the square sizes are used for every size.
 
 Transform sizes and classes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

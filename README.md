@@ -5,8 +5,8 @@ SoC, one copy in each of its four tile decoders. For every transform block
 it takes a command from the block-syntax decoder, decodes the end of block,
 levels, signs and Golomb remainders from the tile's arithmetic-coded
 coefficient substream, and sends signed levels to the inverse transform,
-four per cycle. It is one flat hardened block, `cdec`, on ASAP7 with its
-main clock at 800 MHz, about 48,500 standard cells and 14 SRAM macros.
+up to four per cycle. It is one flat hardened block, `cdec`, on ASAP7 with
+its main clock at 800 MHz, about 48,500 standard cells and 14 SRAM macros.
 
 ![Placement of the release 1.3 layout](runs/cdec_routed.png)
 
