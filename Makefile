@@ -23,7 +23,7 @@ TOOLS := build/flow/tools.txt
 SDC := constraints/cdec_flow.sdc constraints/cdec_func.sdc
 
 .PHONY: all tech tech-check synth floorplan place report-place check-floorplan check-floorplan-fault check-handoff-sdc-fault \
-  probe-faults ci clean-flow \
+  probe-faults sim-rate-fault ci clean-flow \
   cts grt route finish eco views report-cts report-grt report-route signoff
 
 all: place
@@ -194,6 +194,30 @@ check-handoff-sdc-fault:
 # sources and fail on each planted fault (runs/mutants.rst). About 40 minutes.
 probe-faults:
 	sh scripts/probe_faults.sh
+
+# The rate check must fail, by its own verdict, on a case without its load
+# images, on a case whose coefficient file is cut short, on a case that
+# expects one symbol more than the block decodes, and on a bench stopped by
+# its time limit.
+RATE_FAULT := build/checks/sim_rate_fault
+
+sim-rate-fault:
+	rm -rf $(RATE_FAULT)
+	mkdir -p $(RATE_FAULT)
+	cp -r tests/cases/workload $(RATE_FAULT)/missing
+	rm $(RATE_FAULT)/missing/cdf_in.hex
+	! sh scripts/sim_rate.sh design.json $(RATE_FAULT)/missing $(RATE_FAULT)/work > $(RATE_FAULT)/missing.txt 2>&1
+	grep '^FAIL sim_rate: cannot read .*/missing/cdf_in.hex$$' $(RATE_FAULT)/missing.txt
+	cp -r tests/cases/workload $(RATE_FAULT)/short
+	sed -i '4001,$$d' $(RATE_FAULT)/short/coef.hex
+	! sh scripts/sim_rate.sh design.json $(RATE_FAULT)/short $(RATE_FAULT)/work > $(RATE_FAULT)/short.txt 2>&1
+	grep '^FAIL sim_rate: case .*/short: coef.hex has 4000 lines, info.hex gives 8420$$' $(RATE_FAULT)/short.txt
+	cp -r tests/cases/workload $(RATE_FAULT)/extra
+	sed -i '10s/.*/00004a70/' $(RATE_FAULT)/extra/info.hex
+	! sh scripts/sim_rate.sh design.json $(RATE_FAULT)/extra $(RATE_FAULT)/work > $(RATE_FAULT)/extra.txt 2>&1
+	grep '^FAIL sim_rate: bench 1 errors' $(RATE_FAULT)/extra.txt
+	! RATE_TIMEOUT=0.05 sh scripts/sim_rate.sh design.json tests/cases/workload $(RATE_FAULT)/work > $(RATE_FAULT)/timeout.txt 2>&1
+	grep '^FAIL sim_rate: the bench stopped (exit 124)' $(RATE_FAULT)/timeout.txt
 
 # CI: function checks, the flow through placement, early sign-off, floorplan check
 ci:

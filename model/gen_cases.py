@@ -853,6 +853,23 @@ def case_staging_pairs():
     return case
 
 
+def case_mixed_tile(seed):
+    """One tile of 80 blocks of the square sizes 4x4 to 32x32 and the
+    rectangular ones 4x8 to 32x16, with the end of block anywhere in the
+    area. It is for rate runs and is not one of the cases in tests/cases."""
+    case = Case("mixed_tile_%d" % seed, seed)
+    rng = case.rng
+    sizes = [TX_BY_NAME[name] for name in ("4x4", "8x8", "16x16", "32x32", "4x8", "8x4", "8x16", "16x8", "16x32", "32x16")]
+    case.start(0)
+    for _ in range(80):
+        tx_size = rng.choice(sizes)
+        cw, ch = model.coded_size(tx_size)
+        eob = rng.randint(1, cw * ch)
+        case.block(make_block(rng, tx_size, rng.choice(CLASSES), rng.randrange(2), 0, None, "medium", eob))
+    case.end()
+    return case
+
+
 def all_cases():
     return [
         case_workload(),
@@ -914,10 +931,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=CASES_DIR, help="folder for the case folders")
     parser.add_argument("--quiet", action="store_true")
+    parser.add_argument("--mixed-tile", type=int, metavar="SEED", help="write only the mixed tile of this seed")
     args = parser.parse_args()
 
+    if args.mixed_tile is not None and os.path.abspath(args.out) == CASES_DIR:
+        parser.error("--mixed-tile writes to a folder of its own, given with --out")
+    cases = all_cases() if args.mixed_tile is None else [case_mixed_tile(args.mixed_tile)]
     total = 0
-    for case in all_cases():
+    for case in cases:
         files, info = case_files(case)
         folder = os.path.join(args.out, case.name)
         os.makedirs(folder, exist_ok=True)
