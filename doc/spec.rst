@@ -402,7 +402,11 @@ The base-range pass sustains one context-coded symbol every two cycles. The
 figure ``cycles_per_symbol`` is ``PERF_BR_CYCLES / PERF_BR_SYMBOLS`` (the
 interface specification gives both counters) over the sustained workload, and
 the target is 2.0. A forwarding stall adds to ``PERF_BR_CYCLES`` and is also
-counted in ``PERF_FWD_STALLS``.
+counted in ``PERF_FWD_STALLS``. Over every symbol (``PERF_SYMBOLS`` against the
+cycles from the first command to the last result, with the CDF image loads left
+out) the block decodes the sustained workload at 2.655 cycles a symbol
+(``scripts/sim_rate.sh`` at b895b85), so it misses the 2.0 that the main clock
+was set by.
 
 The context unit looks ahead over ``LOOKAHEAD`` scan positions (planned 4,
 accepted 2 to 6). When the next position's context depends on the level

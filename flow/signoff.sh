@@ -42,6 +42,8 @@ check memory_list scripts/memory_list.tcl "$final" "$out/memory_list.rst"
 check check_floorplan make --no-print-directory check-floorplan
 check sim_reset_x scripts/sim_reset_x.sh design.json
 check sim_store_probes scripts/sim_store_probes.sh design.json
+# cycles per symbol over every symbol of the workload (signoff/pending)
+check sim_rate scripts/sim_rate.sh design.json
 check sim_scan_shift scripts/sim_scan_shift.sh "${netlist:-missing.v}"
 check check_spares make --no-print-directory check-spares-eco
 check spare_distance make --no-print-directory spare-distance

@@ -17,15 +17,16 @@ middle, the level maps and deferred bits along the south-east edge, and the
 
 ## Targets and results
 
-Every figure comes from one `make signoff` in a fresh clone of c4b073f
-with an empty build folder (run clean14-c4b073f, runs/release_1.3.rst),
-which built the release 1.3 layout, signed it off and qualified the
-metal-only ECO stage on it, each figure with the check that gave it. The
-build repeated the two earlier builds of the same flow (98d7d48,
-clean13-9a6b647) exactly, and the views in views/ (b940940) equal its views
-byte for byte. SRAM paths rest on
-typical-only views and are estimates. Earlier releases are in
-runs/history.rst.
+Every figure but the rate over every symbol comes from one `make signoff`
+in a fresh clone of c4b073f with an empty build folder (run
+clean14-c4b073f, runs/release_1.3.rst), which built the release 1.3
+layout, signed it off and qualified the metal-only ECO stage on it, each
+figure with the check that gave it. The build repeated the two earlier
+builds of the same flow (98d7d48, clean13-9a6b647) exactly, and the views
+in views/ (b940940) equal its views byte for byte. The rate over every
+symbol comes from an RTL simulation (scripts/sim_rate.sh at b895b85). SRAM
+paths rest on typical-only views and are estimates. Earlier releases are
+in runs/history.rst.
 
 | Target | Required | Release 1.3 (c4b073f, clean14-c4b073f) |
 |---|---|---|
@@ -49,7 +50,8 @@ runs/history.rst.
 | Size | about 50,000 standard cells as placed, spares apart | 48,416 functional cells after route, 46,154 at synthesis (estimate) |
 | Spare cells | a free spare of every kind within 30 um of every cell (specification, Spare cells) | 66 groups, 924 cells, 121 um2; worst 26.5 um (spare_distance, check_spares) |
 | Metal-only ECO stage | the eco/ change on the release database, `[frozen]` base layers, pins, outline and ports, every judged check passing | open on rtl alone, a tool item: stage PASS (6 spares, 40 nets, 0 markers, second attempt after DRT-1231); frozen, equiv, slack, drc, lvs and every other judged check pass; rtl open as a tool item, the lockstep simulation stands in (0 mismatches); own checks 11 of 11, with both bad inputs failing the stage (eco-qualify in clean14-c4b073f) |
-| Throughput | `cycles_per_symbol` at most 2.0 | 2.000, no forwarding stall (bench) |
+| Throughput, base-range window alone | `cycles_per_symbol` at most 2.0 | 2.000, no forwarding stall (bench) |
+| Throughput, every symbol | at most 2.0 cycles a symbol over every symbol of the workload, image loads left out | missed: 2.655 (sim_rate at b895b85) |
 | Class swap | at most 136 cycles | 41 to 80 (bench, sim_store_probes) |
 | Function | bench, coverage, equivalence, RTL against layout, gate and reset simulation | bench, 98.7% lines, equiv, rtl, gatesim and sim_reset_x pass |
 | Mutants | 85% of the draw | open: 25 of 30, 83.3% (mutants) |
@@ -86,6 +88,17 @@ that set it. These items are open:
   the RTL, not proved). Control survivor 106 needs a full ring skid, which
   the locked bench never makes.
 * Record: runs/signoff.csv is written only by a passing run.
+* Rate over every symbol: the workload decodes at 2.655 cycles a symbol
+  over every symbol (`PERF_SYMBOLS` against the cycles from the first
+  command to the last result, image loads left out), against the 2.0 that
+  the main clock was set by, so at 800 MHz the block gives about 75% of that
+  symbol rate. The base-range window meets 2.0, but the sign and Golomb pass
+  spends a cycle on each zero position below the end of block and about
+  three cycles beyond its bits on each Golomb value, and about 20 cycles of
+  each block go between the passes. Four tiles of 80 mixed blocks
+  (`model/gen_cases.py --mixed-tile 1` to `4`) give 2.427 to 2.459. The
+  miss stands in signoff/pending, and the block has not been redesigned
+  for it.
 * DRT-1231: the pins on which a route stopped have access points, two of
   them probed with every guide cleared, so the stop comes from the router's worker that
   takes up a net it was not given, in a way that was not found without the
@@ -112,13 +125,14 @@ is fetched. `build/` holds every result and is never committed.
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`, `eco` | flow stages to GDS and the scripted ECO stage, each rerun only when the content of its inputs changed |
 | `make views` | hand-off views in `build/views` from `7_eco` |
 | `make signoff` | every stage from a clean checkout and the views, then `signoff run signoff/cdec.toml` and the own scripts |
+| `scripts/sim_rate.sh [DESIGN] [CASE]` | cycles per symbol over every symbol of a case (the workload by default) against 2.0, with `cycles_per_symbol` beside it; `make sim-rate-fault` sees it fail on a missing file, a short stream, a wrong symbol count and a time-out |
 | `scripts/sim_store_probes.sh` | the bench with probes on the store and working-CDF macros, which time every class swap and check the one-cycle store read |
 | `make metal-eco METAL_EDITS=LIST` | a metal-only fix of the routed database on the spare cells, into `build/metal` |
 | `make eco-qualify` | the eco/ qualification change through the metal-only stage, its views, its sign-off run and own checks (also run by `make signoff`) |
 | `make check-spares-eco`, `make spare-distance`, `make spares-faults` | the spare cells present and on their ties, the distance bound, and the fault tests of those checks and of the scan scripts |
 | `make probe-faults`, `make check-handoff-sdc-fault` | the probe check on 26 planted faults (about 40 minutes), and the views stage's SDC comparison on a damaged copy |
 | `$PYTHON_EXE scripts/layout_picture.py LAYOUT PNG LEF...` | the layout picture from a DEF or database, for example `7_eco.def` with `build/flow/platform/asap7/lef/*.lef` |
-| `python3 model/gen_cases.py`, `python3 model/selftest.py` | testbench cases in tests/cases, and the reference model's round trips |
+| `python3 model/gen_cases.py`, `python3 model/selftest.py` | testbench cases in tests/cases, and the reference model's round trips; `--mixed-tile SEED --out DIR` writes one tile of 80 mixed blocks elsewhere, for rate runs |
 
 A fresh clone of commit 33cd4da, run through `.ci/run` with an empty HOME,
 gave 6 passed, 0 failed in about 8 minutes on the release build's machine.
