@@ -23,7 +23,7 @@ TOOLS := build/flow/tools.txt
 SDC := constraints/cdec_flow.sdc constraints/cdec_func.sdc
 
 .PHONY: all tech tech-check synth floorplan place report-place check-floorplan check-floorplan-fault check-handoff-sdc-fault \
-  probe-faults ci clean-flow \
+  sim-scan-shift-fault scan-limit-fault probe-faults ci clean-flow \
   cts grt route finish eco views report-cts report-grt report-route signoff
 
 all: place
@@ -152,24 +152,74 @@ orfs_run = sh -c "rm -f build/flow/$(3); \
   RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(basename $(3)) run >/dev/null; \
   test -s build/flow/$(3) && ! grep -q '^FAIL' build/flow/$(3)"
 
-# floorplan and scan targets on the placed database
+# floorplan and scan targets
+# CI runs them on the placed database, the sign-off on the final one and the
+# metal-only ECO qualification on its revision, since the clock tree stage
+# cuts the clk chains again and a metal revision adds flops.
 ROUTING_LAYERS = $(shell $(ORFS) print-MIN_ROUTING_LAYER print-MAX_ROUTING_LAYER | sed 's/: /=/')
 CHECK_FLOORPLAN = env $(ROUTING_LAYERS) FLOORPLAN_ODB=$(RESULTS)/2_1_floorplan.odb \
   openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+CHECK_FLOORPLAN_ODB ?= $(RESULTS)/3_place.odb
 
 check-floorplan:
-	PLACED_ODB=$(RESULTS)/3_place.odb $(CHECK_FLOORPLAN)
+	PLACED_ODB=$(CHECK_FLOORPLAN_ODB) $(CHECK_FLOORPLAN)
 
 # The same check must fail, by its own verdict, on a copy with a pin moved, a
-# channel blockage removed and the die widened.
+# channel blockage removed, the die widened, and chains 0 and 22 lengthened
+# to 216 flops.
 check-floorplan-fault:
-	DAMAGE_FROM=$(RESULTS)/3_place.odb DAMAGE_TO=build/flow/damaged.odb \
+	DAMAGE_FROM=$(CHECK_FLOORPLAN_ODB) DAMAGE_TO=build/flow/damaged.odb \
 	  openroad -no_init -no_splash -exit flow/damage_floorplan.tcl >/dev/null
+	DAMAGE=join DAMAGE_FROM=build/flow/damaged.odb DAMAGE_TO=build/flow/damaged.odb \
+	  openroad -no_init -no_splash -exit flow/damage_scan.tcl > build/flow/damage_scan.log 2>&1
 	-PLACED_ODB=build/flow/damaged.odb $(CHECK_FLOORPLAN) > build/flow/check_floorplan_fault.txt 2>&1
 	@grep -E "^FAIL|^check_floorplan" build/flow/check_floorplan_fault.txt
 	@grep -q "^check_floorplan: FAIL" build/flow/check_floorplan_fault.txt
 	@grep -q "^FAIL outline" build/flow/check_floorplan_fault.txt
 	@grep -q "^FAIL pins" build/flow/check_floorplan_fault.txt
+	@grep -q "^FAIL scan: .*chain 0 holds 216 flops, more than 215" build/flow/check_floorplan_fault.txt
+	@grep -q "^FAIL scan: .*chain 22 holds 216 flops, more than 215" build/flow/check_floorplan_fault.txt
+	@echo "PASS check-floorplan-fault: outline, pins and chains of 216 flops fail"
+
+# The scan shift simulation must fail on a netlist of the final database with
+# chains 0 and 22 lengthened to 216 flops, on those two chains alone.
+SCAN_FAULT := build/flow/scan_fault
+
+sim-scan-shift-fault:
+	@mkdir -p $(SCAN_FAULT)
+	DAMAGE=join DAMAGE_FROM=$(RESULTS)/$(CDEC_FINAL).odb DAMAGE_TO=$(SCAN_FAULT)/joined.odb DAMAGE_NETLIST=$(SCAN_FAULT)/joined.v \
+	  openroad -no_init -no_splash -exit flow/damage_scan.tcl > $(SCAN_FAULT)/joined.log 2>&1
+	-SCAN_WORK=$(SCAN_FAULT)/sim scripts/sim_scan_shift.sh $(SCAN_FAULT)/joined.v > $(SCAN_FAULT)/sim_scan_shift.txt 2>&1
+	@grep -E "^(error|result|FAIL|PASS)" $(SCAN_FAULT)/sim_scan_shift.txt
+	@grep -q "^FAIL sim_scan_shift: 2 errors," $(SCAN_FAULT)/sim_scan_shift.txt
+	@grep -q "^error: chain 0 holds 216 flops, more than 215" $(SCAN_FAULT)/sim_scan_shift.txt
+	@grep -q "^error: chain 22 holds 216 flops, more than 215" $(SCAN_FAULT)/sim_scan_shift.txt
+	@echo "PASS sim-scan-shift-fault: chains 0 and 22 of 216 flops fail"
+
+# Chain stitching and ordering must stop on copies with enough clk flops
+# added that 22 chains need 216 flops each, and get through the unchanged
+# databases. Stitching runs on the database before global placement, and
+# ordering on the placed one, because the clock tree stage's hold cells on
+# the ring chain links are deeper than the ordering's walk of those chains.
+scan-limit-fault:
+	@mkdir -p $(SCAN_FAULT)
+	DAMAGE=flops DAMAGE_FROM=$(RESULTS)/3_2_place_iop.odb DAMAGE_TO=$(SCAN_FAULT)/stitch.odb \
+	  openroad -no_init -no_splash -exit flow/damage_scan.tcl > $(SCAN_FAULT)/stitch.log 2>&1
+	DAMAGE=flops DAMAGE_FROM=$(RESULTS)/3_place.odb DAMAGE_TO=$(SCAN_FAULT)/order.odb \
+	  openroad -no_init -no_splash -exit flow/damage_scan.tcl > $(SCAN_FAULT)/order.log 2>&1
+	-env CDEC_ROOT=$(CURDIR) openroad -no_init -no_splash -exit -db $(SCAN_FAULT)/stitch.odb flow/scan_stitch.tcl > $(SCAN_FAULT)/scan_stitch.txt 2>&1
+	-env CDEC_ROOT=$(CURDIR) openroad -no_init -no_splash -exit -db $(SCAN_FAULT)/order.odb flow/scan_order.tcl > $(SCAN_FAULT)/scan_order.txt 2>&1
+	env CDEC_ROOT=$(CURDIR) openroad -no_init -no_splash -exit -db $(RESULTS)/3_2_place_iop.odb flow/scan_stitch.tcl > $(SCAN_FAULT)/scan_stitch_clean.txt 2>&1
+	env CDEC_ROOT=$(CURDIR) openroad -no_init -no_splash -exit -db $(RESULTS)/3_place.odb flow/scan_order.tcl > $(SCAN_FAULT)/scan_order_clean.txt 2>&1
+	@grep -h "FLW-1013" $(SCAN_FAULT)/stitch.log $(SCAN_FAULT)/order.log
+	@grep -h "^\[ERROR" $(SCAN_FAULT)/scan_stitch.txt $(SCAN_FAULT)/scan_order.txt
+	@grep -h "FLW-0953\] scan chain 23\|FLW-0974" $(SCAN_FAULT)/scan_stitch_clean.txt $(SCAN_FAULT)/scan_order_clean.txt
+	@grep -q "^\[ERROR FLW-0951\] scan chain 0 would hold 216 flops, more than 215" $(SCAN_FAULT)/scan_stitch.txt
+	@grep -q "^\[ERROR FLW-0983\] [0-9]* clk flops need chains of 216, more than 215" $(SCAN_FAULT)/scan_order.txt
+	@test $$(grep -c "FLW-0953" $(SCAN_FAULT)/scan_stitch_clean.txt) -eq 24
+	@grep -q "FLW-0974" $(SCAN_FAULT)/scan_order_clean.txt
+	@! grep -q "ERROR" $(SCAN_FAULT)/scan_stitch_clean.txt $(SCAN_FAULT)/scan_order_clean.txt
+	@echo "PASS scan-limit-fault: stitching and ordering stop on chains of 216 flops and pass the unchanged databases"
 
 # The SDC check of the views stage must fail on a copy of the functional
 # hand-off SDC for SS with the tile inputs' setup budget raised by 10 ps and

@@ -124,8 +124,9 @@ The qualification passes when all of these hold:
 * The own checks pass on the metal revision: ``check_cells``, ``check_vt``,
   ``check_clocks``, ``check_m7``, ``hold_cells``, ``check_spares`` (the used
   spares in their planned places and driving loads, the others still free),
-  ``spare_distance`` at the specification's bound, ``sim_scan_shift``
-  with the new flop counted on its chain, and ``eco_lockstep``.
+  ``spare_distance`` at the specification's bound, ``check_floorplan``
+  and ``sim_scan_shift`` with the new flop counted on its chain and every
+  chain within the scan limit, and ``eco_lockstep``.
 * The stage stops on its two bad inputs, ``make metal-eco-fault-kind`` and
   ``make metal-eco-fault-move``.
 

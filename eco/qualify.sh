@@ -42,6 +42,7 @@ check check_m7 scripts/check_m7.tcl "$final"
 check hold_cells scripts/hold_cells.tcl "$final" 2000
 check check_spares scripts/check_spares.tcl "$final" build/flow/spares_plan.txt "$out/used_spares.txt"
 check spare_distance scripts/spare_distance.tcl "$final" "${SPARE_BOUND_UM:-}"
+check check_floorplan make --no-print-directory check-floorplan CHECK_FLOORPLAN_ODB="$final"
 check sim_scan_shift env SCAN_SPARES="$out/used_flops.txt" scripts/sim_scan_shift.sh "$netlist"
 
 # The sign-off rtl check can't judge the revision (its tool row in

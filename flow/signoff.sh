@@ -39,10 +39,13 @@ check check_clocks_fault sh -c "! scripts/check_clocks.tcl '$final' '${spef:-mis
 check check_m7 scripts/check_m7.tcl "$final"
 check hold_cells scripts/hold_cells.tcl "$final" 2000
 check memory_list scripts/memory_list.tcl "$final" "$out/memory_list.rst"
-check check_floorplan make --no-print-directory check-floorplan
+check check_floorplan make --no-print-directory check-floorplan CHECK_FLOORPLAN_ODB="$final"
+check check_floorplan_fault make --no-print-directory check-floorplan-fault CHECK_FLOORPLAN_ODB="$final"
 check sim_reset_x scripts/sim_reset_x.sh design.json
 check sim_store_probes scripts/sim_store_probes.sh design.json
 check sim_scan_shift scripts/sim_scan_shift.sh "${netlist:-missing.v}"
+check sim_scan_shift_fault make --no-print-directory sim-scan-shift-fault
+check scan_limit_fault make --no-print-directory scan-limit-fault
 check check_spares make --no-print-directory check-spares-eco
 check spare_distance make --no-print-directory spare-distance
 check spares_faults make --no-print-directory spares-faults

@@ -1,4 +1,4 @@
-# Floorplan and scan targets on a placed database (make check-floorplan)
+# Floorplan and scan targets on a placed or routed database (make check-floorplan)
 #
 # Needs PLACED_ODB, FLOORPLAN_ODB (the database right after the floorplan
 # step), MIN_ROUTING_LAYER and MAX_ROUTING_LAYER in the environment.
@@ -378,6 +378,9 @@ proc scan_loads {net} {
   return $found
 }
 
+# at most 215 flops a chain, ring chains included (specification, Clocks,
+# resets and modes)
+set chain_limit 215
 set chain_errors {}
 set chained {}
 set longest 0
@@ -417,8 +420,8 @@ for {set chain 0} {$chain < 24} {incr chain} {
   if {$last ne "" && [first_stage $last $other]} {
     lappend chain_errors "chain $chain ends on the synchronizer first stage [$last getName]"
   }
-  if {$length > 1000} {
-    lappend chain_errors "chain $chain holds $length flops"
+  if {$length > $chain_limit} {
+    lappend chain_errors "chain $chain holds $length flops, more than $chain_limit"
   }
   set longest [expr {max($longest, $length)}]
 }
@@ -436,7 +439,7 @@ if {$plain} {
   lappend chain_errors "$plain flops without scan"
 }
 verdict [expr {![llength $chain_errors]}] scan \
-  "24 chains, $flops flops, longest $longest; [llength $chain_errors] faults [lrange $chain_errors 0 4]"
+  "24 chains, $flops flops, longest $longest of at most $chain_limit; [llength $chain_errors] faults [lrange $chain_errors 0 4]"
 
 puts "check_floorplan: [expr {$failures ? "FAIL" : "PASS"}] ($failures failed)"
 exit [expr {$failures ? 1 : 0}]

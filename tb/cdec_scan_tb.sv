@@ -4,7 +4,8 @@
 module cdec_scan_tb;
 
   localparam int CHAINS = 24;
-  localparam int MAIN_CHAIN_LIMIT = 1000;
+  // specification, Clocks, resets and modes
+  localparam int CHAIN_LIMIT = 215;
   localparam int PATTERN_BITS = 32;
   localparam logic [PATTERN_BITS-1:0] PATTERN = 32'hB38F_0A65;
 
@@ -68,18 +69,25 @@ module cdec_scan_tb;
   // Shift and watch
   // The flops start unknown, so the first known bit at scan_out is the
   // pattern's first bit, and the number of shifts to it is the chain's
-  // length. Each chain gets its own pattern (its number in bits 15:8) to
-  // catch crossed chains. Inverting stages are allowed, so the pattern may
-  // come out inverted as a whole. A falling-edge flop passes its bit on in
-  // the same cycle, so it adds no shift when a rising-edge flop follows it,
-  // as every one does on chains 22 and 23. The shifts of all chains then add
-  // up to the scan flops less the falling-edge ones.
+  // length in cycles. Each chain gets its own pattern (its number in bits
+  // 15:8) to catch crossed chains. Inverting stages are allowed, so the
+  // pattern may come out inverted as a whole.
+  //
+  // The limit counts flops, which the shifts understate: a falling-edge flop
+  // passes its bit on in the same cycle, so it adds no shift when a
+  // rising-edge flop follows it, as on chains 22 and 23. The chain file
+  // gives each chain's flops and such same-cycle links from a walk of the
+  // netlist, and the shifts must equal their difference.
   logic [PATTERN_BITS-1:0] pattern [CHAINS];
   int length [CHAINS];
   logic inverted [CHAINS];
   int mismatches [CHAINS];
+  int chain_flops [CHAINS];
+  int same_cycle [CHAINS];
+  string chain_path;
+  int chain_file;
+  int chain_index;
   int scan_flops;
-  int falling_flops;
   int shift_limit;
   int errors = 0;
   int flops_on_chains = 0;
@@ -91,10 +99,22 @@ module cdec_scan_tb;
       $display("error: +scan_flops not given");
       $finish;
     end
-    if (!$value$plusargs("falling_flops=%d", falling_flops)) begin
-      $display("error: +falling_flops not given");
+    if (!$value$plusargs("chains=%s", chain_path)) begin
+      $display("error: +chains not given");
       $finish;
     end
+    chain_file = $fopen(chain_path, "r");
+    if (chain_file == 0) begin
+      $display("error: cannot read the chain file %0s", chain_path);
+      $finish;
+    end
+    for (int k = 0; k < CHAINS; k++) begin
+      if ($fscanf(chain_file, "%d %d %d", chain_index, chain_flops[k], same_cycle[k]) != 3 || chain_index != k) begin
+        $display("error: no line for chain %0d in %0s", k, chain_path);
+        $finish;
+      end
+    end
+    $fclose(chain_file);
     shift_limit = scan_flops + PATTERN_BITS;
     for (int k = 0; k < CHAINS; k++) begin
       pattern[k] = PATTERN ^ (PATTERN_BITS'(k) << 8);
@@ -142,25 +162,28 @@ module cdec_scan_tb;
       end else if (mismatches[k] > 0) begin
         errors++;
         $display("error: chain %0d differs from its pattern in %0d of %0d bits", k, mismatches[k], PATTERN_BITS);
+      end else if (length[k] != chain_flops[k] - same_cycle[k]) begin
+        errors++;
+        $display("error: chain %0d shifts in %0d cycles, but the netlist puts %0d flops on it with %0d same-cycle links",
+                 k, length[k], chain_flops[k], same_cycle[k]);
       end else begin
-        flops_on_chains += length[k];
         if (inverted[k])
-          $display("chain %0d: %0d shifts, inverting", k, length[k]);
+          $display("chain %0d: %0d flops, %0d shifts, inverting", k, chain_flops[k], length[k]);
         else
-          $display("chain %0d: %0d shifts", k, length[k]);
-        if (k < CHAINS - 2 && length[k] > MAIN_CHAIN_LIMIT) begin
-          errors++;
-          $display("error: chain %0d holds more than %0d flops", k, MAIN_CHAIN_LIMIT);
-        end
+          $display("chain %0d: %0d flops, %0d shifts", k, chain_flops[k], length[k]);
       end
+      if (chain_flops[k] > CHAIN_LIMIT) begin
+        errors++;
+        $display("error: chain %0d holds %0d flops, more than %0d", k, chain_flops[k], CHAIN_LIMIT);
+      end
+      flops_on_chains += chain_flops[k];
     end
-    if (errors == 0 && flops_on_chains != scan_flops - falling_flops) begin
+    if (flops_on_chains != scan_flops) begin
       errors++;
-      $display("error: %0d shifts on the chains, %0d scan flops in the netlist, %0d of them on the falling edge",
-               flops_on_chains, scan_flops, falling_flops);
+      $display("error: %0d flops on the chains, %0d scan flops in the netlist", flops_on_chains, scan_flops);
     end
-    $display("result: %0d errors, %0d shifts for %0d scan flops (%0d on the falling edge) on %0d chains",
-             errors, flops_on_chains, scan_flops, falling_flops, CHAINS);
+    $display("result: %0d errors, %0d flops on %0d chains, %0d scan flops in the netlist",
+             errors, flops_on_chains, CHAINS, scan_flops);
     $finish;
   end
 
