@@ -199,9 +199,9 @@ Scan
 Scan is full scan with 24 chains. Chains 0 to 21 hold the ``clk`` registers
 and chains 22 and 23 (``scan_in[22]`` to ``scan_out[22]`` and
 ``scan_in[23]`` to ``scan_out[23]``) the ``ring_clk`` registers, so no chain
-crosses clocks and no lockup latch is needed. The flow balances the ``clk``
-chains, with at most 1,000 flops on any of them by the specification and at
-most 214 as built. In shift both clocks run at 100 MHz with ``scan_en``
+crosses clocks and no lockup latch is needed. No chain may hold more than
+215 flops, and the flow balances the ``clk`` chains at 214 flops or fewer
+(release 1.3). In shift both clocks run at 100 MHz with ``scan_en``
 high, and ``scan_en`` also opens every clock gate through its test enable.
 The ring chains alternate the ring node's falling-edge flops with their
 rising-edge copies, and a bit passes each pair in one cycle, so each ring
@@ -226,7 +226,9 @@ metal layers alone with ``make metal-eco``, which maps an edit list onto the
 nearest free spares and reroutes only the touched nets, so the four copies on
 the chip take new metal masks and keep their base layers. An added flop
 joins a clock leaf and a scan chain, so a metal revision can make a chain one
-flop longer than the figures above. The views of a metal revision are rebuilt
+flop longer than the figures above and still keep to the scan limit. A second
+flop on the same chain would break it (the flop of the release 1.3
+qualification brought chain 1 to 215). The views of a metal revision are rebuilt
 and handed over like a release.
 
 Power

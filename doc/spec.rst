@@ -508,9 +508,9 @@ There are two modes. ``func`` runs ``clk`` at 1.25 ns and ``ring_clk`` at
 10 ns with ``scan_en`` low. ``shift`` runs both at 10 ns with ``scan_en``
 high. Scan is full scan with ASAP7's ``SDFH`` flops, and ``SDFL`` for the
 ring node's falling-edge registers, swapped in by the flow. Chains stay
-within one clock domain (chains 0 to 21 for ``clk`` with at most 1,000 flops
-each, chains 22 and 23 for ``ring_clk``), so no lockup latches are needed,
-and no chain ends on a synchronizer's first stage. Each scan input reaches
+within one clock domain (chains 0 to 21 for ``clk``, chains 22 and 23 for
+``ring_clk``), so no lockup latches are needed, and no chain ends on a
+synchronizer's first stage. Each scan input reaches
 its first flop through a buffer of its own, since the flow's port buffers go
 in before the chains exist. The ``clk`` chains are stitched by location
 after global placement and ordered again once the clock tree is built: the
@@ -520,11 +520,15 @@ where a leaf ends and needs no delay cells for skew. The ring chains run
 each falling-edge register into its rising-edge copy and that into the next
 pair, so that every link but those between the six synchronizer flops at
 the end of chain 23 crosses edges. The pairs are split between the two ring
-chains so that each holds about half of the 296 ring flops. No chain holds
-more than 215 flops (4,695 ``clk`` flops on 22 chains of at most 214). A
+chains so that each holds about half of the 296 ring flops. No chain may
+hold more than 215 flops, and the ring chains are counted in flops too. A
 falling-edge flop passes its bit on in the same cycle, so a ring chain
 shifts in about half as many cycles as it has flops, and the longest chain
-in shift cycles is a ``clk`` chain. Clock gates are
+in shift cycles is a ``clk`` chain. The release 1.3 layout has 4,695
+``clk`` flops on 22 chains of at most 214, which leaves room for one flop
+that a metal revision adds to a chain. The stitching and the ordering stop
+on a longer chain, and the floorplan check and the scan shift simulation
+judge the chains of the final database and of a metal revision. Clock gates are
 ``ICGx1`` cells behind ``cdec_clock_gate`` with the test enable on
 ``scan_en`` (the SRAM gates become ``ICGx8DC`` in the flow, see Clock tree). The flow's constraints leave ``scan_en`` free, so that shift
 paths get hold repair, and the sign-off modes hold it by case analysis.

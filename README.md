@@ -40,7 +40,7 @@ runs/history.rst.
 | Slew, load, fan-out, port buffers | clock slew 60 ps, kit limits, a buffer at every input | clock slew 35.8 ps (clocks), 13 of 13 (electrical) |
 | Power on the workload | no higher than 31.25 mW | 30.61 mW, of which macros 23.35 mW (power) |
 | Hold delay cells | at most 2,000 | 1,437 (hold_cells) |
-| Scan | every flop on a chain, at most 215 a chain | 4,991 flops on 24 chains, longest 214 (check_floorplan, sim_scan_shift) |
+| Scan | every flop on a chain, at most 215 flops a chain, ring chains included | 4,991 flops on 24 chains, longest 214 (check_floorplan on the placed database); the limit is judged by check_floorplan on the final database and the metal revision, by sim_scan_shift in flops, and by scan_stitch and scan_order in the flow, each seen to fail on a chain of 216 |
 | Static IR drop | 2.5% per rail | 0.83% (ir) |
 | DRC, LVS, routing layers | clean, M2 to M7, every third M7 track free | router 0 markers, drc, lvs, routing and check_m7 pass |
 | Vt mix | SLVT at most 28% of cells | 0.9%, 432 of 49,340 (check_vt) |
@@ -116,6 +116,7 @@ is fetched. `build/` holds every result and is never committed.
 | `make metal-eco METAL_EDITS=LIST` | a metal-only fix of the routed database on the spare cells, into `build/metal` |
 | `make eco-qualify` | the eco/ qualification change through the metal-only stage, its views, its sign-off run and own checks (also run by `make signoff`) |
 | `make check-spares-eco`, `make spare-distance`, `make spares-faults` | the spare cells present and on their ties, the distance bound, and the fault tests of those checks and of the scan scripts |
+| `make check-floorplan CHECK_FLOORPLAN_ODB=DB`, `make sim-scan-shift-fault`, `make scan-limit-fault` | the floorplan and scan target check on another database, and the scan shift simulation, chain stitching and chain ordering each failing on chains of 216 flops (also run by `make signoff`) |
 | `make probe-faults`, `make check-handoff-sdc-fault` | the probe check on 26 planted faults (about 40 minutes), and the views stage's SDC comparison on a damaged copy |
 | `$PYTHON_EXE scripts/layout_picture.py LAYOUT PNG LEF...` | the layout picture from a DEF or database, for example `7_eco.def` with `build/flow/platform/asap7/lef/*.lef` |
 | `python3 model/gen_cases.py`, `python3 model/selftest.py` | testbench cases in tests/cases, and the reference model's round trips |
