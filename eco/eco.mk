@@ -54,8 +54,8 @@ eco-lockstep: eco-rtl eco-metal
 LOCKSTEP_FAULT := $(ECO_BUILD)/lockstep_fault
 eco-lockstep-fault: eco-rtl eco-metal
 	@mkdir -p $(LOCKSTEP_FAULT)
-	@sed '/ spare_g10_ao21 (/{n;s/\.A2(net9866)/.A2(spare_g10_low)/}' $(ECO_BUILD)/metal/cdec.v > $(LOCKSTEP_FAULT)/cdec.v
-	@! cmp -s $(ECO_BUILD)/metal/cdec.v $(LOCKSTEP_FAULT)/cdec.v || { echo "$@: no spare_g10_ao21 with A2 on net9866" >&2; exit 1; }
+	@sed '/ spare_g11_ao21 (/{n;s/\.A2(net9883)/.A2(spare_g11_low)/}' $(ECO_BUILD)/metal/cdec.v > $(LOCKSTEP_FAULT)/cdec.v
+	@! cmp -s $(ECO_BUILD)/metal/cdec.v $(LOCKSTEP_FAULT)/cdec.v || { echo "$@: no spare_g11_ao21 with A2 on net9883" >&2; exit 1; }
 	@if sh eco/lockstep.sh $(ECO_BUILD)/rtl $(LOCKSTEP_FAULT)/cdec.v $(LOCKSTEP_FAULT)/work > $(LOCKSTEP_FAULT)/lockstep.txt 2>&1; then \
 	  echo "$@: the lockstep simulation passed the damaged netlist" >&2; exit 1; fi
 	@grep -E '^(lockstep|FAIL)' $(LOCKSTEP_FAULT)/lockstep.txt

@@ -26,21 +26,40 @@ release settings gives one register more (4,847 ``DFFHQN``), the new
 Edit list on the release netlist
 --------------------------------
 
-The net names come from the routed 1.2 database and were found again,
-unchanged and with the same functions, in the clock-tree databases of two
-builds of the 1.3 flow, before and after the spare plan gave a group to
-every filled lattice square. The existing logic was read as follows:
+The edit list was mapped again onto the layout of the current RTL, whose
+synthesis numbers the nets differently. Every name was read from netlists
+written from copies of the release build's clock-tree and global-route
+databases (``4_cts.odb``, ``5_1_grt.odb``), which agree on all of them:
 
-================ =================================================================
-Net              Function in the netlist
-================ =================================================================
-``_42529_``      not ``access_error`` (AO32 output, checked over all 512 values of
-                 ``access_addr`` and ``access_write``)
-``_30798_``      ``state[1]`` (inverter on the flop's QN)
-``_30799_``      ``state[0]`` (inverter on the flop's QN)
-``net9866``      not ``rst`` (placement buffer behind an inverter)
-``_08056_``      old D of ``error_flags[4]`` (AOI211 of reset, clear and hold)
-================ =================================================================
+============================ ======================================= ==================================================
+Net                          Function in the netlist                 How it was checked
+============================ ======================================= ==================================================
+``_39472_``                  not ``access_error`` (AO32 output)      evaluated from the cells' Liberty functions over
+                                                                     all 512 values of ``access_addr`` and
+                                                                     ``access_write``, the only net with this function
+``_30240_``                  ``state[1]``                            an INVx1 on the flop's QN
+``_30241_``                  ``state[0]``                            an INVx1 on the flop's QN
+``net9883``                  not ``rst``                             a placement buffer behind the inverter on ``rst``,
+                                                                     loading the ``state``, ``armed`` and ``quiet``
+                                                                     logic 3 to 8 um from ``error_flags[4]``
+``_08054_``                  old D of ``error_flags[4]``             on the flop's D pin, an AND3 of the flag, not
+                                                                     reset and not a clearing write
+``clknet_leaf_226_clk_regs`` clock leaf of ``error_flags[4]``        on the flop's CLK pin
+============================ ======================================= ==================================================
+
+With these names we ran the stage's planning and connection steps alone,
+without timing or route, on a copy of each of the two databases. The next
+states of ``err_seen[4]`` and ``error_flags[4]`` on the result equal those
+of the synthesised patched copy for every value of the registers that feed
+them (12 and 15 registers, evaluated from the Liberty functions by a short
+script that is not kept). On the global-route copy ``equiv`` proved all
+5,008 registers, 224 outputs and 1,122 macro inputs against the
+synthesised patched copy. With ``bad_access_masked`` fed from
+``state[1]``'s QN in place of its inverter, both comparisons failed,
+``equiv`` on ``u_registers.main_rdata[4]``. Every edit took a spare of
+group 11, the farthest 16.7 um from the centroid of its cells, and the
+scan link that moves is ``counter[0][224]``'s SI. The stage itself, with
+its route and timing, has not run on these names yet.
 
 Before the stage existed we applied the edit list to a copy of the 1.2
 database with new cells in place of spares, only to check the logic. On
