@@ -165,8 +165,8 @@ check-floorplan:
 	PLACED_ODB=$(CHECK_FLOORPLAN_ODB) $(CHECK_FLOORPLAN)
 
 # The same check must fail, by its own verdict, on a copy with a pin moved, a
-# channel blockage removed, the die widened, and chains 0 and 22 lengthened
-# to 216 flops.
+# channel blockage removed, the die widened, a wire on M8, and chains 0 and 22
+# lengthened to 216 flops.
 check-floorplan-fault:
 	DAMAGE_FROM=$(CHECK_FLOORPLAN_ODB) DAMAGE_TO=build/flow/damaged.odb \
 	  openroad -no_init -no_splash -exit flow/damage_floorplan.tcl >/dev/null
@@ -177,9 +177,10 @@ check-floorplan-fault:
 	@grep -q "^check_floorplan: FAIL" build/flow/check_floorplan_fault.txt
 	@grep -q "^FAIL outline" build/flow/check_floorplan_fault.txt
 	@grep -q "^FAIL pins" build/flow/check_floorplan_fault.txt
+	@grep -q "^FAIL layers: .*damaged_m8_net routed on M8" build/flow/check_floorplan_fault.txt
 	@grep -q "^FAIL scan: .*chain 0 holds 216 flops, more than 215" build/flow/check_floorplan_fault.txt
 	@grep -q "^FAIL scan: .*chain 22 holds 216 flops, more than 215" build/flow/check_floorplan_fault.txt
-	@echo "PASS check-floorplan-fault: outline, pins and chains of 216 flops fail"
+	@echo "PASS check-floorplan-fault: outline, pins, layers and chains of 216 flops fail"
 
 # The scan shift simulation must fail on a netlist of the final database with
 # chains 0 and 22 lengthened to 216 flops, on those two chains alone.

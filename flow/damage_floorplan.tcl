@@ -1,6 +1,7 @@
-# A deliberately damaged copy of a placed database, on which the floorplan
-# check must fail: tile_data[0] moves to the south edge, the first soft
-# blockage goes, and the die grows by 2 um to the east.
+# A deliberately damaged copy of a placed or routed database, on which the
+# floorplan check must fail: tile_data[0] moves to the south edge, the first
+# soft blockage goes, the die grows by 2 um to the east, and a new net gets a
+# wire on M8.
 
 read_db $::env(DAMAGE_FROM)
 set block [ord::get_db_block]
@@ -24,4 +25,12 @@ foreach blockage [$block getBlockages] {
 }
 set die [$block getDieArea]
 $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 2 * [$block getDbUnitsPerMicron]}] [$die yMax]]
+set net [odb::dbNet_create $block damaged_m8_net]
+set encoder [odb::dbWireEncoder]
+$encoder begin [odb::dbWire_create $net]
+$encoder newPath [[ord::get_db_tech] findLayer M8] ROUTED
+$encoder addPoint [$die xMin] [$die yMin]
+$encoder addPoint [expr {[$die xMin] + 2 * [$block getDbUnitsPerMicron]}] [$die yMin]
+$encoder end
+
 write_db $::env(DAMAGE_TO)

@@ -221,19 +221,32 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+set decoder [odb::dbWireDecoder]
+set path_opcodes [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT \
+  $::odb::dbWireDecoder_VWIRE]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   if {[llength [$net getSWires]]} {
     lappend stray "[$net getName] has special wires"
   }
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      set level [[$shape getTechLayer] getRoutingLevel]
-      if {$level > $max_level} {
-        lappend stray "[$net getName] routed on [[$shape getTechLayer] getName]"
-        break
-      }
+  if {$wire eq "NULL"} continue
+
+  # A path stays on its layer until a via, so paths and vias give every layer.
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in $path_opcodes} {
+      set layer [$decoder getLayer]
+    } elseif {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif {$opcode == $::odb::dbWireDecoder_VIA} {
+      set layer [[$decoder getVia] getTopLayer]
+    } else {
+      continue
+    }
+    if {[$layer getRoutingLevel] > $max_level} {
+      lappend stray "[$net getName] routed on [$layer getName]"
+      break
     }
   }
 }
