@@ -334,13 +334,17 @@ proc clock_domain {port} {
 set main [clock_domain clk]
 set ring [clock_domain ring_clk]
 
-# The cone of a flop's D through logic, to depth four: a first stage samples
-# the other domain or a reset pin.
+# A first stage samples the other domain or a reset pin through logic. The
+# walk covers the whole combinational cone of D, since placement buffers can
+# put any number of cells between a crossing and its first stage.
 proc first_stage {inst other} {
   set nets [list [[$inst findITerm D] getNet]]
-  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+  set seen {}
+  while {[llength $nets]} {
     set next {}
     foreach net $nets {
+      if {[dict exists $seen [$net getId]]} continue
+      dict set seen [$net getId] 1
       foreach bterm [$net getBTerms] {
         if {[$bterm getName] in {rst_n ring_rst_n}} {
           return 1
