@@ -27,9 +27,11 @@ Edit list on the release netlist
 --------------------------------
 
 The edit list was mapped again onto the layout of the current RTL, whose
-synthesis numbers the nets differently. Every name was read from netlists
-written from copies of the release build's clock-tree and global-route
-databases (``4_cts.odb``, ``5_1_grt.odb``), which agree on all of them:
+synthesis numbers the nets differently. Every name was read from a netlist
+written from a copy of the release build's timing-ECO database
+(``7_eco.odb``, where the metal stage starts), and had been read the same
+way, with the same result, on its clock-tree and global-route databases
+(``4_cts.odb``, ``5_1_grt.odb``):
 
 ============================ ======================================= ==================================================
 Net                          Function in the netlist                 How it was checked
@@ -48,18 +50,18 @@ Net                          Function in the netlist                 How it was 
 ============================ ======================================= ==================================================
 
 With these names we ran the stage's planning and connection steps alone,
-without timing or route, on a copy of each of the two databases. The next
-states of ``err_seen[4]`` and ``error_flags[4]`` on the result equal those
-of the synthesised patched copy for every value of the registers that feed
-them (12 and 15 registers, evaluated from the Liberty functions by a short
-script that is not kept). On the global-route copy ``equiv`` proved all
-5,008 registers, 224 outputs and 1,122 macro inputs against the
-synthesised patched copy. With ``bad_access_masked`` fed from
-``state[1]``'s QN in place of its inverter, both comparisons failed,
-``equiv`` on ``u_registers.main_rdata[4]``. Every edit took a spare of
-group 11, the farthest 16.7 um from the centroid of its cells, and the
-scan link that moves is ``counter[0][224]``'s SI. The stage itself, with
-its route and timing, has not run on these names yet.
+without timing or route, on a copy of each of the three databases. The
+next states of ``err_seen[4]`` and ``error_flags[4]`` on the result equal
+those of the synthesised patched copy for every value of the registers
+that feed them (12 and 15 registers, evaluated from the Liberty functions
+by a short script that is not kept). On the global-route and timing-ECO
+copies ``equiv`` proved all 5,008 registers, 224 outputs and 1,122 macro
+inputs against the synthesised patched copy (53 and 74 s). With
+``bad_access_masked`` fed from ``state[1]``'s QN in place of its inverter,
+both comparisons failed, ``equiv`` on ``u_registers.main_rdata[4]``. Every
+edit took a spare of group 11, the farthest 16.7 um from the centroid of
+its cells, and the scan link that moves is ``counter[0][224]``'s SI. The
+stage itself, with its route and timing, has not run on these names yet.
 
 Before the stage existed we applied the edit list to a copy of the 1.2
 database with new cells in place of spares, only to check the logic. On
