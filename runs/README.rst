@@ -88,6 +88,14 @@ route-c4b073f 2026-12-23 c4b073f detail route  -        -   -        -        0 
 eco1-c4b073f  2026-12-23 c4b073f ECO round 1   +27.5    -   +9.5     -        0      -     -
 eco2-c4b073f  2026-12-23 c4b073f ECO round 2   +27.5    -   +9.8     -        0      -     -
 eco3-c4b073f  2026-12-23 c4b073f ECO round 3   +27.5    -   +10.1    -        0      -     -
+place-0866a5b 2026-12-23 0866a5b placement     +26.3    0   -273.5   -        -      5,811 45,197
+cts-0866a5b   2026-12-23 0866a5b clock tree    +19.1    0   +15.0    -        -      6,229 48,676
+grt-0866a5b   2026-12-23 0866a5b global route  +20.8    0   -0.6     0        -      6,252 48,913
+route-0866a5b 2026-12-23 0866a5b detail route  -        -   -        -        0      6,252 48,913
+eco1-0866a5b  2026-12-23 0866a5b ECO round 1   +22.2    -   +10.3    -        0      -     -
+eco2-0866a5b  2026-12-23 0866a5b ECO round 2   +22.2    -   +10.3    -        -      -     -
+place-41cf00d 2026-12-23 41cf00d placement     +25.0    0   -273.8   -        -      5,811 45,197
+cts-41cf00d   2026-12-23 41cf00d clock tree    +20.9    0   +13.5    -        -      6,222 48,618
 ============= ========== ======= ============= ======== === ======== ======== ====== ===== ======
 
 Commit 4f70fb5 carries the RTL of the second plan review (commit 6bffc3c)
@@ -282,3 +290,16 @@ machine of the same kind, into an empty build folder, by one ``make
 signoff`` (``clean14-c4b073f``). Its flow is that of 98d7d48, and every
 figure repeated the two earlier builds': the same route passes (16,218 to 0
 in 8 passes, 2,231 s), the same ECO rounds, and views equal byte for byte.
+
+The runs of 0866a5b are the release 1.4 layout (``rel15-0866a5b``), built
+from a fresh clone into an empty build folder at eight threads after the
+RTL change to the in-flight count (runs/release_1.4.rst). The route went
+from 16,388 markers to 0 in 7 passes (406,386 um, 547,852 vias) in 5,076 s
+on a slower machine of the same kind. The ECO needed one round (60 nets
+rerouted, 14 markers to 0), and its second round found nothing to fix.
+
+The runs of 41cf00d continue that build from its synthesis and floorplan
+with the chain stitching and ordering that follow the whole cone of a
+flop's D input. The placement ends chain 23 on ``u_ring_node.u_ack_sync.q``
+in place of the first stage ``u_main_rst_sync.meta``, and the floorplan
+check passes it (24 chains, 4,991 flops, longest 214, 0 faults).

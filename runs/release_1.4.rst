@@ -1,0 +1,105 @@
+Release 1.4
+===========
+
+Release 1.4 counts ``PERF_ACTIVE`` and the ``STATUS`` idle bit from the
+acceptance of a block command, judges the scan limit of 215 flops a chain on
+the final chains, and measures the decode rate over every symbol, which
+misses its target and is listed as such. The RTL change needs a new layout,
+so the block was laid out again from a fresh clone.
+
+The in-flight count
+-------------------
+
+The count behind ``PERF_ACTIVE`` rose on ``stage_load``, when a block left
+the command queue after its class swap and once a level map was free, so it
+missed every cycle a block waited in the queue. The sign-off bench now
+compares ``PERF_ACTIVE`` with the in-flight cycles of the port trace on the
+workload case, one cycle of slack a block. On the 1.3 RTL it fails::
+
+   ERROR at 67413.370 ns: workload: PERF_ACTIVE 50393, but blocks were in flight 53142 cycles from the acceptance of their commands to their last beats
+
+The count now rises on a block command accepted at the port and falls on
+the block's last coefficient beat, or when its command is dropped at the
+head of the queue. With that change the bench passes 16 of 16 items
+(``signoff run --only lock,design,bench``, 118 s).
+
+Scan limit
+----------
+
+The 215-flop limit was judged by nothing: the floorplan check, the scan
+shift bench and the stitching script stopped only above 1,000, the bench
+counted shifts, so a ring chain of 216 flops passed as 111 shifts, and the
+chain walk ran on the placed database, before the clock tree stage cuts the
+``clk`` chains again. Now the stitching and the ordering scripts stop on a
+chain above 215, the floorplan check fails one and runs on the final
+database at sign-off and on the metal revision, and the scan shift
+simulation counts each chain's flops from the netlist. Each fails on a
+chain of 216 flops (``make check-floorplan-fault``, ``make
+sim-scan-shift-fault``, ``make scan-limit-fault``)::
+
+   FAIL scan: 24 chains, 4991 flops, longest 216 of at most 215; 2 faults {chain 0 holds 216 flops, more than 215} {chain 22 holds 216 flops, more than 215}
+   error: chain 0 holds 216 flops, more than 215
+   [ERROR FLW-0951] scan chain 0 would hold 216 flops, more than 215
+   [ERROR FLW-0983] 4731 clk flops need chains of 216, more than 215
+
+The floorplan check had never run on a routed database, and it stopped
+there on the wire shapes of its layer check. It now reads the wires with
+odb's wire decoder, and its damaged copy gets a wire on M8.
+
+Its walk for a synchronizer's first stage at a chain end stopped at four
+cells. Walking the whole cone of D, it fails the 1.4 layout::
+
+   FAIL scan: 24 chains, 4991 flops, longest 214 of at most 215; 1 faults {chain 23 ends on the synchronizer first stage u_ring_node.u_main_rst_sync.meta$_SDFF_PN1_}
+
+That flop samples ``u_main_reset.u_sync.q`` through an OR2 and three
+placement buffers. The stitching script's walk has the same four-cell
+depth, and changing it changes the layout, so chain 23's end stays open in
+this layout. Swapping the last two flops of chain 23 needs only metal.
+
+Rate over every symbol
+----------------------
+
+``scripts/sim_rate.sh`` measures ``PERF_SYMBOLS`` against the cycles from
+the first command to the last result, with the image beats left out, on
+the workload case::
+
+   every symbol: 50599 cycles (53143 from the first command to the last result, less 2544 image beats) for 19055 symbols (PERF_SYMBOLS)
+   FIGURE all_symbols_cycles_per_symbol 2.655 (target 2.0)
+   FIGURE cycles_per_symbol 2.000 (PERF_BR_CYCLES 26480 / PERF_BR_SYMBOLS 13240, base-range window)
+   FAIL sim_rate: 2.655 cycles a symbol over every symbol, above the target 2.0
+
+Four tiles of 80 mixed blocks give 2.427 to 2.459. The sign and Golomb pass
+spends a cycle on each zero position below the end of block and about
+three cycles beyond its bits on each Golomb value, and about 20 cycles of
+each block go between the passes. The block was not redesigned for it, and
+the miss is a row of signoff/pending. The script fails on a case without
+its load images, a short coefficient file, a wrong symbol count and a
+time-out (``make sim-rate-fault``).
+
+Build
+-----
+
+The layout is a build from a fresh clone of 0866a5b into an empty build
+folder at eight threads (run ``rel15-0866a5b``), on a machine of the same
+kind about 2.3 times slower than the one of release 1.3. Stage times::
+
+   yosys 225 s, floorplan 112 s, place 559 s, cts 371 s, grt 887 s, route 5,076 s, finish 325 s, eco 2,488 s, views 590 s
+
+Synthesis gave 45,717 cells. The clock tree stage placed 65 spare groups of
+14 cells and ordered the ``clk`` chains at 214 flops::
+
+   [INFO FLW-0959] clock tree at SS: registers 335.9 to 377.7 ps, mean 357.3 ps, spread 41.8 ps; SRAM pins -6.4 to 19.6 ps from the mean
+   [INFO FLW-0974] clk scan chains ordered on 466 leaves: 4695 flops, 214 per chain, 463 links across leaves, 10 old link buffers removed; chains 22 and 23 keep 296 flops
+
+Global route had no overflow, and the detailed route went from 16,388
+markers to 0 in seven passes (406,386 um, 547,852 vias). The ECO needed one
+round::
+
+   before: setup WNS 22.8 ps, hold WNS 9.7 ps, slew violations 0, capacitance violations 0
+   nets rerouted: 60
+   after: setup WNS 22.2 ps, hold WNS 10.3 ps, slew violations 0, capacitance violations 0
+
+and its second round found nothing to fix. The views were committed from
+this build (8074eaf). The commits after 0866a5b change no input of a layout
+stage, and ``make views`` in the build at the sign-off commit reported every
+stage up to date.
