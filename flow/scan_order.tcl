@@ -172,12 +172,16 @@ for {set chain 0} {$chain < $main_chains} {incr chain} {
 }
 
 # A synchronizer's first stage samples the ring domain or a reset pin; no
-# chain may end on one.
+# chain may end on one. The whole cone of D is followed, since placement
+# buffers can put any number of cells in front of it.
 proc first_stage {flop} {
   set nets [list [[$flop findITerm D] getNet]]
-  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+  set seen {}
+  while {[llength $nets]} {
     set next {}
     foreach net $nets {
+      if {[dict exists $seen [$net getId]]} continue
+      dict set seen [$net getId] 1
       foreach bterm [$net getBTerms] {
         if {[$bterm getName] in {rst_n ring_rst_n}} {
           return 1

@@ -43,13 +43,16 @@ proc clock_domain {port} {
 }
 
 # A first stage samples a register of the other domain or a reset pin in the
-# cone of its D input. Synchronous resets put a gate or two in front of D, so
-# the cone is followed through logic to a depth of four.
+# cone of its D input. The whole cone is followed, since placement buffers
+# can put any number of cells between a crossing and its first stage.
 proc first_stage {flop other_domain} {
   set nets [list [[$flop findITerm D] getNet]]
-  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+  set seen {}
+  while {[llength $nets]} {
     set next {}
     foreach net $nets {
+      if {[dict exists $seen [$net getId]]} continue
+      dict set seen [$net getId] 1
       foreach bterm [$net getBTerms] {
         if {[$bterm getName] in {rst_n ring_rst_n}} {
           return 1
