@@ -441,3 +441,36 @@ power figures of the 1.2 release layout; both changed the flow.
        revision's netlist stands in.
      - netlist copies in runs/eco_qualification.rst (The rtl check on the
        metal revision); ``eco/lockstep.sh`` in the qualification run
+   * - R48
+     - ``PERF_ACTIVE`` counted a block from the moment it left the command
+       queue, so it missed the cycles a block waited for its class swap or
+       a level map and read 40 to 60% of the defined figure on mixed
+       traffic.
+     - moderate
+     - The count rises on a block command accepted at the port and falls
+       on its last coefficient beat or when its command is dropped, and
+       the ``STATUS`` idle bit reads the same count.
+     - the sign-off bench compares ``PERF_ACTIVE`` with the port trace on
+       the workload case; it fails on the 1.3 RTL and passes on 0866a5b
+       (runs/release_1.4.rst)
+   * - R49
+     - The 215-flop chain limit was judged by nothing, since every check
+       stopped only above 1,000 flops, the bench counted shifts, and the
+       chain walk ran before the clock tree stage cut the chains again.
+     - moderate
+     - Stitching, ordering, the floorplan check on the final database and
+       on a metal revision, and the scan shift simulation counting flops
+       each stop above 215.
+     - ``make check-floorplan-fault``, ``sim-scan-shift-fault`` and
+       ``scan-limit-fault``, each failing on a chain of 216 flops
+   * - R50
+     - The stitching looked for a synchronizer's first stage only four
+       cells into the cone of D, so a chain could end on a first stage
+       behind placement buffers. On the 1.4 layout chain 23 ends on
+       ``u_ring_node.u_main_rst_sync.meta``, and its scan output samples an
+       asynchronous value.
+     - high
+     - Stitching, ordering and the floorplan check follow the whole cone.
+     - the floorplan check and the sign-off crossings check fail the 1.4
+       layout; the placement of 41cf00d passes the floorplan check, and its
+       layout is not built yet

@@ -159,8 +159,7 @@ clock-to-output at 5 fF, and the range of the clock tree delay from each clock
 pin to the registers.
 
 The figures below, in ps, come from the routed database ``7_eco.odb`` of
-the 1.2 build (the clean build of b0c3fd1, whose ECO passed the finish
-database on), on the flow's own extraction. Rows marked ``fall`` are timed
+the release 1.4 build (run rel15-0866a5b), on the flow's own extraction. Rows marked ``fall`` are timed
 against the falling edge of ``ring_clk``, on which the ring node samples its
 inputs. The macro views are typical only, so figures on paths through the
 SRAMs are estimates.
@@ -170,27 +169,27 @@ SRAMs are estimates.
 ================ ============= ========= ========= ================== ==================
 Ports            Clock             Setup      Hold    Clock to output         Clock tree
 ================ ============= ========= ========= ================== ==================
-``cdf_in_*``     clk                 300       127         270 to 446
-``cdf_out_*``    clk                 236       106         238 to 440
-``clk``          clk                                                          152 to 344
-``cmd_*``        clk                 174       119         260 to 450
-``cmd_res_*``    clk                 100        98         243 to 484
-``coef_*``       clk                 138       150         229 to 459
-``ring_clk``     ring_clk                                                      54 to 108
-``ring_in_*``    ring_clk                                  466 to 913
-``ring_in_*``    ring_clk fall       364        87
-``ring_out_*``   ring_clk                                  425 to 909
-``ring_out_*``   ring_clk fall       254        21
-``ring_rst_n``   ring_clk            -32
-``rst_n``        clk                -148
-``scan_en``      clk                 320       153
-``scan_en``      ring_clk            215       -26
-``scan_en``      ring_clk fall       193       -19
-``scan_in*``     clk                  47       191
-``scan_in*``     ring_clk fall       -28       110
-``scan_out*``    clk                                       239 to 490
-``scan_out*``    ring_clk                                  428 to 889
-``tile_*``       clk                 176       152         254 to 436
+``cdf_in_*``     clk                 280       130         253 to 439
+``cdf_out_*``    clk                 266        87         225 to 423
+``clk``          clk                                                          146 to 333
+``cmd_*``        clk                 158       131         258 to 445
+``cmd_res_*``    clk                  88       117         243 to 452
+``coef_*``       clk                 193        89         221 to 432
+``ring_clk``     ring_clk                                                      50 to 100
+``ring_in_*``    ring_clk                                  445 to 875
+``ring_in_*``    ring_clk fall       395        78
+``ring_out_*``   ring_clk                                  421 to 902
+``ring_out_*``   ring_clk fall       240        39
+``ring_rst_n``   ring_clk            -25
+``rst_n``        clk                -137
+``scan_en``      clk                 288       144
+``scan_en``      ring_clk            224         2
+``scan_en``      ring_clk fall       205        13
+``scan_in*``     clk                  44       162
+``scan_in*``     ring_clk fall        -0        78
+``scan_out*``    clk                                       227 to 453
+``scan_out*``    ring_clk                                  427 to 929
+``tile_*``       clk                 173       127         252 to 435
 ================ ============= ========= ========= ================== ==================
 
 Command bits 30 to 24 are not read by the block, so they have no arcs. The
@@ -204,7 +203,7 @@ and chains 22 and 23 (``scan_in[22]`` to ``scan_out[22]`` and
 ``scan_in[23]`` to ``scan_out[23]``) the ``ring_clk`` registers, so no chain
 crosses clocks and no lockup latch is needed. No chain may hold more than
 215 flops, and the flow balances the ``clk`` chains at 214 flops or fewer
-(release 1.3). In shift both clocks run at 100 MHz with ``scan_en``
+(release 1.4). In shift both clocks run at 100 MHz with ``scan_en``
 high, and ``scan_en`` also opens every clock gate through its test enable.
 The ring chains alternate the ring node's falling-edge flops with their
 rising-edge copies, and a bit passes each pair in one cycle, so each ring
@@ -220,7 +219,7 @@ both clocks.
 Spare cells and metal-only fixes
 --------------------------------
 
-The base layers carry 66 groups of spare cells (simple gates, an and-or, an
+The base layers carry groups of 14 spare cells, 65 in release 1.4 (simple gates, an and-or, an
 or-and, an exclusive-or, inverters and buffers of two strengths, and a scan
 flop of each edge), named ``spare_g*``, with their inputs tied low and their
 outputs open. Every functional cell has a spare of every kind within 30 um

@@ -534,7 +534,7 @@ chains so that each holds about half of the 296 ring flops. No chain may
 hold more than 215 flops, and the ring chains are counted in flops too. A
 falling-edge flop passes its bit on in the same cycle, so a ring chain
 shifts in about half as many cycles as it has flops, and the longest chain
-in shift cycles is a ``clk`` chain. The release 1.3 layout has 4,695
+in shift cycles is a ``clk`` chain. The release 1.4 layout has 4,695
 ``clk`` flops on 22 chains of at most 214, which leaves room for one flop
 that a metal revision adds to a chain. The stitching and the ordering stop
 on a longer chain, and the floorplan check and the scan shift simulation

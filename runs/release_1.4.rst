@@ -103,3 +103,74 @@ and its second round found nothing to fix. The views were committed from
 this build (8074eaf). The commits after 0866a5b change no input of a layout
 stage, and ``make views`` in the build at the sign-off commit reported every
 stage up to date.
+
+Sign-off
+--------
+
+The steps of ``flow/signoff.sh`` ran on the build at 8074eaf
+(``build/signoff_results``), all but ``eco_qualify``, which ran beside them
+as ``make eco-qualify`` in a copy of the build folder, so that both fit in
+one working day on this machine::
+
+   signoff          FAIL 1919 s  SIGNOFF FAIL cdec (not signed off): 27 passed; failed: crossings; open: mutants, record; not applicable: frozen, antenna, levels, faults
+   check_clocks     FAIL  104 s  FAIL check_clocks: 1 targets missed
+   check_floorplan  FAIL   23 s  FAIL scan: 24 chains, 4991 flops, longest 214 of at most 215; 1 faults {chain 23 ends on the synchronizer first stage u_ring_node.u_main_rst_sync.meta$_SDFF_PN1_}
+   sim_rate         FAIL   16 s  FAIL sim_rate: 2.655 cycles a symbol over every symbol, above the target 2.0
+
+The other own checks passed: check_cells, check_vt, check_clocks_fault,
+check_m7, hold_cells (1,582), memory_list, check_floorplan_fault,
+sim_reset_x, sim_store_probes, sim_scan_shift, sim_scan_shift_fault,
+scan_limit_fault, check_spares, spare_distance (worst 25.49 um, ``sdfh``)
+and spares_faults.
+
+crossings fails on the chain end that the floorplan check finds::
+
+   fail synchroniser/u_main_reset.u_sync.q: u_main_reset.u_sync.q to u_ring_node.u_main_rst_sync.meta: stage 1 of 2 (u_ring_node.u_main_rst_sync.meta) must feed one flip-flop of its own clock and nothing else, and feeds scan_out[23], u_ring_node.u_main_rst_sync.q
+
+The 1.3 layout ended chain 23 on another flop, which the stitching's
+four-cell walk had judged, so the same fault was latent there. Commit
+41cf00d makes the stitching and the ordering follow the whole cone, and a
+placement of it from this build's synthesis and floorplan ends chain 23 on
+``u_ring_node.u_ack_sync.q`` and passes the floorplan check (run
+place-41cf00d). Its clock tree estimated a register spread of 47.9 ps at
+SS. Its global route was stopped to give the machine to CI and the
+qualification, so that layout is not measured.
+
+check_clocks misses the register skew at FF by 0.7 ps::
+
+   clk       register  FF       4695   181.2 ps   199.8 ps   241.9 ps   60.7 ps
+   clk       register  SS       4695   317.7 ps   344.5 ps   390.3 ps   72.5 ps
+   FAIL clk register skew at FF                           60.7 ps (target 60)
+        latest u_symbol_decoder.reduced\[21\]$_DFF_P_/CLK, earliest u_bitstream.total\[13\]$_SDFFE_PN0P_/CLK
+
+The latest register comes 45.8 ps after the register mean at SS. The ECO
+moves a gate one level up only when its branch's earliest register is more
+than 30 ps after the mean, and no gate did so here. The clock tree stage
+had estimated 41.8 ps of spread at SS and put two gated branches behind a
+buffer (the 1.3 build put four). Release 1.3 had 44.8 ps at FF and 59.9 ps
+at SS.
+
+Sign-off's figures:
+
+================================= =============== ===============
+Figure                            1.3             1.4
+================================= =============== ===============
+setup at SS, func                 +27.5 ps        +22.2 ps
+setup at SS, shift                +192.8 ps       +169.1 ps
+hold at FF, both modes            +10.9 ps        +10.3 ps
+hold at TT, both modes            +20.9 ps        +22.1 ps
+hold at SS, both modes            +32.8 ps        +34.9 ps
+power on the workload             30.61 mW        30.62 mW
+IR drop (VSS)                     0.83%           0.83%
+clock slew                        35.8 ps         28.5 ps
+hold delay cells                  1,437           1,582
+placed cells                      49,340          48,914
+cell area                         6,303.78 um2    6,251.8 um2
+wire                              404,397 um      406,398 um
+spare groups, cells               66, 924         65, 910
+================================= =============== ===============
+
+The bench, coverage (98.7% of lines), gatesim, equiv (5,007 registers) and
+rtl (5,053 of 5,054 registers, 0 differences in 64 random runs) pass on the
+new RTL and netlist. mutants catches 25 of 30 as before. ``signoff run
+--release`` was not run on this build.

@@ -40,14 +40,14 @@ runs/history.rst.
 | Slew, load, fan-out, port buffers | clock slew 60 ps, kit limits, a buffer at every input | clock slew 28.5 ps (clocks), 13 of 13 (electrical) |
 | Power on the workload | no higher than 31.25 mW | 30.62 mW (power) |
 | Hold delay cells | at most 2,000 | 1,582 (hold_cells) |
-| Scan | every flop on a chain, at most 215 flops a chain, ring chains included, no chain ending on a synchronizer's first stage | missed: 4,991 flops on 24 chains, longest 214 (check_floorplan on the final database, SCANSHIFT), but chain 23 ends on the first stage `u_ring_node.u_main_rst_sync.meta` (check_floorplan, crossings) |
+| Scan | every flop on a chain, at most 215 flops a chain, ring chains included, no chain ending on a synchronizer's first stage | missed: 4,991 flops on 24 chains, longest 214 (check_floorplan on the final database, sim_scan_shift), but chain 23 ends on the first stage `u_ring_node.u_main_rst_sync.meta` (check_floorplan, crossings) |
 | Static IR drop | 2.5% per rail | 0.83% VSS, 0.61% VDD (ir) |
 | DRC, LVS, routing layers | clean, M2 to M7, every third M7 track free | router 0 markers, drc, lvs, routing and check_m7 pass |
 | Vt mix | SLVT at most 28% of cells | 1.0%, 502 of 48,914 (check_vt) |
 | Outline | frozen at RTL freeze | die 201.042 x 133.920 um, 26,923.5 um2, 1.501 (goals) |
 | Macros | listed shapes only, 10 to 14 | 14 of four listed shapes (macros, memory_list) |
 | Size | about 50,000 standard cells as placed, spares apart | 48,004 functional cells after route, 45,703 at synthesis (estimate) |
-| Spare cells | a free spare of every kind within 30 um of every cell (specification, Spare cells) | SPARES |
+| Spare cells | a free spare of every kind within 30 um of every cell (specification, Spare cells) | 65 groups, 910 cells; worst 25.5 um (spare_distance, check_spares) |
 | Metal-only ECO stage | the eco/ change on the release database, `[frozen]` base layers, pins, outline and ports, every judged check passing | QUALIFY |
 | Throughput, base-range window alone | `cycles_per_symbol` at most 2.0 | 2.000, no forwarding stall (bench) |
 | Throughput, every symbol | at most 2.0 cycles a symbol over every symbol of the workload, image loads left out | missed: 2.655 (sim_rate) |
@@ -77,14 +77,17 @@ shift simulation in flops, each seen to fail on a chain of 216. These
 items are open:
 
 * Chain 23 ends on a synchronizer's first stage. The stitching script
-  looked for first stages four cells deep, and placement buffers put the
-  crossing five cells from `u_main_rst_sync.meta`. The floorplan check now
+  looked for first stages four cells deep, and `u_main_rst_sync.meta`
+  samples `u_main_reset.u_sync.q` through an OR2 and three placement
+  buffers, out of that walk's reach. The floorplan check now
   walks the whole cone and fails the layout, and the sign-off crossings
-  check fails it too. Commit FIXCOMMIT makes the stitching and ordering
+  check fails it too. Commit 41cf00d makes the stitching and ordering
   scripts walk the whole cone; its placement ends chain 23 on
-  `u_ack_sync.q` and passes the floorplan check (run place-FIXCOMMIT), and
-  its layout was not finished (runs/release_1.4.rst). A metal-only swap of
-  chain 23's last two flops would also mend it.
+  `u_ack_sync.q` and passes the floorplan check (run place-41cf00d). Its
+  layout was not finished, so `make signoff` at this commit builds a layout
+  that differs from the one measured above (runs/release_1.4.rst). A
+  metal-only swap of chain 23's last two flops would also mend the 1.4
+  layout.
 * `clk` register skew at FF: 60.7 ps against 60 ps, from
   `u_bitstream.total[13]` (earliest) to `u_symbol_decoder.reduced[21]`
   (latest, 45.8 ps after the register mean at SS). The ECO's late-branch
