@@ -116,12 +116,17 @@ one working day on this machine::
    check_clocks     FAIL  104 s  FAIL check_clocks: 1 targets missed
    check_floorplan  FAIL   23 s  FAIL scan: 24 chains, 4991 flops, longest 214 of at most 215; 1 faults {chain 23 ends on the synchronizer first stage u_ring_node.u_main_rst_sync.meta$_SDFF_PN1_}
    sim_rate         FAIL   16 s  FAIL sim_rate: 2.655 cycles a symbol over every symbol, above the target 2.0
+   spares_faults    FAIL  712 s  PASS sim_scan_shift_clean
+   5 of 19 checks failed
 
-The other own checks passed: check_cells, check_vt, check_clocks_fault,
+spares_faults saw every damaged copy fail as it should, but its clean
+control of the floorplan check failed on the same chain end as
+check_floorplan (``FAIL check_floorplan_clean: no '^PASS scan:'``). The
+other own checks passed: check_cells, check_vt, check_clocks_fault,
 check_m7, hold_cells (1,582), memory_list, check_floorplan_fault,
 sim_reset_x, sim_store_probes, sim_scan_shift, sim_scan_shift_fault,
-scan_limit_fault, check_spares, spare_distance (worst 25.49 um, ``sdfh``)
-and spares_faults.
+scan_limit_fault, check_spares and spare_distance (worst 25.49 um,
+``sdfh``).
 
 crossings fails on the chain end that the floorplan check finds::
 

@@ -61,8 +61,9 @@ runs/history.rst.
 **The block is not signed off.** The sign-off run on the release 1.4 build
 ended SIGNOFF FAIL: crossings failed, mutants and record are open, and the
 other 27 checks passed, lock included. Of the own checks, check_clocks
-(skew at FF), check_floorplan (chain 23's end) and sim_rate (the rate over
-every symbol) fail. `signoff run --release` was not run on this build. Only
+(skew at FF), check_floorplan (chain 23's end), spares_faults (whose clean
+control runs the floorplan check) and sim_rate (the rate over every symbol)
+fail, and 14 pass. `signoff run --release` was not run on this build. Only
 a SIGNOFF PASS of `make signoff` with every own check passing signs the
 block off.
 
@@ -148,8 +149,9 @@ is fetched. `build/` holds every result and is never committed.
 | `$PYTHON_EXE scripts/layout_picture.py LAYOUT PNG LEF...` | the layout picture from a DEF or database, for example `7_eco.def` with `build/flow/platform/asap7/lef/*.lef` |
 | `python3 model/gen_cases.py`, `python3 model/selftest.py` | testbench cases in tests/cases, and the reference model's round trips; `--mixed-tile SEED --out DIR` writes one tile of 80 mixed blocks elsewhere, for rate runs |
 
-A fresh clone of commit 33cd4da, run through `.ci/run` with an empty HOME,
-gave 6 passed, 0 failed in about 8 minutes on the release build's machine.
+A fresh clone of commit 7ed096e, run through `.ci/run` with an empty HOME,
+gave 6 passed, 0 failed in about 20 minutes on the release 1.4 build's
+machine.
 
 The views are described in the integration notes (Hand-off views). Every
 sign-off run checks that the files in views/ equal the ones just built, so
