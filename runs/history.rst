@@ -3,9 +3,25 @@ Release history
 
 Each release below was built from a clean checkout with ``make signoff``,
 and each ended SIGNOFF OPEN with mutants and record open, so none is signed
-off. The records of the builds are ``release_1.0.rst``, ``release_1.1.rst``
-and ``release_1.2.rst`` in this folder. SRAM paths rest on typical-only
+off. The records of the builds are ``release_1.0.rst`` to
+``release_1.3.rst`` in this folder. SRAM paths rest on typical-only
 views and are estimates.
+
+Release 1.3
+-----------
+
+Release 1.3 puts 66 spare-cell groups (924 cells) into the base layers,
+adds the metal-only ECO stage, and moves the gated clock branches that set
+the 1.2 register skew. Its build from a fresh clone of c4b073f
+(``clean14-c4b073f``) ended SIGNOFF OPEN with 28 checks passing (open:
+mutants at 25 of 30, record) and the own checks 16 of 16. Setup +27.5 ps
+(func) and +192.8 ps (shift) at SS, hold +10.9 ps FF, +20.9 ps TT and
++32.8 ps SS, register skew 59.9 ps SS and 44.8 ps FF, insertion 373.4 ps,
+1,437 hold cells, 30.61 mW, IR 0.83%, 49,340 placed cells, worst spare
+distance 26.5 um. The metal-only ECO qualification passed every judged
+check but rtl, a tool item with a lockstep simulation in its place. Its
+flow had the four-cell first-stage walk that let chain 23 of release 1.4
+end on a synchronizer, but its own chain ends passed the crossings check.
 
 Release 1.2
 -----------

@@ -132,8 +132,8 @@ crossings fails on the chain end that the floorplan check finds::
 
    fail synchroniser/u_main_reset.u_sync.q: u_main_reset.u_sync.q to u_ring_node.u_main_rst_sync.meta: stage 1 of 2 (u_ring_node.u_main_rst_sync.meta) must feed one flip-flop of its own clock and nothing else, and feeds scan_out[23], u_ring_node.u_main_rst_sync.q
 
-The 1.3 layout ended chain 23 on another flop, which the stitching's
-four-cell walk had judged, so the same fault was latent there. Commit
+The 1.3 flow had the same four-cell walk, but its chain ends passed the
+crossings check. Commit
 41cf00d makes the stitching and the ordering follow the whole cone, and a
 placement of it from this build's synthesis and floorplan ends chain 23 on
 ``u_ring_node.u_ack_sync.q`` and passes the floorplan check (run
