@@ -86,7 +86,8 @@ items are open:
   scripts walk the whole cone; its placement ends chain 23 on
   `u_ack_sync.q` and passes the floorplan check (run place-41cf00d). Its
   layout was not finished, so `make signoff` at this commit builds a layout
-  that differs from the one measured above (runs/release_1.4.rst). A
+  that differs from the one measured above, and its views will differ from
+  those in views/ until they are refreshed (runs/release_1.4.rst). A
   metal-only swap of chain 23's last two flops would also mend the 1.4
   layout.
 * `clk` register skew at FF: 60.7 ps against 60 ps, from
