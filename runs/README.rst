@@ -96,6 +96,7 @@ eco1-0866a5b  2026-12-23 0866a5b ECO round 1   +22.2    -   +10.3    -        0 
 eco2-0866a5b  2026-12-23 0866a5b ECO round 2   +22.2    -   +10.3    -        -      -     -
 place-41cf00d 2026-12-23 41cf00d placement     +25.0    0   -273.8   -        -      5,811 45,197
 cts-41cf00d   2026-12-23 41cf00d clock tree    +20.9    0   +13.5    -        -      6,222 48,618
+grt-41cf00d   2026-12-23 41cf00d global route  +36.4    0   -18.1    0        -      6,245 48,852
 ============= ========== ======= ============= ======== === ======== ======== ====== ===== ======
 
 Commit 4f70fb5 carries the RTL of the second plan review (commit 6bffc3c)
@@ -302,4 +303,5 @@ The runs of 41cf00d continue that build from its synthesis and floorplan
 with the chain stitching and ordering that follow the whole cone of a
 flop's D input. The placement ends chain 23 on ``u_ring_node.u_ack_sync.q``
 in place of the first stage ``u_main_rst_sync.meta``, and the floorplan
-check passes it (24 chains, 4,991 flops, longest 214, 0 faults).
+check passes it (24 chains, 4,991 flops, longest 214, 0 faults). Global
+route had no overflow. Its detailed route was not finished in this record.

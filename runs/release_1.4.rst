@@ -138,8 +138,9 @@ crossings check. Commit
 placement of it from this build's synthesis and floorplan ends chain 23 on
 ``u_ring_node.u_ack_sync.q`` and passes the floorplan check (run
 place-41cf00d). Its clock tree estimated a register spread of 47.9 ps at
-SS. Its global route was stopped to give the machine to CI and the
-qualification, so that layout is not measured.
+SS, and its global route had no overflow (+36.4 ps setup, -18.1 ps hold at
+FF before the ECO). Its detailed route was still running when this record
+was written, so that layout is not measured.
 
 check_clocks misses the register skew at FF by 0.7 ps::
 
