@@ -180,3 +180,33 @@ The bench, coverage (98.7% of lines), gatesim, equiv (5,007 registers) and
 rtl (5,053 of 5,054 registers, 0 differences in 64 random runs) pass on the
 new RTL and netlist. mutants catches 25 of 30 as before. ``signoff run
 --release`` was not run on this build.
+
+Metal-only ECO qualification
+----------------------------
+
+The edit list was mapped onto the nets of this layout (runs/eco_qualification.rst)
+and ``make eco-qualify`` ran in a copy of the build folder at 8074eaf. The
+metal stage passed in one attempt::
+
+   nets rerouted: 22, 7 of them only because their wires lay in the way
+   route: 0 markers, 6 spares used, no instance moved, added or removed
+   metal_eco: PASS
+   attempts: 1, stage time: 3448 s with the GDS
+
+The added flop went to spare_g11_sdfh, 12.9 um from its leaf driver
+``clkbuf_leaf_226_clk_regs``, and joined the chain after
+``error_flags[4]``, whose chain now holds 215 flops, the limit. The
+revision's sign-off and own checks::
+
+   signoff              FAIL 1690 s  SIGNOFF FAIL cdec-eco (not signed off): 20 passed; failed: crossings; open: rtl; not applicable: antenna; not run: bench, coverage, mutants, gatesim, power, ir, rebuilt, levels, goals, faults, record
+   check_clocks         FAIL  108 s  FAIL check_clocks: 1 targets missed
+   check_floorplan      FAIL   27 s  check_floorplan: FAIL (1 failed)
+   FAIL scan: 24 chains, 4992 flops, longest 215 of at most 215; 1 faults {chain 23 ends on the synchronizer first stage u_ring_node.u_main_rst_sync.meta$_SDFF_PN1_}
+
+frozen (6 of 6), equiv, slack, drc, lvs and the other judged checks pass,
+and rtl is open on its tool rows as at 1.3. crossings, check_clocks and
+check_floorplan fail on the faults that the revision inherits from the
+release layout (chain 23's end and the skew at FF, 60.7 ps), and nothing
+the edits touched. check_cells, check_vt, check_m7, hold_cells,
+check_spares, spare_distance and sim_scan_shift (4,992 flops) pass.
+LOCKSTEP_LINES
