@@ -209,4 +209,13 @@ check_floorplan fail on the faults that the revision inherits from the
 release layout (chain 23's end and the skew at FF, 60.7 ps), and nothing
 the edits touched. check_cells, check_vt, check_m7, hold_cells,
 check_spares, spare_distance and sim_scan_shift (4,992 flops) pass.
-LOCKSTEP_LINES
+The lockstep simulation of the patched RTL and the revision under the
+locked bench's ring tests passed::
+
+   lockstep: 0 mismatches, 1 rises of ERROR[4], 93283 clk cycles compared
+   eco_lockstep         PASS 2408 s  PASS eco_lockstep
+
+and the stage stopped on both bad inputs (``metal_eco_fault_kind``,
+``metal_eco_fault_move``). In all, 3 of the 13 steps of ``eco/qualify.sh``
+failed (signoff, check_clocks, check_floorplan). ``make eco-lockstep-fault``
+was not run on this revision.

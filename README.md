@@ -48,7 +48,7 @@ runs/history.rst.
 | Macros | listed shapes only, 10 to 14 | 14 of four listed shapes (macros, memory_list) |
 | Size | about 50,000 standard cells as placed, spares apart | 48,004 functional cells after route, 45,703 at synthesis (estimate) |
 | Spare cells | a free spare of every kind within 30 um of every cell (specification, Spare cells) | 65 groups, 910 cells; worst 25.5 um (spare_distance, check_spares) |
-| Metal-only ECO stage | the eco/ change on the release database, `[frozen]` base layers, pins, outline and ports, every judged check passing | failed on the release layout's faults: stage PASS in one attempt (6 spares, 22 nets, 0 markers); frozen, equiv, slack, drc, lvs pass, rtl open as a tool item; crossings, check_clocks and check_floorplan fail on chain 23's end and the FF skew that the revision inherits (eco-qualify on rel15-0866a5b) |
+| Metal-only ECO stage | the eco/ change on the release database, `[frozen]` base layers, pins, outline and ports, every judged check passing | failed on the release layout's faults: stage PASS in one attempt (6 spares, 22 nets, 0 markers); frozen, equiv, slack, drc, lvs pass, rtl open as a tool item, lockstep 0 mismatches; crossings, check_clocks and check_floorplan fail on chain 23's end and the FF skew that the revision inherits (eco-qualify on rel15-0866a5b) |
 | Throughput, base-range window alone | `cycles_per_symbol` at most 2.0 | 2.000, no forwarding stall (bench) |
 | Throughput, every symbol | at most 2.0 cycles a symbol over every symbol of the workload, image loads left out | missed: 2.655 (sim_rate) |
 | Class swap | at most 136 cycles | 41 to 80 (bench, sim_store_probes) |
