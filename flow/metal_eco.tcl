@@ -311,12 +311,14 @@ foreach edit $edits {
     set link ""
     foreach load [$link_net getITerms] {
       set trace $load
-      for {set step 0} {$step < 8 && $trace ne ""} {incr step} {
+      set seen {}
+      while {$trace ne "" && ![dict exists $seen [[$trace getInst] getName]]} {
         if {[[$trace getMTerm] getName] eq "SI"} {
           set link $load
           break
         }
         set cell [$trace getInst]
+        dict set seen [$cell getName] 1
         set outputs {}
         foreach iterm [signal_iterms $cell] {
           if {[is_driver $iterm]} {

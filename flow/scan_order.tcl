@@ -114,7 +114,9 @@ foreach flop $ordered {
 # the first flop of each chain, behind the scan input and its buffers
 proc chain_head {chain} {
   set net [[[ord::get_db_block] findBTerm "scan_in\[$chain\]"] getNet]
-  for {set depth 0} {$depth < 8} {incr depth} {
+  set seen {}
+  while {![dict exists $seen [$net getId]]} {
+    dict set seen [$net getId] 1
     set next "NULL"
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
@@ -143,7 +145,9 @@ foreach ring_chain {22 23} {
     incr ring_flops
     set iterm ""
     set net [[$flop findITerm QN] getNet]
-    for {set depth 0} {$depth < 8 && $net ne "NULL" && $iterm eq ""} {incr depth} {
+    set seen {}
+    while {$net ne "NULL" && $iterm eq "" && ![dict exists $seen [$net getId]]} {
+      dict set seen [$net getId] 1
       set next "NULL"
       foreach load [$net getITerms] {
         if {![$load isInputSignal]} continue

@@ -185,10 +185,13 @@ for {set chain 0} {$chain < $main_chains} {incr chain} {
 # register that copies it, and that one to the next pair, so that every link
 # runs between opposite edges of ring_clk. The pairs are split between chains
 # 22 and 23 so that both are about as long, and the rising-edge registers
-# with no partner, the synchronizers, close chain 23.
+# with no partner, the synchronizers, close chain 23. A register's copy is
+# found through any number of buffers, inverters and hold cells.
 proc partner_of {flop} {
   set net [[$flop findITerm QN] getNet]
-  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+  set seen {}
+  while {$net ne "NULL" && ![dict exists $seen [$net getId]]} {
+    dict set seen [$net getId] 1
     set next "NULL"
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue

@@ -89,14 +89,14 @@ proc port_domain {name} {
 
 # A hold check joins registers of one clock, so a chain's domain is one that
 # both launches into it and captures from it. The registers and ports behind
-# its source and ahead of its ends are collected through logic to a depth of
-# 24, and a chain that both clocks reach goes to the domain of a register it
-# ends on, or else to clk.
+# its source and ahead of its ends are collected through the whole cone of
+# logic, and a chain that both clocks reach goes to the domain of a register
+# it ends on, or else to clk.
 proc backward_domains {net} {
   set domains {}
   set nets [list $net]
   set seen {}
-  for {set depth 0} {$depth < 24 && [llength $nets]} {incr depth} {
+  while {[llength $nets]} {
     set next {}
     foreach current $nets {
       if {[dict exists $seen [$current getId]]} continue
@@ -130,7 +130,7 @@ proc forward_domains {inst} {
   set domains {}
   set insts [list $inst]
   set seen {}
-  for {set depth 0} {$depth < 24 && [llength $insts]} {incr depth} {
+  while {[llength $insts]} {
     set next {}
     foreach current $insts {
       if {[dict exists $seen [$current getName]]} continue
@@ -193,7 +193,9 @@ proc port_behind {inst} {
 
 # the output port that a cell drives through buffers and inverters
 proc port_ahead {inst} {
-  for {set depth 0} {$depth < 16} {incr depth} {
+  set seen {}
+  while {![dict exists $seen [$inst getName]]} {
+    dict set seen [$inst getName] 1
     if {[is_register $inst]} {
       return ""
     }
