@@ -23,7 +23,7 @@ TOOLS := build/flow/tools.txt
 SDC := constraints/cdec_flow.sdc constraints/cdec_func.sdc
 
 .PHONY: all tech tech-check synth floorplan place report-place check-floorplan check-floorplan-fault check-handoff-sdc-fault \
-  sim-scan-shift-fault scan-limit-fault probe-faults sim-rate-fault ci clean-flow \
+  sim-scan-shift-fault scan-limit-fault first-stage-fault probe-faults sim-rate-fault ci clean-flow \
   cts grt route finish eco views report-cts report-grt report-route signoff
 
 all: place
@@ -115,7 +115,7 @@ finish: route
 ECO_SPEF ?= build/signoff_results/signoff/parasitics
 
 eco: finish
-	@$(STAGE) eco finish flow/eco.sh flow/eco.tcl flow/delay_cells.tcl flow/delay_padding.tcl flow/eco_gds.mk -- \
+	@$(STAGE) eco finish flow/eco.sh flow/eco.tcl flow/clock_branches.tcl flow/delay_cells.tcl flow/delay_padding.tcl flow/eco_gds.mk -- \
 	  env DONT_USE_CELLS='$(DONT_USE)' bash flow/eco.sh $(ECO_SPEF)
 	@cat build/flow/eco.txt
 	@$(MAKE) --no-print-directory check-spares-eco
@@ -200,8 +200,7 @@ sim-scan-shift-fault:
 # Chain stitching and ordering must stop on copies with enough clk flops
 # added that 22 chains need 216 flops each, and get through the unchanged
 # databases. Stitching runs on the database before global placement, and
-# ordering on the placed one, because the clock tree stage's hold cells on
-# the ring chain links are deeper than the ordering's walk of those chains.
+# ordering on the placed one, the databases that the two stages read.
 scan-limit-fault:
 	@mkdir -p $(SCAN_FAULT)
 	DAMAGE=flops DAMAGE_FROM=$(RESULTS)/3_2_place_iop.odb DAMAGE_TO=$(SCAN_FAULT)/stitch.odb \
@@ -221,6 +220,36 @@ scan-limit-fault:
 	@grep -q "FLW-0974" $(SCAN_FAULT)/scan_order_clean.txt
 	@! grep -q "ERROR" $(SCAN_FAULT)/scan_stitch_clean.txt $(SCAN_FAULT)/scan_order_clean.txt
 	@echo "PASS scan-limit-fault: stitching and ordering stop on chains of 216 flops and pass the unchanged databases"
+
+# The stitching and the ordering must end no chain on a synchronizer's first
+# stage, however deep in the cone of D the crossing lies. A copy of each
+# stage's input database makes the flop that ends chain 0 sample a ring_clk
+# register through six buffers (flow/damage_scan.tcl, DAMAGE=deep), and the
+# stage must then end chain 0 on another flop.
+FIRST_STAGE_FAULT := build/flow/first_stage_fault
+
+first-stage-fault:
+	@set -e; for entry in scan_stitch:3_2_place_iop scan_order:3_place; do \
+	  script=$${entry%%:*}; db=$${entry#*:}; dir=$(FIRST_STAGE_FAULT)/$$script; mkdir -p $$dir; \
+	  env CDEC_ROOT=$(CURDIR) CHAIN_SCRIPT=$$script.tcl openroad -no_init -no_splash -exit -db $(RESULTS)/$$db.odb \
+	    flow/chain_ends.tcl > $$dir/clean.txt 2>&1 || true; \
+	  end=$$(sed -n 's/^chain 0 ends on //p' $$dir/clean.txt); \
+	  if [ -z "$$end" ] || [ $$(grep -c '^chain [0-9]* ends on ' $$dir/clean.txt) -ne 24 ] || grep -q ERROR $$dir/clean.txt; then \
+	    echo "FAIL first-stage-fault: $$script does not end 24 chains on $$db.odb ($$dir/clean.txt)"; exit 1; fi; \
+	  DAMAGE=deep DAMAGE_FLOP="$$end" DAMAGE_FROM=$(RESULTS)/$$db.odb DAMAGE_TO=$$dir/deep.odb \
+	    openroad -no_init -no_splash -exit flow/damage_scan.tcl > $$dir/damage.log 2>&1 || true; \
+	  if ! grep -q "FLW-1017" $$dir/damage.log || [ ! -s $$dir/deep.odb ]; then \
+	    echo "FAIL first-stage-fault: no damaged copy of $$db.odb ($$dir/damage.log)"; exit 1; fi; \
+	  env CDEC_ROOT=$(CURDIR) CHAIN_SCRIPT=$$script.tcl openroad -no_init -no_splash -exit -db $$dir/deep.odb \
+	    flow/chain_ends.tcl > $$dir/deep.txt 2>&1 || true; \
+	  deep=$$(sed -n 's/^chain 0 ends on //p' $$dir/deep.txt); \
+	  if [ -z "$$deep" ] || grep -q ERROR $$dir/deep.txt; then \
+	    echo "FAIL first-stage-fault: $$script gives no end of chain 0 on the damaged copy ($$dir/deep.txt)"; exit 1; fi; \
+	  if [ "$$deep" = "$$end" ]; then \
+	    echo "FAIL first-stage-fault: $$script ends chain 0 on $$end, a first stage six buffers deep"; exit 1; fi; \
+	  echo "$$script: chain 0 ends on $$end, and on $$deep when $$end is a first stage six buffers deep"; \
+	done
+	@echo "PASS first-stage-fault: stitching and ordering end no chain on a first stage six buffers deep"
 
 # The SDC check of the views stage must fail on a copy of the functional
 # hand-off SDC for SS with the tile inputs' setup budget raised by 10 ps and

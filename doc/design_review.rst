@@ -471,6 +471,31 @@ power figures of the 1.2 release layout; both changed the flow.
        asynchronous value.
      - high
      - Stitching, ordering and the floorplan check follow the whole cone.
+       Every other walk of the flow and its checks that stopped at a fixed
+       depth (the stitching's partner walk, the ordering's chain head and
+       ring links, the metal-only ECO's link trace, the hold-cell check's
+       domain walks) follows its chain or cone to the end.
      - the floorplan check and the sign-off crossings check fail the 1.4
-       layout; the placement of 41cf00d passes the floorplan check, and its
-       layout is not built yet
+       layout; ``make first-stage-fault`` (own check ``first_stage_fault``)
+       makes the flop that ends chain 0 a first stage six buffers deep, and
+       fails on the stitching and the ordering of 0866a5b
+   * - R51
+     - The ECO moved a register clock branch only when it was a clock
+       gate's whole branch and its earliest register came more than 30 ps
+       after the routed mean. On the 1.4 layout eight leaves of the
+       held-symbol gate's tree came 36 to 46 ps after the mean at SS, below
+       a buffer whose two other leaves came 19 ps after it, so nothing moved
+       and the ``clk`` register skew at FF was 60.7 ps against 60. The
+       round that moved clock pins also repaired timing on nets that had
+       lost their parasitics with the move.
+     - moderate
+     - The ECO walks the whole ``clk`` tree and moves the largest branch
+       whose registers are all more than 30 ps after the mean one buffer
+       earlier, or all more than 30 ps before it one buffer later, in its
+       first round; a round that moves clock pins repairs nothing, and the
+       next repairs on its fresh extraction (specification, Clock tree).
+     - own check ``branches_fault`` (``flow/branches_fault.tcl``): no branch
+       past the limits on the final database, and a late and an early
+       branch made on a copy are named; the 1.4 layout fails its clean
+       control with the eight leaves, and the earlier rule names no branch
+       on the damaged copy

@@ -678,9 +678,19 @@ tree of the gated RTL one register-file write clock came 46.5 ps after the
 register mean at SS. ``make eco`` therefore reads the routed extraction and
 moves a gate one level up the tree, from the net that feeds its leaf buffer
 to the net above that buffer, when its macro pin is more than 35 ps after
-the mean. That is about one buffer earlier. In the same way a register
-clock gate whose earliest register is more than 30 ps after the routed
-mean takes its clock from the net above its parent's buffer.
+the mean. That is about one buffer earlier.
+
+The ECO also walks the whole ``clk`` tree from the port, top down, and
+takes the largest branches (a tree buffer or clock gate and everything
+below it, with no SRAM pin) whose registers all come more than 30 ps after
+the routed register mean at SS, or all more than 30 ps before it. A late
+branch takes its clock from the net above its parent buffer, about one
+buffer earlier; an early one gets a ``BUFx12`` in front of it, about one
+buffer later. The rule acts at any level of the tree, under a clock gate
+or not, so it does not depend on how the tree builder grouped the leaves.
+Branches move in the ECO's first round only. A moved clock pin leaves its
+nets without parasitics until they are routed, so that round repairs
+nothing and the next round repairs timing on its fresh extraction.
 
 The targets below are judged on the routed layout with the sign-off
 extraction by ``scripts/check_clocks.tcl``.

@@ -3,6 +3,10 @@
 #   join   chains 0 and 22 take over the tails of chains 1 and 23 and hold
 #          216 flops each
 #   flops  clk flops added on one clock leaf until 22 chains need 216 flops
+#   deep   the flop DAMAGE_FLOP made a synchronizer first stage six cells
+#          deep: its D input samples a ring_clk register through six
+#          buffers, one more than a walk of the cone that stops at four
+#          cells and at the stage's input sees
 
 read_db $::env(DAMAGE_FROM)
 set block [ord::get_db_block]
@@ -122,6 +126,55 @@ switch $::env(DAMAGE) {
       $flop setPlacementStatus PLACED
     }
     utl::info FLW 1013 "$needed clk flops added on [$leaf getName] to the [llength $flops] there were, [expr {[llength $flops] + $needed}] in all"
+  }
+  deep {
+    set flop [$block findInst $::env(DAMAGE_FLOP)]
+    if {$flop eq "NULL"} {
+      utl::error FLW 1015 "no flop $::env(DAMAGE_FLOP)"
+    }
+    # a register of the ring domain
+    set source ""
+    set nets [list [[$block findBTerm ring_clk] getNet]]
+    set seen {}
+    while {$source eq "" && [llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {[dict exists $seen [$net getId]]} continue
+      dict set seen [$net getId] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match SDF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+          set source $inst
+          break
+        }
+        if {![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend nets [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    if {$source eq ""} {
+      utl::error FLW 1016 "no register on the ring_clk tree"
+    }
+    set net [[$source findITerm QN] getNet]
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    for {set index 0} {$index < 6} {incr index} {
+      set buffer [odb::dbInst_create $block $master "first_stage_fault_buffer_$index"]
+      set next [odb::dbNet_create $block "first_stage_fault_net_$index"]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $next
+      $buffer setLocation {*}[$flop getLocation]
+      $buffer setPlacementStatus PLACED
+      set net $next
+    }
+    set data [$flop findITerm D]
+    $data disconnect
+    $data connect $net
+    utl::info FLW 1017 "[$flop getName] samples [$source getName] through six buffers"
   }
   default {
     utl::error FLW 1014 "unknown damage '$::env(DAMAGE)'"

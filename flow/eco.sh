@@ -2,12 +2,11 @@
 # ECO stage: flow/eco.tcl in up to three rounds on the routed database.
 #
 # The first round reads the finish stage's database with the sign-off SPEF
-# (or the finish stage's extraction). Its repairs are timed on that
-# extraction, which has no wires yet for the clock nets that it changes: a
-# moved SRAM clock gate loads the net above it, and the registers below that
-# net come later than the first round saw. When the first round changed the
-# database, the next round reads it with its fresh extraction and repairs
-# what is still below the margins.
+# (or the finish stage's extraction). That extraction has no wires for the
+# clock nets that a round changes, so a round that moves clock pins routes
+# the moves and repairs nothing. When a round changed the database, the next
+# round reads it with its fresh extraction and repairs what is still below
+# the margins.
 set -euo pipefail
 
 spef_dir=$1
@@ -59,9 +58,10 @@ round 1 6_final 7_eco_1 ECO_SPEF_DIR="$spef_dir"
 last=7_eco_1
 changed=""
 grep -q 'database changed' build/flow/eco_1.txt && changed=7_eco_1
-# A round that moves an SRAM clock gate times its hold repair before the
-# gate's new wires exist, so the next round repairs on its extraction. Up to
-# three rounds run, each while the one before changed the database.
+# A round that moves clock pins (SRAM clock gates, register clock branches)
+# repairs nothing, since the moved pins' nets have no wires yet, so the next
+# round repairs on its extraction. Up to three rounds run, each while the one
+# before changed the database.
 for number in 2 3; do
   [ "$changed" = "$last" ] || break
   round $number $last 7_eco_$number ECO_SPEF_FILE="$PWD/$objects/${last}_after.spef"

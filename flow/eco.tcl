@@ -191,75 +191,31 @@ proc eco_pass_def {input output} {
   }
 }
 
-# Late register clock branches
-# A register clock gate's branch can route much later than the placement
-# estimates showed. The held-symbol gate's branch came 41 to 46 ps after the
-# register mean at SS on the routed 1.2 release build, 18 ps later against
-# the mean than estimated, and set the register skew. A gate whose earliest
-# register is more than 30 ps after the mean takes its clock from the net
-# above its parent's buffer, about one buffer earlier.
-proc eco_branch_span {gate} {
-  set early ""
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master_name [[$inst getMaster] getName]
-      if {[string match SDF* $master_name] && [[$iterm getMTerm] getName] eq "CLK"} {
-        set time [eco_slow_arrival [get_pins "[$inst getName]/CLK"]]
-        if {$time ne "" && ($early eq "" || $time < $early)} {
-          set early $time
-        }
-      } elseif {[regexp {^(BUF|INV)} $master_name]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  return $early
+# Register clock branches wholly late or wholly early against the mean
+# The branches at either end of the register arrivals set the register skew,
+# and routing can move a branch much later or earlier than the placement
+# estimates showed: on the 1.4 layout the held-symbol gate's tree put eight
+# leaves 36 to 46 ps after the register mean at SS, below a buffer whose
+# other two leaves were 19 ps after it. Every branch of the clk tree that
+# is wholly more than 30 ps after the mean at SS takes its clock one buffer
+# earlier, and every one wholly more than 30 ps before it gets a buffer in
+# front (flow/clock_branches.tcl).
+source $::env(CDEC_ROOT)/flow/clock_branches.tcl
+proc skew_line {} {
+  lassign [branch_register_figures] mean_ss mean_ff early_ss late_ss early_ff late_ff count
+  return [format "clk registers %d: mean %.1f ps SS, %.1f ps FF; skew %.1f ps SS, %.1f ps FF" \
+    $count $mean_ss $mean_ff [expr {$late_ss - $early_ss}] [expr {$late_ff - $early_ff}]]
 }
-
-proc eco_late_branches {limit} {
-  set sum 0.0
-  set count 0
-  foreach pin [sta::all_registers -clock_pins] {
-    if {![string match SDF* [get_property [$pin instance] ref_name]]} continue
-    set time [eco_slow_arrival $pin]
-    if {$time eq ""} continue
-    set sum [expr {$sum + $time}]
-    incr count
+puts $report "before: [skew_line]"
+# Branches move in the first round only, and the later rounds repair the
+# timing that the moves change on their fresh extraction.
+set branches {}
+foreach entry [clock_branches 30 30] {
+  lassign $entry kind inst offset
+  puts $report [format "%s register clock branch %s: %.1f ps from the register mean at SS" $kind [$inst getName] $offset]
+  if {$kind in {late early} && $input eq "6_final"} {
+    lappend branches $entry
   }
-  set mean [expr {$sum / $count}]
-  set late {}
-  foreach gate [[ord::get_db_block] getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} continue
-    set sram 0
-    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
-      if {[[[$load getInst] getMaster] isBlock]} {
-        set sram 1
-      }
-    }
-    if {$sram} continue
-    set early [eco_branch_span $gate]
-    if {$early eq "" || $early - $mean <= $limit} continue
-    set parent [[$gate findITerm CLK] getNet]
-    set driver [$parent getFirstOutput]
-    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-    lappend late [list $gate [expr {$early - $mean}]]
-  }
-  return $late
-}
-
-set late_branches [eco_late_branches 30]
-foreach entry $late_branches {
-  lassign $entry gate offset
-  puts $report [format "register clock gate %s: earliest register %.1f ps after the register mean at SS" [$gate getName] $offset]
 }
 
 set late_gates [eco_late_sram_gates 35]
@@ -268,7 +224,7 @@ foreach entry $late_gates {
   puts $report [format "SRAM clock pin %s: %.1f ps after the register mean at SS" $pin $offset]
 }
 
-if {$setup >= 0 && $hold >= $hold_margin && !$slews && !$caps && ![llength $late_gates] && ![llength $late_branches]} {
+if {$setup >= 0 && $hold >= $hold_margin && !$slews && !$caps && ![llength $late_gates] && ![llength $branches]} {
   puts $report "eco: nothing to fix, database passed through"
   close $report
   orfs_write_db $::env(RESULTS_DIR)/$output.odb
@@ -323,50 +279,49 @@ foreach entry [eco_raise_gates $late_gates] {
   puts $report "SRAM clock gate [$gate getName] from [$from getName] to [$to getName]"
 }
 
-# late register clock branches one level up
-foreach entry $late_branches {
-  set gate [lindex $entry 0]
-  set clock_pin [$gate findITerm CLK]
-  set from [$clock_pin getNet]
-  set driver [[$from getFirstOutput] getInst]
-  set to ""
-  foreach pin [$driver getITerms] {
-    if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
-      set to [$pin getNet]
-    }
-  }
-  if {$to eq ""} continue
-  $clock_pin disconnect
-  $clock_pin connect $to
-  lappend clock_nets $from $to
-  puts $report "register clock gate [$gate getName] from [$from getName] to [$to getName]"
+# late register clock branches one level up, early ones one buffer down
+foreach entry $branches {
+  lassign $entry kind inst offset
+  set nets [move_branch $kind $inst]
+  lappend clock_nets {*}$nets
+  puts $report "$kind register clock branch [$inst getName] from [[lindex $nets 0] getName] to [[lindex $nets 1] getName]"
 }
 
-repair_design
+# A moved clock pin leaves its two nets without parasitics until they are
+# routed, and the timing of every register below them is then wrong: on the
+# 1.4 layout the eight moved leaves all read one arrival, as if unwired, the
+# register skew read 92.1 ps at SS and the setup WNS -66.8 ps. A round that
+# moves clock pins so repairs nothing and routes the moves, and the next
+# round repairs on its fresh extraction.
+if {[llength $clock_nets]} {
+  puts $report "timing repair left to the next round: [llength $clock_nets] clock nets changed"
+} else {
+  repair_design
 
-# Input ports that meet logic directly get a buffer, since a port must not
-# load a cell inside the block. A hold delay cell counts as a buffer.
-foreach port [$block getBTerms] {
-  if {[$port getIoType] ne "INPUT" || [$port getSigType] eq "CLOCK"} continue
-  set net [$port getNet]
-  if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-  set direct 0
-  foreach iterm [$net getITerms] {
-    set master_name [[[$iterm getInst] getMaster] getName]
-    if {![string match BUF* $master_name] && ![string match HB* $master_name]} {
-      set direct 1
+  # Input ports that meet logic directly get a buffer, since a port must not
+  # load a cell inside the block. A hold delay cell counts as a buffer.
+  foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getSigType] eq "CLOCK"} continue
+    set net [$port getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    set direct 0
+    foreach iterm [$net getITerms] {
+      set master_name [[[$iterm getInst] getMaster] getName]
+      if {![string match BUF* $master_name] && ![string match HB* $master_name]} {
+        set direct 1
+      }
+    }
+    if {$direct && [llength [$net getITerms]]} {
+      set suffix [regsub -all {[^A-Za-z0-9]} [$port getName] _]
+      insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_L \
+        -buffer_name eco_input_$suffix -net_name eco_input_net_$suffix
+      puts $report "buffer added at port [$port getName]"
     }
   }
-  if {$direct && [llength [$net getITerms]]} {
-    set suffix [regsub -all {[^A-Za-z0-9]} [$port getName] _]
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_L \
-      -buffer_name eco_input_$suffix -net_name eco_input_net_$suffix
-    puts $report "buffer added at port [$port getName]"
-  }
-}
 
-repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin -verbose
-repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+  repair_timing -setup -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+  repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+}
 
 # Only new and resized cells move: the rest is locked around legalization.
 set locked {}
@@ -615,5 +570,6 @@ foreach corner {slow typical fast} {
 lassign [timing_figures] setup hold slews caps
 puts $report [format "after: setup WNS %.1f ps, hold WNS %.1f ps, slew violations %d, capacitance violations %d" \
   $setup $hold $slews $caps]
+puts $report "after: [skew_line]"
 puts $report "eco: database changed"
 close $report

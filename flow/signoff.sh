@@ -36,6 +36,9 @@ check check_clocks scripts/check_clocks.tcl "$final" "${spef:-missing.spef}"
 # The same check must fail on targets it can't meet: 10 ps of register skew.
 check check_clocks_fault sh -c "! scripts/check_clocks.tcl '$final' '${spef:-missing.spef}' constraints/cdec_func.sdc \
   'clk_register_skew_ss 10' > '$out/check_clocks_fault.log' 2>&1 && grep -q '^FAIL clk register skew at SS' '$out/check_clocks_fault.log' && echo 'PASS check_clocks fails on a 10 ps skew target'"
+# The ECO's rule for register clock branches: none past its limits on the
+# final database, and a late and an early branch made on a copy are found.
+check branches_fault flow/branches_fault.tcl "$final" "${spef:-missing.spef}"
 check check_m7 scripts/check_m7.tcl "$final"
 check hold_cells scripts/hold_cells.tcl "$final" 2000
 check memory_list scripts/memory_list.tcl "$final" "$out/memory_list.rst"
@@ -48,6 +51,7 @@ check sim_rate scripts/sim_rate.sh design.json
 check sim_scan_shift scripts/sim_scan_shift.sh "${netlist:-missing.v}"
 check sim_scan_shift_fault make --no-print-directory sim-scan-shift-fault
 check scan_limit_fault make --no-print-directory scan-limit-fault
+check first_stage_fault make --no-print-directory first-stage-fault
 check check_spares make --no-print-directory check-spares-eco
 check spare_distance make --no-print-directory spare-distance
 check spares_faults make --no-print-directory spares-faults
