@@ -489,13 +489,17 @@ power figures of the 1.2 release layout; both changed the flow.
        round that moved clock pins also repaired timing on nets that had
        lost their parasitics with the move.
      - moderate
-     - The ECO walks the whole ``clk`` tree and moves the largest branch
-       whose registers are all more than 30 ps after the mean one buffer
-       earlier, or all more than 30 ps before it one buffer later, in its
-       first round; a round that moves clock pins repairs nothing, and the
-       next repairs on its fresh extraction (specification, Clock tree).
+     - The ECO walks the whole ``clk`` tree for the largest branches whose
+       registers are all more than 30 ps after or before the mean, tries
+       each move for them (parent sized up, a copy of the parent, one level
+       up, a buffer in front) with its shift estimated, and keeps the one
+       that brings the skew 3 ps under its limits with the least shift, in
+       its first round; a round that moves clock pins repairs nothing, and
+       the next repairs on its fresh extraction (specification, Clock
+       tree).
      - own check ``branches_fault`` (``flow/branches_fault.tcl``): no branch
-       past the limits on the final database, and a late and an early
-       branch made on a copy are named; the 1.4 layout fails its clean
-       control with the eight leaves, and the earlier rule names no branch
-       on the damaged copy
+       past the limits on the final database unless the skew is 3 ps under
+       its limits, and a late and an early branch made on a copy are named
+       and get a planned move; the 1.4 layout fails its clean control with
+       the eight leaves, and the earlier rule names no branch on the
+       damaged copy

@@ -683,14 +683,23 @@ the mean. That is about one buffer earlier.
 The ECO also walks the whole ``clk`` tree from the port, top down, and
 takes the largest branches (a tree buffer or clock gate and everything
 below it, with no SRAM pin) whose registers all come more than 30 ps after
-the routed register mean at SS, or all more than 30 ps before it. A late
-branch takes its clock from the net above its parent buffer, about one
-buffer earlier; an early one gets a ``BUFx12`` in front of it, about one
-buffer later. The rule acts at any level of the tree, under a clock gate
-or not, so it does not depend on how the tree builder grouped the leaves.
-Branches move in the ECO's first round only. A moved clock pin leaves its
-nets without parasitics until they are routed, so that round repairs
-nothing and the next round repairs timing on its fresh extraction.
+the routed register mean at SS, or all more than 30 ps before it. While the
+register skew is 3 ps under its limits at SS and FF, nothing moves. Else
+each possible move is tried on the database: for late branches under one
+parent buffer, that buffer sized up to ``BUFx16f`` or ``BUFx24``, a copy of
+it near the late branches that drives them, or the late branches one level
+up; for an early branch, a ``BUFx4f``, ``BUFx6f`` or ``BUFx12`` in front of
+it. Each move's shift of the arrivals is read from placement estimates of
+the wires before and after it and added to the extracted arrivals. Of the
+moves that bring the skew 3 ps under its limits, the one that shifts its
+registers least is kept, since every shift costs setup or hold on the
+paths of those registers: on the 1.4 layout eight late leaves taken one
+level up came 80 ps earlier routed and left setup at -41.4 ps. When no
+move gets there, the one that lowers the skew most is kept, if any lowers
+it by more than 3% of its limit. Branches move in the ECO's first round
+only. A moved clock pin leaves its nets without parasitics until they are
+routed, so that round repairs nothing and the next round repairs timing on
+its fresh extraction.
 
 The targets below are judged on the routed layout with the sign-off
 extraction by ``scripts/check_clocks.tcl``.

@@ -7,7 +7,7 @@ gate bad_access_state  nand2 A=_30241_ B=net9883 Y=u_registers.bad_access_state_
 gate bad_access        nor2  A=u_registers.bad_access_masked B=u_registers.bad_access_state_n Y=u_registers.bad_access
 
 # err_seen[4]
-flop bad_access_seen sdfh clknet_leaf_226_clk_regs D=u_registers.bad_access QN=u_registers.bad_access_seen_n after=u_registers.error_flags\[4\]$_SDFFE_PN0P_
+flop bad_access_seen sdfh clknet_leaf_224_clk_regs D=u_registers.bad_access QN=u_registers.bad_access_seen_n after=u_registers.error_flags\[4\]$_SDFFE_PN0P_
 
 # set term of error_flags[4]
 gate bad_access_seen_inv inv A=u_registers.bad_access_seen_n Y=u_registers.bad_access_seen

@@ -2,8 +2,9 @@
 # Fault test of the ECO's rule for register clock branches wholly late or
 # wholly early against the register mean (flow/clock_branches.tcl), on a
 # routed database and its SPEF:
-#   clean  the database as it is: no branch may be past the limits, since the
-#          ECO moves every such branch
+#   clean  the database as it is: while a branch is past the limits, the
+#          register skew must be 3 ps under its limits at SS and FF, since
+#          the ECO plans a move for such a branch otherwise
 #   late   a free register leaf buffer gets three buffers in front of it;
 #          the rule must name the first of them as a late branch
 #   early  another free register leaf takes its clock from the net of the
@@ -82,11 +83,17 @@ foreach entry $found {
     lappend past [format "%s %s %.1f ps" [lindex $entry 0] [[lindex $entry 1] getName] [lindex $entry 2]]
   }
 }
-if {[llength $past]} {
-  puts "FAIL branches_fault: clean database has [llength $past] branches past 30 ps from the register mean at SS: [join $past {; }]"
-  incr failures
+lassign [branch_register_figures] mean_ss mean_ff early_ss late_ss early_ff late_ff
+set skew_ss [expr {$late_ss - $early_ss}]
+set skew_ff [expr {$late_ff - $early_ff}]
+set skew [format "register skew %.1f ps SS, %.1f ps FF" $skew_ss $skew_ff]
+if {![llength $past]} {
+  puts "PASS branches_fault: clean database has no branch past 30 ps from the register mean at SS; $skew"
+} elseif {$skew_ss <= 77 && $skew_ff <= 57} {
+  puts "PASS branches_fault: clean database has [llength $past] branches past 30 ps from the register mean at SS, with the $skew: [join $past {; }]"
 } else {
-  puts "PASS branches_fault: clean database has no branch past 30 ps from the register mean at SS"
+  puts "FAIL branches_fault: clean database has [llength $past] branches past 30 ps from the register mean at SS, with the $skew: [join $past {; }]"
+  incr failures
 }
 
 # free register leaf buffers: buffers on the clk tree, under no clock gate,
@@ -167,6 +174,37 @@ if {[named $found early [$early_leaf getName]]} {
 } else {
   puts "FAIL branches_fault: [$early_leaf getName] on [$first_buffer getName]'s net is not named an early branch"
   incr failures
+}
+
+# Both branches get a planned move that lowers the predicted skew.
+set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
+source [file join [file dirname [info script]] parasitics.tcl]
+set plan [plan_branches $found stdout]
+proc planned_for {plan inst} {
+  set parent_driver [[[[branch_clock_pin $inst] getNet] getFirstOutput] getInst]
+  foreach entry $plan {
+    set action [lindex $entry 0]
+    switch [lindex $action 0] {
+      resize { set hit [expr {[lindex $action 1] eq $parent_driver}] }
+      clone { set hit [expr {[lsearch -exact [lindex $action 3] $inst] >= 0}] }
+      raise { set hit [expr {[lsearch -exact [lindex $action 2] $inst] >= 0}] }
+      delay { set hit [expr {[lindex $action 1] eq $inst}] }
+      default { set hit 0 }
+    }
+    if {$hit} {
+      return [lindex $entry 1]
+    }
+  }
+  return ""
+}
+foreach inst [list [$block findInst branches_fault_buffer_0] $early_leaf] {
+  set text [planned_for $plan $inst]
+  if {$text ne ""} {
+    puts "PASS branches_fault: a move is planned for [$inst getName]: $text"
+  } else {
+    puts "FAIL branches_fault: no move is planned for [$inst getName]"
+    incr failures
+  }
 }
 if {$failures} {
   exit 1

@@ -35,14 +35,10 @@ if {$spef_file ne ""} {
   if {![file readable $spef_file]} {
     utl::error FLW 962 "no extraction $spef_file"
   }
-  foreach corner {slow typical fast} {
-    read_spef -corner $corner $spef_file
-  }
+  set spef_reads [list slow $spef_file typical $spef_file fast $spef_file]
   puts $report "parasitics: the previous round's extraction [file tail $spef_file]"
 } elseif {$input eq "6_final" && $spef_dir ne "" && [dict size $spef_files] == 3} {
-  dict for {corner file} $spef_files {
-    read_spef -corner $corner $file
-  }
+  set spef_reads $spef_files
   puts $report "parasitics: sign-off SPEF from $spef_dir"
 } else {
   # The finish stage's extraction is read, not made here: extract_parasitics
@@ -55,11 +51,17 @@ if {$spef_file ne ""} {
   if {![file readable $own_spef]} {
     utl::error FLW 960 "no sign-off SPEF in '$spef_dir' and no $own_spef"
   }
-  foreach corner {slow typical fast} {
-    read_spef -corner $corner $own_spef
-  }
+  set spef_reads [list slow $own_spef typical $own_spef fast $own_spef]
   puts $report "parasitics: the finish stage's extraction 6_final.spef (no sign-off SPEF in '$spef_dir')"
 }
+# The branch planning below estimates wires, and reads the extraction again
+# when it moves nothing.
+proc eco_read_spef {reads} {
+  foreach {corner file} $reads {
+    read_spef -corner $corner $file
+  }
+}
+eco_read_spef $spef_reads
 
 # Hold is repaired to 10 ps at every corner, not only where it misses. The
 # specification asks for 5 ps at sign-off, and the ECO's own cells and their
@@ -197,9 +199,9 @@ proc eco_pass_def {input output} {
 # estimates showed: on the 1.4 layout the held-symbol gate's tree put eight
 # leaves 36 to 46 ps after the register mean at SS, below a buffer whose
 # other two leaves were 19 ps after it. Every branch of the clk tree that
-# is wholly more than 30 ps after the mean at SS takes its clock one buffer
-# earlier, and every one wholly more than 30 ps before it gets a buffer in
-# front (flow/clock_branches.tcl).
+# is wholly more than 30 ps after the mean at SS or wholly more than 30 ps
+# before it gets the move that most lowers the register skew on the
+# extraction and the estimated shift of each move (flow/clock_branches.tcl).
 source $::env(CDEC_ROOT)/flow/clock_branches.tcl
 proc skew_line {} {
   lassign [branch_register_figures] mean_ss mean_ff early_ss late_ss early_ff late_ff count
@@ -217,6 +219,11 @@ foreach entry [clock_branches 30 30] {
     lappend branches $entry
   }
 }
+set branch_plan {}
+if {[llength $branches]} {
+  set branch_plan [plan_branches $branches $report]
+  eco_read_spef $spef_reads
+}
 
 set late_gates [eco_late_sram_gates 35]
 foreach entry $late_gates {
@@ -224,7 +231,7 @@ foreach entry $late_gates {
   puts $report [format "SRAM clock pin %s: %.1f ps after the register mean at SS" $pin $offset]
 }
 
-if {$setup >= 0 && $hold >= $hold_margin && !$slews && !$caps && ![llength $late_gates] && ![llength $branches]} {
+if {$setup >= 0 && $hold >= $hold_margin && !$slews && !$caps && ![llength $late_gates] && ![llength $branch_plan]} {
   puts $report "eco: nothing to fix, database passed through"
   close $report
   orfs_write_db $::env(RESULTS_DIR)/$output.odb
@@ -279,12 +286,11 @@ foreach entry [eco_raise_gates $late_gates] {
   puts $report "SRAM clock gate [$gate getName] from [$from getName] to [$to getName]"
 }
 
-# late register clock branches one level up, early ones one buffer down
-foreach entry $branches {
-  lassign $entry kind inst offset
-  set nets [move_branch $kind $inst]
+# the planned register clock branch moves
+foreach entry $branch_plan {
+  lassign [branch_apply [lindex $entry 0]] undo nets text
   lappend clock_nets {*}$nets
-  puts $report "$kind register clock branch [$inst getName] from [[lindex $nets 0] getName] to [[lindex $nets 1] getName]"
+  puts $report "register clock branch move: $text"
 }
 
 # A moved clock pin leaves its two nets without parasitics until they are
