@@ -253,15 +253,16 @@ proc clock_branches {late_limit early_limit} {
 # also costs the setup paths into the registers that it makes earlier, and
 # the hold paths out of them: the 80 ps move above left setup at -41.4 ps.
 # Nothing moves while the register skew is 3 ps under its limits at SS and
-# FF. Of the moves that bring it there, the one that shifts its registers
-# least is kept. When none does,
-# the one that most lowers the skew (the larger of its SS and FF figures,
-# each against its limit) is kept, and none when no move lowers it by more
-# than three percent of the limit. Late branches under one parent buffer
-# are one group, with these moves: the parent sized up to BUFx16f or BUFx24,
-# a copy of the parent near the late branches that drives them, or the late
-# branches one level up. An early branch gets a BUFx4f, BUFx6f or BUFx12 in
-# front of it.
+# FF. The setup WNS of each move is predicted the same way. Of the moves
+# that bring the skew there with no predicted setup miss, the one that
+# shifts its registers least is kept; else, of those that bring the skew
+# there, the one with the best predicted setup; else the one that most
+# lowers the skew (the larger of its SS and FF figures, each against its
+# limit), if it lowers it by more than three percent of the limit.
+# Late branches under one parent buffer are one group, with these moves: the
+# parent sized up to BUFx16f or BUFx24, a copy of the parent near the late
+# branches that drives them, or the late branches one level up. An early
+# branch gets a BUFx4f, BUFx6f or BUFx12 in front of it.
 
 set ::branch_limits {80 60}
 
@@ -456,7 +457,8 @@ proc plan_branches {found report} {
     }
   }
   lassign [branch_objective $predicted] objective skew_ss skew_ff
-  puts $report [format "branch planning: register skew %.1f ps SS, %.1f ps FF extracted" $skew_ss $skew_ff]
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  puts $report [format "branch planning: register skew %.1f ps SS, %.1f ps FF, setup WNS %.1f ps extracted" $skew_ss $skew_ff $setup]
   lassign $::branch_limits limit_ss limit_ff
   if {$skew_ss <= $limit_ss - 3 && $skew_ff <= $limit_ff - 3} {
     puts $report "  kept: none, the skew is 3 ps under its limits at SS and FF"
@@ -500,14 +502,16 @@ proc plan_branches {found report} {
     lassign $group scope candidates
     set pins [branch_registers $scope]
     set base [branch_times $pins]
+    set base_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    # best so far: {tier key action text trial setup}; a lower tier wins,
+    # then a lower key
     set best ""
-    set best_objective [expr {$objective - 0.03}]
-    set best_shift ""
     lassign $::branch_limits limit_ss limit_ff
     foreach action $candidates {
       lassign [branch_apply $action] undo nets text
       estimate_parasitics -placement
       set after [branch_times $pins]
+      set trial_setup [expr {$setup + [sta::time_sta_ui [sta::worst_slack_cmd max]] - $base_setup}]
       set trial $predicted
       set shift 0.0
       foreach name $pins {
@@ -521,15 +525,20 @@ proc plan_branches {found report} {
       }
       lassign [branch_objective $trial] trial_objective trial_ss trial_ff
       set meets [expr {$trial_ss <= $limit_ss - 3 && $trial_ff <= $limit_ff - 3}]
-      puts $report [format "  trial: %s: predicted skew %.1f ps SS, %.1f ps FF, registers shifted up to %.1f ps at SS%s" \
-        $text $trial_ss $trial_ff $shift [expr {$meets ? ", within the limits" : ""}]]
-      if {$meets && ($best_shift eq "" || $shift < $best_shift)} {
-        set best [list $action $text $trial]
-        set best_shift $shift
-        set best_objective $trial_objective
-      } elseif {$best_shift eq "" && $trial_objective < $best_objective} {
-        set best [list $action $text $trial]
-        set best_objective $trial_objective
+      puts $report [format "  trial: %s: predicted skew %.1f ps SS, %.1f ps FF, setup WNS %.1f ps, registers shifted up to %.1f ps at SS%s" \
+        $text $trial_ss $trial_ff $trial_setup $shift [expr {$meets ? ", within the limits" : ""}]]
+      if {$meets && $trial_setup >= 0} {
+        set candidate [list 0 $shift]
+      } elseif {$meets} {
+        set candidate [list 1 [expr {-$trial_setup}]]
+      } elseif {$trial_objective < $objective - 0.03} {
+        set candidate [list 2 $trial_objective]
+      } else {
+        set candidate ""
+      }
+      if {$candidate ne "" && ($best eq "" || [lindex $candidate 0] < [lindex $best 0] ||
+          ([lindex $candidate 0] == [lindex $best 0] && [lindex $candidate 1] < [lindex $best 1]))} {
+        set best [concat $candidate [list $action $text $trial $trial_setup $trial_objective]]
       }
       branch_undo $undo
     }
@@ -538,12 +547,11 @@ proc plan_branches {found report} {
       puts $report "  kept: none for the branches on [$scope getName]"
       continue
     }
-    lassign $best action text trial
+    lassign $best tier key action text trial setup objective
     # A kept move stays in place while the next groups are tried.
     lappend undos [lindex [branch_apply $action] 0]
     estimate_parasitics -placement
     set predicted $trial
-    set objective $best_objective
     lappend kept [list $action $text]
     puts $report "  kept: $text"
   }
