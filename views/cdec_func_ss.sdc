@@ -30,7 +30,7 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # Port budgets count from the register nearest the mean clock arrival at SS.
-set main_clock [list -clock clk -reference_pin [get_pins {u_context.window[1][19]$_SDFFCE_PN0P_/CLK}]]
+set main_clock [list -clock clk -reference_pin [get_pins {u_recon.beat_last$_SDFFE_PN0P_/CLK}]]
 set ring_clock [list -clock ring_clk -reference_pin [get_pins {u_ring_node.ring_out_data[15]$_DFF_P_/CLK}]]
 
 # tile data

@@ -30,8 +30,8 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # Port budgets count from the register nearest the mean clock arrival at FF.
-set main_clock [list -clock clk -reference_pin [get_pins {u_recon.coef_buffer.skid_data[34]$_DFFE_PP_/CLK}]]
-set ring_clock [list -clock ring_clk -reference_pin [get_pins {u_ring_node.skid_data[14]$_DFF_P_/CLK}]]
+set main_clock [list -clock clk -reference_pin [get_pins {u_cdf_manager.cdf[133]$_SDFF_PN0_/CLK}]]
+set ring_clock [list -clock ring_clk -reference_pin [get_pins {u_ring_node.skid_data[7]$_DFF_P_/CLK}]]
 
 # tile data
 set_input_delay {*}$main_clock -max 500 [get_ports {tile_valid tile_data[*]}]

@@ -30,8 +30,8 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # Port budgets count from the register nearest the mean clock arrival at TT.
-set main_clock [list -clock clk -reference_pin [get_pins {u_context.window[1][31]$_SDFFCE_PN0P_/CLK}]]
-set ring_clock [list -clock ring_clk -reference_pin [get_pins {u_ring_node.ring_req_wdata_fall[10]$_DFF_N_/CLK}]]
+set main_clock [list -clock clk -reference_pin [get_pins {u_sign_golomb.held_word[9]$_DFFE_PP_/CLK}]]
+set ring_clock [list -clock ring_clk -reference_pin [get_pins {u_ring_node.skid_data_fall[33]$_DFF_N_/CLK}]]
 
 # tile data
 set_input_delay {*}$main_clock -max 500 [get_ports {tile_valid tile_data[*]}]
