@@ -478,7 +478,9 @@ power figures of the 1.2 release layout; both changed the flow.
      - the floorplan check and the sign-off crossings check fail the 1.4
        layout; ``make first-stage-fault`` (own check ``first_stage_fault``)
        makes the flop that ends chain 0 a first stage six buffers deep, and
-       fails on the stitching and the ordering of 0866a5b
+       fails on the stitching and the ordering of 0866a5b; on the 1.5
+       layout chain 23 ends on ``u_ring_node.u_ack_sync.q`` and crossings
+       and the floorplan check pass
    * - R51
      - The ECO moved a register clock branch only when it was a clock
        gate's whole branch and its earliest register came more than 30 ps
@@ -502,4 +504,7 @@ power figures of the 1.2 release layout; both changed the flow.
        its limits, and a late and an early branch made on a copy are named
        and get a planned move; the 1.4 layout fails its clean control with
        the eight leaves, and the earlier rule names no branch on the
-       damaged copy
+       damaged copy; on a copy of the 1.4 database the ECO took the skew
+       from 72.5/60.7 ps to 51.5/36.3 ps (SS/FF), setup +1.7 ps after its
+       repair round; on the 1.5 layout the skew was 3 ps under its limits
+       (64.5/48.4 ps) and nothing moved

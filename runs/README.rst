@@ -97,6 +97,14 @@ eco2-0866a5b  2026-12-23 0866a5b ECO round 2   +22.2    -   +10.3    -        - 
 place-41cf00d 2026-12-23 41cf00d placement     +25.0    0   -273.8   -        -      5,811 45,197
 cts-41cf00d   2026-12-23 41cf00d clock tree    +20.9    0   +13.5    -        -      6,222 48,618
 grt-41cf00d   2026-12-23 41cf00d global route  +36.4    0   -18.1    0        -      6,245 48,852
+place-1309db1 2026-12-24 1309db1 placement     +25.0    0   -273.8   -        -      5,811 45,197
+cts-1309db1   2026-12-24 1309db1 clock tree    +20.9    0   +13.5    -        -      6,222 48,618
+grt-1309db1   2026-12-24 1309db1 global route  +36.4    0   -18.1    0        -      6,245 48,852
+route-1309db1 2026-12-24 1309db1 detail route  -        -   -        -        0      6,245 48,852
+eco1-1ef3c87  2026-12-24 1ef3c87 ECO round 1   +21.4    -   +10.2    -        0      -     -
+eco2-1ef3c87  2026-12-24 1ef3c87 ECO round 2   +21.4    -   +10.2    -        -      -     -
+br1-37e89b5   2026-12-24 37e89b5 ECO round 1   -20.2    -   +9.7     -        0      -     -
+br2-37e89b5   2026-12-24 37e89b5 ECO round 2   +1.7     -   +9.5     -        0      -     -
 ============= ========== ======= ============= ======== === ======== ======== ====== ===== ======
 
 Commit 4f70fb5 carries the RTL of the second plan review (commit 6bffc3c)
@@ -304,4 +312,24 @@ with the chain stitching and ordering that follow the whole cone of a
 flop's D input. The placement ends chain 23 on ``u_ring_node.u_ack_sync.q``
 in place of the first stage ``u_main_rst_sync.meta``, and the floorplan
 check passes it (24 chains, 4,991 flops, longest 214, 0 faults). Global
-route had no overflow. Its detailed route was not finished in this record.
+route had no overflow. Its detailed route was not finished.
+
+The runs of 1309db1 are the release 1.5 layout (``rel16-1ef3c87``), built
+from a fresh clone into an empty build folder at eight threads, with every
+walk of the flow that stopped at a fixed depth following its chain or cone
+to the end (runs/release_1.5.rst). Placement, clock tree and global route
+equal those of 41cf00d (the placed database is the same file byte for
+byte). The route went from 11,691 markers to 0 in seven passes (405,686 um,
+546,887 vias) in 5,833 s. The ECO of 1ef3c87 found eight branches past
+30 ps, but the register skew was 3 ps under its limits (64.5 ps SS,
+48.4 ps FF), so nothing moved; round 1 added 4 hold buffers and round 2
+found nothing to fix.
+
+The runs br1 and br2 of 37e89b5 are the ECO with the branch
+planning on a copy of the release 1.4 database (rel15-0866a5b's
+``6_final``). Round 1 kept a copy of the held-symbol tree's
+``clkbuf_1_1__f`` for its eight late leaves: register skew 72.5 to 50.9 ps
+at SS and 60.7 to 35.6 ps at FF, setup -20.2 ps. Round 2 repaired setup
+with 37 resized cells and one buffer and routed 1,423 nets (the first
+attempt stopped on DRT-1231 at ``spare_g34_sdfh/D``, the second routed to
+0 markers): setup +1.7 ps, hold +9.5 ps, skew 51.5 ps SS, 36.3 ps FF.
