@@ -133,11 +133,13 @@ The qualification passes when all of these hold:
 rtl and the lockstep simulation
 -------------------------------
 
-The sign-off tool's rtl check fails the metal revision though equiv proves
-it against the synthesised patched copy. Its verdict turns on the added
-flop's SI pin, even with SE tied low (runs/eco_qualification.rst), so it is
-a tool row of ``signoff/pending`` (``cdec-eco:rtl``). ``lockstep.sh`` stands
-in for it. It builds the patched RTL and the revision's netlist, with the
+The sign-off tool's rtl check failed the metal revisions of the 1.3 and
+1.4 layouts though equiv proved them against the synthesised patched copy;
+its verdict turned on the added flop's SI pin, even with SE tied low
+(runs/eco_qualification.rst). On the revision of the 1.5 layout the same
+tool (1.6d) passes it, 7 of 7 items, and no change of the project is known
+to explain why, so it may fail again on another layout. ``lockstep.sh``
+runs beside it as the project's own check. It builds the patched RTL and the revision's netlist, with the
 kit's cell models, into one simulation under the locked bench, and runs the
 bench's ``registers`` and ``errors`` tests on both at once. The RTL drives
 the bench, and every output but ``scan_out`` is compared 0.1 ns after each

@@ -189,3 +189,44 @@ cell area                         6,251.8 um2     6,245.1 um2
 wire                              406,398 um      405,706 um
 spare groups, cells, worst        65, 910, 25.5   65, 910, 28.4 um
 ================================= =============== ===============
+
+The bench, coverage (98.7% of lines), gatesim, equiv and rtl pass, and
+mutants catches 25 of 30 as before. ``signoff run
+--release`` on the same build, with its own output folder, ended::
+
+   SIGNOFF FAIL cdec (not signed off): 28 passed; failed: mutants, record; not applicable: frozen, antenna, levels, faults
+
+since the release bars let no pending row hold a miss.
+
+Metal-only ECO qualification
+----------------------------
+
+The edit list takes ``error_flags[4]``'s clock leaf of this placement,
+``clknet_leaf_224_clk_regs``; every other net it names has the same driver
+and loads as on the 1.4 layout (read on the final database before the
+stage ran). ``make eco-qualify`` ran in a copy of the build folder at
+1ef3c87. The metal stage passed in one attempt::
+
+   [INFO FLW-0934] bad_access_seen on spare_g11_sdfh, 16.6 um from the centroid of its cells, 18.3 um from the leaf driver clkbuf_leaf_224_clk_regs, scan link hold12248/A moved to u_registers.bad_access_seen_n, so the chain gains one flop and one inversion after u_registers.error_flags\[4\]$_SDFFE_PN0P_
+   nets rerouted: 19, 4 of them only because their wires lay in the way
+   route: 0 markers, 6 spares used, no instance moved, added or removed
+   attempts: 1, stage time: 4091 s with the GDS
+
+The revision's sign-off passed every check that its configuration judges,
+rtl included::
+
+   signoff              PASS 1817 s  SIGNOFF PARTIAL cdec-eco (not signed off): 22 passed; not applicable: antenna; not run: bench, coverage, mutants, gatesim, power, ir, rebuilt, levels, goals, faults, record
+   PASS  frozen       6 of 6 items passed, 284 s
+   PASS  equiv        6 of 6 items passed, 364 s
+   PASS  crossings    8 of 8 items passed, 265 s
+   PASS  rtl          7 of 7 items passed, 1777 s
+
+The rtl check failed the revisions of the 1.3 and 1.4 layouts (864 and
+859 registers) with the same tool version, 1.6d, and the same edit list
+but for the clock leaf; why it passes on this one was not found, so the
+two ``cdec-eco:rtl`` rows of signoff/pending are removed and the lockstep
+simulation stays as the project's own check. The own checks of the
+revision: check_cells, check_vt, check_clocks, check_m7, hold_cells
+(1,490), check_spares, spare_distance (839 free spares, bound 30 um),
+check_floorplan and sim_scan_shift pass. The lockstep simulation and the
+stage's two fault inputs were still running when this record was written.

@@ -50,7 +50,7 @@ runs/history.rst.
 | Macros | listed shapes only, 10 to 14 | 14 of four listed shapes (macros, memory_list) |
 | Size | about 50,000 standard cells as placed, spares apart | 47,946 functional cells after route, 45,703 at synthesis (estimate) |
 | Spare cells | a free spare of every kind within 30 um of every cell (specification, Spare cells) | 65 groups, 910 cells; worst 28.4 um (spare_distance, check_spares) |
-| Metal-only ECO stage | the eco/ change on the release database, `[frozen]` base layers, pins, outline and ports, every judged check passing | metal stage PASS in one attempt (6 spares, 19 nets, 0 markers); the revision's sign-off and own checks were running when this table was written (eco-qualify on a copy of rel16-1ef3c87) |
+| Metal-only ECO stage | the eco/ change on the release database, `[frozen]` base layers, pins, outline and ports, every judged check passing | stage PASS in one attempt (6 spares, 19 nets, 0 markers); the revision's sign-off passes its 22 judged checks, frozen, equiv, crossings, rtl, drc and lvs among them, and its own checks pass; the lockstep simulation and the stage's fault inputs were running when this table was written (eco-qualify on a copy of rel16-1ef3c87) |
 | Throughput, base-range window alone | `cycles_per_symbol` at most 2.0 | 2.000, no forwarding stall (bench) |
 | Throughput, every symbol | at most 2.0 cycles a symbol over every symbol of the workload, image loads left out | missed: 2.655 (sim_rate) |
 | Class swap | at most 136 cycles | 41 to 80 (bench, sim_store_probes) |
@@ -64,7 +64,7 @@ runs/history.rst.
 ended SIGNOFF OPEN: 28 checks passed, lock and crossings included, and
 mutants and record are open. Of the 20 own checks, sim_rate (the rate over
 every symbol) fails and 19 pass, among them check_clocks, check_floorplan,
-branches_fault and first_stage_fault. `signoff run --release` on the same build was running when this was written. Only a SIGNOFF PASS of
+branches_fault and first_stage_fault. `signoff run --release` on the same build ended SIGNOFF FAIL on mutants and record, with the same 28 checks passed. Only a SIGNOFF PASS of
 `make signoff` with every own check passing signs the block off.
 
 ## Closed and open
@@ -92,15 +92,15 @@ rounds (runs/release_1.5.rst). These items are open:
   (`model/gen_cases.py --mixed-tile 1` to `4`) give 2.427 to 2.459. The
   miss stands in signoff/pending, and the block has not been redesigned
   for it.
-* Metal-only ECO qualification on the 1.5 layout: the metal stage passed
-  in one attempt, and the revision's sign-off, own checks and lockstep
-  simulation were still running when this was written
-  (runs/release_1.5.rst). On the 1.3 and 1.4 layouts the rtl check failed
-  the revision on its `tool:` rows (its verdict turns on the added scan
-  flop's SI pin), and the lockstep simulation of the patched RTL and the
-  revision stood in; that simulation starts every flop at 0 and does not
-  clear bit 4 or refuse an access in a write's cycle
-  (runs/eco_qualification.rst).
+* Metal-only ECO qualification on the 1.5 layout: the stage, the
+  revision's sign-off (22 judged checks, rtl among them) and its own checks
+  pass; the lockstep simulation of the patched RTL and the revision and the
+  stage's two fault inputs were still running when this was written
+  (runs/release_1.5.rst). The rtl check passes the revision of this layout
+  with the same tool version (1.6d) that failed the revisions of the 1.3
+  and 1.4 layouts on their added flop's SI pin, and why was not found, so
+  it may fail again on another layout; the lockstep simulation stays as
+  the project's own check.
 * Mutants: 25 of 30 against a bar of 26 after three attempts
   (runs/mutants.rst). Survivor 29 is caught only by the store probes, which
   the sign-off bench cannot carry because a bench may not reach inside the
@@ -152,8 +152,8 @@ is fetched. `build/` holds every result and is never committed.
 | `$PYTHON_EXE scripts/layout_picture.py LAYOUT PNG LEF...` | the layout picture from a DEF or database, for example `7_eco.def` with `build/flow/platform/asap7/lef/*.lef` |
 | `python3 model/gen_cases.py`, `python3 model/selftest.py` | testbench cases in tests/cases, and the reference model's round trips; `--mixed-tile SEED --out DIR` writes one tile of 80 mixed blocks elsewhere, for rate runs |
 
-A fresh clone of commit 7ed096e, run through `.ci/run` with an empty HOME,
-gave 6 passed, 0 failed in about 20 minutes on the release 1.4 build's
+A fresh clone of commit 4a11398, run through `.ci/run` with an empty HOME,
+gave 6 passed, 0 failed in about 24 minutes on the release 1.5 build's
 machine.
 
 The views are described in the integration notes (Hand-off views). Every
