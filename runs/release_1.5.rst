@@ -228,5 +228,13 @@ two ``cdec-eco:rtl`` rows of signoff/pending are removed and the lockstep
 simulation stays as the project's own check. The own checks of the
 revision: check_cells, check_vt, check_clocks, check_m7, hold_cells
 (1,490), check_spares, spare_distance (839 free spares, bound 30 um),
-check_floorplan and sim_scan_shift pass. The lockstep simulation and the
-stage's two fault inputs were still running when this record was written.
+check_floorplan and sim_scan_shift pass, and so do the lockstep
+simulation and both of the stage's bad inputs::
+
+   lockstep: 0 mismatches, 1 rises of ERROR[4], 93283 clk cycles compared
+   eco_lockstep         PASS 2584 s  PASS eco_lockstep
+   metal_eco_fault_kind PASS   20 s  [ERROR FLW-0997] metal_eco_bad_kind.edits line 8: no free xor2 spare within 30 um of (62.9, 47.8) for parity_6, the nearest free one is 33.5 um away
+   metal_eco_fault_move PASS    1 s  [ERROR FLW-0945] metal_eco_bad_move.edits line 4: 'move' is not a metal-only edit and would change the base layers
+   0 of 13 checks failed
+
+``make eco-lockstep-fault`` was not run on this revision.

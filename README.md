@@ -50,7 +50,7 @@ runs/history.rst.
 | Macros | listed shapes only, 10 to 14 | 14 of four listed shapes (macros, memory_list) |
 | Size | about 50,000 standard cells as placed, spares apart | 47,946 functional cells after route, 45,703 at synthesis (estimate) |
 | Spare cells | a free spare of every kind within 30 um of every cell (specification, Spare cells) | 65 groups, 910 cells; worst 28.4 um (spare_distance, check_spares) |
-| Metal-only ECO stage | the eco/ change on the release database, `[frozen]` base layers, pins, outline and ports, every judged check passing | stage PASS in one attempt (6 spares, 19 nets, 0 markers); the revision's sign-off passes its 22 judged checks, frozen, equiv, crossings, rtl, drc and lvs among them, and its own checks pass; the lockstep simulation and the stage's fault inputs were running when this table was written (eco-qualify on a copy of rel16-1ef3c87) |
+| Metal-only ECO stage | the eco/ change on the release database, `[frozen]` base layers, pins, outline and ports, every judged check passing | stage PASS in one attempt (6 spares, 19 nets, 0 markers); the revision's sign-off passes its 22 judged checks, frozen, equiv, crossings, rtl, drc and lvs among them, and its own checks pass, lockstep 0 mismatches over 93,283 cycles, both bad inputs stop the stage: 13 of 13 steps (eco-qualify on a copy of rel16-1ef3c87) |
 | Throughput, base-range window alone | `cycles_per_symbol` at most 2.0 | 2.000, no forwarding stall (bench) |
 | Throughput, every symbol | at most 2.0 cycles a symbol over every symbol of the workload, image loads left out | missed: 2.655 (sim_rate) |
 | Class swap | at most 136 cycles | 41 to 80 (bench, sim_store_probes) |
@@ -79,7 +79,12 @@ fixed depth now goes to its end. The ECO's branch rule acts at any level
 of the tree and plans its moves from their estimated shift; on this layout
 the skew was already 3 ps under its limits, so it moved nothing, and on a
 copy of the 1.4 database it took the FF skew from 60.7 to 36.3 ps over two
-rounds (runs/release_1.5.rst). These items are open:
+rounds (runs/release_1.5.rst). The metal-only ECO qualification passes all
+13 of its steps on the 1.5 layout, the rtl check of the revision included;
+that check failed the 1.3 and 1.4 revisions with the same tool version
+(1.6d), and why it passes here was not found, so it may fail again on
+another layout, and the lockstep simulation stays as the project's own
+check. These items are open:
 
 * Rate over every symbol: the workload decodes at 2.655 cycles a symbol
   over every symbol (`PERF_SYMBOLS` against the cycles from the first
@@ -92,15 +97,6 @@ rounds (runs/release_1.5.rst). These items are open:
   (`model/gen_cases.py --mixed-tile 1` to `4`) give 2.427 to 2.459. The
   miss stands in signoff/pending, and the block has not been redesigned
   for it.
-* Metal-only ECO qualification on the 1.5 layout: the stage, the
-  revision's sign-off (22 judged checks, rtl among them) and its own checks
-  pass; the lockstep simulation of the patched RTL and the revision and the
-  stage's two fault inputs were still running when this was written
-  (runs/release_1.5.rst). The rtl check passes the revision of this layout
-  with the same tool version (1.6d) that failed the revisions of the 1.3
-  and 1.4 layouts on their added flop's SI pin, and why was not found, so
-  it may fail again on another layout; the lockstep simulation stays as
-  the project's own check.
 * Mutants: 25 of 30 against a bar of 26 after three attempts
   (runs/mutants.rst). Survivor 29 is caught only by the store probes, which
   the sign-off bench cannot carry because a bench may not reach inside the
